@@ -1,0 +1,179 @@
+==============================
+Picotee-VCT Design Review
+==============================
+
+1 Findings
+==========
+
+The architecture plan of Picotee-VCT was reviewed twice before design work,
+each time by working concrete cases through it. Rows R1 to R10 and the two
+risks come from the first review, and rows S1 to S6 from the second. Every
+finding was fixed in the plan. The table below gives
+each failing case, its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A transmit edge falls in the window of the first pointer synchronizer,
+       so the write pointer settles to its old value for one clock. The reader
+       finds the buffer empty in mid-packet, sends an idle beat, and the
+       downstream chip loses the packet. With only packet beats written, the
+       idle beat between two packets can also vanish.
+     - High
+     - Every beat is written, idle ones too. The reader starts once and then
+       reads one entry per ring clock, and the pointer only checks the
+       occupancy. The pointer's crossing bound is 2 ns.
+     - Murphi cycle model of the transmit pipeline, ``+test=phase_sweep``
+   * - R2
+     - Reports arrive back to back across a sequence boundary. The pass of
+       symbol 0 overwrites every accumulator within 3.6 us, while the token
+       may arrive 0.8 ms later, so symbol-0 values are sent.
+     - High
+     - ``err_ready`` stays low from the commit of symbol 63 until all four
+       blocks have been read out of the partitions.
+     - ``+test=seq_boundary_late_token``
+   * - R3
+     - A core reset of the chip that holds the token loses it. A reset of the
+       master, or a host recovery while another chip still holds the token,
+       gives two tokens, and blocks are sent and applied twice.
+     - High
+     - Token and packets carry the sequence number. A chip serves each
+       sequence once and passes a stale token. The master creates a token only
+       on a host command after the exchange timeout, and removes older tokens.
+     - Murphi message model, ``+test=token_recovery``,
+       ``+test=core_reset_mid_sequence``
+   * - R4
+     - A core reset during symbol 37 restarts the symbol count. Later reports
+       are correlated with the wrong Walsh rows, and the chip's block is 2.4 s
+       late.
+     - High
+     - Each report carries its symbol index. After a core reset the chip
+       passes the token on until the next sequence starts.
+     - ``+test=core_reset_mid_sequence``
+   * - R5
+     - A transmit reset at beat 20 of a forwarded packet leaves a short packet
+       downstream whose last beat can pass a parity check. A receive reset
+       released in mid-packet decodes payload as a header.
+     - Medium
+     - Receivers accept only complete packets of the stated length with a good
+       parity beat, commit nothing before it, and after a reset ignore beats
+       until the frame bit has been low.
+     - ``+test=ring_reset_mid_packet``, ``+test=reset_in_transfer``
+   * - R6
+     - A Walsh index written at symbol 20 mixes two rows in one sequence. Chip
+       id reaching the ring domains unsynchronized is misread for a clock. A
+       master-bit write during an exchange creates a second token.
+     - Medium
+     - Walsh indices and step go through shadow registers that take effect at
+       symbol 0 after a commit. Chip id and master bit are writable only while
+       both ring domains are in reset.
+     - ``+test=register_writes_mid_sequence``
+   * - R7
+     - Metal5 runs horizontally and the SRAMs block Metal1 to Metal4, so no
+       route from the south-edge pins can cross SRAM3 to the upper band.
+     - High
+     - The SRAM stack lies against the partition's west side, and a column of
+       rows on its east side joins both bands to the pins on Metal2 and
+       Metal4.
+     - The partition's first global route, with no overflow in the column
+   * - R8
+     - With 940 um partitions the east region is 330 um wide, and two turned
+       256x32 SRAMs with halos take 314 um of it, leaving no band for logic.
+       Turned alike, both pin edges also face east.
+     - High
+     - Partitions narrow to 905 um and the east region widens to 420 um. The
+       macros turn by 90 and 270 degrees to face one shared band, and their
+       Metal4 supply pins join TopMetal1 through stacked vias.
+     - The top's first placement and global route, and a detailed-route check
+       of pin access at the turned macros
+   * - R9
+     - Counting halos as free area gives 45% in a partition and 34% at the
+       top, and a band of the die without cells was counted as free.
+     - Medium
+     - Utilization is cell area over core area less macros with halos,
+       partitions and gaps without cells. The floorplan is re-derived at 4:1,
+       about 4.14 x 1.035 mm, with partitions at 53%, and redone from the
+       first synthesis.
+     - The project's floorplan check in CI on every placed level
+   * - R10
+     - The TopMetal2 spacing rule was stated too narrowly. A 2 um wire 2 um
+       from a 10 um strap fails the kit's rule TM2.bR.
+     - Low
+     - The rule is stated as the kit has it, and every TopMetal2 pair is
+       measured, power straps included.
+     - The project's TopMetal2 spacing check on the top's final layout
+   * - Risk 1
+     - Transmit bits trail the inverted forwarded clock by about 0.3 ns at the
+       slow corner against 0.4 ns, and the sign-off window also carries the
+       ring's 0.3 ns uncertainty.
+     - Risk
+     - The forwarded-clock path carries a delay matched to the output
+       registers' clock-to-output path.
+     - Per-lane skew table at both corners, port timing of the first full run
+   * - Risk 2
+     - The ``ring_rx_clk`` tree has ten sinks, more than the fanout limit of 8
+       allows on one buffer, and the extra buffer level takes about 0.1 ns of
+       the 0.25 ns lane budget.
+     - Risk
+     - Two leaf buffers are balanced against each other, and the data routes
+       are matched within the remaining 0.15 ns.
+     - Per-lane skew table at both corners
+   * - S1
+     - Chip id and master bit lived in the core register file, so a core
+       reset alone cleared them and the chip misrouted packets on the running
+       ring.
+     - High
+     - Both are kept in the cfg domain, which a core reset does not clear, and
+       are written only while both ring domains are in reset.
+     - ``+test=resets_alone``, ``+test=register_writes_mid_sequence``
+   * - S2
+     - A core reset released in mid-report let the intake take a later beat as
+       beat 0, so lines went to the wrong banks and a short report was
+       committed.
+     - Medium
+     - The ``err_first`` port marks beat 0. After a core reset the intake
+       accepts and discards beats until ``err_first``, and ``err_first`` in
+       mid-report restarts the report.
+     - ``+test=core_reset_mid_sequence``, ``+test=reset_in_transfer``
+   * - S3
+     - Without a sequence number from the backchannel, a chip that lost count
+       could not check blocks, packets and tokens against their sequence, and
+       the master could not number the next token.
+     - High
+     - Each report carries ``err_seq``, which is used for blocks, packets and
+       token checks. The master renumbers the returned token for the next
+       sequence.
+     - ``+test=token_recovery``, ``+test=seq_boundary_late_token``
+   * - S4
+     - A core reset cleared the active Walsh set, so the next sequence was
+       correlated against row 0 for every line and its gradients were wrong in
+       every column.
+     - Medium
+     - A commit bit moves the shadow Walsh set and step into use. After a core
+       reset every sequence is unservable until the first commit has taken
+       effect at a symbol 0.
+     - ``+test=core_reset_mid_sequence``, ``+test=register_writes_mid_sequence``
+   * - S5
+     - Packets of sequence S that arrived after symbol 0 of S + 1 had changed
+       the active step were scaled by the new step.
+     - Medium
+     - The merge unit keeps the step of the current and the previous sequence
+       by sequence number, and discards and flags a packet that matches
+       neither.
+     - ``+test=register_writes_mid_sequence``, ``+test=seq_boundary_late_token``
+   * - S6
+     - A chip whose block never becomes ready holds the token for good, and the
+       ring stops. With a short timeout the master's host recovery could also
+       create a second token while a chip still legitimately held the first.
+     - High
+     - A non-master discards a token held beyond ``HOLD_LIMIT``. The master's
+       ``XCHG_TIMEOUT`` exceeds three times the hold limit plus one chip's
+       sending time, 3 x ``HOLD_LIMIT`` + 119 units of 1024 cycles.
+     - Murphi message model, ``+test=token_recovery``

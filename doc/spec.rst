@@ -1,0 +1,645 @@
+==============================
+Picotee-VCT Specification
+==============================
+
+1 Design
+========
+
+Picotee-VCT is the sign-error vectoring coefficient tracker of a VDSL2 17a
+vectoring chip, built in IHP SG13G2 with a core clock of 141.312 MHz. Four
+such chips serve a 64-line vectoring group on a one-way ring, and each chip
+owns the precoder coefficient columns of 16 lines.
+
+On every sync symbol the backchannel block delivers the error signs of the
+chip's 16 victim lines. Four identical partitions correlate these signs with
+the Walsh pilot signs of all 64 lines and accumulate partial gradients for the
+16 tones of the current pass. At the end of a pilot sequence of 64 sync symbols
+the chip keeps the block of gradients that belongs to its own columns, sends
+the three other blocks around the ring, forwards the blocks of other chips,
+and merges the blocks addressed to it. The merged gradients are scaled by the
+step size and written to the precoder as coefficient updates.
+
+The main sizes follow from the line count and are given in the table below.
+
+=============================  ==========================================
+Item                           Size
+=============================  ==========================================
+Lines per chip (victims)       16, four per partition
+Disturbers                     64 (all lines of the group)
+Tones per pass                 16
+Accumulator                    complex, 8 + 8 bits, two's complement
+Accumulators per partition     4 x 64 x 16 = 4096
+Partition memory               four 256x64 SRAMs, 4096 x 16 bits
+Block for one destination      16 victims x 16 columns x 16 tones, 8192 bytes
+Updates per cycle              ``LANES`` = 8 per partition
+Pass length                    4096 / 8 = 512 core cycles, 3.62 us
+Write-back beat                four updates of 2 x 16 bits, 128 bits
+Updates per sequence           64 x 16 x 16 = 16,384 in 4096 beats
+=============================  ==========================================
+
+Eight lanes are planned. Four to eight are accepted after trial synthesis, and
+four lanes would double the pass to 1024 cycles.
+
+An accumulator starts at plus or minus one on symbol 0 and changes by one on
+each of the 63 later symbols, so its magnitude never exceeds 64. Saturation at
+plus and minus 127 therefore only matters for a sequence that was disturbed.
+
+The scaled update is the gradient (8 bits signed) times the step (8 bits
+unsigned). Its largest magnitude is 127 x 255 = 32,385, which fits the 16-bit
+signed field of the write-back beat.
+
+The design has two sign-off levels, the top ``vct`` and the partition
+``vct_part``. The four partition copies are ``u_part0`` (west) to ``u_part3``
+(east).
+
+2 Units and pipelines
+=====================
+
+The top contains the units listed below. SRAMs, clock gates, synchronizers
+and the forwarded-clock cell are used only through wrappers.
+
+====================  ===============  ===========================================
+Unit                  Domain           Function
+====================  ===============  ===========================================
+``vct_err_rx``        core             error report intake, pilot signs, commit
+``vct_chan_stage``    core             one register stage per partition
+``vct_xchg``          core             sequence state, readout, token, packetizer
+``vct_merge``         core             step scaling and write-back beats
+``vct_ring_rx``       ring_rx          capture, drop decode, rx buffer write
+``vct_ring_tx``       ring_tx          rx buffer read, forward, serializer
+``vct_drop``          ring_tx, core    drop buffer for received packets
+``vct_txq``           core, ring_tx    flop FIFO for own packets
+``vct_regs``          cfg, core        register port and register file
+``vct_part`` (x4)     core             accumulator banks and update lanes
+====================  ===============  ===========================================
+
+2.1 Error reports
+-----------------
+
+A report is eight beats of 64 bits on the ``err_`` stream. Beat b carries
+lines 2b and 2b+1, and each line carries the real and imaginary error signs of
+its 16 tones. The first beat is marked by ``err_first`` and carries the sync
+symbol index on ``err_symbol`` and the pilot-sequence number on ``err_seq``.
+Both numbers come from the backchannel, so every chip of the group sees the
+same position in the same sequence, also after a reset of its own core domain.
+
+``vct_err_rx`` forwards each beat as two 32-bit words on the ``upd`` bus, so it
+accepts at most one beat every two cycles. It then sends the two pilot words
+and a COMMIT, 19 commands in all. Pilot sign d of symbol s is the parity of
+``walsh_index[d] & s``, which is row ``walsh_index[d]`` of the Walsh-Hadamard
+matrix of order 64 in natural order. The indices come from the active Walsh
+set (Picotee-VCT Interface, section 6.5).
+
+A report is accepted only when every partition's load buffer is free and no
+readout is pending. After the last beat of a report the intake takes no beat
+until the partitions have taken its COMMIT and every load buffer is free
+again. The ``upd`` bus reaches partition p through 4 - p stage
+registers, and the status comes back through as many, so a COMMIT shows in the
+combined ``upd_free`` of stage 3 after 2 x 4 + 1 = 9 cycles for ``u_part0``.
+``vct_err_rx`` therefore ignores ``upd_free`` for 9 cycles after it issues a
+COMMIT.
+
+A sequence S is servable when its symbol 0 was accepted while an active Walsh
+set existed and symbols 1 to 63 followed in order with ``err_seq`` equal to S.
+A report out of order, with another sequence number, or lost to a core reset,
+makes S unservable for this chip.
+
+2.2 Partition pass
+------------------
+
+Bank b of a partition holds victim b in one 256x64 SRAM. The word address is
+{disturber[5:0], tone_group[1:0]}, and a word holds four tones as
+(real, imaginary) byte pairs. Partition p takes error lines 4p to 4p+3 and
+both pilot words.
+
+A COMMIT marks the load buffer full. When no pass runs, or when the running
+pass ends, the load buffer becomes the active buffer, ``upd_free`` rises and
+the pass starts, so the next symbol loads during the current pass. Each bank
+alternates a read slot and a write slot and updates one word of four
+accumulators every two cycles. Four banks with two accumulators per cycle each
+give the eight updates per cycle of ``LANES`` = 8. The update of accumulator
+(v, d, t) adds plus one when the error sign and the pilot sign agree and minus
+one when they differ. On symbol 0 the old value is not read, so no clearing
+pass is needed.
+
+A pass takes 512 cycles and its pipeline drains in at most 8 more, so sync
+symbols can be accepted every 520 cycles at most. Loading a report takes about
+20 cycles, well inside the running pass. SRAM read data is registered directly
+at the DOUT pins because the macros give data 5.2 to 5.4 ns after the clock at
+the slow corner, out of a 7.08 ns period.
+
+2.3 Readout
+-----------
+
+Readout of sequence S becomes pending when ``vct_err_rx`` commits symbol 63 of
+a servable S, and it starts when every partition reports ``part_idle``, which
+is after the pass of symbol 63. From that commit until all four blocks have
+been read, ``err_ready`` stays low, so the report for symbol 0 of the next
+sequence cannot overwrite the gradients. A readout never overlaps a pass,
+because a pass uses every cycle of each single-port bank.
+
+Each read command returns one 64-bit word after a fixed latency of 4 cycles in
+the partition. Partition p sees the command after 4 - p stage registers and
+returns the word through as many, so the round trip is 12 - 2p cycles. When the
+readout moves from partition p to a partition q east of it, ``vct_xchg``
+leaves 2(q - p) idle cycles, so words return in command order and never meet in
+one stage.
+
+The block for destination chip c holds the 16 victims and the disturbers 16c to
+16c + 15. The own block (c equal to the chip id) is read first, 1024 words, and
+goes straight to ``vct_merge``. The three other blocks are read as the ring
+sends them, in the order chip id + 1, + 2, + 3 (mod 4), victim-major and then
+by column.
+
+2.4 Exchange and merge
+----------------------
+
+Each foreign block is sent as 256 data packets, one per (victim, column) pair,
+each carrying the pair's 16 tones. ``vct_txq`` holds 16 words, so the next
+packet (header word and 8 payload words) is complete before the current one
+has left.
+
+``vct_merge`` takes the own block's words and the received packets from the
+drop buffer. Every 64-bit own word and every two 32-bit payload words make one
+write-back beat, so a sequence gives 1024 beats from the own block and 3 x 256
+x 4 = 3072 beats from the ring. Write-back is push only, with at most one beat
+per cycle. The victim field of ``wb_addr`` is 16 x source chip + local victim.
+
+The step of a sequence is the active step at its symbol 0. ``vct_merge`` keeps
+the sequence number and step of the current and the previous sequence, because
+packets of sequence S can still arrive after symbol 0 of S + 1 has changed the
+active step. A packet whose sequence number matches neither is discarded and
+flagged.
+
+Received packets wait in the drop buffer while the own block is merged. That
+takes 1024 cycles, in which at most 20 packets of 9 words arrive (one per
+370 ns, or 52.4 core cycles), so at most 180 of the buffer's 256 words are
+used.
+
+2.5 Ring path
+-------------
+
+The ring carries eight data bits and a frame bit each way at 100 MHz, single
+data rate, with a forwarded clock. ``vct_ring_rx`` captures the nine inputs in
+flops at the pins with nothing before them. It decides at beat 0 whether the
+packet is dropped here (a token, or a packet whose destination or source is
+this chip) and stores that bit beside every beat. Every beat, idle ones
+included, is written to the rx buffer with its drop and frame bits, and a Gray
+write pointer advances.
+
+``vct_ring_tx`` synchronizes the write pointer in two stages. After a reset of
+either ring domain it waits until the synchronized pointer first shows an entry
+and then reads exactly one entry per ring clock without looking at the pointer
+again. Both clocks come from one board oscillator, so the occupancy stays
+constant. The synchronized pointer is kept as a check, and an occupancy that
+moves by more than one entry sets an error flag. A pointer sample that settles
+to the old value can therefore neither open a gap inside a packet nor close
+the gap between two packets.
+
+The output register takes the forwarded beat when it is framed and not
+dropped, else a beat of the chip's own packet, else an idle beat. Dropped
+beats go to ``vct_drop``. The path from pin to pin has six register edges, as
+shown below.
+
+=====================================  ========  ===================
+Step                                   Clock     Worst case
+=====================================  ========  ===================
+beat change at pin to capture flop     ring_rx   6.5 ns
+capture to rx buffer write, pointer    ring_rx   10 ns
+pointer to first synchronizer stage    ring_tx   12.1 ns
+second synchronizer stage              ring_tx   10 ns
+rx buffer read                         ring_tx   10 ns
+output register, then pin              ring_tx   11 ns
+total                                            about 60 ns
+=====================================  ========  ===================
+
+The first step includes about 0.7 ns of ``ring_rx_clk`` tree, and the last
+about 1 ns of clock-to-output and wire to the pin. The third step is the phase
+between the two ring clocks. It covers the 2 ns
+crossing bound on the pointer, one full clock when the first sample settles to
+the old value, and the flop setup time. The worst case of about 6.0 ring
+clocks leaves one clock of the 7-clock pass-through limit, and no stage can be
+added to this path. Because the read starts once and never waits again, the
+latency is fixed from the first read until the next reset of a ring domain.
+
+The rx buffer is read straight into the output register through the forward
+multiplexer only. Read data arrives 5.4 ns after the clock at the slow corner,
+which leaves about 4 ns of the 10 ns period for the multiplexer, the setup time
+and the 0.3 ns uncertainty.
+
+3 Clocking
+==========
+
+The four clocks are mutually asynchronous. The receive clock has the frequency
+of the transmit clock but an unknown phase, because one board oscillator feeds
+every chip's ring reference. The clocks are listed below.
+
+===================  ==================  ==================  =============
+Clock                Period (func)       Source              Uncertainty
+===================  ==================  ==================  =============
+``core_clk``         7.0765 ns           east edge           0.2 ns
+``ring_rx_clk``      10 ns               upstream chip       0.3 ns
+``ring_tx_clk``      10 ns               board reference     0.3 ns
+``ring_tx_fwd_clk``  10 ns               ``ring_tx_clk``     0.3 ns
+``cfg_clk``          20 ns               host, west edge     0.6 ns
+===================  ==================  ==================  =============
+
+The uncertainty in the table applies to setup. Hold uncertainty is 50 ps on
+every clock, and hold is also met at the fast corner. The core clock is four
+times the 35.328 MHz sample clock.
+
+The design has two modes. In ``func`` the clocks run as listed, with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` every clock pin runs at 25 MHz
+(40 ns), with both test inputs at 1.
+
+3.1 Core clock
+--------------
+
+``core_clk`` enters at the east end. A trunk on the upper layers runs west in
+the south strip to the clock pin of each partition, and the eastern branches
+are delayed to match the western ones. The estimated insertion delay to the
+flops of ``u_part0`` is 2.5 ns in the trunk and 1.5 ns in the partition,
+4.0 ns against the cap of 5.1 ns that balances the block with the precoder.
+Skew is counted flat across both levels over every core register and SRAM
+clock pin, against 0.7 ns.
+
+3.2 Forwarded clocks and lane skew
+----------------------------------
+
+The upstream chip launches its data on the falling edge of its forwarded clock,
+and the data at our pins change 4.2 to 5.8 ns after a rising edge. The capture
+flops take the next rising edge, so the data are stable 4.2 ns before and
+after it. After the 0.3 ns uncertainty and the 0.25 ns lane skew, about
+3.6 ns remain each way for setup and hold. The lane skew is therefore a
+matching target, not a margin. The ``ring_rx_clk`` tree drives nine capture
+flops and the rx buffer write clock, one sink more than the fanout limit of
+8, so it has two leaf buffers balanced against each other. The leaf imbalance
+takes about 0.1 ns of the 0.25 ns, and the data routes, matched to the clock
+route over the rx buffer on Metal5, must stay within the other 0.15 ns.
+
+The transmit bits are launched by the rising edge of ``ring_tx_clk``, and the
+forwarded clock is the same clock inverted by ``vct_clock_forward``. Each bit
+must change within 0.4 ns of the forwarded falling edge at the pins. The
+sign-off window also carries the ring's 0.3 ns uncertainty, which leaves
+0.1 ns for the difference between the output registers' clock-to-output path
+and the forwarded-clock path. Without matching, the bits trail by about
+0.3 ns at the slow corner, so the forwarded-clock path carries a matched
+delay. The per-lane skew table reports both directions at both corners.
+
+3.3 Clock domain crossings
+--------------------------
+
+Every crossing goes through a two-stage synchronizer, a Gray pointer or a
+handshake with stable data. The longest crossing bound is 7 ns, and the rx
+buffer's write pointer has a bound of 2 ns so that its first read never loses
+a ring clock. The crossings are listed below.
+
+=====================  ===========================  ============================
+Crossing               From, to                     Method
+=====================  ===========================  ============================
+rx buffer              ring_rx to ring_tx           Gray write pointer, 2 ns
+drop buffer            ring_tx to core              Gray pointers
+own packet FIFO        core to ring_tx              Gray pointers
+register access        cfg and core                 four-phase handshake
+ring reset state       ring_rx and ring_tx to cfg   two-stage synchronizers
+status flags           ring_rx and ring_tx to core  toggle and synchronizer
+chip id, master bit    cfg to all                   static while rings in reset
+=====================  ===========================  ============================
+
+4 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its own clock. In ``test_mode`` the
+synchronizers are bypassed and each reset comes straight from its pin. A
+two-clock structure is cleared when either of its domains is reset, because
+each side's reset is the asynchronous AND of both reset pins, released in that
+side's clock. The surviving side then sees the structure empty and drops any
+partial packet. The register handshake is the exception. Each of its sides is
+reset by its own domain, and the other side finishes or repeats the transfer
+after the release. No port accepts a transfer while the logic behind it is in
+reset.
+
+The effect of each reset alone is given below.
+
+``core_rst_n``
+   Clears the error intake, the stage registers, the partitions' control,
+   the sequence state, the token logic, the merge unit and the core register
+   file (Walsh sets, steps, limits). It also clears the own packet FIFO and
+   the drop buffer, and a register transfer waits for the release. An own
+   packet in transmission is
+   cut short and discarded downstream as too short, and a held token is lost.
+   ``err_ready`` and ``cfg_ack`` stay low during the reset. Afterwards the
+   intake discards beats until one with ``err_first``, the running sequence is
+   unservable, and sequences stay unservable until a commit has taken effect
+   at a symbol 0. Chip id and master bit survive, and forwarding on the ring
+   goes on.
+
+``ring_rx_rst_n``
+   Clears the capture flops, the drop decode and the write side of the rx
+   buffer, and with it the read side in the ring_tx domain. A packet being
+   forwarded is cut short at the output. Afterwards the receiver writes idle
+   beats until it has seen the frame bit low once, and the reader waits for
+   the first entry again.
+
+``ring_tx_rst_n``
+   Clears the output registers, the serializer, the read side of the rx
+   buffer, the write side of the drop buffer and the read side of the own
+   packet FIFO. With them it clears the rx buffer's write side, the drop
+   buffer's core side and the FIFO's core side. The transmitter sends idle
+   beats and the forwarded clock keeps running. An own packet in the FIFO is
+   lost, and the exchange goes on with the next packet after the reset. The
+   receiver restarts as after its own reset.
+
+``cfg_rst_n``
+   Clears the host side of the register port, so a transfer in flight is
+   dropped. It also clears chip id and master bit to
+   0. These reach the ring and core logic as static values, so the board
+   asserts ``cfg_rst_n`` only together with both ring resets and writes chip
+   id and master bit again before it releases them.
+
+Assertion is asynchronous, so no clock has to run to clear a register. The
+minimum length is set by the slowest clock that must observe a reset through a
+synchronizer. For the cfg and ring resets this is ``cfg_clk``, because the
+register port samples the ring resets in ``cfg_clk``, and for the core reset
+it is ``ring_tx_clk`` at the own packet FIFO and the drop buffer. One minimum
+is kept for all four. Four ``cfg_clk`` cycles let the slowest synchronizer see
+a reset on at least two edges with margin and cover the two-stage release in
+every faster domain. **Every reset must be held for at least 80 ns.** The ring domains also
+need their clocks running at the release, and ``ring_rx_clk`` runs whenever
+the upstream chip's ``ring_tx_clk`` runs, also while that chip is in reset.
+
+At power-up the host releases ``cfg_rst_n`` and ``core_rst_n`` first, writes
+chip id and master bit while both ring resets are still asserted, and then
+releases the ring resets.
+
+5 Ring packets and token
+========================
+
+5.1 Ring words and packets
+--------------------------
+
+The framing follows the readout link of the EC-ASIC boards in *JEM-EUSO
+prototypes for the detection of ultra-high-energy cosmic rays (UHECRs): from
+the electronics of the photo-detection module (PDM) to the operation and data
+analysis of two pathfinders*, section 4.4.3. The frame bit acts as the
+transmit enable. It is high on every beat of a packet and low for at least one
+beat between packets. The first beat carries a start bit and the last beat is
+a parity beat.
+
+A ring word is ``data[7:0]`` with the frame bit. A data packet has 36 beats and
+a token has 3, laid out as in the table below.
+
+==============  ===================================================
+Beat            Content
+==============  ===================================================
+0               bit 7 start (1), bit 6 type (0 data, 1 token),
+                bits 5:4 destination, bits 3:2 source, bits 1:0 zero
+1               sequence number
+2 (data)        bits 7:4 victim of the source chip, bits 3:0 column
+3 + 2t (data)   tone t real gradient, t = 0 to 15
+4 + 2t (data)   tone t imaginary gradient
+35 (data)       parity
+2 (token)       parity
+==============  ===================================================
+
+The parity beat makes each bit lane even over the packet, so the XOR of all
+data bytes of a packet is zero. The destination field of a token is the
+downstream chip and is ignored.
+
+A receiver accepts only a packet that starts with the start bit, has exactly
+the length of its type and passes the parity check. It commits nothing of a
+packet before the parity beat. After a reset of its domain a receiver ignores
+beats until it has seen the frame bit low. A chip strips the packets addressed
+to it and drops a packet that returns to its source, with a status flag.
+
+5.2 Transmission
+----------------
+
+Only the chip that holds the token sends its own packets, so a forwarded beat
+never waits and the pass-through limit holds in every state. An own packet
+starts only after an idle forwarded beat. If a forwarded beat arrives while
+an own packet is being sent, the forwarded beat wins, the own packet is cut
+short (receivers discard it as too short) and a collision flag is set.
+
+5.3 Token protocol
+------------------
+
+The token rules below are settled by the ring protocol model. Every chip keeps
+the number of the last sequence it served and serves each sequence at most
+once.
+
+* A chip that is not the master and receives token(S) holds it when S is its
+  current sequence, S is servable and its block is not ready. It holds the
+  token for at most ``HOLD_LIMIT`` and then discards it. When its block is
+  ready and S has not been served, it sends its three blocks and then passes
+  token(S). In every other case it passes token(S) at once.
+* The master creates a token only on the host's ``token_new`` command, which
+  is accepted only when the master holds no token and ``exchange_timeout`` is
+  set, or after a reset before the first token.
+* A token that returns to the master with the number of the sequence the
+  master last passed is renumbered to S + 1 and held until the master's own
+  sequence S + 1 ends. The master then serves it, if servable, and passes it.
+  Any other token arriving at the master is removed and flagged as stale.
+* The master sets ``exchange_timeout`` when the token has not returned within
+  ``XCHG_TIMEOUT`` after the master passed it.
+* After a core reset a chip cannot serve the running sequence and passes its
+  token on.
+* Chip id and master bit can be written only while both ring domains are in
+  reset.
+
+5.4 Exchange timing
+-------------------
+
+A data packet and its idle beat take 37 ring clocks, or 370 ns. A block of 256
+packets takes 94.72 us, and one chip's three blocks and its token of 3 beats
+plus one idle beat take 28,420 ring clocks, or 284.2 us. That is 40,161 core
+cycles, about 39.2 units of 1024 cycles. A data packet passes a chip in at
+most 7 ring clocks. The token is dropped at every chip and sent again through
+the exchange logic and the own packet FIFO, which takes well under 1 us per
+hop. A full exchange with every chip ready takes about 4 x 284.2 us = 1.14 ms,
+against about 64 ms between sync symbols.
+
+The master's timeout must outlast three other chips that each hold the token
+for the whole hold limit and then send their blocks. In register units this is
+
+   ``XCHG_TIMEOUT`` > 3 x ``HOLD_LIMIT`` + 119,
+
+where 119 units cover three sending times (117.7 units) and four token hops of
+at most 1 us each. The reset values, 4096 and 1024 units (29.7 ms and
+7.42 ms), meet it with 905 units, or 6.6 ms, to spare. The block does not check the relation, and the host keeps it when it
+writes either register.
+
+6 Floorplan
+===========
+
+The block is a strip at 4:1 between the precoder on the north edge and the
+backchannel block on the south edge. Ring ports, the core clock and the scan
+ports enter at the east end, next to the pad ring, and the register port
+enters at the west end. The sizes below are derived from the cell estimates
+of 12,000 cells per partition and 13,000 at the top, and they are redone from
+the cell counts of the first synthesis.
+
+Utilization is standard-cell area without fill and decap, divided by the core
+area less macro footprints with their halos, partition footprints and gaps
+that hold no cells. No gap without cells is wider than 40 um.
+
+6.1 Partition
+-------------
+
+A cell is taken as 16 um2 with 18% added for the clock tree and repair, so a
+partition holds 12,000 x 16 x 1.18 = 226,560 um2 of cells. The 256x64 SRAM is
+784.48 x 118.78 um, and with a 10 um halo it takes 804.48 x 138.78 um.
+
+The SRAM stack lies against the west side of the partition with its pin edges
+facing two logic bands. From north to south it holds SRAM0 (R0), band A,
+SRAM1 (MX), SRAM2 (R0), band B and SRAM3 (MX). The SRAMs block Metal1 to
+Metal4 and Metal5 runs horizontally, so no signal can cross the stack to the
+north. A column of standard-cell rows on the east side of the stack joins both
+bands to the south edge on Metal2 and Metal4. It holds the port registers and
+the partition's clock trunk, and the partition pins lie on the south edge at
+its foot.
+
+The partition's sizes are derived in the table below.
+
+===========================  ===============================================
+Item                         Value
+===========================  ===============================================
+width                        804.48 um stack + 100.5 um column = 905 um
+height                       965 um
+SRAM stack with halos        4 x 138.78 um = 555.1 um
+bands A and B                (965 - 555.1) / 2 = 205 um each
+placeable area               873,325 - 4 x 111,646 = 426,742 um2
+utilization                  226,560 / 426,742 = 53.1%
+===========================  ===============================================
+
+6.2 Top
+-------
+
+The die is 4140 x 1035 um. The partitions sit side by side along the north
+edge with 20 um gaps between them. Below them the south strip runs the full
+length and holds the four stage registers, the ``upd`` and readout buses and
+the core clock trunk. The west strip holds the register port, and the east
+region holds the ring logic, the merge unit, the write-back registers, the
+error intake and the exchange logic. The regions are listed below.
+
+=====================  ==========================  ============================
+Region                 Size                        Content
+=====================  ==========================  ============================
+west strip             40 x 965 um                 register port (cfg side)
+partitions             4 x 905 x 965 um            ``u_part0`` to ``u_part3``
+gaps                   3 x 20 x 965 um             no cells
+east region            420 x 965 um                ring, merge, write-back
+south strip            4140 x 70 um                stages, buses, clock trunk
+=====================  ==========================  ============================
+
+The two 256x32 SRAMs are 702.83 um wide, more than the east region, so they
+stand upright. The drop buffer is turned by 90 degrees and the rx buffer, the
+eastern one, by 270 degrees, so that both pin edges face one shared band of
+ring logic between them. With halos each takes 156.97 x 722.83 um, which leaves
+420 - 313.9 = 106 um for the band. About 120 um of rows above them hold the
+merge unit and the write-back registers at the north edge, and about 120 um
+below them hold the error intake and the exchange logic. The clock pins of both
+ports lie near the rx buffer's mid-height, so the ring pins on the east edge
+are placed at that height and reach the capture and output registers over the
+macro on Metal5, with matched routes for data and clock. The band also carries
+the vertical buses between the south strip and the write-back registers. The
+macros' supply pins, turned horizontal on Metal4, are joined to TopMetal1
+straps through stacked vias.
+
+The top's utilization is derived below.
+
+===========================  ===============================================
+Item                         Value
+===========================  ===============================================
+die                          4140 x 1035 um = 4,284,900 um2
+partitions                   4 x 873,325 = 3,493,300 um2
+256x32 SRAMs with halos      2 x 113,463 = 226,925 um2
+gaps without cells           3 x 20 x 965 = 57,900 um2
+placeable area               506,775 um2
+cells                        13,000 x 16 x 1.18 = 245,440 um2
+utilization                  48.4%
+===========================  ===============================================
+
+With the estimates the top comes to 48%, two points under its 50% target. The
+die is redrawn at 4:1 from the first synthesis, which settles the top's cell
+area. The buses of the south strip run far below one word per cycle (a symbol
+needs 19 commands against a 512-cycle pass), so their widths are chosen to fit
+the strip's tracks next to ``u_part3``, where every bus passes. The strip's
+70 um give about 160 tracks on each of Metal3 and Metal5 at their 0.42 um
+pitch.
+
+Pin access to the turned macros is checked at the first global and detailed
+route of the east region.
+
+7 Power
+=======
+
+Partitions use Metal1 rails, Metal5 straps across their SRAMs, whose supply
+pins stand upright on Metal4, and TopMetal1 straps, which are also their supply
+pins. The top adds TopMetal2 straps along the strip, connected to the
+partitions' TopMetal1, and its supply pins are the TopMetal2 strap ends at the
+east and west edges.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 1.5% and the top 1.5%. DC currents stay
+within the electromigration limits of the kit's LEF, as checked by the
+project's own script.
+
+Where either of two TopMetal2 lines is wider than 5 um and they run side by
+side for more than 50 um, they keep 5 um apart (the kit's rule TM2.bR). This
+holds for power straps and rings as well as for signals.
+
+8 Test
+======
+
+The design has full scan. Every register bank with a common enable is clocked
+through a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``, so
+every gated clock runs in shift. Chains never mix clock domains, so no lockup
+latch is needed. The chains are listed below, and the flow stitches them.
+
+=====  =========================  =========================================
+Chain  Domain                     Content
+=====  =========================  =========================================
+0      ``core_clk``               the four partitions in series, west to east
+1      ``core_clk``               top core logic
+2      ``ring_rx_clk``            ring receiver
+3      ``ring_tx_clk``            ring transmitter, drop buffer write side
+4      ``cfg_clk``                register port
+=====  =========================  =========================================
+
+The scan ports lie at the east end. In ``shift`` mode the reset synchronizers
+are bypassed, so scan controls every reset pin.
+
+9 Verification
+==============
+
+The top testbench is self-checking against the reference model and runs the
+cases below. Each is started with ``+test=NAME``.
+
+==================================  ==============================================
+Run                                 Checks
+==================================  ==============================================
+``workload``                        back-to-back sequences on four chips, prints
+                                    ``FIGURE sync_cycles`` (at most 520) and
+                                    ``FIGURE passthrough_clocks`` (at most 7)
+``resets_alone``                    each reset alone in mid-traffic, and an access
+                                    on every port in the first cycle after it
+``resets_min_length``               every reset at 80 ns, alone and together,
+                                    from a random state
+``reset_in_transfer``               each reset in each cycle of a transfer
+                                    between clocks
+``phase_sweep``                     rx to tx phase swept across the sampling edge
+``seq_boundary_late_token``         early symbol-0 report with a late token
+``core_reset_mid_sequence``         next sequence's gradients against the model
+``ring_reset_mid_packet``           each ring reset at every beat of a packet
+``register_writes_mid_sequence``    Walsh, step, commit and chip id writes in
+                                    mid-sequence and mid-exchange
+``token_recovery``                  lost, held and stale tokens, timeout and
+                                    ``token_new``
+==================================  ==============================================
+
+The ring protocol is model-checked in Murphi before its RTL is written, with
+a message model of the ring and a cycle model of the transmit pipeline.
+``make model`` runs both outside CI, and each counterexample they find becomes
+a bench run of its own.
