@@ -8,8 +8,10 @@ Picotee-VCT Design Review
 The architecture plan of Picotee-VCT was reviewed twice before design work,
 each time by working concrete cases through it. Rows R1 to R10 and the two
 risks come from the first review, and rows S1 to S6 from the second. Every
-finding was fixed in the plan. The table below gives
-each failing case, its severity, the fix and the test or run that covers it.
+finding was fixed in the plan, and the fixes of R3, S3 and S6 were then
+settled by the ring protocol model (Picotee-VCT Specification, section 5.5).
+The table below gives each failing case, its severity, the fix and the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +47,16 @@ each failing case, its severity, the fix and the test or run that covers it.
        gives two tokens, and blocks are sent and applied twice.
      - High
      - Token and packets carry the sequence number. A chip serves each
-       sequence once and passes a stale token. The master creates a token only
-       on a host command after the exchange timeout, and removes older tokens.
-     - Murphi message model, ``+test=token_recovery``,
-       ``+test=core_reset_mid_sequence``
+       sequence once, and receivers discard a repeated packet by its source,
+       sequence and index. The master accepts ``token_new`` only while it holds
+       no token and ``exchange_timeout`` is set, and removes every token other
+       than the one it passed last. A core reset of the master restarts its
+       exchange timer. The plan's exception for a token created after a reset
+       was dropped, because it gives two senders when the master is reset
+       while another chip holds the token.
+     - Murphi message model (counterexamples C2b, C3, C4),
+       ``+test=token_recovery``, ``+test=core_reset_mid_sequence``,
+       ``+test=seq_boundary_late_token``
    * - R4
      - A core reset during symbol 37 restarts the symbol count. Later reports
        are correlated with the wrong Walsh rows, and the chip's block is 2.4 s
@@ -148,9 +156,11 @@ each failing case, its severity, the fix and the test or run that covers it.
        the master could not number the next token.
      - High
      - Each report carries ``err_seq``, which is used for blocks, packets and
-       token checks. The master renumbers the returned token for the next
-       sequence.
-     - ``+test=token_recovery``, ``+test=seq_boundary_late_token``
+       token checks. The master takes back only the token it passed last,
+       recognized by its number, and holds it renumbered S + 1 until its own
+       sequence S + 1 ends. It discards any other token with ``stale_token``.
+     - Murphi message model, ``+test=token_recovery``,
+       ``+test=seq_boundary_late_token``
    * - S4
      - A core reset cleared the active Walsh set, so the next sequence was
        correlated against row 0 for every line and its gradients were wrong in
@@ -174,6 +184,11 @@ each failing case, its severity, the fix and the test or run that covers it.
        create a second token while a chip still legitimately held the first.
      - High
      - A non-master discards a token held beyond ``HOLD_LIMIT``. The master's
-       ``XCHG_TIMEOUT`` exceeds three times the hold limit plus one chip's
-       sending time, 3 x ``HOLD_LIMIT`` + 119 units of 1024 cycles.
-     - Murphi message model, ``+test=token_recovery``
+       ``XCHG_TIMEOUT`` must exceed 3 x (``HOLD_LIMIT`` + S) plus the token's
+       ring latency, S being one chip's sending time, or 3 x ``HOLD_LIMIT`` +
+       119 in units of 1024 cycles. The review's bound of one hold limit plus
+       one sending time is not sufficient, since the message model finds two
+       senders with it (counterexample C3). The reset values leave 905 units
+       to spare, and a ring reset cannot stretch S.
+     - Murphi message model (counterexample C3), ``+test=token_recovery``,
+       ``+test=core_reset_mid_sequence``

@@ -160,6 +160,41 @@ There is no handshake on the ring. While ``ring_tx_rst_n`` is asserted,
 ``ring_tx_frame`` and ``ring_tx_data`` are 0 and the forwarded clock runs. A
 beat leaves the chip at most 7 ring clocks after it arrived, pin to pin.
 
+4.1 Packet words
+----------------
+
+Inside the chip a packet is held as 32-bit words in the own packet FIFO and in
+the drop buffer. A data packet is a header word and eight payload words, and a
+token is a header word alone. The header word is laid out below.
+
+=======  ================  =====================================================
+Bits     Field             Content
+=======  ================  =====================================================
+31       type              0 data packet, 1 token
+30:29    source            chip id of the sender
+28:21    seq               sequence number, beat 1
+20:17    victim            victim of the source chip, beat 2 bits 7:4, 0 in a
+                           token
+16:13    column            column, beat 2 bits 3:0, 0 in a token
+12:11    destination       chip addressed, the downstream chip in a token
+10:0     zero              always 0
+=======  ================  =====================================================
+
+Payload word w, for w = 0 to 7, carries tones 2w and 2w + 1 as listed below.
+Its bytes are the packet's beats 3 + 4w to 6 + 4w in order from bit 0 up.
+
+=======  =====================================
+Bits     Content
+=======  =====================================
+7:0      real gradient of tone 2w
+15:8     imaginary gradient of tone 2w
+23:16    real gradient of tone 2w + 1
+31:24    imaginary gradient of tone 2w + 1
+=======  =====================================
+
+A partition word of tone group g (section 7.2) therefore gives payload word 2g
+from its low 32 bits and payload word 2g + 1 from its high 32 bits.
+
 5 Register port
 ===============
 
@@ -245,8 +280,7 @@ Bit     Command             Effect
 ======  ==================  ======================================================
 0       ``commit``          the shadow Walsh set and step become active at the
                             next symbol 0, ``commit_pending`` is set until then
-1       ``token_new``       the master creates a token, accepted only as stated
-                            in section 5.3 of the Picotee-VCT Specification
+1       ``token_new``       the master creates a token for its current sequence
 2       ``clear_status``    clears every sticky flag in ``STATUS``
 ======  ==================  ======================================================
 
@@ -255,8 +289,17 @@ beat is transferred at least one core cycle after the commit. A commit that
 meets that beat in the same cycle stays pending for the next symbol 0. The copy
 takes the shadow values as they were when the beat was transferred. ``active_set_valid`` is then
 set, and the new step applies to the sequence that this symbol 0 starts. A
-second commit before that symbol 0 has no further effect. A ``token_new`` that
-is not accepted is ignored without a flag.
+second commit before that symbol 0 has no further effect.
+
+``token_new`` is accepted only on the master, and only while it holds no token
+and ``exchange_timeout`` is set. It creates a token numbered with the
+``err_seq`` of the master's last accepted symbol-0 report, clears
+``exchange_timeout`` and forgets the token that the master passed last, so
+that token is removed as stale if it returns later. The new token then follows
+the rules of section 5.3 of the Picotee-VCT Specification. A ``token_new`` that is not accepted is ignored without a flag.
+Because a core reset of the master restarts its exchange timer, ``token_new``
+is accepted only ``XCHG_TIMEOUT`` after the release of that reset, at
+power-up too.
 
 6.3 STATUS
 ----------
@@ -270,9 +313,10 @@ Bit    Field                   Kind    Set when
 =====  ======================  ======  ===================================================
 0      ``commit_pending``      live    a commit waits for the next symbol 0
 1      ``active_set_valid``    live    a commit has taken effect since the core reset
-2      ``exchange_timeout``    live    master only, the token has not returned within
-                                       ``XCHG_TIMEOUT``, cleared when a token returns
-                                       or ``token_new`` is accepted
+2      ``exchange_timeout``    live    master only, the exchange timer reached
+                                       ``XCHG_TIMEOUT``. Cleared when a token returns,
+                                       when ``token_new`` is accepted, when the master
+                                       passes a token and by a core reset
 3      ``token_held``          live    this chip holds the token
 4      ``readout_pending``     live    blocks of a finished sequence wait to be read
 5      ``ring_in_reset``       live    either ring domain is in reset
@@ -283,7 +327,9 @@ Bit    Field                   Kind    Set when
 9      ``drop_overflow``       sticky  a received packet did not fit the drop buffer
 10     ``collision``           sticky  a forwarded beat cut an own packet short
 11     ``returned_packet``     sticky  an own packet came back around the ring
-12     ``stale_token``         sticky  a token was removed by the master
+12     ``stale_token``         sticky  a token was discarded because one was held or
+                                       being served, or by the master because it was
+                                       not the token it passed last
 13     ``merge_seq_mismatch``  sticky  a packet matched neither step of the merge unit
 =====  ======================  ======  ===================================================
 
@@ -413,6 +459,24 @@ readout command against a pass                 ignored by the partition, no read
 report against a pending readout               waits, ``err_ready`` stays low
 token against an own block not ready           non-master holds it up to ``HOLD_LIMIT``, then
                                                discards it (Specification section 5.3)
+second token while a token is held or served   the second token is discarded,
+                                               ``stale_token`` is set
+token for a newer sequence while a block       non-master abandons the block,
+waits for readout                              ``readout_pending`` falls, reports are taken
+                                               again and the token is passed at once. The
+                                               master applies its own arrival rules
+                                               (Specification section 5.3)
+token older than the current sequence while    passed at once, the block stays pending
+a block waits for readout
+duplicated data packet                         the repeat is discarded by the filter of its
+                                               source chip without a flag, so its
+                                               write-back beats appear once
+``token_new`` while a token is held            ignored
+``token_new`` while the exchange timer runs    ignored, no flag
+``token_new`` in the cycle a token arrives     a returned token is taken and ``token_new``
+at the master                                  is ignored. Any other token is discarded with
+                                               ``stale_token``, and ``token_new`` is accepted
+                                               when its conditions hold (section 6.2)
 two ring packets for one drop buffer           stored whole in arrival order. A packet that
                                                does not fit is discarded whole with
                                                ``drop_overflow``. Packets joined without an idle
@@ -420,7 +484,6 @@ two ring packets for one drop buffer           stored whole in arrival order. A 
                                                with ``rx_packet_error``
 own packet against a forwarded beat            the forwarded beat wins, the own packet is cut
                                                short, ``collision`` is set
-``token_new`` while a token is held            ignored
 ``RING_CTRL`` write while a ring domain runs   ignored, ``id_write_refused`` is set
 ``clear_status`` against a flag event          the flag stays set
 ``STATUS`` read against a flag event           order free, the read shows the old or new value

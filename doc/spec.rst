@@ -169,7 +169,8 @@ The step of a sequence is the active step at its symbol 0. ``vct_merge`` keeps
 the sequence number and step of the current and the previous sequence, because
 packets of sequence S can still arrive after symbol 0 of S + 1 has changed the
 active step. A packet whose sequence number matches neither is discarded and
-flagged.
+flagged, and a packet that repeats one already applied is discarded by a
+filter per source chip (section 5.3).
 
 Received packets wait in the drop buffer while the own block is merged. That
 takes 1024 cycles, in which at most 20 packets of 9 words arrive (one per
@@ -222,10 +223,19 @@ clocks leaves one clock of the 7-clock pass-through limit, and no stage can be
 added to this path. Because the read starts once and never waits again, the
 latency is fixed from the first read until the next reset of a ring domain.
 
-The rx buffer is read straight into the output register through the forward
-multiplexer only. Read data arrives 5.4 ns after the clock at the slow corner,
-which leaves about 4 ns of the 10 ns period for the multiplexer, the setup time
-and the 0.3 ns uncertainty.
+The cycle model of the transmit pipeline (section 5.5) confirms the count. From
+the capture edge to the output register edge it finds at most six
+``ring_tx_clk`` edges, five when the tx edge always sees the new pointer and
+six when it never does or falls in the sampling window. The same model with a
+bound of five fails. The seventh clock of the limit covers the pad delays and
+the phase between the two ring clocks.
+
+The read-to-output path is the rx buffer read, the forward multiplexer and the
+output register. A register at the SRAM data output, as used in the
+partitions, would add a seventh edge and leave no room for the pad delays.
+Read data arrives 5.4 ns after the clock at the slow corner, which leaves
+about 4 ns of the 10 ns period for the multiplexer, the setup time and the
+0.3 ns uncertainty.
 
 3 Clocking
 ==========
@@ -332,8 +342,9 @@ The effect of each reset alone is given below.
    ``err_ready`` and ``cfg_ack`` stay low during the reset. Afterwards the
    intake discards beats until one with ``err_first``, the running sequence is
    unservable, and sequences stay unservable until a commit has taken effect
-   at a symbol 0. Chip id and master bit survive, and forwarding on the ring
-   goes on.
+   at a symbol 0. On the master the exchange timer restarts from 0, so
+   ``token_new`` is accepted only after ``XCHG_TIMEOUT`` (section 5.3). Chip id
+   and master bit survive, and forwarding on the ring goes on.
 
 ``ring_rx_rst_n``
    Clears the capture flops, the drop decode and the write side of the rx
@@ -348,8 +359,9 @@ The effect of each reset alone is given below.
    packet FIFO. With them it clears the rx buffer's write side, the drop
    buffer's core side and the FIFO's core side. The transmitter sends idle
    beats and the forwarded clock keeps running. An own packet in the FIFO is
-   lost, and the exchange goes on with the next packet after the reset. The
-   receiver restarts as after its own reset.
+   lost. While the reset lasts, the exchange logic drops its own packets at
+   the ring's packet rate instead of waiting, so the chip's sending time does
+   not grow (section 5.3). The receiver restarts as after its own reset.
 
 ``cfg_rst_n``
    Clears the host side of the register port, so a transfer in flight is
@@ -371,7 +383,9 @@ the upstream chip's ``ring_tx_clk`` runs, also while that chip is in reset.
 
 At power-up the host releases ``cfg_rst_n`` and ``core_rst_n`` first, writes
 chip id and master bit while both ring resets are still asserted, and then
-releases the ring resets.
+releases the ring resets. The first token is created with ``token_new`` once
+the master shows ``exchange_timeout``, ``XCHG_TIMEOUT`` after the release of
+its core reset.
 
 5 Ring packets and token
 ========================
@@ -425,28 +439,101 @@ short (receivers discard it as too short) and a collision flag is set.
 5.3 Token protocol
 ------------------
 
-The token rules below are settled by the ring protocol model. Every chip keeps
-the number of the last sequence it served and serves each sequence at most
-once.
+One token circulates, and only the chip that holds it sends its own packets.
+The token and every data packet carry the 8-bit number of the sequence whose
+blocks they belong to. A chip's current sequence c is the ``err_seq`` of its
+last accepted symbol-0 report. Only two comparisons of sequence numbers are
+used, equality and "a is newer than b", which holds when (a - b) mod 256 lies
+between 1 and 127.
 
-* A chip that is not the master and receives token(S) holds it when S is its
-  current sequence, S is servable and its block is not ready. It holds the
-  token for at most ``HOLD_LIMIT`` and then discards it. When its block is
-  ready and S has not been served, it sends its three blocks and then passes
-  token(S). In every other case it passes token(S) at once.
-* The master creates a token only on the host's ``token_new`` command, which
-  is accepted only when the master holds no token and ``exchange_timeout`` is
-  set, or after a reset before the first token.
-* A token that returns to the master with the number of the sequence the
-  master last passed is renumbered to S + 1 and held until the master's own
-  sequence S + 1 ends. The master then serves it, if servable, and passes it.
-  Any other token arriving at the master is removed and flagged as stale.
-* The master sets ``exchange_timeout`` when the token has not returned within
-  ``XCHG_TIMEOUT`` after the master passed it.
-* After a core reset a chip cannot serve the running sequence and passes its
-  token on.
-* Chip id and master bit can be written only while both ring domains are in
-  reset.
+A chip serves token(X) when X equals c, sequence c has ended with its readout
+pending, and X is not the sequence that the chip served last. Serving sends
+the three foreign blocks, records X in ``last_served_seq``, clears the pending
+readout and then passes token(X). The rules below are the ones checked by the
+ring protocol model (section 5.5).
+
+A chip that is not the master applies the following rules when token(X)
+arrives.
+
+1. If it already holds a token or is sending, it discards token(X) and sets
+   ``stale_token``.
+2. Otherwise it holds token(X) and decides as follows, at once and again
+   whenever its sequence state changes.
+
+   * It serves when the serve condition holds.
+   * It waits while X equals c, c is still running and c is servable. The
+     hold timer counts only while the chip waits, not while it sends. When
+     the timer reaches ``HOLD_LIMIT``, the token is discarded and not passed.
+     Waiting ends early when c ends, and the chip then serves, or when c
+     becomes unservable, and the chip then passes.
+   * In every other case it passes token(X) at once. If a readout is pending
+     and X is newer than c, the chip first abandons that block, so
+     ``readout_pending`` falls and reports are taken again. The ring has moved
+     past c and no token will ask for that block again. A token older than c
+     is passed and the pending block is kept.
+
+The master applies the following rules when token(X) arrives.
+
+1. If it holds a token or is sending, it discards token(X) and sets
+   ``stale_token``.
+2. If the token it passed last is still out and X is that token's number, the
+   token has returned. The exchange timer stops and the master holds
+   token(X + 1).
+3. It discards any other token and sets ``stale_token``.
+
+While the master holds token(X), it waits without a limit as long as X is
+newer than c, or X equals c and c is still running. It serves when the serve
+condition holds and otherwise passes token(X) at once. Every pass records X as
+the outstanding token, restarts the exchange timer from 0 and clears
+``exchange_timeout``. When the timer reaches ``XCHG_TIMEOUT``,
+``exchange_timeout`` is set and the timer stops.
+
+The host recovers a lost token with ``token_new``. The command is accepted
+only when the master holds no token and ``exchange_timeout`` is set, and it is
+ignored otherwise. An accepted command creates token(c) at the master and
+clears ``exchange_timeout`` and the outstanding token, so a late return of the
+old token is discarded as stale. The master then applies its holding rules to
+token(c).
+
+A core reset clears the token state of its chip: the held token, a send in
+progress, the pending readout, the served sequence, and the merge unit's
+sequence window and duplicate filter. On the master it also clears the
+outstanding token and ``exchange_timeout``, and the exchange timer restarts
+from 0. After a core reset of the master, and at power-up, ``token_new`` is
+therefore accepted only once ``XCHG_TIMEOUT`` has passed. A reset master that
+created a token earlier could do so while another chip still holds the
+previous token, which gives two senders. Chip id and master bit are in the cfg
+domain and survive a core reset.
+
+A reset of either ring domain loses the beats in the chip's rx buffer and own
+packet FIFO, a queued token included, and the core state is kept. The token is
+then recovered by ``token_new``. While the transmit side is in reset, the
+exchange logic does not wait for the own packet FIFO. It drops its own packets
+at the ring's packet rate, one header per 52 core cycles, so a ring reset
+cannot stretch a chip's sending time beyond the figure used in section 5.4.
+
+A receiver checks every data packet before it is merged. The packet's
+sequence number must equal the current or the previous sequence of the merge
+unit, which selects the step (section 2.4), or the packet is discarded with
+``merge_seq_mismatch``. For each of the three other chips the merge unit keeps
+the sequence number and index (16 x victim + column) of the last packet it
+applied from that chip, 17 flops with the valid bit. A source sends its
+packets in index order, so a packet is a repeat and is discarded without a
+flag in the two cases below.
+
+* The stored packet belongs to the current sequence and the new one to the
+  previous sequence.
+* The stored packet has the same sequence number and an index equal to or
+  above the new one's.
+
+A packet that returns to its source is counted with ``returned_packet`` and
+not stored. The ring model reaches this case only through a corrupted header.
+
+The ring must consist of four chips. Every 2-bit chip id then names a chip, so
+a packet with a corrupted header is removed within one round by the chip named
+as its source or destination. On its way it can still cut short an own packet
+of the sending chip, which is a loss flagged as ``collision``. In a ring with
+fewer chips than ids such a packet could circulate without end.
 
 5.4 Exchange timing
 -------------------
@@ -460,15 +547,74 @@ the exchange logic and the own packet FIFO, which takes well under 1 us per
 hop. A full exchange with every chip ready takes about 4 x 284.2 us = 1.14 ms,
 against about 64 ms between sync symbols.
 
-The master's timeout must outlast three other chips that each hold the token
-for the whole hold limit and then send their blocks. In register units this is
+The master's timeout must outlast the three other chips, each of which may
+wait for the whole hold limit and then send its blocks. With S for one chip's
+sending time and L for the token's latency around the ring, the relation is
 
-   ``XCHG_TIMEOUT`` > 3 x ``HOLD_LIMIT`` + 119,
+   ``XCHG_TIMEOUT`` > 3 x (``HOLD_LIMIT`` + S) + L.
 
-where 119 units cover three sending times (117.7 units) and four token hops of
-at most 1 us each. The reset values, 4096 and 1024 units (29.7 ms and
-7.42 ms), meet it with 905 units, or 6.6 ms, to spare. The block does not check the relation, and the host keeps it when it
-writes either register.
+S is 39.2 units and L, four token hops of at most 1 us each, is under one
+unit, so in register units the relation reads ``XCHG_TIMEOUT`` >
+3 x ``HOLD_LIMIT`` + 119. The reset values, 4096 and 1024 units (29.7 ms and
+7.42 ms), give 4096 against 3191 and leave 905 units, or 6.6 ms, to spare.
+The factor 3 is needed. With ``XCHG_TIMEOUT`` just above ``HOLD_LIMIT`` + S
+the ring model finds two senders after a core reset of the master
+(counterexample C3 in section 9.1). The block does not check the relation, and
+the host keeps it when it writes either register.
+
+5.5 Protocol models
+-------------------
+
+The token protocol and the transmit pipeline were model-checked in Murphi
+before their RTL was written. The message model ``ring_message`` covers the
+token, the data packets and their receivers on the ring, with lost,
+duplicated and corrupted packets and tokens and resets of one domain. A
+message that a state does not expect is an error. The cycle model
+``tx_router`` covers the path from the capture flops through the rx buffer and
+its pointer synchronizer to the output register, with a synchronizer sample
+that may settle to the old pointer. The checks, state counts and run times are
+listed below.
+
+================  ======================================  =========  ========
+Model             Checks                                  States     Time
+================  ======================================  =========  ========
+``ring_message``  one sender at a time, no forwarded      4,812,481  51-66 s
+                  packet into a sending chip, each
+                  packet applied once with its own step,
+                  the token returns to the master, every
+                  chip reaches the last sequence
+``tx_router``     no entry read before it is written,     1,445,998  2-3 s
+                  none skipped or repeated, no gap once
+                  reading started, no forwarded packet
+                  split or merged, no overrun, occupancy
+                  error only on a real fault,
+                  pass-through bound
+================  ======================================  =========  ========
+
+The message model has three chips with chip 0 as master, one packet per block,
+sequences 0 and 1, a hold limit of one tick, a timeout of 7 ticks, links four
+messages deep and at most two faults per run. The cycle model has an rx
+buffer of 8 entries, packets of 2 beats and serial numbers modulo 16. Times
+are for 8 verifier threads. Deadlock detection is off, because a bounded run
+ends in a quiet state, and progress is checked by the two liveness properties
+instead.
+
+Both models were cut down to stay under five minutes. The message model
+leaves out the fourth chip, blocks of more than one packet (order within a
+block is checked only through the duplicate filter), the 8-bit wrap of
+sequence numbers (a token would have to outlive 128 sequences, which the
+exchange timeout rules out), more than two faults per run, more than one duplicate in
+flight, duplicated tokens that are not back to back, corrupted packets whose
+parity still checks, the capacities of the own packet FIFO and the drop
+buffer, register writes during operation and the length of a core reset. Its
+time is abstract, one tick per packet, with a sequence lasting at least one
+tick. The cycle model leaves out the Gray code itself (a sample returns the
+old or the new pointer), ring resets in mid-packet, the drop path, frequency
+offsets beyond a single lost rx edge and the full depth of 256 entries.
+
+``make model`` builds and runs both models outside CI. A run fails on any
+error, on a run time over 300 s, or when rumur does not report "No error
+found".
 
 6 Floorplan
 ===========
@@ -615,7 +761,9 @@ are bypassed, so scan controls every reset pin.
 ==============
 
 The top testbench is self-checking against the reference model and runs the
-cases below. Each is started with ``+test=NAME``.
+cases below. Each is started with ``+test=NAME``. The ring model of the
+testbench plays the three other chips and flags an own packet of the chip
+while another chip holds the token.
 
 ==================================  ==============================================
 Run                                 Checks
@@ -630,16 +778,60 @@ Run                                 Checks
 ``reset_in_transfer``               each reset in each cycle of a transfer
                                     between clocks
 ``phase_sweep``                     rx to tx phase swept across the sampling edge
-``seq_boundary_late_token``         early symbol-0 report with a late token
-``core_reset_mid_sequence``         next sequence's gradients against the model
+``seq_boundary_late_token``         early symbol-0 report with a late token,
+                                    repeated data packets on both sides of the
+                                    sequence boundary
+``core_reset_mid_sequence``         next sequence's gradients against the model,
+                                    core reset of the master and of a chip that
+                                    has passed the token
 ``ring_reset_mid_packet``           each ring reset at every beat of a packet
 ``register_writes_mid_sequence``    Walsh, step, commit and chip id writes in
                                     mid-sequence and mid-exchange
-``token_recovery``                  lost, held and stale tokens, timeout and
-                                    ``token_new``
+``token_recovery``                  lost, held, repeated and stale tokens, a
+                                    newer token against a pending block, timeout
+                                    and ``token_new``
 ==================================  ==============================================
 
-The ring protocol is model-checked in Murphi before its RTL is written, with
-a message model of the ring and a cycle model of the transmit pipeline.
-``make model`` runs both outside CI, and each counterexample they find becomes
-a bench run of its own.
+9.1 Model counterexamples
+-------------------------
+
+Each counterexample of the protocol models (section 5.5) is checked by the
+bench runs listed below. C3, C4, C5, C7 and C8 come from rules that were
+weakened on purpose to see each model fail, and ``make model`` was also seen
+to fail on such copies.
+
+====  ===========================================  ================================
+Id    Failing case                                 Run
+====  ===========================================  ================================
+C1    a header corrupted to an id that no chip     ``ring_reset_mid_packet``,
+      has circulates and cuts the master's own     ``workload``. Damaged packets
+      packet                                       are removed within one round
+                                                   of four chips, and a cut own
+                                                   packet is flagged only as
+                                                   ``collision``
+C2    a repeated token reaches a lagging chip      ``token_recovery``. A back-to-
+      after that chip passed the first copy and    back repeat is passed on or
+      finished the sequence, giving two senders    discarded with ``stale_token``
+C2b   as C2 with a per-sequence record of          ``core_reset_mid_sequence``. The
+      handled tokens, which a core reset clears    chip passes the repeat, since
+                                                   its sequence is unservable
+C3    ``XCHG_TIMEOUT`` of ``HOLD_LIMIT`` + S + 1   ``core_reset_mid_sequence``,
+      and a core reset of the master give two      ``token_recovery``, with the
+      senders after ``token_new``                  C3 sequence at the reset values
+C4    a data packet repeated by the ring is        ``seq_boundary_late_token``
+      applied twice without the index rule
+C5    without the abandon rule a block passed by   ``token_recovery``
+      a newer token stays pending and the
+      reports stall for good
+C6    a token circles in zero time                 none, a fault of the model only
+C7    a reader that compares the pointer every     ``phase_sweep``. No idle beat
+      clock stalls in the sampling window and      appears inside a forwarded
+      puts an idle beat inside a packet            packet at any phase
+C8    an occupancy check on any change fires in    ``phase_sweep``.
+      the sampling window without a fault          ``rx_occupancy_error`` stays
+                                                   clear at every phase
+====  ===========================================  ================================
+
+The C3 case with register values that break the relation of section 5.4 is a
+misuse of the registers and is not run. The bench runs the same sequence with
+the reset values and expects one sender throughout.

@@ -27,7 +27,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # The verifier exits nonzero on any error. A run past the timeout also fails,
 # and the summary line must be present.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.verifier
-	timeout $(MODEL_TIMEOUT) ./$< > $@.partial 2>&1 || { tail -n 40 $@.partial; exit 1; }
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.partial 2>&1 || { tail -n 40 $@.partial; exit 1; }
 	grep -q "No error found" $@.partial
 	mv $@.partial $@
 	grep "states," $@
