@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk  ORFS settings of the vct_part partition
+# ============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_FLOW    := $(PROJECT_ROOT)/flow/vct_part
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_1P      := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = vct_part
+export DESIGN_NICKNAME = vct_part
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                         vct_sync.v \
+                         vct_reset_sync.v \
+                         vct_clock_gate.v \
+                         vct_sram_256x64.v \
+                         vct_part_lane.v \
+                         vct_part_bank.v \
+                         vct_part_ctrl.v \
+                         vct_part.v)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/vct_part.sdc
+
+# ----------------------------------------------------------------------------
+# Corners and macros
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(SRAM_1P).gds
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Hierarchy keeps module names in the paths and the SRAM instance names
+export SYNTH_HIERARCHICAL    = 1
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7076
+export REMOVE_ABC_BUFFERS    = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core from the first synthesis at 53% (flow_runs, partition sizing)
+export DIE_AREA  = 0 0 904.32 725.76
+export CORE_AREA = 4.8 3.78 899.52 721.98
+
+export MAKE_TRACKS        = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL      = $(COMMON_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO   = 10 10
+export TAPCELL_TCL        = $(COMMON_FLOW)/rows.tcl
+export PDN_TCL            = $(PART_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW)/place.tcl
+export POST_RESIZE_TCL        = $(PART_FLOW)/repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PART_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+export NUM_CORES          = 4
+export SKIP_REPORT_METRICS = 0
