@@ -49,6 +49,7 @@ module vct_regs (
   input  wire [5:0]   seq_last_symbol,
   input  wire         seq_servable,
   input  wire [7:0]   seq_last_served,
+  output wire         ring_tx_in_reset,
 
   // Merge
   input  wire         merge_seq_mismatch,
@@ -416,6 +417,8 @@ module vct_regs (
   end
 
   wire ring_in_reset = ~(&ring_running_core);
+
+  assign ring_tx_in_reset = ~ring_running_core[1];
 
   wire [31:0] status_value = {18'd0, merge_mismatch_sticky, stale_token_sticky, ring_sticky, refused_synced, ring_in_reset, readout_pending, token_held, exchange_timeout, active_set_valid, commit_pending};
 
