@@ -78,15 +78,13 @@ OP_WAIT_WB = 0x09
 OP_WAIT_OWN = 0x0A
 OWN_TOKENS = 0
 OWN_PACKETS = 1
-OWN_FORWARDED = 2
+OWN_MATCHED = 3
 OP_WAIT_RING = 0x0B
 OP_SIGNAL = 0x0C
 OP_SET_PHASE = 0x0D
 OP_CHECK_WB = 0x0E
 OP_CHECK_TX = 0x0F
 OP_POLL = 0x10
-OP_CHECK_READY = 0x11
-OP_WAIT_READY = 0x12
 OP_CHECK_QUIET = 0x13
 QUIET_WRITEBACK = 0
 QUIET_OWN = 1
@@ -132,6 +130,8 @@ RING_RESET_RX = 0x07
 RING_RESET_TX = 0x08
 RING_WAIT_OWN = 0x09
 RING_LOSE = 0x0A
+RING_COLLIDE = 0x0B
+RING_WAIT_MATCHED = 0x0C
 
 # own packet expectation flags
 TX_FIRST = 1 << 0
@@ -463,6 +463,7 @@ class Scenario:
         self.plan = error_plan(self.rng)
         self.ring_marker = 0
         self.main_marker = 0
+        self.next_index = {}
 
     # control script
 
@@ -588,6 +589,13 @@ class Scenario:
                 index += 1
         return self.own_total
 
+    def wait_own_expected(self):
+        """Until every own packet expected so far has been matched."""
+        self.op(OP_WAIT_OWN, OWN_MATCHED, self.own_total)
+
+    def ring_wait_own_expected(self):
+        self.ring_op(RING_WAIT_MATCHED, self.own_total)
+
     def expect_own_token(self, seq, optional=False):
         return self.expect_own(token_packet(self.chip.chip_id, (self.chip.chip_id + 1) % CHIPS, seq), optional)
 
@@ -605,6 +613,18 @@ class Scenario:
             assert step is not None
             self.expect_wb(packet_writeback(source, victim, column, gradients, step), group, optional)
         return packet
+
+    def packet_to_us(self, source, seq, group=0, optional=False, expect=True):
+        """Next packet of one source and sequence, in sending order.
+
+        Receivers drop a packet whose index does not follow the last one
+        applied from the same source and sequence, so every packet that
+        this bench sends to the chip takes the next index."""
+        index = self.next_index.get((source, seq), 0)
+        assert index < PACKETS_PER_BLOCK
+        self.next_index[(source, seq)] = index + 1
+        return self.foreign_packet(source, seq, index // 16, index % 16, self.random_gradients(),
+                                   group, expect, optional)
 
     def random_gradients(self, wide=True):
         limit = 127 if wide else 64
@@ -730,6 +750,9 @@ def send_block_to_us(run, source, seq, block, group=0, count=None):
         for k in range(LOCAL_LINES):
             if count is not None and packets >= count:
                 return
+            index = run.next_index.get((source, seq), 0)
+            assert index == 16 * v + k
+            run.next_index[(source, seq)] = index + 1
             run.ring_packet(run.foreign_packet(source, seq, v, k, block[v][k], group))
             packets += 1
 
@@ -759,8 +782,7 @@ def mixed_traffic(run, seq, count, to_us=True, tokens=(), group=0):
         run.ring_packet(run.through_packet())
         if to_us:
             source = run.rng.choice([c for c in range(CHIPS) if c != run.chip.chip_id])
-            run.ring_packet(run.foreign_packet(source, seq, run.rng.randrange(16), run.rng.randrange(16),
-                                             run.random_gradients(), group))
+            run.ring_packet(run.packet_to_us(source, seq, group))
         if tokens:
             token_seq = tokens.pop(0)
             run.ring_packet(token_to_us(run, token_seq))
@@ -788,7 +810,7 @@ def run_workload():
     seq = 0x5A
 
     # pilot sequence, back to back
-    run.op(OP_MEASURE, 1)
+    run.op(OP_MEASURE, MEASURE_SYNC_START)
     total, ended = sequence_reports(run, seq, range(SYMBOLS))
     assert ended
     run.release_reports(total)
@@ -801,7 +823,7 @@ def run_workload():
     next_total, _ = run.new_report(0, seq + 1)
     run.release_reports(1)
     run.wait_reports(total)
-    run.op(OP_MEASURE, 2)
+    run.op(OP_MEASURE, MEASURE_SYNC_STOP)
 
     # the other chips serve once our own block is being written back
     run.op(OP_WAIT_WB, 0, 1)
@@ -882,6 +904,17 @@ def run_seq_boundary_late_token():
     send_block_to_us(run, (chip_id + 2) % CHIPS, seq + 1, block, count=8)
     stale = data_packet((chip_id + 3) % CHIPS, chip_id, seq - 1, 3, 4, run.random_gradients())
     run.ring_packet(stale)
+
+    # a repeated packet is applied once (C4), and an older sequence after a
+    # newer one from the same source is dropped
+    repeated = run.packet_to_us((chip_id + 2) % CHIPS, seq + 1)
+    run.ring_packet(repeated)
+    run.ring_packet(repeated)
+    run.ring_packet(run.packet_to_us((chip_id + 2) % CHIPS, seq, expect=False))
+    repeated = run.packet_to_us((chip_id + 3) % CHIPS, seq)
+    run.ring_packet(repeated)
+    run.ring_packet(repeated, gap=30)
+    run.ring_packet(run.packet_to_us((chip_id + 3) % CHIPS, seq))
     run.ring_idle(200)
     done = run.ring_mark()
 
@@ -925,6 +958,7 @@ def run_core_reset_mid_sequence():
     run.op(OP_RESET_RELEASE, RESET_CORE)
     run.read(REG_STATUS, 0)
     run.wait_reports(cut_total + 1)
+    run.wait_clocks(DOMAIN_CORE, 60)
     run.read(REG_SEQ_STATE, 0, mask=0x00010000)
 
     # new Walsh set and step, committed for the next sequence
@@ -933,13 +967,17 @@ def run_core_reset_mid_sequence():
     configure(run, walsh, new_step)
     run.read(REG_STATUS, STATUS_COMMIT_PENDING)
 
-    # token of the broken sequence passes at once
+    # token of the broken sequence passes at once, and so does a repeat (C2b)
     run.ring_op(RING_WAIT_REPORTS, cut_total + 12)
     run.ring_packet(token_to_us(run, seq))
     run.expect_own_token(seq)
-    run.op(OP_WAIT_OWN, OWN_TOKENS, 1)
+    run.ring_idle(400)
+    run.ring_packet(token_to_us(run, seq))
+    run.expect_own_token(seq)
+    run.op(OP_WAIT_OWN, OWN_TOKENS, 2)
     run.wait_reports(rest_total)
     run.read(REG_STATUS, STATUS_COMMIT_PENDING)
+    run.op(OP_CHECK_QUIET, QUIET_WRITEBACK, 1500)
 
     # next sequence, servable, checked through its blocks
     next_seq = seq + 1
@@ -960,13 +998,42 @@ def run_core_reset_mid_sequence():
     for source in (c for c in range(CHIPS) if c != chip_id):
         send_block_to_us(run, source, next_seq, random_block(run.rng, wide=True), count=32)
     run.ring_packet(token_to_us(run, next_seq))
-    run.ring_op(RING_WAIT_TOKENS, 2)
+    run.ring_op(RING_WAIT_TOKENS, 3)
 
-    run.op(OP_WAIT_OWN, OWN_TOKENS, 2)
+    run.op(OP_WAIT_OWN, OWN_TOKENS, 3)
     run.op(OP_WAIT_WB, 0, 1024 + 3 * 32 * 4)
     run.wait_clocks(DOMAIN_CORE, 200)
     run.read(REG_SEQ_STATE, run.chip.seq_state())
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+
+    # core reset of a chip that has passed the token: a repeat passes at once
+    run.op(OP_RESET_ASSERT, RESET_CORE)
+    run.wait_ns(100)
+    run.op(OP_RESET_RELEASE, RESET_CORE)
+    run.chip.core_reset()
+    repeat = run.signal()
+    run.ring_wait_main(repeat)
+    run.ring_packet(token_to_us(run, next_seq))
+    run.expect_own_token(next_seq)
+    run.op(OP_WAIT_OWN, OWN_TOKENS, 4)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 2000)
+
+    # core reset of the master: token_new waits for the exchange timeout (C3)
+    run.op(OP_RESET_ASSERT, RESET_RX | RESET_TX | RESET_CORE)
+    run.wait_ns(100)
+    run.op(OP_RESET_RELEASE, RESET_CORE)
+    run.chip.core_reset()
+    run.wait_clocks(DOMAIN_CFG, 8)
+    run.write(REG_RING_CTRL, chip_id | 4)
+    run.set_id(chip_id, 1)
+    run.op(OP_RESET_RELEASE, RESET_RX | RESET_TX)
+    run.wait_clocks(DOMAIN_TX, 30)
+    total, _ = run.new_report(0, next_seq + 1)
+    run.release_reports(1)
+    run.wait_reports(total)
+    run.write(REG_CTRL, CTRL_TOKEN_NEW)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 3000)
+    run.read(REG_STATUS, 0, mask=STATUS_TOKEN_HELD | STATUS_EXCHANGE_TIMEOUT | STATUS_STALE_TOKEN)
     finish(run)
     return run
 
@@ -1033,9 +1100,9 @@ def run_register_writes_mid_sequence():
     run.ring_packet(run.through_packet(source=3, dest=2))
     run.ring_packet(run.through_packet(source=1, dest=2))
 
-    # the sequence's blocks use the first set only
+    # the sequence's blocks use the first set only; one is cut by a forwarded packet
     run.expect_own_block_writeback(seq)
-    run.expect_own_blocks(seq)
+    run.expect_own_blocks(seq, optional_ranges=[(500, 502)])
     run.expect_own_token(seq)
     run.chip.last_served = seq
 
@@ -1047,6 +1114,10 @@ def run_register_writes_mid_sequence():
     run.ring_packet(token_to_us(run, seq))
     run.ring_op(RING_WAIT_OWN, 300)
     during = run.ring_mark()
+    run.ring_op(RING_WAIT_OWN, 500)
+    run.ring_idle(3)
+    run.ring_op(RING_COLLIDE)
+    run.ring_packet(run.through_packet())
     run.wait_ring(during)
     third_step = 0xA6
     third_word = walsh_word(random_walsh(run.rng), 4)
@@ -1066,7 +1137,7 @@ def run_register_writes_mid_sequence():
     run.read(REG_STEP_ACTIVE, third_step)
     run.read(REG_WALSH_ACTIVE + 4, third_word)
     run.read(REG_WALSH_ACTIVE + 5, walsh_word(second, 5))
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_ID_WRITE_REFUSED)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_ID_WRITE_REFUSED | STATUS_COLLISION)
 
     # packets of both sequences keep their own step
     run.ring_op(RING_WAIT_REPORTS, next_total)
@@ -1078,7 +1149,8 @@ def run_register_writes_mid_sequence():
     done = run.ring_mark()
     run.wait_ring(done)
     run.wait_clocks(DOMAIN_CORE, 300)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_ID_WRITE_REFUSED | STATUS_MERGE_SEQ_MISMATCH)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_ID_WRITE_REFUSED | STATUS_MERGE_SEQ_MISMATCH |
+             STATUS_COLLISION)
     finish(run)
     return run
 
@@ -1092,6 +1164,7 @@ def reset_event(run, domains, length_ns=None, lose_first=False, in_flight_token=
     first ring cycle after the release."""
     before = run.signal()
     run.ring_wait_main(before)
+    run.ring_idle(80)
     if in_flight_token is not None:
         run.ring_packet(token_to_us(run, in_flight_token))
         run.expect_own_token(in_flight_token, optional=True)
@@ -1182,6 +1255,7 @@ def run_resets_alone():
     run.ring_packet(run.through_packet())
     after_core = run.ring_mark()
     run.wait_reports(symbol_zero_total)
+    run.wait_clocks(DOMAIN_CORE, 60)
     run.read(REG_SEQ_STATE, run.chip.seq_state())
     run.read(REG_STATUS, 0)
     run.wait_ring(after_core)
@@ -1221,6 +1295,12 @@ def run_resets_alone():
     run.set_id(0, 0)
     run.op(OP_RESET_RELEASE, RESET_RX | RESET_TX)
     run.wait_clocks(DOMAIN_TX, 30)
+
+    # packets of the sequence before the change are not sent again
+    seq = seq + 1
+    total, _ = sequence_reports(run, seq, range(1), gaps=gaps)
+    run.release_reports(1)
+    run.wait_reports(total)
     run.op(OP_CFG_START, 0x100 | REG_STEP, 0x66)
     run.wait_clocks(DOMAIN_CFG, 2)
     settled = reset_event(run, RESET_CFG)
@@ -1406,6 +1486,7 @@ def run_reset_in_transfer():
         total, _ = run.new_report(10 + b, 0x56 + b, gaps=[1] * 8)
         run.release_reports(1)
         run.wait_reports(total)
+        run.wait_clocks(DOMAIN_CORE, 60)
         run.read(REG_SEQ_STATE, run.chip.seq_state(), mask=0x3FFF)
 
     # window for packets to this chip
@@ -1438,7 +1519,7 @@ def run_reset_in_transfer():
         for k in range(40):
             go = run.signal()
             run.ring_wait_main(go)
-            packet = run.foreign_packet(3, seq, 5, 9, run.random_gradients(), group=packet_set, optional=True)
+            packet = run.packet_to_us(3, seq, group=packet_set, optional=True)
             packet_set += 1
             for beat in packet:
                 run.ring_op(RING_BEAT, beat)
@@ -1518,8 +1599,7 @@ def run_phase_sweep():
             run.ring_packet(run.through_packet())
             if i % 8 == 3:
                 source = run.rng.choice([c for c in range(CHIPS) if c != chip_id])
-                run.ring_packet(run.foreign_packet(source, seq, run.rng.randrange(16), run.rng.randrange(16),
-                                                 run.random_gradients()))
+                run.ring_packet(run.packet_to_us(source, seq))
                 token = pool.pop()
                 run.ring_packet(token_to_us(run, token))
                 run.expect_own_token(token)
@@ -1566,36 +1646,44 @@ def run_ring_reset_mid_packet():
             run.ring_op(RING_BEAT, beat)
         run.ring_idle(30)
 
+    # the packet after each hit has left the chip before the next reset
     for reset_op in (RING_RESET_RX, RING_RESET_TX):
         for position in range(DATA_PACKET_BEATS):
             hit(run.through_packet(), reset_op, position)
-            run.ring_packet(run.through_packet(), gap=4)
+            run.ring_packet(run.through_packet(), gap=20)
         for position in range(DATA_PACKET_BEATS):
-            lost = data_packet(run.rng.choice(others), chip_id, seq, 2, 7, run.random_gradients())
-            hit(lost, reset_op, position)
-            source = run.rng.choice(others)
-            run.ring_packet(run.foreign_packet(source, seq, 2, 7, run.random_gradients()), gap=4)
+            hit(run.packet_to_us(run.rng.choice(others), seq, expect=False), reset_op, position)
+            run.ring_packet(run.packet_to_us(run.rng.choice(others), seq), gap=40)
         for position in range(TOKEN_BEATS):
             hit(token_to_us(run, pool.pop()), reset_op, position)
             token = pool.pop()
-            run.ring_packet(token_to_us(run, token), gap=4)
+            run.ring_packet(token_to_us(run, token), gap=80)
             run.expect_own_token(token)
 
     # short packets with good parity, joined packets, bad parity
     for length in range(2, DATA_PACKET_BEATS):
-        good = data_packet(run.rng.choice(others), chip_id, seq, 4, 4, run.random_gradients())
+        good = run.packet_to_us(run.rng.choice(others), seq, expect=False)
         run.ring_packet(with_parity(good[:length - 1]), gap=3)
-        run.ring_packet(run.foreign_packet(run.rng.choice(others), seq, 4, 4, run.random_gradients()), gap=3)
-    first = data_packet(others[0], chip_id, seq, 6, 6, run.random_gradients())
-    second = data_packet(others[1], chip_id, seq, 6, 6, run.random_gradients())
+        run.ring_packet(run.packet_to_us(run.rng.choice(others), seq), gap=3)
+    first = run.packet_to_us(others[0], seq, expect=False)
+    second = run.packet_to_us(others[1], seq, expect=False)
     run.ring_packet(first + second, gap=3)
-    bad = data_packet(others[2], chip_id, seq, 6, 6, run.random_gradients())
+    bad = run.packet_to_us(others[2], seq, expect=False)
     bad[-1] ^= 0x10
     run.ring_packet(bad, gap=3)
     token = token_to_us(run, pool.pop())
     run.ring_packet(with_parity(token[:1]), gap=3)
     run.ring_packet(token[:2] + [0x5A] + [token[2] ^ 0x5A], gap=3)
-    run.ring_packet(run.foreign_packet(others[1], seq, 6, 6, run.random_gradients()), gap=3)
+    run.ring_packet(run.packet_to_us(others[1], seq), gap=3)
+
+    # damaged packet of other chips: passed on unchanged, removed further on (C1)
+    damaged = run.through_packet()
+    damaged[20] ^= 0x44
+    run.ring_packet(damaged, gap=3)
+
+    # own packet back at its source: dropped and flagged, never forwarded
+    run.ring_packet(data_packet(chip_id, others[0], seq, 1, 2, run.random_gradients()), gap=3)
+    run.ring_packet(run.packet_to_us(others[2], seq), gap=3)
     token = pool.pop()
     run.ring_packet(token_to_us(run, token), gap=3)
     run.expect_own_token(token)
@@ -1604,17 +1692,18 @@ def run_ring_reset_mid_packet():
 
     run.wait_ring(done)
     run.wait_clocks(DOMAIN_CORE, 200)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_RX_PACKET_ERROR)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_RX_PACKET_ERROR | STATUS_RETURNED_PACKET)
     finish(run)
     return run
 
 
 def run_token_recovery():
-    """Held, discarded, stale and lost tokens, timeout and token_new (R3, S3, S6)."""
+    """Held, discarded, stale, abandoned and lost tokens, timeout and token_new (R3, S3, S6)."""
     run = Scenario("token_recovery", 1010)
     chip_id = 1
     step = 0x6B
-    power_up(run, chip_id, 0, step, hold_limit=1, watchdog_us=1500)
+    walsh = power_up(run, chip_id, 0, step, hold_limit=1, watchdog_us=2500)
+    held_mask = STATUS_TOKEN_HELD | STATUS_EXCHANGE_TIMEOUT | STATUS_STALE_TOKEN | STATUS_READOUT_PENDING
     seq = 0x44
     total, ended = sequence_reports(run, seq, range(SYMBOLS))
     assert ended
@@ -1629,49 +1718,93 @@ def run_token_recovery():
     held = run.ring_mark()
     run.wait_ring(held)
     run.wait_ns(1000)
-    run.read(REG_STATUS, STATUS_TOKEN_HELD, mask=STATUS_TOKEN_HELD)
+    run.read(REG_STATUS, STATUS_TOKEN_HELD, mask=held_mask)
     run.wait_ns(7000)
     run.op(OP_SET_TIMEOUT, 0, 20000)
-    run.poll(REG_STATUS, 0, mask=STATUS_TOKEN_HELD)
+    run.poll(REG_STATUS, 0, mask=held_mask)
     run.op(OP_SET_TIMEOUT, 0, 3000000)
 
-    # a second copy near the end is held until the block is ready, then served
+    # a second copy near the end is held until the block is ready; a third
+    # one arriving meanwhile is discarded
     run.wait_reports(58)
     run.write(REG_HOLD_LIMIT, 16)
     retry = run.signal()
     run.ring_wait_main(retry)
     run.ring_packet(token_to_us(run, seq))
+    run.ring_idle(100)
+    run.ring_packet(token_to_us(run, seq))
     held = run.ring_mark()
     run.wait_ring(held)
-    run.wait_ns(500)
-    run.read(REG_STATUS, STATUS_TOKEN_HELD, mask=STATUS_TOKEN_HELD | STATUS_READOUT_PENDING)
+    run.wait_ns(200)
+    run.read(REG_STATUS, STATUS_TOKEN_HELD | STATUS_STALE_TOKEN, mask=held_mask)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
     run.expect_own_block_writeback(seq)
 
-    # receive reset while sending: no effect; transmit reset: a packet or two
-    # lost and sending goes on; core reset: the rest and the token are lost
+    # while sending: a receive reset changes nothing, a transmit reset loses a
+    # packet or two and sending goes on, a core reset loses the rest and the token
     first_own = run.own_total
-    run.expect_own_blocks(seq, optional_ranges=[(400, 404), (699, 768)])
-    run.ring_op(RING_WAIT_OWN, 200)
+    run.expect_own_blocks(seq, optional_ranges=[(200, 204), (299, 768)])
+    run.ring_op(RING_WAIT_OWN, 100)
     run.ring_op(RING_RESET_RX, 8)
-    run.ring_op(RING_WAIT_OWN, 400)
+    run.ring_op(RING_WAIT_OWN, 200)
     run.ring_op(RING_RESET_TX, 8)
-    run.op(OP_WAIT_OWN, OWN_PACKETS, 700)
+    run.op(OP_WAIT_OWN, OWN_PACKETS, 300)
     run.op(OP_RESET_ASSERT, RESET_CORE)
     run.wait_ns(100)
     run.op(OP_RESET_RELEASE, RESET_CORE)
     run.chip.core_reset()
     run.op(OP_CHECK_QUIET, QUIET_OWN, 3000)
     run.read(REG_STATUS, 0)
-    run.op(OP_CHECK_TX, 0, first_own + 699)
+    run.op(OP_CHECK_TX, 0, first_own + 299)
 
     # after the core reset the sequence's token passes at once, and so does an old one
     passed = run.signal()
     run.ring_wait_main(passed)
-    run.ring_packet(token_to_us(run, seq), gap=20)
+    run.ring_packet(token_to_us(run, seq), gap=1)
     run.expect_own_token(seq)
+    run.ring_packet(token_to_us(run, seq), gap=200)
+    run.expect_own_token(seq, optional=True)
     run.ring_packet(token_to_us(run, seq - 1), gap=20)
     run.expect_own_token(seq - 1)
-    run.op(OP_WAIT_OWN, OWN_TOKENS, 2)
+    run.wait_own_expected()
+
+    # a newer token abandons a ready block that nobody will ask for (C5)
+    configure(run, walsh, step)
+    second = seq + 1
+    second_total, ended = sequence_reports(run, second, range(SYMBOLS))
+    assert ended
+    run.release_reports(second_total - total)
+    run.expect_own_block_writeback(second)
+    run.wait_reports(second_total)
+    run.op(OP_WAIT_WB, 0, 2048)
+    run.set_mask(~STATUS_STALE_TOKEN & 0xFFFFFFFF)
+    run.op(OP_CFG_READ, REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    newer = run.signal()
+    run.ring_wait_main(newer)
+    run.ring_packet(token_to_us(run, second + 1), gap=20)
+    run.expect_own_token(second + 1)
+    run.wait_own_expected()
+    run.poll(REG_STATUS, STATUS_ACTIVE_SET_VALID, mask=held_mask | STATUS_ACTIVE_SET_VALID)
+    third = second + 1
+    third_total, _ = run.new_report(0, third)
+    run.release_reports(1)
+    run.wait_reports(third_total)
+
+    # held while the running sequence is servable, passed once it is not
+    waiting = run.signal()
+    run.ring_wait_main(waiting)
+    run.ring_packet(token_to_us(run, third), gap=20)
+    held = run.ring_mark()
+    run.wait_ring(held)
+    run.wait_ns(300)
+    run.read(REG_STATUS, STATUS_TOKEN_HELD, mask=held_mask)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
+    third_total, _ = run.new_report(5, third)
+    run.release_reports(1)
+    run.expect_own_token(third)
+    run.wait_own_expected()
+    run.read(REG_STATUS, 0, mask=held_mask)
     run.op(OP_CHECK_TX, 0, run.own_total)
     run.op(OP_CHECK_WB, 0, 255)
     run.op(OP_CHECK_FORWARD)
@@ -1687,16 +1820,22 @@ def run_token_recovery():
     run.read(REG_RING_CTRL, chip_id | 4)
     run.op(OP_RESET_RELEASE, RESET_RX | RESET_TX)
     run.wait_clocks(DOMAIN_TX, 30)
-    run.write(REG_XCHG_TIMEOUT, 2)
     run.op(OP_SET_TIMEOUT, 0, 100000)
-    tokens = 2
-    held_mask = STATUS_TOKEN_HELD | STATUS_EXCHANGE_TIMEOUT | STATUS_STALE_TOKEN
     current = 0x50
 
-    # token_new after the reset, held until the running sequence ends
-    total, _ = run.new_report(5, current)
+    # token_new before the exchange timer has run out is ignored (C3)
+    run.write(REG_CTRL, CTRL_TOKEN_NEW)
+    run.read(REG_STATUS, 0, mask=held_mask)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 500)
+
+    # the timer runs from the core reset and compares with the new limit
+    run.write(REG_XCHG_TIMEOUT, 2)
+    total, _ = run.new_report(0, current)
     run.release_reports(1)
     run.wait_reports(total)
+    run.poll(REG_STATUS, STATUS_EXCHANGE_TIMEOUT, mask=held_mask)
+
+    # token_new creates the token of the running sequence, held until it ends
     run.write(REG_CTRL, CTRL_TOKEN_NEW)
     run.poll(REG_STATUS, STATUS_TOKEN_HELD, mask=held_mask)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 1500)
@@ -1704,9 +1843,8 @@ def run_token_recovery():
     run.op(OP_CHECK_QUIET, QUIET_OWN, 500)
     total, _ = run.new_report(63, current)
     run.expect_own_token(current)
-    tokens += 1
     run.release_reports(1)
-    run.op(OP_WAIT_OWN, OWN_TOKENS, tokens)
+    run.wait_own_expected()
     run.read(REG_STATUS, 0, mask=held_mask)
 
     # not returned: timeout; a stale token is removed
@@ -1723,12 +1861,12 @@ def run_token_recovery():
     run.write(REG_CTRL, CTRL_CLEAR_STATUS)
     run.write(REG_CTRL, CTRL_TOKEN_NEW)
     run.expect_own_token(current)
-    tokens += 1
-    run.op(OP_WAIT_OWN, OWN_TOKENS, tokens)
+    run.wait_own_expected()
     run.read(REG_STATUS, 0, mask=held_mask)
 
-    # returned: renumbered and held until the next sequence ends
-    run.ring_op(RING_WAIT_TOKENS, tokens)
+    # returned: renumbered and held until the next sequence ends; a second
+    # copy is removed as stale
+    run.ring_wait_own_expected()
     run.ring_idle(10)
     run.ring_packet(token_to_us(run, current))
     returned = run.ring_mark()
@@ -1741,15 +1879,18 @@ def run_token_recovery():
     run.wait_ring(duplicate)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 400)
     run.read(REG_STATUS, STATUS_TOKEN_HELD | STATUS_STALE_TOKEN, mask=held_mask)
+    total, _ = run.new_report(0, current + 1)
+    run.release_reports(1)
+    run.wait_reports(total)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 400)
     total, _ = run.new_report(63, current + 1)
     run.expect_own_token(current + 1)
-    tokens += 1
     run.release_reports(1)
-    run.op(OP_WAIT_OWN, OWN_TOKENS, tokens)
+    run.wait_own_expected()
 
     # returned again and lost with a core reset of the master
     run.write(REG_CTRL, CTRL_CLEAR_STATUS)
-    run.ring_op(RING_WAIT_TOKENS, tokens)
+    run.ring_wait_own_expected()
     run.ring_idle(10)
     run.ring_packet(token_to_us(run, current + 1))
     returned = run.ring_mark()
@@ -1761,7 +1902,11 @@ def run_token_recovery():
     run.op(OP_RESET_RELEASE, RESET_CORE)
     run.chip.core_reset()
     run.read(REG_STATUS, 0)
+
+    # and token_new right after that reset is ignored again (C3)
+    run.write(REG_CTRL, CTRL_TOKEN_NEW)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 3000)
+    run.read(REG_STATUS, 0)
     finish(run)
     return run
 

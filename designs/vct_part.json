@@ -1,0 +1,77 @@
+{
+  "top": "vct_part",
+  "files": [
+    "rtl/vct_sync.v",
+    "rtl/vct_reset_sync.v",
+    "rtl/vct_clock_gate.v",
+    "rtl/vct_sram_256x64.v",
+    "rtl/vct_part_lane.v",
+    "rtl/vct_part_bank.v",
+    "rtl/vct_part_ctrl.v",
+    "rtl/vct_part.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.0765,
+      "target_ns": 7.0765
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "vct_tb",
+    "files": [
+      "rtl/vct_clock_forward.v",
+      "rtl/vct_sram_256x32_2clk.v",
+      "rtl/vct_chan_stage.v",
+      "rtl/vct_err_rx.v",
+      "rtl/vct_regs.v",
+      "rtl/vct_merge.v",
+      "rtl/vct_xchg.v",
+      "rtl/vct_txq.v",
+      "rtl/vct_drop.v",
+      "rtl/vct_ring_rx.v",
+      "rtl/vct_ring_tx.v",
+      "rtl/vct.v",
+      "tb/vct_tb_reporter.v",
+      "tb/vct_tb_writeback.v",
+      "tb/vct_tb_ring.v",
+      "tb/vct_tb_host.v",
+      "tb/vct_tb.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vct_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/vct_part/config.mk",
+    "sdc": [
+      "constraints/vct_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

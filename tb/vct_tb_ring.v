@@ -1,0 +1,628 @@
+`timescale 1ns/1ps
+// ============================================================================
+// vct_tb_ring.v  Other three chips of the ring, driver and monitor
+// ============================================================================
+
+module vct_tb_ring (
+  input  wire         ring_rx_clk,
+  output reg  [7:0]   ring_rx_data,
+  output reg          ring_rx_frame,
+  input  wire         ring_tx_fwd_clk,
+  input  wire [7:0]   ring_tx_data,
+  input  wire         ring_tx_frame,
+  input  wire         ring_rx_rst_n,
+  input  wire         ring_tx_rst_n,
+  input  wire         core_rst_n,
+  input  wire         cfg_rst_n,
+  output reg          rx_reset_request,
+  output reg          tx_reset_request,
+  input  wire [1:0]   chip_id,
+  input  wire         judge,
+  input  wire [31:0]  main_marker,
+  input  wire [31:0]  reports_done,
+  output reg  [31:0]  ring_marker,
+  output reg  [31:0]  own_tokens,
+  output reg  [31:0]  own_packets,
+  output reg  [31:0]  forwarded_packets,
+  output wire [31:0]  own_matched,
+  output reg  [31:0]  passthrough_max_ps,
+  output reg  [31:0]  passthrough_count,
+  output reg  [31:0]  error_count
+);
+
+  // --------------------------------------------------------------------------
+  // Script codes (see model/vct_model.py)
+  // --------------------------------------------------------------------------
+
+  localparam [7:0] RING_END          = 8'h00;
+  localparam [7:0] RING_BEAT         = 8'h01;
+  localparam [7:0] RING_IDLE         = 8'h02;
+  localparam [7:0] RING_WAIT_TOKENS  = 8'h03;
+  localparam [7:0] RING_WAIT_MAIN    = 8'h04;
+  localparam [7:0] RING_MARK         = 8'h05;
+  localparam [7:0] RING_WAIT_REPORTS = 8'h06;
+  localparam [7:0] RING_RESET_RX     = 8'h07;
+  localparam [7:0] RING_RESET_TX     = 8'h08;
+  localparam [7:0] RING_WAIT_OWN     = 8'h09;
+  localparam [7:0] RING_LOSE         = 8'h0A;
+  localparam [7:0] RING_COLLIDE      = 8'h0B;
+  localparam [7:0] RING_WAIT_MATCHED = 8'h0C;
+
+  localparam [7:0] OWN_FIRST    = 8'h01;
+  localparam [7:0] OWN_OPTIONAL = 8'h02;
+  localparam [7:0] OWN_LAST     = 8'h04;
+
+  localparam SCRIPT_DEPTH   = 262144;
+  localparam OWN_DEPTH      = 131072;
+  localparam OWN_PACKETS    = 8192;
+  localparam FORWARD_BEATS  = 65536;
+  localparam FORWARD_DEPTH  = 2048;
+
+  // A packet that starts this soon after a ring reset may be lost whole.
+  localparam real SETTLE_NS     = 60.0;
+  // An own packet this close to a reset may be cut short.
+  localparam real OWN_MARGIN_NS = 400.0;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  reg  [31:0]   script [0:SCRIPT_DEPTH-1];
+  reg  [15:0]   own_expect [0:OWN_DEPTH-1];
+  integer       own_start [0:OWN_PACKETS-1];
+  integer       own_length [0:OWN_PACKETS-1];
+  reg           own_optional [0:OWN_PACKETS-1];
+  integer       own_total = 0;
+  integer       own_pointer = 0;
+
+  assign own_matched = own_pointer;
+
+  reg  [7:0]    forward_beat [0:FORWARD_BEATS-1];
+  integer       forward_start [0:FORWARD_DEPTH-1];
+  integer       forward_length [0:FORWARD_DEPTH-1];
+  real          forward_time [0:FORWARD_DEPTH-1];
+  reg           forward_disturbed [0:FORWARD_DEPTH-1];
+  reg           forward_lose [0:FORWARD_DEPTH-1];
+  integer       forward_head = 0;
+  integer       forward_tail = 0;
+  integer       forward_write = 0;
+
+  reg  [8*48:1] test_name;
+  reg  [8*96:1] path;
+  integer       entry;
+  integer       beat;
+
+  initial begin
+    ring_rx_data       = 8'd0;
+    ring_rx_frame      = 1'b0;
+    rx_reset_request   = 1'b0;
+    tx_reset_request   = 1'b0;
+    ring_marker        = 32'd0;
+    own_tokens         = 32'd0;
+    own_packets        = 32'd0;
+    forwarded_packets  = 32'd0;
+    passthrough_max_ps = 32'd0;
+    passthrough_count  = 32'd0;
+    error_count        = 32'd0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $sformat(path, "tests/cases/%0s/ring.hex", test_name);
+    $readmemh(path, script);
+    $sformat(path, "tests/cases/%0s/own.hex", test_name);
+    $readmemh(path, own_expect);
+
+    // own packet table
+    own_total = 0;
+    beat = 0;
+    while (beat < OWN_DEPTH && own_expect[beat][15:8] !== OWN_LAST) begin
+      if (own_expect[beat][8]) begin
+        if (own_total > 0)
+          own_length[own_total - 1] = beat - own_start[own_total - 1];
+        own_start[own_total]    = beat;
+        own_optional[own_total] = own_expect[beat][9];
+        own_total = own_total + 1;
+      end
+      beat = beat + 1;
+    end
+    if (own_total > 0)
+      own_length[own_total - 1] = beat - own_start[own_total - 1];
+  end
+
+  task report_error;
+    begin
+      error_count = error_count + 1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset history
+  // --------------------------------------------------------------------------
+
+  // A cfg reset clears chip id and master bit, so it disturbs the ring only
+  // where they were not at their reset values already.
+  wire cfg_disturbs  = !cfg_rst_n && chip_id != 2'd0;
+  wire ring_reset_low = !ring_rx_rst_n || !ring_tx_rst_n || cfg_disturbs;
+
+  real ring_release_time = -1000.0;
+  real own_reset_time    = -100000.0;
+  real tx_reset_start    = 0.0;
+  integer tx_reset_edges = 0;
+
+  always @(posedge ring_reset_low) begin
+    for (entry = forward_head; entry != forward_tail; entry = (entry + 1) % FORWARD_DEPTH)
+      forward_disturbed[entry] = 1'b1;
+  end
+
+  always @(negedge ring_reset_low)
+    ring_release_time = $realtime;
+
+  always @(negedge core_rst_n or negedge ring_tx_rst_n or posedge cfg_disturbs or
+           posedge core_rst_n or posedge ring_tx_rst_n or negedge cfg_disturbs)
+    own_reset_time = $realtime;
+
+  always @(negedge ring_tx_rst_n) begin
+    tx_reset_start = $realtime;
+    tx_reset_edges = 0;
+  end
+
+  always @(posedge ring_tx_rst_n) begin
+    if (judge && $realtime - tx_reset_start > 35.0 && tx_reset_edges < 2) begin
+      $display("ERROR %0d ns: ring_tx_fwd_clk stopped during a transmit reset", $time);
+      report_error;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Driver toward ring_rx
+  // --------------------------------------------------------------------------
+
+  integer   script_index            = 0;
+  integer   idle_left     = 0;
+  integer   rx_reset_left = 0;
+  integer   tx_reset_left = 0;
+  integer   current       = 0;
+  reg       in_packet     = 1'b0;
+  reg       tracking      = 1'b0;
+  reg       lose_next     = 1'b0;
+  reg       token_beat    = 1'b0;
+  real      token_in_time  = -1.0;
+  real      tx_request_time = -1.0;
+  real      token_out_time = 0.0;
+  reg       collide_next  = 1'b0;
+  integer   collisions_allowed = 0;
+  reg       emitted       = 1'b0;
+  reg [31:0] word         = 32'd0;
+  reg [7:0]  op           = 8'd0;
+  reg [23:0] argument     = 24'd0;
+
+  // Data change at the falling edge of the forwarded clock, 5 ns after the
+  // rising edge, inside the 4.2 to 5.8 ns window of the specification.
+  initial begin
+    forever begin
+      @(negedge ring_rx_clk);
+      drive_step;
+    end
+  end
+
+  task send;
+    input       frame;
+    input [7:0] data;
+    begin
+      ring_rx_frame = frame;
+      ring_rx_data  = data;
+      if (frame) begin
+        if (!in_packet) begin
+          in_packet = 1'b1;
+          tracking  = data[7] && !data[6] && data[5:4] != chip_id && data[3:2] != chip_id;
+          if (tracking) begin
+            current = forward_tail;
+            forward_start[current]     = forward_write;
+            forward_length[current]    = 0;
+            forward_time[current]      = $realtime;
+            forward_disturbed[current] = ring_reset_low || ($realtime < ring_release_time + SETTLE_NS) || collide_next;
+            forward_lose[current]      = lose_next;
+            forward_tail = (forward_tail + 1) % FORWARD_DEPTH;
+          end
+          lose_next    = 1'b0;
+          collide_next = 1'b0;
+          token_beat   = data[7] && data[6] && data[5:4] == chip_id;
+        end
+        if (tracking) begin
+          forward_beat[forward_write] = data;
+          forward_write = (forward_write + 1) % FORWARD_BEATS;
+          forward_length[current] = forward_length[current] + 1;
+          if (ring_reset_low)
+            forward_disturbed[current] = 1'b1;
+        end
+      end else begin
+        if (in_packet && token_beat)
+          token_in_time = $realtime;
+        in_packet  = 1'b0;
+        tracking   = 1'b0;
+        token_beat = 1'b0;
+      end
+    end
+  endtask
+
+  task drive_step;
+    begin
+      if (rx_reset_left > 0) begin
+        rx_reset_left = rx_reset_left - 1;
+        if (rx_reset_left == 0)
+          rx_reset_request = 1'b0;
+      end
+      if (tx_reset_left > 0) begin
+        tx_reset_left = tx_reset_left - 1;
+        if (tx_reset_left == 0)
+          tx_reset_request = 1'b0;
+      end
+
+      emitted = 1'b0;
+      while (!emitted) begin
+        word     = script[script_index];
+        op       = word[31:24];
+        argument = word[23:0];
+        case (op)
+          RING_BEAT: begin
+            send(1'b1, argument[7:0]);
+            script_index = script_index + 1;
+            emitted = 1'b1;
+          end
+          RING_IDLE: begin
+            if (argument == 24'd0) begin
+              script_index = script_index + 1;
+            end else begin
+              if (idle_left == 0)
+                idle_left = argument;
+              send(1'b0, 8'd0);
+              idle_left = idle_left - 1;
+              if (idle_left == 0)
+                script_index = script_index + 1;
+              emitted = 1'b1;
+            end
+          end
+          RING_WAIT_TOKENS: begin
+            if (own_tokens >= argument) script_index = script_index + 1;
+            else begin send(1'b0, 8'd0); emitted = 1'b1; end
+          end
+          RING_WAIT_OWN: begin
+            if (own_packets >= argument) script_index = script_index + 1;
+            else begin send(1'b0, 8'd0); emitted = 1'b1; end
+          end
+          RING_WAIT_MATCHED: begin
+            if (own_pointer >= argument) script_index = script_index + 1;
+            else begin send(1'b0, 8'd0); emitted = 1'b1; end
+          end
+          RING_WAIT_MAIN: begin
+            if (main_marker >= argument) script_index = script_index + 1;
+            else begin send(1'b0, 8'd0); emitted = 1'b1; end
+          end
+          RING_WAIT_REPORTS: begin
+            if (reports_done >= argument) script_index = script_index + 1;
+            else begin send(1'b0, 8'd0); emitted = 1'b1; end
+          end
+          RING_MARK: begin
+            ring_marker = argument;
+            script_index = script_index + 1;
+          end
+          RING_RESET_RX: begin
+            rx_reset_left    = argument;
+            rx_reset_request = 1'b1;
+            script_index = script_index + 1;
+          end
+          RING_RESET_TX: begin
+            tx_request_time  = $realtime;
+            tx_reset_left    = argument;
+            tx_reset_request = 1'b1;
+            script_index = script_index + 1;
+          end
+          RING_LOSE: begin
+            lose_next = 1'b1;
+            script_index = script_index + 1;
+          end
+          RING_COLLIDE: begin
+            collide_next = 1'b1;
+            collisions_allowed = collisions_allowed + 1;
+            script_index = script_index + 1;
+          end
+          default: begin
+            send(1'b0, 8'd0);
+            emitted = 1'b1;
+          end
+        endcase
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Monitor on ring_tx
+  // --------------------------------------------------------------------------
+
+  localparam [1:0] WAIT_GAP = 2'd0;
+  localparam [1:0] GAP      = 2'd1;
+  localparam [1:0] PACKET   = 2'd2;
+
+  reg  [1:0]  monitor_state = WAIT_GAP;
+  reg  [7:0]  packet [0:63];
+  integer     packet_length = 0;
+  real        launch_time   = 0.0;
+  real        packet_time   = 0.0;
+
+  always @(negedge ring_tx_fwd_clk)
+    launch_time = $realtime;
+
+  // A reset asserted in the same time step as the edge is judged from the
+  // next edge on.
+  always @(posedge ring_tx_fwd_clk) begin
+    if (!ring_tx_rst_n) begin
+      tx_reset_edges = tx_reset_edges + 1;
+      if (judge && $realtime > vct_tb.tx_assert_time && $realtime > tx_request_time &&
+          (ring_tx_frame !== 1'b0 || ring_tx_data !== 8'd0)) begin
+        $display("ERROR %0d ns: ring_tx frame %b data %02h during a transmit reset", $time, ring_tx_frame, ring_tx_data);
+        report_error;
+      end
+    end
+
+    if (!judge) begin
+      monitor_state = WAIT_GAP;
+    end else if (ring_tx_frame !== 1'b0 && ring_tx_frame !== 1'b1) begin
+      $display("ERROR %0d ns: ring_tx_frame is %b", $time, ring_tx_frame);
+      report_error;
+      monitor_state = WAIT_GAP;
+    end else if (monitor_state == WAIT_GAP) begin
+      if (ring_tx_frame == 1'b0)
+        monitor_state = GAP;
+    end else if (ring_tx_frame == 1'b1) begin
+      if (monitor_state == GAP) begin
+        packet_length = 0;
+        packet_time   = launch_time;
+        monitor_state = PACKET;
+      end
+      if (packet_length < 64)
+        packet[packet_length] = ring_tx_data;
+      packet_length = packet_length + 1;
+    end else begin
+      if (monitor_state == PACKET)
+        analyse_packet;
+      monitor_state = GAP;
+    end
+  end
+
+  task analyse_packet;
+    begin
+      if (packet[0][6] || packet[0][3:2] == chip_id)
+        own_packet;
+      else
+        forwarded_packet;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Own packets
+  // --------------------------------------------------------------------------
+
+  function integer compare_own;
+    input integer index;
+    integer position;
+    integer equal;
+    begin
+      equal = 1;
+      for (position = 0; position < packet_length && position < own_length[index] && position < 64; position = position + 1)
+        if (packet[position] !== own_expect[own_start[index] + position][7:0])
+          equal = 0;
+      if (!equal || packet_length > own_length[index])
+        compare_own = 0;
+      else if (packet_length == own_length[index])
+        compare_own = 2;
+      else
+        compare_own = 1;
+    end
+  endfunction
+
+  task own_packet;
+    reg     token;
+    reg     well_formed;
+    reg     disturbed;
+    reg     matched;
+    reg     [7:0] parity;
+    integer search;
+    integer result;
+    begin
+      token     = packet[0][6];
+      disturbed = (own_reset_time >= packet_time - OWN_MARGIN_NS);
+      parity    = 8'd0;
+      for (beat = 0; beat < packet_length && beat < 64; beat = beat + 1)
+        parity = parity ^ packet[beat];
+      well_formed = packet[0][7] && packet[0][1:0] == 2'b00 && parity == 8'd0 &&
+                    packet_length == (token ? 3 : 36);
+      if (well_formed && token) begin
+        own_tokens = own_tokens + 1;
+        token_out_time = $realtime;
+      end
+      if (well_formed && !token)
+        own_packets = own_packets + 1;
+
+      // only the chip that holds the token sends its own packets
+      if (!token && token_in_time < token_out_time) begin
+        $display("ERROR %0d ns: own data packet %02h %02h %02h while another chip holds the token", $time,
+                 packet[0], packet[1], packet[2]);
+        report_error;
+      end
+
+      // next expected, skipping optional packets
+      matched = 1'b0;
+      search  = own_pointer;
+      while (!matched && search < own_total) begin
+        result = compare_own(search);
+        if (result == 2) begin
+          matched     = 1'b1;
+          own_pointer = search + 1;
+        end else if (own_optional[search]) begin
+          search = search + 1;
+        end else begin
+          search = own_total;
+        end
+      end
+
+      // An own packet cut by a forwarded beat arrives joined to it.
+      if (!matched && !disturbed && collisions_allowed > 0) begin
+        $display("vct_tb: %0d ns own packet of %0d beats cut by a forwarded packet", $time, packet_length);
+        collisions_allowed = collisions_allowed - 1;
+        disturbed = 1'b1;
+        matched   = 1'b1;
+      end
+
+      if (!matched && disturbed) begin
+        if (!well_formed)
+          $display("vct_tb: %0d ns own packet of %0d beats cut by a reset", $time, packet_length);
+        else
+          $display("vct_tb: %0d ns own packet of %0d beats not expected next, near a reset", $time, packet_length);
+      end else if (!matched) begin
+        if (!well_formed) begin
+          $display("ERROR %0d ns: malformed own packet, %0d beats, header %02h, parity %02h", $time, packet_length, packet[0], parity);
+          report_error;
+        end
+
+        // resynchronize on a later expected packet
+        search = own_pointer;
+        while (!matched && search < own_total && search < own_pointer + 1024) begin
+          if (compare_own(search) == 2)
+            matched = 1'b1;
+          else
+            search = search + 1;
+        end
+        if (matched) begin
+          $display("ERROR %0d ns: %0d expected own packets missing before packet %0d (header %02h seq %02h beat2 %02h)",
+                   $time, search - own_pointer, search, packet[0], packet[1], packet[2]);
+          report_error;
+          own_pointer = search + 1;
+        end else if (well_formed) begin
+          if (own_pointer < own_total)
+            $display("ERROR %0d ns: own packet %02h %02h %02h not expected, expected %02h %02h %02h (packet %0d)",
+                     $time, packet[0], packet[1], packet[2],
+                     own_expect[own_start[own_pointer]][7:0], own_expect[own_start[own_pointer] + 1][7:0],
+                     own_expect[own_start[own_pointer] + 2][7:0], own_pointer);
+          else
+            $display("ERROR %0d ns: own packet %02h %02h %02h after the last expected one", $time,
+                     packet[0], packet[1], packet[2]);
+          report_error;
+        end
+      end
+    end
+  endtask
+
+  // all mandatory own packets before index count have been sent
+  task check_own;
+    input [31:0] count;
+    integer missing;
+    begin
+      missing = 0;
+      for (entry = own_pointer; entry < count && entry < own_total; entry = entry + 1)
+        if (!own_optional[entry])
+          missing = missing + 1;
+      if (missing != 0) begin
+        $display("ERROR %0d ns: %0d expected own packets not sent (next is %0d of %0d)", $time, missing, own_pointer, own_total);
+        report_error;
+      end
+      if (own_pointer < count && count <= own_total)
+        own_pointer = count;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Forwarded packets
+  // --------------------------------------------------------------------------
+
+  function integer compare_forward;
+    input integer index;
+    integer position;
+    integer equal;
+    begin
+      equal = 1;
+      for (position = 0; position < packet_length && position < forward_length[index] && position < 64; position = position + 1)
+        if (packet[position] !== forward_beat[(forward_start[index] + position) % FORWARD_BEATS])
+          equal = 0;
+      if (!equal || packet_length > forward_length[index])
+        compare_forward = 0;
+      else if (packet_length == forward_length[index])
+        compare_forward = 2;
+      else
+        compare_forward = 1;
+    end
+  endfunction
+
+  task forwarded_packet;
+    reg     matched;
+    integer result;
+    real    delay_ps;
+    begin
+      matched = 1'b0;
+      while (!matched && forward_head != forward_tail) begin
+        result = compare_forward(forward_head);
+        if (forward_lose[forward_head]) begin
+          if (result != 0) begin
+            $display("ERROR %0d ns: packet %02h %02h %02h forwarded although it began before the receiver could see a gap",
+                     $time, packet[0], packet[1], packet[2]);
+            report_error;
+            matched = 1'b1;
+          end
+          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+        end else if (result == 2) begin
+          if (!forward_disturbed[forward_head]) begin
+            delay_ps = (packet_time - forward_time[forward_head]) * 1000.0;
+            if (delay_ps > passthrough_max_ps)
+              passthrough_max_ps = delay_ps;
+            passthrough_count = passthrough_count + 1;
+            if (delay_ps > 70000.0) begin
+              $display("ERROR %0d ns: pass-through of %0.2f ring clocks", $time, delay_ps / 10000.0);
+              report_error;
+            end
+          end
+          forwarded_packets = forwarded_packets + 1;
+          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          matched = 1'b1;
+        end else if (result == 1 && forward_disturbed[forward_head]) begin
+          $display("vct_tb: %0d ns forwarded packet cut short after %0d beats near a reset", $time, packet_length);
+          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          matched = 1'b1;
+        end else if (forward_disturbed[forward_head]) begin
+          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+        end else begin
+          $display("ERROR %0d ns: forwarded packet %02h %02h %02h of %0d beats, expected %02h %02h %02h of %0d beats", $time,
+                   packet[0], packet[1], packet[2], packet_length,
+                   forward_beat[forward_start[forward_head]], forward_beat[(forward_start[forward_head] + 1) % FORWARD_BEATS],
+                   forward_beat[(forward_start[forward_head] + 2) % FORWARD_BEATS], forward_length[forward_head]);
+          report_error;
+          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        $display("ERROR %0d ns: packet %02h %02h %02h of %0d beats sent that was neither own nor forwarded", $time,
+                 packet[0], packet[1], packet[2], packet_length);
+        report_error;
+      end
+    end
+  endtask
+
+  // every forwarded packet left, except those hit by a reset
+  task check_forwarded;
+    integer missing;
+    begin
+      missing = 0;
+      while (forward_head != forward_tail) begin
+        if (!forward_disturbed[forward_head] && !forward_lose[forward_head]) begin
+          if (missing < 4)
+            $display("ERROR %0d ns: packet %02h %02h %02h never forwarded", $time,
+                     forward_beat[forward_start[forward_head]], forward_beat[(forward_start[forward_head] + 1) % FORWARD_BEATS],
+                     forward_beat[(forward_start[forward_head] + 2) % FORWARD_BEATS]);
+          missing = missing + 1;
+        end
+        forward_head = (forward_head + 1) % FORWARD_DEPTH;
+      end
+      if (missing != 0)
+        report_error;
+    end
+  endtask
+
+endmodule
