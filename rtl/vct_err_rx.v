@@ -272,7 +272,8 @@ module vct_err_rx (
 
   // The next beat may overwrite the hold register while its last word leaves
   wire sequencer_open = (send_state_next == SEND_IDLE) | ((send_state_next == SEND_WORD_HIGH) & ~hold_last_next);
-  wire ready_next     = sequencer_open & (blind_count_next == 4'd0) & upd_free & ~readout_pending;
+  // A discarded beat also leaves one idle cycle, as every other transfer does
+  wire ready_next     = sequencer_open & (blind_count_next == 4'd0) & upd_free & ~readout_pending & ~accept;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)

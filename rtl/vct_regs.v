@@ -88,6 +88,20 @@ module vct_regs (
 
   wire cfg_reset_n;
   wire core_reset_n;
+  wire handshake_reset_n;
+  wire handshake_rst_n_in;
+
+  // The host side of the handshake also clears on a core reset, so that
+  // cfg_ack stays low while the register file is in reset and a request
+  // still held by the host is served again afterwards.
+  assign handshake_rst_n_in = cfg_rst_n & core_rst_n;
+
+  vct_reset_sync u_handshake_reset_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (handshake_rst_n_in),
+    .test_mode (test_mode),
+    .rst_n_out (handshake_reset_n)
+  );
 
   vct_reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
@@ -143,8 +157,8 @@ module vct_regs (
   wire clear_refused    = request_done & request_write & (request_address == ADDRESS_CTRL) & request_wdata[2];
 
   // Request capture, held for the core side
-  always @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always @(posedge cfg_clk or negedge handshake_reset_n) begin
+    if (!handshake_reset_n) begin
       request_write   <= 1'b0;
       request_address <= 8'd0;
       request_wdata   <= 32'd0;
@@ -156,8 +170,8 @@ module vct_regs (
   end
 
   // Four-phase handshake, host side
-  always @(posedge cfg_clk or negedge cfg_reset_n) begin
-    if (!cfg_reset_n) begin
+  always @(posedge cfg_clk or negedge handshake_reset_n) begin
+    if (!handshake_reset_n) begin
       cross_request <= 1'b0;
       cfg_ack       <= 1'b0;
       cfg_rdata     <= 32'd0;
