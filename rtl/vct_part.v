@@ -91,24 +91,39 @@ module vct_part #(
     // Banks
     // ------------------------------------------------------------------------
 
-    wire [255:0]        bank_data;
+    // Banks b and b+2 face one logic band of the floorplan. Operands run
+    // along a chain of the banks that share lanes, and the readout along a
+    // chain of the two banks of a band, so each band hands on one word. The
+    // head of a chain ignores its chain input, where the index wraps.
+    wire [255:0]        compute_chain;
+    wire [255:0]        readout_chain;
     wire [16*LANES-1:0] lane_value;
 
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : banks
-            localparam POSITION = bank % BANKS_PER_SLOT;
+            localparam POSITION     = bank % BANKS_PER_SLOT;
+            localparam COMPUTE_NEXT = bank + BANKS_PER_SLOT;
+            localparam READOUT_NEXT = bank + 2;
 
-            vct_part_bank u_bank (
-                .clk           (core_clk),
-                .rst_n         (rst_n),
-                .scan_en       (scan_en),
-                .read_slot     (bank_read[bank]),
-                .read_address  (read_address),
-                .write_slot    (bank_write[bank]),
-                .write_address (write_address),
-                .write_data    (lane_value[64*POSITION +: 64]),
-                .read_data     (bank_data[64*bank +: 64])
+            vct_part_bank #(
+                .COMPUTE_HEAD (COMPUTE_NEXT >= 4),
+                .READOUT_HEAD (READOUT_NEXT >= 4)
+            ) u_bank (
+                .clk            (core_clk),
+                .rst_n          (rst_n),
+                .scan_en        (scan_en),
+                .read_slot      (bank_read[bank]),
+                .read_address   (read_address),
+                .write_slot     (bank_write[bank]),
+                .write_address  (write_address),
+                .write_data     (lane_value[64*POSITION +: 64]),
+                .compute_select (compute_bank[bank]),
+                .compute_in     (compute_chain[64*(COMPUTE_NEXT % 4) +: 64]),
+                .compute_out    (compute_chain[64*bank +: 64]),
+                .readout_select (readout_bank[bank]),
+                .readout_in     (readout_chain[64*(READOUT_NEXT % 4) +: 64]),
+                .readout_out    (readout_chain[64*bank +: 64])
             );
         end
     endgenerate
@@ -117,32 +132,30 @@ module vct_part #(
     // Lanes
     // ------------------------------------------------------------------------
 
-    reg  [16*LANES-1:0] compute_old;
-    wire                lane_clk;
+    // One clock gate per group of four lanes, enabled by that group's banks
+    wire [BANKS_PER_SLOT-1:0] lane_clk;
 
-    // Old words of the banks in the compute slot, AND-OR selected
-    integer source;
-    always @(*) begin
-        compute_old = {16*LANES{1'b0}};
-        for (source = 0; source < 4; source = source + 1) begin
-            compute_old[64*(source % BANKS_PER_SLOT) +: 64] = compute_old[64*(source % BANKS_PER_SLOT) +: 64] | (bank_data[64*source +: 64] & {64{compute_bank[source]}});
+    genvar group;
+    generate
+        for (group = 0; group < BANKS_PER_SLOT; group = group + 1) begin : lane_groups
+            localparam [3:0] GROUP_BANKS = (BANKS_PER_SLOT == 2) ? (4'b0101 << group) : 4'b1111;
+
+            vct_clock_gate u_lane_gate (
+                .clk         (core_clk),
+                .enable      (|(compute_bank & GROUP_BANKS)),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[group])
+            );
         end
-    end
-
-    vct_clock_gate u_lane_gate (
-        .clk         (core_clk),
-        .enable      (|compute_bank),
-        .test_enable (scan_en),
-        .gated_clk   (lane_clk)
-    );
+    endgenerate
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             vct_part_lane u_lane (
-                .clk         (lane_clk),
+                .clk         (lane_clk[lane / 4]),
                 .rst_n       (rst_n),
-                .old_value   (compute_old[16*lane +: 16]),
+                .old_value   (compute_chain[64*(lane / 4) + 16*(lane % 4) +: 16]),
                 .negative_re (compute_sign[2*lane]),
                 .negative_im (compute_sign[2*lane+1]),
                 .first       (compute_first),
@@ -155,24 +168,14 @@ module vct_part #(
     // Readout
     // ------------------------------------------------------------------------
 
-    reg [63:0] readout_word;
-    integer    readout_source;
-
     // Zero unless a bank is selected
-    always @(*) begin
-        readout_word = 64'd0;
-        for (readout_source = 0; readout_source < 4; readout_source = readout_source + 1) begin
-            readout_word = readout_word | (bank_data[64*readout_source +: 64] & {64{readout_bank[readout_source]}});
-        end
-    end
-
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_data_valid <= 1'b0;
             rd_data       <= 64'd0;
         end else begin
             rd_data_valid <= |readout_bank;
-            rd_data       <= readout_word;
+            rd_data       <= readout_chain[63:0] | readout_chain[127:64];
         end
     end
 

@@ -2,7 +2,10 @@
 // vct_part_bank.v  Accumulator bank around one 256x64 SRAM
 // ============================================================================
 
-module vct_part_bank (
+module vct_part_bank #(
+    parameter COMPUTE_HEAD = 0,
+    parameter READOUT_HEAD = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -11,7 +14,16 @@ module vct_part_bank (
     input  wire        write_slot,
     input  wire [7:0]  write_address,
     input  wire [63:0] write_data,
-    output reg  [63:0] read_data
+    input  wire        compute_select,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [63:0] compute_in,
+    // verilator lint_on UNUSEDSIGNAL
+    output wire [63:0] compute_out,
+    input  wire        readout_select,
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [63:0] readout_in,
+    // verilator lint_on UNUSEDSIGNAL
+    output wire [63:0] readout_out
 );
 
     // ------------------------------------------------------------------------
@@ -38,8 +50,9 @@ module vct_part_bank (
     // Read data register
     // ------------------------------------------------------------------------
 
-    reg  fetch;
-    wire fetch_clk;
+    reg  [63:0] read_data;
+    reg         fetch;
+    wire        fetch_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -61,5 +74,32 @@ module vct_part_bank (
     always @(posedge fetch_clk) begin
         read_data <= sram_read_data;
     end
+
+    // ------------------------------------------------------------------------
+    // Operand and readout chains
+    // ------------------------------------------------------------------------
+
+    // Each chain ORs this bank's word into the word of the bank before it,
+    // so the selection stays beside the SRAMs of one band. A chain's head
+    // has no input, which keeps constants off the ports of the netlist.
+    wire [63:0] compute_word;
+    wire [63:0] readout_word;
+
+    assign compute_word = read_data & {64{compute_select}};
+    assign readout_word = read_data & {64{readout_select}};
+
+    generate
+        if (COMPUTE_HEAD) begin : compute_head
+            assign compute_out = compute_word;
+        end else begin : compute_link
+            assign compute_out = compute_in | compute_word;
+        end
+
+        if (READOUT_HEAD) begin : readout_head
+            assign readout_out = readout_word;
+        end else begin : readout_link
+            assign readout_out = readout_in | readout_word;
+        end
+    endgenerate
 
 endmodule

@@ -42,6 +42,19 @@ module vct_part_ctrl #(
     // Command input registers
     // ------------------------------------------------------------------------
 
+    // part_id is static, but a register keeps the port off the line
+    // decode and the SRAM enables. It loads on the same edge as the first
+    // command after reset, so no command sees the reset value.
+    reg [1:0] own_part;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_part <= 2'd0;
+        end else begin
+            own_part <= part_id;
+        end
+    end
+
     reg        command_valid;
     reg [1:0]  command_op;
     reg [4:0]  command_word;
@@ -93,7 +106,7 @@ module vct_part_ctrl #(
     assign word_write = load_open & (command_op == OP_WORD);
     assign commit     = load_open & (command_op == OP_COMMIT);
     assign abort      = load_open & (command_op == OP_ABORT);
-    assign line_match = ~command_word[4] & (command_word[3:2] == part_id);
+    assign line_match = ~command_word[4] & (command_word[3:2] == own_part);
     assign load_value = abort ? 32'd0 : command_data;
 
     genvar line;
@@ -360,7 +373,7 @@ module vct_part_ctrl #(
     end
 
     // Idle excludes every pass access, so a read never meets one
-    assign request_accept = request_valid & idle & (request_part == part_id);
+    assign request_accept = request_valid & idle & (request_part == own_part);
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : request_decode

@@ -96,13 +96,19 @@ proc replace_scan_flops {enable_port} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+# Register name below its last hierarchy level, so that an instance such as
+# u_stage1 is not taken for a synchronizer stage
+proc leaf_name {inst} {
+    return [lindex [split [$inst getName] /] end]
+}
+
 # Chain units in order: a synchronizer's first stage travels with its second,
 # so that no chain ends on a first stage and a first stage feeds nothing else.
 proc scan_units {flops} {
     set taken [dict create]
     set units {}
     foreach inst $flops {
-        if {[dict exists $taken [$inst getName]] || ![string match *stage1* [$inst getName]]} {
+        if {[dict exists $taken [$inst getName]] || ![string match stage1* [leaf_name $inst]]} {
             continue
         }
         set partner NULL
@@ -110,7 +116,7 @@ proc scan_units {flops} {
         if {$q_net ne "NULL"} {
             foreach load [$q_net getITerms] {
                 set other [$load getInst]
-                if {[[$load getMTerm] getName] eq "D" && [string match *stage2* [$other getName]] && $other in $flops} {
+                if {[[$load getMTerm] getName] eq "D" && [string match stage2* [leaf_name $other]] && $other in $flops} {
                     set partner $other
                     break
                 }
@@ -166,8 +172,10 @@ proc scan_tied_net {out_port} {
 }
 
 # Stitch every unstitched scan register of one clock into a chain from
-# in_port to out_port, nearest register next.
-proc stitch_scan_chain {clock_port in_port out_port} {
+# in_port to out_port, nearest register next. Registers inside the boxes
+# (um, {llx lly urx ury} each) follow the others, box by box, so that the
+# chain enters and leaves each box once.
+proc stitch_scan_chain {clock_port in_port out_port {boxes {}}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -182,29 +190,48 @@ proc stitch_scan_chain {clock_port in_port out_port} {
         utl::error FLW 115 "no scan registers on $clock_port"
     }
 
-    # Nearest-neighbour order from the input port
-    set remaining [scan_units $flops]
-    lassign [port_center $in_port] x y
-    set ordered {}
-    set length 0.0
-    while {[llength $remaining] > 0} {
-        set best -1
-        set best_distance 0
+    # Units by box, the last list holding those outside every box
+    set parts [lrepeat [expr {[llength $boxes] + 1}] {}]
+    foreach unit [scan_units $flops] {
+        lassign [inst_center [lindex $unit 0]] ux uy
+        set part [llength $boxes]
         set index 0
-        foreach unit $remaining {
-            lassign [inst_center [lindex $unit 0]] ux uy
-            set distance [expr {abs($ux - $x) + abs($uy - $y)}]
-            if {$best < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+        foreach box $boxes {
+            lassign [lmap value $box {dbu $value}] llx lly urx ury
+            if {$ux >= $llx && $ux <= $urx && $uy >= $lly && $uy <= $ury} {
+                set part $index
+                break
             }
             incr index
         }
-        set unit [lindex $remaining $best]
-        set remaining [lreplace $remaining $best $best]
-        lappend ordered {*}$unit
-        set length [expr {$length + $best_distance}]
-        lassign [inst_center [lindex $unit end]] x y
+        lset parts $part [linsert [lindex $parts $part] end $unit]
+    }
+    set parts [linsert [lrange $parts 0 end-1] 0 [lindex $parts end]]
+
+    # Nearest-neighbour order from the input port, one part after another
+    lassign [port_center $in_port] x y
+    set ordered {}
+    set length 0.0
+    foreach remaining $parts {
+        while {[llength $remaining] > 0} {
+            set best -1
+            set best_distance 0
+            set index 0
+            foreach unit $remaining {
+                lassign [inst_center [lindex $unit 0]] ux uy
+                set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set unit [lindex $remaining $best]
+            set remaining [lreplace $remaining $best $best]
+            lappend ordered {*}$unit
+            set length [expr {$length + $best_distance}]
+            lassign [inst_center [lindex $unit end]] x y
+        }
     }
 
     # Serial connections

@@ -75,6 +75,7 @@ export PDN_TCL            = $(PART_FLOW)/pdn.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(PART_FLOW)/band.tcl
 export POST_GLOBAL_PLACE_TCL  = $(PART_FLOW)/place.tcl
 export POST_RESIZE_TCL        = $(PART_FLOW)/repair.tcl
 

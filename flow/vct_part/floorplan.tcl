@@ -55,12 +55,11 @@ foreach placement $placements {
 # Column
 # ----------------------------------------------------------------------------
 
-# Row cutting at the tapcell step clears the 10 um halos. Beside SRAM1 and
-# SRAM2 the column carries band A's buses to the pins, so the placer fills
-# it only halfway there.
+# Row cutting at the tapcell step clears the 10 um halos. The column
+# keeps its full rows: band A keeps to its own region at global placement
+# (band.tcl), so only its few buses use the column beside SRAM1 and SRAM2.
 set sram_right [um [[[lindex $srams 0] getBBox] xMax]]
 set column_left [expr {$sram_right + $halo}]
-density_blockage $column_left [expr {$sram2_y}] $core_urx [expr {$sram1_y + $sram_height}] 50
 utl::info FLW 123 [format "bands %.2f um high, column %.2f um wide" $band [expr {$core_urx - $column_left}]]
 
 # ----------------------------------------------------------------------------

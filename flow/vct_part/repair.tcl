@@ -11,3 +11,18 @@ estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
 report_worst_slack -max
 report_tns
+
+# The band regions have served global placement. Removing them lets the
+# legalizer and the tree step put buffers wherever their nets need them.
+foreach name [list $::north_region $::readout_region] {
+    set group [[ord::get_db_block] findGroup $name]
+    if {$group eq "NULL"} {
+        continue
+    }
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}

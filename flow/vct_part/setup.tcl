@@ -19,6 +19,15 @@ set ::sram_halo      10.0
 # its lanes need no wire across the stack.
 set ::stack_banks    {0 2 1 3}
 
+# Cells of band A: the banks of SRAM0 and SRAM1, with their operand and
+# readout chains, and lanes 0 to 3 with their lanes' clock gate
+set ::north_band_cells {^(banks\[[02]\]|lanes\[[0-3]\]|lane_groups\[0\])\.}
+set ::north_region     band_a
+
+# The gates that join both bands' readout words ahead of rd_data
+set ::readout_region   readout
+set ::readout_rows     5
+
 # Metal5 straps over the SRAMs, TopMetal1 straps as supply pins
 set ::sram_strap_width 2.0
 set ::sram_strap_pitch 20.0
