@@ -430,7 +430,11 @@ class ChipModel:
         self.accumulators.apply(errors, pilot, symbol == 0)
         if symbol == 0:
             self.servable = self.active_valid
-            self.window = (self.window + [(seq, self.step_active)])[-2:]
+            if self.window and self.window[-1][0] == seq:
+                # repeated symbol 0 refreshes the step, the previous sequence stays
+                self.window[-1] = (seq, self.step_active)
+            else:
+                self.window = (self.window + [(seq, self.step_active)])[-2:]
         else:
             self.servable = self.servable and seq == self.current_seq and symbol == self.next_symbol
         self.next_symbol = symbol + 1
@@ -527,6 +531,12 @@ class Scenario:
         total = self.add_report(symbol, seq, report_beats(errors), gaps=gaps)
         ended = self.chip.report(symbol, seq, errors) if apply else False
         return total, ended
+
+    def cut_report(self, symbol, seq, count):
+        """First beats of a report that the next report's first beat restarts."""
+        errors = [[(self.rng.randint(0, 1), self.rng.randint(0, 1)) for _ in range(TONES)]
+                  for _ in range(LOCAL_LINES)]
+        return self.add_report(symbol, seq, report_beats(errors), count=count)
 
     def random_gaps(self, longest=3):
         return [self.rng.randint(0, longest) for _ in range(8)]
@@ -878,10 +888,13 @@ def run_seq_boundary_late_token():
         run.ring_packet(run.through_packet(), gap=1 + 40 * (i % 3))
 
     # new step committed while symbol 0 waits
-    run.release_reports(total + 2)
+    run.release_reports(total + 3)
     run.wait_reports(total)
     run.write(REG_STEP, new_step)
     run.write(REG_CTRL, CTRL_COMMIT)
+    early_total, _ = run.new_report(0, seq + 1)
+
+    # a repeated symbol 0 keeps the old sequence's step for its packets
     early_total, _ = run.new_report(0, seq + 1)
     early_total, _ = run.new_report(1, seq + 1)
 
@@ -894,7 +907,7 @@ def run_seq_boundary_late_token():
     run.ring_wait_main(late)
     run.ring_packet(token_to_us(run, seq))
     run.ring_op(RING_WAIT_TOKENS, 1)
-    run.ring_op(RING_WAIT_REPORTS, total + 1)
+    run.ring_op(RING_WAIT_REPORTS, total + 2)
 
     # packets of the old sequence after symbol 0 of the new one
     for source in (c for c in range(CHIPS) if c != chip_id):
@@ -979,9 +992,15 @@ def run_core_reset_mid_sequence():
     run.read(REG_STATUS, STATUS_COMMIT_PENDING)
     run.op(OP_CHECK_QUIET, QUIET_WRITEBACK, 1500)
 
-    # next sequence, servable, checked through its blocks
+    # next sequence, servable, checked through its blocks. A first beat in
+    # place of beat 3 and of beat 7 restarts two reports, and only the
+    # restarted reports count.
     next_seq = seq + 1
-    total, ended = sequence_reports(run, next_seq, range(SYMBOLS))
+    sequence_reports(run, next_seq, range(20))
+    run.cut_report(20, next_seq, 3)
+    sequence_reports(run, next_seq, range(20, 45))
+    run.cut_report(45, next_seq, 7)
+    total, ended = sequence_reports(run, next_seq, range(45, SYMBOLS))
     assert ended
     run.release_reports(total - rest_total)
     run.expect_own_block_writeback(next_seq)
