@@ -1,0 +1,294 @@
+================
+Picotee-VCT Runs
+================
+
+1 Partition vct_part
+====================
+
+The runs of the partition ``vct_part`` are listed in the table below, each
+with a link to the record of the series that it belongs to. All of them use the ORFS flow
+driven by ``mk/flow.mk`` with four threads, and none reached routing, so no
+DRC count exists yet. Timing before the clock tree is with ideal clocks and
+placement parasitics at the slow corner, read in a separate OpenROAD session.
+That session reads the flow's SDC in functional mode with 5% OCV and the
+specified uncertainty, and after the tree it propagates the clocks. Hold is
+the worst hold slack over the slow and fast corners. Figures marked (f) come
+from the flow's own report after setup repair instead. Overflow is from a
+trial global route on Metal2 to Metal5 of the placed database, because the
+flow stops at placement. Area is the standard-cell area without the four
+SRAMs, and a dash marks a figure that was not measured at that stage. A state
+given as "before" a commit is the working tree from which that commit was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 12 8 8 8 8 6 9 13
+
+   * - Run
+     - Level
+     - Commit or state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2 standard cells)
+     - Record
+   * - S1
+     - vct_part
+     - RTL before 8f00906
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 76,985
+     - `part-01 <part-01-first-synthesis.rst>`__
+   * - S2
+     - vct_part
+     - 17dc7a6
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 80,469
+     - `part-01 <part-01-first-synthesis.rst>`__
+   * - S3
+     - vct_part
+     - 17dc7a6 with ``LANES`` = 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 70,566
+     - `part-01 <part-01-first-synthesis.rst>`__
+   * - F1
+     - vct_part
+     - before 78ad7e6
+     - floorplan (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-02 <part-02-floorplan-halos.rst>`__
+   * - P1
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - -3.365
+     - -188.02
+     - -0.650
+     - \-
+     - \-
+     - \-
+     - `part-03 <part-03-load-units.rst>`__
+   * - P2
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - +0.014
+     - 0
+     - -0.643
+     - \-
+     - \-
+     - 102,670
+     - `part-03 <part-03-load-units.rst>`__
+   * - P3
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - +0.111
+     - 0
+     - -0.648
+     - 4,745
+     - \-
+     - 102,189
+     - `part-03 <part-03-load-units.rst>`__,
+       `part-04 <part-04-stack-order.rst>`__
+   * - P4
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - +0.095
+     - 0
+     - -0.622
+     - 5,021
+     - \-
+     - \-
+     - `part-04 <part-04-stack-order.rst>`__
+   * - P5
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - +0.313
+     - 0
+     - -0.478
+     - 1,496
+     - \-
+     - 100,295
+     - `part-04 <part-04-stack-order.rst>`__
+   * - P6
+     - vct_part
+     - before 78ad7e6
+     - detailed placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-05 <part-05-band-fences.rst>`__
+   * - P7
+     - vct_part
+     - before 78ad7e6
+     - placement
+     - +0.326
+     - 0
+     - -0.476
+     - 1,990
+     - \-
+     - \-
+     - `part-05 <part-05-band-fences.rst>`__
+   * - P8
+     - vct_part
+     - before 78ad7e6
+     - global placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-05 <part-05-band-fences.rst>`__
+   * - P9
+     - vct_part
+     - before 78ad7e6
+     - detailed placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-05 <part-05-band-fences.rst>`__
+   * - P10, P11
+     - vct_part
+     - 78ad7e6
+     - placement
+     - +0.313
+     - 0
+     - -0.478
+     - 1,496
+     - \-
+     - 100,295
+     - `part-05 <part-05-band-fences.rst>`__
+   * - P12
+     - vct_part
+     - before 17dc7a6
+     - placement
+     - \-
+     - \-
+     - \-
+     - 646
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P13
+     - vct_part
+     - before 17dc7a6
+     - placement
+     - +0.21 (f)
+     - 0 (f)
+     - \-
+     - 816
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P14
+     - vct_part
+     - before 17dc7a6
+     - global placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P15
+     - vct_part
+     - before 17dc7a6
+     - placement
+     - +0.29 (f)
+     - 0 (f)
+     - \-
+     - 1,995
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P16a
+     - vct_part
+     - before 17dc7a6
+     - global placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P16
+     - vct_part
+     - before 17dc7a6
+     - placement
+     - +0.283
+     - 0
+     - -0.479
+     - 0
+     - \-
+     - 102,916
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - P17
+     - vct_part
+     - 17dc7a6
+     - placement
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `part-06 <part-06-band-rtl.rst>`__
+   * - C11
+     - vct_part
+     - 78ad7e6
+     - clock tree
+     - -0.011
+     - -0.011
+     - +0.040
+     - \-
+     - \-
+     - \-
+     - `part-07 <part-07-first-tree.rst>`__
+   * - C16
+     - vct_part
+     - before 17dc7a6
+     - clock tree
+     - +0.061
+     - 0
+     - +0.051
+     - \-
+     - \-
+     - 120,866
+     - `part-07 <part-07-first-tree.rst>`__
+
+2 Top level
+===========
