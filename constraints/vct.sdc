@@ -135,7 +135,9 @@ if {$mode eq "shift"} {
     set_input_delay -clock ring_rx_clk -min 4.2 $rx_inputs
 }
 
-# Ring transmit, at the pins against the forwarded clock's falling edge
+# Ring transmit, at the pins against the forwarded clock's falling edge.
+# ring_tx_fwd_clk itself carries the generated clock, so it is the window's
+# reference and takes no output delay of its own.
 set tx_outputs [get_ports {ring_tx_data[*] ring_tx_frame}]
 if {$mode eq "shift"} {
     set_output_delay {*}$tx_outside -max [expr {0.25 * $ring_period}] $tx_outputs
@@ -150,10 +152,23 @@ if {$mode eq "shift"} {
     set_multicycle_path -hold -1 -to $tx_outputs
 }
 
+# Scan enable and test mode are held by case analysis in func and shift.
+# The flow leaves them free so that shift paths get hold repair. Setup from
+# them is cut there, since at the functional period they would ask for a
+# 4 mm route to the west partition within a quarter period, and hold into
+# the asynchronous ring and cfg domains, which they never switch against.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $test_controls
+set_input_delay {*}$core_outside -min 0.0 $test_controls
+if {$mode eq "flow"} {
+    set_false_path -setup -from $test_controls
+    set_false_path -hold -from $test_controls -to [get_clocks {ring_rx_clk ring_tx_clk ring_tx_fwd_clk cfg_clk}]
+}
+
 # Scan chains: 0 partitions and 1 top core on core_clk, 2 ring_rx_clk,
 # 3 ring_tx_clk, 4 cfg_clk, a quarter of the period each way
 set scan_budget [expr {0.25 * $core_period}]
-set test_inputs [get_ports {scan_in[0] scan_in[1] scan_en test_mode}]
+set test_inputs [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay  {*}$core_outside -max $scan_budget $test_inputs
 set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[0] scan_out[1]}]
@@ -215,44 +230,62 @@ if {$mode eq "shift"} {
 # Gray pointer or a held handshake word, so each gets a bound in place of a
 # clock group, and no hold check, since its capture edge is arbitrary.
 
+# In shift the tester runs every clock at 40 ns and drives the resets in
+# step with them, so a reset port that reaches another domain (a two-clock
+# structure, a reset state synchronizer) is timed at that period there, and
+# the bounds start at flops only. The two-clock SRAMs are left out, since
+# each is clocked by both sides of its crossing.
+proc crossing_from {mode clock} {
+    if {$mode ne "shift"} {
+        return [get_clocks $clock]
+    }
+    set flops {}
+    foreach cell [all_registers -clock $clock -cells] {
+        if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            lappend flops $cell
+        }
+    }
+    return $flops
+}
+
 # rx buffer write pointer, Gray coded into the two-stage synchronizer of the
 # reader. 2 ns keeps the first read of a packet inside the seven-clock
 # pass-through budget.
-set_max_delay 2.0 -ignore_clock_latency -from [get_clocks ring_rx_clk] -to [get_clocks ring_tx_clk]
-set_false_path -hold -from [get_clocks ring_rx_clk] -to [get_clocks ring_tx_clk]
+set_max_delay 2.0 -ignore_clock_latency -from [crossing_from $mode ring_rx_clk] -to [get_clocks ring_tx_clk]
+set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to [get_clocks ring_tx_clk]
 
 # Own-packet queue and drop buffer, core side to ring_tx side: Gray pointers
 # and flop FIFO words held while the pointer settles
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_tx_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_tx_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode core_clk] -to [get_clocks ring_tx_clk]
+set_false_path -hold -from [crossing_from $mode core_clk] -to [get_clocks ring_tx_clk]
 
 # Own-packet queue and drop buffer, ring_tx side to core side: Gray pointers
 # and sticky status flags through synchronizers
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_tx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_tx_clk] -to [get_clocks core_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode ring_tx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to [get_clocks core_clk]
 
 # Receiver status to the register file through synchronizers
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_rx_clk] -to [get_clocks core_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode ring_rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to [get_clocks core_clk]
 
 # Register handshake, host to core: request through a synchronizer, address
 # and data held stable until the acknowledge
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [crossing_from $mode cfg_clk] -to [get_clocks core_clk]
 
 # Register handshake, core to host: acknowledge through a synchronizer, read
 # data held stable while it is high
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [crossing_from $mode core_clk] -to [get_clocks cfg_clk]
 
 # Chip id and master bit, written only while both ring domains are in reset
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks ring_rx_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks ring_rx_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks ring_tx_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks ring_tx_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode cfg_clk] -to [get_clocks ring_rx_clk]
+set_false_path -hold -from [crossing_from $mode cfg_clk] -to [get_clocks ring_rx_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode cfg_clk] -to [get_clocks ring_tx_clk]
+set_false_path -hold -from [crossing_from $mode cfg_clk] -to [get_clocks ring_tx_clk]
 
 # Ring reset state to the host side, which refuses id writes outside reset
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_rx_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks ring_rx_clk] -to [get_clocks cfg_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_tx_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks ring_tx_clk] -to [get_clocks cfg_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode ring_rx_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to [get_clocks cfg_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode ring_tx_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to [get_clocks cfg_clk]

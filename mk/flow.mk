@@ -30,8 +30,8 @@ FLOORPLAN_CHECK = ODB=$(PART_PLACED_ODB) openroad -no_init -exit -threads 1 \
                     -log $(PART_WORK)/check_floorplan.log \
                     scripts/check_floorplan.tcl
 
-.PHONY: part-synth part-floorplan part-place part-cts part-image
-.PHONY: top-synth flow-clean
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-image
+.PHONY: top-synth top-floorplan top-place top-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -49,30 +49,136 @@ part-place: part-floorplan
 	$(PART_ORFS) clean_place
 	$(PART_ORFS) place
 
-part-cts: part-place
+# Later stages start from the saved database of the stage before and rerun
+# no earlier stage. Each cleans only its own results.
+$(PART_PLACED_ODB):
+	$(MAKE) -f mk/flow.mk part-place
+
+part-cts: $(PART_PLACED_ODB)
 	$(PART_ORFS) clean_cts
-	$(PART_ORFS) cts
+	$(PART_ORFS) do-cts
+
+part-route: $(PART_RESULTS)/4_cts.odb
+	$(PART_ORFS) clean_route
+	$(PART_ORFS) do-route
+
+# Slew and hold left after routing are repaired on the routed database
+PART_ECO_SPEF = $(PART_WORK)/objects/$(ORFS_PLATFORM)/vct_part/base/5_route.spef
+
+part-eco: $(PART_RESULTS)/5_route.odb
+	rm -f $(PART_RESULTS)/5_4_eco.* $(PART_ECO_SPEF)
+	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vct_part/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_ODB=5_route.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=$(PART_ECO_SPEF) run
+	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vct_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  EXTRACT_SPEF=$(PART_ECO_SPEF) run
+
+# The repaired database takes the place of the stock density fill step,
+# which copies the routed database when USE_FILL is off
+part-final: $(PART_RESULTS)/5_4_eco.odb
+	$(PART_ORFS) clean_finish
+	cp $(PART_RESULTS)/5_4_eco.odb $(PART_RESULTS)/6_1_fill.odb
+	cp $(PART_RESULTS)/5_4_eco.sdc $(PART_RESULTS)/6_1_fill.sdc
+	$(PART_ORFS) do-6_final.sdc do-6_report elapsed
+	$(PART_ORFS) do-gds
+
+$(PART_RESULTS)/4_cts.odb: $(PART_PLACED_ODB)
+	$(MAKE) -f mk/flow.mk part-cts
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb
+	$(MAKE) -f mk/flow.mk part-route
+
+$(PART_RESULTS)/5_4_eco.odb: $(PART_RESULTS)/5_route.odb
+	$(MAKE) -f mk/flow.mk part-eco
 
 # Layout picture of the last placement: DEF from OpenROAD, drawn by KLayout
 PART_IMAGE_LEFS = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_tech.lef \
                   $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_stdcell.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
+# PART_IMAGE_STAGE=final draws the finished layout instead
+PART_IMAGE_STAGE ?= place
+PART_IMAGE_ODB    = $(if $(filter final,$(PART_IMAGE_STAGE)),$(PART_RESULTS)/6_final.odb,$(PART_PLACED_ODB))
+
 part-image:
-	ODB=$(PART_PLACED_ODB) DEF=$(PART_WORK)/vct_part_place.def \
+	ODB=$(PART_IMAGE_ODB) DEF=$(PART_WORK)/vct_part_$(PART_IMAGE_STAGE).def \
 	  openroad -no_init -exit -threads 1 flow/common/image.tcl
-	klayout -zz -rd def_file=$(PART_WORK)/vct_part_place.def \
+	klayout -zz -rd def_file=$(PART_WORK)/vct_part_$(PART_IMAGE_STAGE).def \
 	  -rd lef_files="$(PART_IMAGE_LEFS)" \
 	  -rd layers=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/sg13g2.lyp \
-	  -rd image=$(PART_WORK)/vct_part_place.png -r flow/common/image.py
+	  -rd image=$(PART_WORK)/vct_part_$(PART_IMAGE_STAGE).png -r flow/common/image.py
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# The top reads the partition as a hardened block: an abstract LEF and one
+# Liberty view per corner, written from a copy of the partition's placed
+# database. Each corner gets its own session, because with several corners
+# loaded the fast view takes the slow clock-to-output. The copied SDC drops
+# set_driving_cell, which the timing model would add to every arc. Each view
+# gets a library name of its own, so that the top can load them side by side.
+PART_VIEWS           := $(PART_WORK)/views
+PART_ABSTRACT_SOURCE ?= 3_place
+PART_VIEW_CORNERS    := slow fast typ
+PART_LEF             := $(PART_RESULTS)/vct_part.lef
+PART_VIEW_LIBS       := $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/vct_part_$(corner).lib)
+
+PART_TYP_LIBS = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: part-views
+
+# Views are written when missing or older than the partition's database;
+# part-views writes them again in any case
+$(PART_VIEW_LIBS) $(PART_LEF): $(wildcard $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb)
+	$(MAKE) -f mk/flow.mk part-views
+
+part-views:
+	mkdir -p $(PART_VIEWS)
+	cp $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_VIEWS)/
+	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).sdc \
+	  > $(PART_VIEWS)/$(PART_ABSTRACT_SOURCE).sdc
+	for corner in $(PART_VIEW_CORNERS); do \
+	  $(PART_ORFS) WORK_HOME=$(PART_VIEWS)/work RESULTS_DIR=$(PART_VIEWS) \
+	    ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=$$corner \
+	    TYP_LIB_FILES="$(PART_TYP_LIBS)" do-generate_abstract || exit 1; \
+	done
+	for corner in $(PART_VIEW_CORNERS); do \
+	  sed -i "s/^library (vct_part)/library (vct_part_$$corner)/" $(PART_VIEWS)/vct_part_$$corner.lib; \
+	done
+	cp $(PART_VIEWS)/vct_part.lef $(PART_LEF)
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
-# The top stops at the Yosys netlist until the partition's abstract exists
-top-synth:
+# Synthesis reads the partition from its slow view
+top-synth: $(PART_VIEW_LIBS) $(PART_LEF)
 	$(TOP_ORFS) $(TOP_SYNTH_V)
+
+# ORFS does not track the hook scripts or the views, so each stage starts clean
+top-floorplan: top-synth
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) place
+
+# Layout picture of the last placement, as for the partition
+TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_tech.lef \
+                 $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                 $(PART_LEF)
+
+top-image:
+	ODB=$(TOP_PLACED_ODB) DEF=$(TOP_WORK)/vct_place.def \
+	  openroad -no_init -exit -threads 1 flow/common/image.tcl
+	klayout -zz -rd def_file=$(TOP_WORK)/vct_place.def \
+	  -rd lef_files="$(TOP_IMAGE_LEFS)" \
+	  -rd layers=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/sg13g2.lyp \
+	  -rd image=$(TOP_WORK)/vct_place.png -r flow/common/image.py
 
 flow-clean:
 	rm -rf $(PART_WORK) $(TOP_WORK)

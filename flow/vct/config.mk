@@ -17,20 +17,14 @@ export DESIGN_NAME     = vct
 export DESIGN_NICKNAME = vct
 export PLATFORM        = ihp-sg13g2
 
-# The partition is hardened on its own. Synthesis reads its RTL for the
-# hierarchy check and then keeps it as a black box; the abstract of its
-# block stands in from the floorplan on.
+# The partition is hardened on its own, so synthesis reads it from its
+# slow Liberty view as a black box with the ports of its placed database.
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
                          vct_sync.v \
                          vct_reset_sync.v \
                          vct_clock_gate.v \
                          vct_clock_forward.v \
-                         vct_sram_256x64.v \
                          vct_sram_256x32_2clk.v \
-                         vct_part_lane.v \
-                         vct_part_bank.v \
-                         vct_part_ctrl.v \
-                         vct_part.v \
                          vct_chan_stage.v \
                          vct_err_rx.v \
                          vct_regs.v \
@@ -41,24 +35,26 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
                          vct_ring_rx.v \
                          vct_ring_tx.v \
                          vct.v)
-export SYNTH_BLACKBOXES = vct_part
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/vct.sdc
 
 # ----------------------------------------------------------------------------
 # Corners and macros
 # ----------------------------------------------------------------------------
 
-# The partition's SRAM view is read by synthesis only, to resolve the
-# partition's RTL before it becomes a black box
+# From synthesis on, the partition is its abstract: the LEF and one Liberty
+# view per corner, written by the part-views target.
+PART_VIEWS  := $(PROJECT_ROOT)/build/flow/vct_part/views
+PART_LEF    := $(PROJECT_ROOT)/build/flow/vct_part/results/ihp-sg13g2/vct_part/base/vct_part.lef
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(SRAM_VIEWS)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+                        $(SRAM_VIEWS)/lib/$(SRAM_2P)_slow_1p08V_125C.lib \
+                        $(PART_VIEWS)/vct_part_slow.lib
 export FAST_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(SRAM_VIEWS)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
-SRAM_1P              := RM_IHPSG13_1P_256x64_c2_bm_bist
-export LIB_FILES      = $(SLOW_LIB_FILES) $(SRAM_VIEWS)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
-export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_2P).lef
+                        $(SRAM_VIEWS)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                        $(PART_VIEWS)/vct_part_fast.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(PART_LEF)
 export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(SRAM_2P).gds
 
 # ----------------------------------------------------------------------------
@@ -71,19 +67,38 @@ export ABC_CLOCK_PERIOD_IN_PS = 7076
 export REMOVE_ABC_BUFFERS     = 1
 
 # ----------------------------------------------------------------------------
-# Floorplan, placement and tree
+# Floorplan
 # ----------------------------------------------------------------------------
 
-# Routing reaches TopMetal2 only with the supply straps
+# A 4:1 strip sized by the partitions' row: four partitions, a 43 um west
+# strip, a 410 um east region for the ring SRAMs and a south logic strip of
+# about 290 um. The top then sits well under its 50% ceiling.
+export DIE_AREA  = 0 0 4140.48 1035.72
+export CORE_AREA = 4.8 3.78 4135.68 1031.94
+
 export MAKE_TRACKS        = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(COMMON_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO   = 10 10
 export TAPCELL_TCL        = $(COMMON_FLOW)/rows.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
 
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place.tcl
+export POST_RESIZE_TCL        = $(TOP_FLOW)/repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -94,4 +109,5 @@ export SETUP_SLACK_MARGIN     = 0.0
 # Run
 # ----------------------------------------------------------------------------
 
-export NUM_CORES = 4
+export NUM_CORES           = 4
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,167 @@
+# ============================================================================
+# floorplan.tcl  Top strip: partitions, ring SRAMs, pins, scan swap
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+lassign [core_box] core_llx core_lly core_urx core_ury
+set row_height 3.78
+set site_width 0.48
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Four blocks in a row along the north edge of the core, west to east. The
+# south strip under them keeps the channel stages, the readout chain and the
+# core_clk trunk; their pins face it.
+set partitions [instances_of $::partition_master]
+if {[llength $partitions] != [llength $::partition_names]} {
+    utl::error FLW 140 "expected [llength $::partition_names] $::partition_master, found [llength $partitions]"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_width  [um [$part_master getWidth]]
+set part_height [um [$part_master getHeight]]
+set part_y [expr {$core_ury - $part_height}]
+
+set index 0
+foreach name $::partition_names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::partition_master} {
+        utl::error FLW 141 "no partition instance $name"
+    }
+    set x [expr {$core_llx + $::west_strip + $index * ($part_width + $::partition_gap)}]
+    place_macro -macro_name $name -location [list $x $part_y] -orientation R0
+    $inst setPlacementStatus FIRM
+    utl::info FLW 142 [format "%s R0 at (%.2f, %.2f)" $name $x $part_y]
+    incr index
+}
+set part_east [expr {$core_llx + $::west_strip + $index * $part_width + ($index - 1) * $::partition_gap}]
+
+# ----------------------------------------------------------------------------
+# Ring SRAMs
+# ----------------------------------------------------------------------------
+
+# Both stand upright in the east region with their pin edges facing one
+# band of ring logic: R90 puts the pin edge east, R270 west. The rx buffer
+# lies against the east edge, under the ring pins.
+set srams [instances_of $::sram_master]
+if {[llength $srams] != 2} {
+    utl::error FLW 143 "expected two $::sram_master, found [llength $srams]"
+}
+set rx_buffer NULL
+set drop_buffer NULL
+foreach inst $srams {
+    if {[string match $::rx_buffer_name [$inst getName]]} {
+        set rx_buffer $inst
+    } else {
+        set drop_buffer $inst
+    }
+}
+if {$rx_buffer eq "NULL" || $drop_buffer eq "NULL"} {
+    utl::error FLW 144 "rx buffer not found among [lmap inst $srams {$inst getName}]"
+}
+set sram_master [$rx_buffer getMaster]
+set sram_across [um [$sram_master getHeight]]
+set sram_along  [um [$sram_master getWidth]]
+
+# Centred on the core height, so that the north and south ends of the east
+# region hold the write-back and error report logic
+set sram_y [snap [expr {($core_lly + $core_ury - $sram_along) / 2.0}] $row_height]
+set drop_x [expr {$part_east + 2 * $::macro_halo}]
+set drop_x [expr {ceil($drop_x / $site_width - 1e-9) * $site_width}]
+set rx_x   [snap_down [expr {$core_urx - $sram_across}] $site_width]
+
+foreach placement [list [list $drop_buffer $drop_x R90] [list $rx_buffer $rx_x R270]] {
+    lassign $placement inst x orientation
+
+    # place_macro checks the core bounds with the unturned size, so the
+    # turned macro is placed through the database
+    $inst setOrient $orientation
+    $inst setLocation [dbu $x] [dbu $sram_y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    utl::info FLW 145 [format "%s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orientation \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set band_west [expr {$drop_x + $sram_across + $::macro_halo}]
+set band_east [expr {$rx_x - $::macro_halo}]
+utl::info FLW 146 [format "ring band %.2f um wide, east region %.2f um" \
+    [expr {$band_east - $band_west}] [expr {$core_urx - $part_east}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Ring ports at the rx buffer's mid-height on Metal5, which crosses the
+# macro to the capture and output registers. Each clock sits among its lanes.
+set ring_mid [expr {$sram_y + $sram_along / 2.0}]
+set ring_names {
+    ring_rx_data[0] ring_rx_data[1] ring_rx_data[2] ring_rx_data[3]
+    ring_rx_clk
+    ring_rx_data[4] ring_rx_data[5] ring_rx_data[6] ring_rx_data[7]
+    ring_rx_frame ring_rx_rst_n ring_tx_rst_n ring_tx_clk ring_tx_frame
+    ring_tx_data[0] ring_tx_data[1] ring_tx_data[2] ring_tx_data[3]
+    ring_tx_fwd_clk
+    ring_tx_data[4] ring_tx_data[5] ring_tx_data[6] ring_tx_data[7]
+}
+set ring_pins [ports_matching [lmap name $ring_names {string map {[ \\[ ] \\]} $name}]]
+set ring_pitch 2.52
+set ring_span [expr {[llength $ring_pins] * $ring_pitch}]
+place_port_row $ring_pins east [expr {$ring_mid - $ring_span / 2}] [expr {$ring_mid + $ring_span / 2}] {Metal5}
+
+# Core clock, reset and scan at the east end of the south strip, where the
+# core_clk trunk starts
+set east_south_pins [ports_matching {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}]
+place_port_row $east_south_pins east [expr {$core_lly + 20.0}] [expr {$sram_y - 20.0}] {Metal3 Metal5}
+
+# Error reports on the south edge and write-back on the north edge, both
+# over the east region
+place_port_row [ports_matching err_*] south $part_east $core_urx {Metal2 Metal4}
+place_port_row [ports_matching wb_*]  north $part_east $core_urx {Metal2 Metal4}
+
+# Register port on the west edge, beside the west strip
+place_port_row [ports_matching cfg_*] west [expr {$core_lly + 20.0}] [expr {$core_ury - 20.0}] {Metal3 Metal5}
+
+set placed {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend placed [$bterm getName]
+    }
+}
+if {[llength $placed] > 0} {
+    utl::error FLW 147 "ports left unplaced: $placed"
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# The ring bits leave through a register, whose clock-to-output the lone
+# inverter of the forwarded clock does not match. A delay gate behind the
+# inverter brings the clock's falling edge about 0.07 ns after the bits at
+# both corners, near the middle of the 0.4 ns window less its uncertainty.
+# It is kept from repair and port buffering, which would undo the match.
+set forward_bterm [[ord::get_db_block] findBTerm $::forward_port]
+set inverter_net [$forward_bterm getNet]
+set inverter_pin [output_iterm $inverter_net]
+if {$inverter_pin eq "NULL" || [llength [$inverter_net getITerms]] != 1} {
+    utl::error FLW 148 "$::forward_port is not driven by its inverter alone"
+}
+$forward_bterm disconnect
+set matched_net [odb::dbNet_create [ord::get_db_block] ${::forward_port}_matched]
+$forward_bterm connect $matched_net
+set matched_delay [odb::dbInst_create [ord::get_db_block] \
+    [[ord::get_db] findMaster $::forward_delay_master] ${::forward_port}_match]
+[$matched_delay findITerm A] connect $inverter_net
+[$matched_delay findITerm X] connect $matched_net
+foreach object [list $matched_delay [$inverter_pin getInst] $inverter_net $matched_net] {
+    $object setDoNotTouch 1
+}
+utl::info FLW 149 "$::forward_port: [[$inverter_pin getInst] getName] then $::forward_delay_master"
+
+# ----------------------------------------------------------------------------
+# Scan registers
+# ----------------------------------------------------------------------------
+
+replace_scan_flops scan_en

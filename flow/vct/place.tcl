@@ -1,0 +1,45 @@
+# ============================================================================
+# place.tcl  Scan chain stitching after global placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Synthesis ties the unused scan outputs to one tie cell through a buffer
+# each. Every such port gets a tie cell of its own, which the stitching then
+# replaces with the chain's last register.
+proc own_scan_tie {out_port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $out_port]
+    set net [$bterm getNet]
+    set driver [output_iterm $net]
+    set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - ($driver ne "NULL")}]
+    if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]] && $sinks == 1} {
+        return
+    }
+    $bterm disconnect
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1 && $driver ne "NULL"} {
+        set buffer [$driver getInst]
+        if {[regexp {_buf_} [[$buffer getMaster] getName]]} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+    set suffix [regsub -all {\W} $out_port _]
+    set tied_net [odb::dbNet_create $block "${suffix}_tied"]
+    $bterm connect $tied_net
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] "${suffix}_tie"]
+    [$tie findITerm L_LO] connect $tied_net
+    lassign [port_center $out_port] x y
+    lassign [core_box] core_llx core_lly core_urx core_ury
+    $tie setLocation [dbu [expr {min(max([um $x], $core_llx + 20), $core_urx - 20)}]] \
+        [dbu [expr {min(max([um $y], $core_lly + 20), $core_ury - 20)}]]
+    $tie setPlacementStatus PLACED
+}
+
+# One chain per clock domain, in placement order
+foreach chain $::scan_chains {
+    lassign $chain clock in_port out_port
+    own_scan_tie $out_port
+    stitch_scan_chain $clock $in_port $out_port
+}
+estimate_parasitics -placement
