@@ -1,0 +1,42 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of Picotee-VCT
+# ============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+JOBS       ?= 8
+BUILD      := build
+
+.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan clean
+
+all: test
+
+include mk/model.mk
+include mk/bench.mk
+include mk/flow.mk
+
+# ----------------------------------------------------------------------------
+# CI: function checks, partition through global placement, early checks
+# ----------------------------------------------------------------------------
+
+test: ci-function ci-xcheck ci-flow ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/vct.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
+
+ci-xcheck: xcheck
+
+# The top reads the partition's views, written from its placed database
+ci-flow:
+	$(MAKE) -f Makefile part-place
+	$(MAKE) -f Makefile top-synth
+
+ci-early: ci-flow
+	signoff run signoff/vct_part.toml --early $(PART_PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/ci-early-part
+	signoff run signoff/vct.toml --early $(TOP_SYNTH_V) -j $(JOBS) --out $(BUILD)/signoff/ci-early-top
+
+ci-floorplan: ci-flow
+	$(FLOORPLAN_CHECK)
+
+clean:
+	rm -rf $(BUILD)/*
