@@ -7,7 +7,7 @@ PYTHON     ?= python3
 JOBS       ?= 8
 BUILD      := build
 
-.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan clean
+.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
 
 all: test
 
@@ -37,6 +37,15 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(FLOORPLAN_CHECK)
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the placed levels for the README
+# ----------------------------------------------------------------------------
+
+pictures:
+	mkdir -p doc/images
+	openroad -python -exit flow/common/picture.py $(PART_PLACED_ODB) doc/images/vct_part_place.png 700
+	openroad -python -exit flow/common/picture.py $(TOP_RESULTS)/3_place.odb doc/images/vct_place.png 1600
 
 clean:
 	rm -rf $(BUILD)/*

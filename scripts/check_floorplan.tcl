@@ -275,6 +275,35 @@ foreach chain $::scan_chains {
 }
 
 # ----------------------------------------------------------------------------
+# Legal placement and supplies
+# ----------------------------------------------------------------------------
+
+set placement_error [catch {check_placement} placement_message]
+verdict "legal placement" [expr {!$placement_error}] [expr {$placement_error ? $placement_message : "check_placement clean"}]
+
+set die_box [$block getDieArea]
+set outside_macros {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die_box xMin] || [$box yMin] < [$die_box yMin] ||
+        [$box xMax] > [$die_box xMax] || [$box yMax] > [$die_box yMax]} {
+        lappend outside_macros [$inst getName]
+    }
+}
+verdict "macros inside die" [expr {[llength $outside_macros] == 0}] "[llength $outside_macros] outside [lrange $outside_macros 0 4]"
+
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict "supply pins connected" [expr {[llength $open_supplies] == 0}] "[llength $open_supplies] open [lrange $open_supplies 0 4]"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -26,3 +26,6 @@ foreach name [list $::north_region $::readout_region] {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# Repair buffers join the supply nets here, before the placement is checked
+global_connect
