@@ -192,3 +192,24 @@ or run that covers it.
        to spare, and a ring reset cannot stretch S.
      - Murphi message model (counterexample C3), ``+test=token_recovery``,
        ``+test=core_reset_mid_sequence``
+
+2 Floorplan from the first synthesis
+====================================
+
+The floorplan was derived again from the first synthesis of each level
+(Picotee-VCT Specification, section 6). It keeps the structure of R7 to R9
+and changes the sizes that those rows quote, as listed below.
+
+======  ==============================  ==================================
+Row     Plan                            Implemented
+======  ==============================  ==================================
+R8      partitions 905 um wide, east    partitions 904.32 um wide, east
+        region 420 um, band 106 um      region 409.92 um, band 95.5 um
+R9      partitions at 53%, die about    partitions at 47.4% after
+        4.14 x 1.035 mm                 placement, top at 32.5% by
+                                        derivation, die 4.14048 x
+                                        1.03572 mm
+======  ==============================  ==================================
+
+The project's floorplan check measures the placed partition only, so R9 is
+covered at the partition level and not yet at the top.

@@ -83,8 +83,8 @@ Chain   Path
 A beat is transferred on the rising edge of ``core_clk`` at which ``err_valid``
 and ``err_ready`` are both high. Once ``err_valid`` is high, the source holds it
 and the beat's other inputs stable until the transfer. ``err_ready`` is a
-register output. It is low in the cycle after each transfer, so at most one beat
-is taken every two cycles.
+register output. It is low in the cycle after every accepted beat, a beat that
+the intake discards included, so at most one beat is taken every two cycles.
 
 A report has eight beats, and only the first has ``err_first`` high.
 ``err_symbol`` and ``err_seq`` are sampled on the first beat and ignored on the
@@ -101,7 +101,7 @@ Bit        Content
 ``err_ready`` is low while any of the following holds:
 
 * the core domain is in reset,
-* the cycle after a transfer,
+* the cycle after every accepted beat, discarded beats included,
 * from the transfer of a report's last beat until the partitions have taken
   its COMMIT and every load buffer is free again,
 * the readout of a finished sequence is pending, from the COMMIT of symbol 63
@@ -211,12 +211,13 @@ The register port is a four-phase request and acknowledge handshake in
    ``cfg_req`` low. The host raises ``cfg_req`` again only after it has seen
    ``cfg_ack`` low.
 
-While the core or cfg domain is in reset, ``cfg_ack`` stays low and the
-request waits. Each side of the handshake is reset by its own domain only. A
-request that is still high after a reset is served as a new transfer, so a
-write cut by a reset may be performed twice.
-This is harmless for every register, because the pulses in ``CTRL`` have the
-same effect when repeated.
+The host side of the handshake, in ``cfg_clk``, is cleared by ``cfg_rst_n``
+and also by ``core_rst_n``, and the core side by ``core_rst_n`` alone. Either
+reset takes ``cfg_ack`` low at its assertion, also in the middle of a
+transfer, and the request waits until both domains are out of reset. A
+request that is still high after the reset is served again as a new transfer,
+so a write cut by a reset may be performed twice. This is harmless for every
+register, because the pulses in ``CTRL`` have the same effect when repeated.
 
 6 Registers
 ===========

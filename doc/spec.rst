@@ -325,20 +325,22 @@ synchronizers are bypassed and each reset comes straight from its pin. A
 two-clock structure is cleared when either of its domains is reset, because
 each side's reset is the asynchronous AND of both reset pins, released in that
 side's clock. The surviving side then sees the structure empty and drops any
-partial packet. The register handshake is the exception. Each of its sides is
-reset by its own domain, and the other side finishes or repeats the transfer
-after the release. No port accepts a transfer while the logic behind it is in
-reset.
+partial packet. The register handshake is the exception. Its core side is
+reset by the core domain alone, and its host side by either the cfg or the
+core reset, released in ``cfg_clk``. A core reset therefore also clears
+``cfg_ack``, and a request that the host still holds is served again after the
+release. No port accepts a transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
 ``core_rst_n``
    Clears the error intake, the stage registers, the partitions' control,
    the sequence state, the token logic, the merge unit and the core register
-   file (Walsh sets, steps, limits). It also clears the own packet FIFO and
-   the drop buffer, and a register transfer waits for the release. An own
-   packet in transmission is
-   cut short and discarded downstream as too short, and a held token is lost.
+   file (Walsh sets, steps, limits). It also clears the own packet FIFO, the
+   drop buffer and the host side of the register handshake, so ``cfg_ack``
+   falls and a register transfer waits for the release. An own packet in
+   transmission is cut short and discarded downstream as too short, and a
+   held token is lost.
    ``err_ready`` and ``cfg_ack`` stay low during the reset. Afterwards the
    intake discards beats until one with ``err_first``, the running sequence is
    unservable, and sequences stay unservable until a commit has taken effect
@@ -372,10 +374,10 @@ The effect of each reset alone is given below.
 
 Assertion is asynchronous, so no clock has to run to clear a register. The
 minimum length is set by the slowest clock that must observe a reset through a
-synchronizer. For the cfg and ring resets this is ``cfg_clk``, because the
-register port samples the ring resets in ``cfg_clk``, and for the core reset
-it is ``ring_tx_clk`` at the own packet FIFO and the drop buffer. One minimum
-is kept for all four. Four ``cfg_clk`` cycles let the slowest synchronizer see
+synchronizer. For every reset this is ``cfg_clk``, because the register port
+samples the ring resets in ``cfg_clk`` and the host side of the handshake
+takes the core reset through a synchronizer in ``cfg_clk``. One minimum is
+kept for all four. Four ``cfg_clk`` cycles let the slowest synchronizer see
 a reset on at least two edges with margin and cover the two-stage release in
 every faster domain. **Every reset must be held for at least 80 ns.** The ring domains also
 need their clocks running at the release, and ``ring_rx_clk`` runs whenever
@@ -622,9 +624,15 @@ found".
 The block is a strip at 4:1 between the precoder on the north edge and the
 backchannel block on the south edge. Ring ports, the core clock and the scan
 ports enter at the east end, next to the pad ring, and the register port
-enters at the west end. The sizes below are derived from the cell estimates
-of 12,000 cells per partition and 13,000 at the top, and they are redone from
-the cell counts of the first synthesis.
+enters at the west end.
+
+The floorplan is derived from the first synthesis of each level, because the
+logic did not come out at the estimated cell counts. With ``LANES`` = 8 a
+partition has 4,124 cells against the estimate of 12,000, about a third of
+it, and the top about 17,400 against 13,000. The block as a whole has about
+34,000 cells where 61,000 were estimated. The utilization targets of the
+requirements, 53% in a partition and 50% at the top, are read as ceilings,
+since no logic is added to reach a size.
 
 Utilization is standard-cell area without fill and decap, divided by the core
 area less macro footprints with their halos, partition footprints and gaps
@@ -633,87 +641,144 @@ that hold no cells. No gap without cells is wider than 40 um.
 6.1 Partition
 -------------
 
-A cell is taken as 16 um2 with 18% added for the clock tree and repair, so a
-partition holds 12,000 x 16 x 1.18 = 226,560 um2 of cells. The 256x64 SRAM is
-784.48 x 118.78 um, and with a 10 um halo it takes 804.48 x 138.78 um.
+The 256x64 SRAM is 784.48 x 118.78 um. The stack positions are SRAM0 at the
+north edge to SRAM3 at the south edge. The stack lies against the west edge
+of the core, so each SRAM has its 10 um halo on the east side only. SRAM1 and
+SRAM2 stand back to back, so six halos lie between and around the four
+macros, and the stack with its halos takes 794.48 x 535.12 um.
 
-The SRAM stack lies against the west side of the partition with its pin edges
-facing two logic bands. From north to south it holds SRAM0 (R0), band A,
-SRAM1 (MX), SRAM2 (R0), band B and SRAM3 (MX). The SRAMs block Metal1 to
-Metal4 and Metal5 runs horizontally, so no signal can cross the stack to the
-north. A column of standard-cell rows on the east side of the stack joins both
-bands to the south edge on Metal2 and Metal4. It holds the port registers and
-the partition's clock trunk, and the partition pins lie on the south edge at
-its foot.
+From north to south the stack holds banks 0, 2, 1 and 3, turned R0, MX, R0
+and MX so that their pin edges face two logic bands. Band A lies between the
+first two SRAMs and faces banks 0 and 2, and band B lies between the last two
+and faces banks 1 and 3. The RTL pairs the banks by their position in a lane
+slot, so lanes 0 to 3 serve banks 0 and 2 and lanes 4 to 7 serve banks 1 and
+3. In this order each lane group and its two banks share one band, and no
+operand crosses the stack. The readout and operand chains run bank by bank
+within a band. The readout chain runs from bank 2 to bank 0 and from bank 3
+to bank 1, so each band hands one 64-bit word toward ``rd_data``.
 
-The partition's sizes are derived in the table below.
+The SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so no signal
+crosses the stack from north to south. A column of standard-cell rows on the
+east side of the stack, 99.84 um wide, joins both bands to the south edge on
+Metal2 and Metal4. It holds the port registers, the gates that join the two
+bands' readout words and the partition's clock trunk. The partition pins lie
+on the south edge at its foot, with the commands toward the west, the clock
+and resets in the middle and the readout and status toward the east.
+
+During global placement a region holds band A's cells (banks 0 and 2, lanes
+0 to 3 and their clock gate) north of SRAM2, and a second region of five
+column rows holds the 64 gates that drive ``rd_data``. The global placer
+fences only the regions of voltage domains, so both are made as voltage
+domains on the core's own supply. They are removed before legalization, and
+the tree and hold buffers can go anywhere.
+
+The partition's sizes are derived from its first synthesis (3,976 cells,
+979 flip-flops) in the table below.
 
 ===========================  ===============================================
 Item                         Value
 ===========================  ===============================================
-width                        804.48 um stack + 100.5 um column = 905 um
-height                       965 um
-SRAM stack with halos        4 x 138.78 um = 555.1 um
-bands A and B                (965 - 555.1) / 2 = 205 um each
-placeable area               873,325 - 4 x 111,646 = 426,742 um2
-utilization                  226,560 / 426,742 = 53.1%
+logic without ABC buffers    73,600 um2
+scan swap                    979 x 14.5 um2, 87,800 um2 in all
+tree and repair, 18%         103,600 um2
+placeable area at 53%        195,400 um2
+SRAM stack with halos        794.48 x 535.12 um = 425,100 um2
+core width                   894.72 um, stack and a 99.84 um column
+first core height            620,500 / 894.72 = 694 um, die 904.32 x 703.08
+first placement              52.1% before the tree, six rows (22.68 um) added
+die                          904.32 x 725.76 um, core 894.72 x 718.20 um
+bands A and B                90.72 um (24 rows) and 92.36 um
+placeable area               217,221 um2 of rows
+placed cells                 102,916 um2, 47.4%, under the 53% ceiling
 ===========================  ===============================================
 
 6.2 Top
 -------
 
-The die is 4140 x 1035 um. The partitions sit side by side along the north
-edge with 20 um gaps between them. Below them the south strip runs the full
-length and holds the four stage registers, the ``upd`` and readout buses and
-the core clock trunk. The west strip holds the register port, and the east
-region holds the ring logic, the merge unit, the write-back registers, the
-error intake and the exchange logic. The regions are listed below.
+The partitions stand in a row along the north edge of the core, R0, with
+20.16 um gaps between them that hold no cells. Their pins face the south
+strip below them, which runs the full length of the block and holds the four
+stage registers, the ``upd`` and readout buses and the core clock trunk. The
+west strip of 43.2 um holds the register port. The east region, 409.92 um
+wide, holds the ring logic, the merge unit, the write-back registers, the
+error intake and the exchange logic.
 
-=====================  ==========================  ============================
-Region                 Size                        Content
-=====================  ==========================  ============================
-west strip             40 x 965 um                 register port (cfg side)
-partitions             4 x 905 x 965 um            ``u_part0`` to ``u_part3``
-gaps                   3 x 20 x 965 um             no cells
-east region            420 x 965 um                ring, merge, write-back
-south strip            4140 x 70 um                stages, buses, clock trunk
-=====================  ==========================  ============================
+The width of the die is the sum of the partition row and the east region, as
+derived below.
+
+=================================================  ============
+Item                                               Width (um)
+=================================================  ============
+core margin, west                                  4.8
+west strip                                         43.2
+four partitions                                    4 x 904.32
+gaps between partitions                            3 x 20.16
+halos between ``u_part3`` and the drop buffer      20.16
+drop buffer and rx buffer, turned                  2 x 136.97
+ring band                                          95.5
+halos facing the band                              2 x 10
+core margin, east                                  4.8
+die, on the site grid                              4,140.48
+=================================================  ============
+
+At 4:1 the height is 1,035 um, which gives 274 rows of 3.78 um and a die of
+4,140.48 x 1,035.72 um. The partitions are 725.76 um high, so the south strip
+is about 292 um high below their halos. The aspect ratio sets this height,
+not the utilization.
 
 The two 256x32 SRAMs are 702.83 um wide, more than the east region, so they
-stand upright. The drop buffer is turned by 90 degrees and the rx buffer, the
-eastern one, by 270 degrees, so that both pin edges face one shared band of
-ring logic between them. With halos each takes 156.97 x 722.83 um, which leaves
-420 - 313.9 = 106 um for the band. About 120 um of rows above them hold the
-merge unit and the write-back registers at the north edge, and about 120 um
-below them hold the error intake and the exchange logic. The clock pins of both
-ports lie near the rx buffer's mid-height, so the ring pins on the east edge
-are placed at that height and reach the capture and output registers over the
-macro on Metal5, with matched routes for data and clock. The band also carries
-the vertical buses between the south strip and the write-back registers. The
-macros' supply pins, turned horizontal on Metal4, are joined to TopMetal1
-straps through stacked vias.
+stand upright. The drop buffer is turned R90 and the rx buffer, against the
+east edge, R270, so that both pin edges face one ring band of 95.5 um between
+them. With halos each takes 156.97 x 722.83 um. They are centred on the core
+height, which leaves about 150 um of rows above them for the merge unit and
+the write-back registers at the north edge, and as much below them for the
+error intake and the exchange logic. The band also carries the vertical buses
+between the south strip and the write-back registers.
 
-The top's utilization is derived below.
+The ring pins lie on Metal5 on the east edge at the rx buffer's mid-height,
+2.52 um apart, with each forwarded clock among its lanes. From there they
+reach the capture and output registers in the band over the rx buffer on
+Metal5, with matched routes for data and clock. The core clock, the resets,
+``test_mode`` and the scan ports lie on the east edge below the SRAMs. The
+``err_`` ports lie on the south edge and the ``wb_`` ports on the north edge,
+both over the east region, and the ``cfg_`` ports on the west edge.
+
+The transmit bits leave through a register, whose clock-to-output delay the
+single inverter of the forwarded clock does not match. A delay cell
+(``sg13g2_dlygate4sd2_1``) is therefore placed between that inverter and the
+``ring_tx_fwd_clk`` port, and both cells are kept from repair and port
+buffering. Into 40 fF the pair takes 0.50 ns at the slow corner and 0.24 ns
+at the fast corner, against 0.42 and 0.18 ns for a register and an output
+buffer. The forwarded falling edge then comes about 0.07 ns after the bits at
+both corners. The final delay cell is chosen at the clock tree.
+
+The top's grid adds TopMetal2 straps, 10 um wide, along the strip. VDD and
+VSS alternate 35.36 um apart, which keeps far more than the 5 um of TM2.bR,
+and vias join them to the partitions' TopMetal1 supply pins. TopMetal1 straps
+feed the rows between the blocks. The SRAMs' supply pins run horizontally on
+Metal4 once the macros are turned, and stacked vias join them to the
+crossing TopMetal1 straps. No Metal5 straps are laid over the SRAMs, because
+over the rx buffer they would block the Metal5 routes of the ring pins.
+
+The top's utilization is derived below from its first synthesis (17,345
+cells and 3,662 flip-flops besides the SRAMs and partitions).
 
 ===========================  ===============================================
 Item                         Value
 ===========================  ===============================================
-die                          4140 x 1035 um = 4,284,900 um2
-partitions                   4 x 873,325 = 3,493,300 um2
-256x32 SRAMs with halos      2 x 113,463 = 226,925 um2
-gaps without cells           3 x 20 x 965 = 57,900 um2
-placeable area               506,775 um2
-cells                        13,000 x 16 x 1.18 = 245,440 um2
-utilization                  48.4%
+core                         4,130.88 x 1,028.16 um = 4,247,206 um2
+partitions with halos        4 x 924.48 x 735.76 = 2,720,311 um2
+256x32 SRAMs with halos      2 x 156.97 x 722.83 = 226,925 um2
+placeable area               1,299,970 um2
+logic                        305,000 um2
+scan swap                    3,662 x 14.5 um2, 358,100 um2 in all
+tree and repair, 18%         422,600 um2
+utilization                  32.5%, under the 50% ceiling
 ===========================  ===============================================
 
-With the estimates the top comes to 48%, two points under its 50% target. The
-die is redrawn at 4:1 from the first synthesis, which settles the top's cell
-area. The buses of the south strip run far below one word per cycle (a symbol
-needs 19 commands against a 512-cycle pass), so their widths are chosen to fit
-the strip's tracks next to ``u_part3``, where every bus passes. The strip's
-70 um give about 160 tracks on each of Metal3 and Metal5 at their 0.42 um
-pitch.
+The partitions' halos cover the gaps between them. At the 50% ceiling the top
+would need only 0.85 mm2 of placeable area, so a die at 4:1 leaves it well
+under the ceiling.
 
 Pin access to the turned macros is checked at the first global and detailed
 route of the east region.
@@ -835,3 +900,93 @@ C8    an occupancy check on any change fires in    ``phase_sweep``.
 The C3 case with register values that break the relation of section 5.4 is a
 misuse of the registers and is not run. The bench runs the same sequence with
 the reset values and expects one sender throughout.
+
+9.2 Coverage
+------------
+
+Coverage is taken over all ten runs together, with no exclusions. Lines
+reach 99.44% (1,069 of 1,075) and branches 98.81% (497 of 503). Two checks
+were added to close the gaps of the first count (98.79% and 97.61%).
+``core_reset_mid_sequence`` sends a first beat in place of beat 3 of symbol
+20 and of beat 7 of symbol 45, and the restarted reports must leave the
+sequence servable with its block and write-back as the model gives them.
+``seq_boundary_late_token`` sends symbol 0 of the new sequence twice before
+the old sequence's packets arrive, and those packets must still be merged
+with the old step. A repeated symbol 0 of the current sequence refreshes that
+sequence's step and keeps the previous sequence in the merge unit's window.
+The ABORT of a cut report is redundant in these cases, because the restarted
+report writes every load word again, so only the dropping of the cut report
+is checked at the ports.
+
+The items that stay uncovered are listed below.
+
+==================  ==========================  ===============================
+Module              Item                        Reason
+==================  ==========================  ===============================
+``vct_part_lane``   saturation at plus and      reached only in a sequence that
+                    minus 127, both constants   is never read out (section 9.3)
+``vct_drop``        drop buffer overflow        at most 180 of 256 words wait
+                                                at the full ring rate (section
+                                                2.4), so it needs a core stall
+                                                that no port can cause
+``vct_ring_tx``     occupancy error             needs a fault, three receive
+                                                edges in one transmit period
+                                                or a lost pair. The testbench
+                                                keeps 7 ns between receive
+                                                edges and has no fault
+                                                injection for it
+``vct_reset_sync``  ``test_mode`` bypass        ``test_mode`` is 0 in
+                                                functional mode and in the
+                                                bench
+==================  ==========================  ===============================
+
+9.3 Mutant survivors
+--------------------
+
+Sign-off draws 30 mutants from all modules and 20 from the control logic.
+The control draw catches 19 of 20 against its 70%. The draw over all modules
+catches 25 of 30, with one more proved equivalent, against the 85% that needs
+26, so this item stays open and is listed in ``signoff/pending``. Each
+survivor was worked through the RTL and this specification to decide whether
+a sequence at the ports of ``vct`` in functional mode (``test_mode`` and
+``scan_en`` at 0) can show it. None can within the bench, so no run was
+changed for them. The survivors are listed below with the numbers of the
+sign-off report.
+
+=========  =======  ===========================================================
+Mutant     Draw     Change and reason
+=========  =======  ===========================================================
+11         all      ``readout_fetch`` of ``u_part3.u_ctrl`` is never reset. It
+                    loads ``request_bank`` on every edge, and ``request_bank``
+                    is 0 while the partition is in reset. The partition's
+                    reset synchronizer holds the reset for at least two
+                    ``core_clk`` edges after ``core_rst_n`` rises, so the
+                    register is 0 at every release. Only ``test_mode`` at 1
+                    bypasses the synchronizer.
+19, 29,    all      One bit of a saturation constant of a lane is inverted or
+30                  forced. The constant is chosen only when an add starts
+                    from +127 or a subtract from -127 or -128. A block is read
+                    out only for a servable sequence, whose symbol 0
+                    overwrites every accumulator with plus or minus one and
+                    whose symbols 1 to 63 each add one step. No accumulator
+                    that is read out passes 64 (section 1).
+25         all      Bit 14 of the exchange unit counter is stuck at 0. The bit
+                    is first set after 16,384 units of 1024 cycles, or
+                    118.7 ms, and matters only for a ``HOLD_LIMIT`` or
+                    ``XCHG_TIMEOUT`` of 0x4000 or more. The RTL bench
+                    simulates 230 to 415 us per second, so one such run would
+                    take five to eight minutes against 40 s for all runs
+                    together.
+107        control  ``queue_loaded`` of ``u_xchg`` is never reset. During a
+                    core reset the transmit side reads as in reset for the
+                    core logic, so the queue accepts and clears a stale word
+                    on the first ``core_clk`` edge inside the reset. A stale
+                    word could not reach the ring either, because the word
+                    and its first-word flag are reset and ``vct_txq``
+                    discards a word outside a packet.
+=========  =======  ===========================================================
+
+The saturation of the lanes is therefore never reached by a sequence that is
+read out. It only keeps the accumulators of a disturbed sequence from
+wrapping, and no port shows whether it works. This is a property of the
+design and not a gap of the bench.

@@ -289,6 +289,172 @@ made.
      - \-
      - 120,866
      - `part-07 <part-07-first-tree.rst>`__
+   * - P18
+     - vct_part
+     - before 8dfac36
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 102,916
+     - `part-08 <part-08-supply-check.rst>`__
+   * - P19
+     - vct_part
+     - before 8dfac36
+     - placement
+     - +0.16 (f)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 102,916
+     - `part-08 <part-08-supply-check.rst>`__
 
 2 Top level
 ===========
+
+The runs of the top ``vct`` are listed in the table below. They use the same
+flow with four threads, and the partition enters from synthesis on as its
+abstract, a LEF and one Liberty view per corner written from the partition's
+placed database. Timing is read in a separate OpenROAD session, one corner per
+session, with placement parasitics, the SDC in functional mode, 5% OCV, the
+specified uncertainty and ideal clocks. WNS is that of ``core_clk`` at the
+slow corner, and TNS covers every functional path, the transmit window and
+the reset to ``u_part0`` included. Hold is the worst hold slack before the
+tree, at the slow corner, and (f) marks a figure from the flow's own repair
+log. No trial global route was run on the top, so no overflow is given. Area
+is the standard-cell area without the partitions and the two 256x32 SRAMs,
+from the synthesis statistics or from the placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 12 8 8 8 8 6 9 13
+
+   * - Run
+     - Level
+     - Commit or state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2 standard cells)
+     - Record
+   * - T1
+     - vct
+     - RTL before 3b654ce
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 305,000
+     - `top-01 <top-01-synthesis.rst>`__
+   * - T2
+     - vct
+     - before 35447c3
+     - synthesis (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-01 <top-01-synthesis.rst>`__
+   * - T3
+     - vct
+     - before 35447c3
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 305,800
+     - `top-01 <top-01-synthesis.rst>`__
+   * - F1 to F3
+     - vct
+     - before 35447c3
+     - floorplan (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-02 <top-02-floorplan.rst>`__
+   * - P1
+     - vct
+     - before 35447c3
+     - placement repair (stopped)
+     - -8.04 (f)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-03 <top-03-placement.rst>`__
+   * - P2
+     - vct
+     - before 35447c3
+     - placement repair (stopped)
+     - -8.04 (f)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-03 <top-03-placement.rst>`__
+   * - P3
+     - vct
+     - before 35447c3
+     - placement
+     - -0.391
+     - -11.56
+     - -0.38
+     - \-
+     - \-
+     - 375,196
+     - `top-03 <top-03-placement.rst>`__,
+       `top-04 <top-04-supply-pins.rst>`__
+   * - P4
+     - vct
+     - before 35447c3
+     - placement
+     - +0.01
+     - -6.34
+     - -0.36
+     - \-
+     - \-
+     - \-
+     - `top-03 <top-03-placement.rst>`__,
+       `top-05 <top-05-transmit-window.rst>`__
+   * - P5
+     - vct
+     - before 35447c3
+     - placement
+     - -0.02
+     - \-
+     - -0.38
+     - \-
+     - \-
+     - \-
+     - `top-04 <top-04-supply-pins.rst>`__,
+       `top-05 <top-05-transmit-window.rst>`__
+   * - P6
+     - vct
+     - 35447c3
+     - placement
+     - +0.01
+     - -6.34
+     - -0.36
+     - \-
+     - \-
+     - 375,757
+     - `top-03 <top-03-placement.rst>`__,
+       `top-04 <top-04-supply-pins.rst>`__,
+       `top-05 <top-05-transmit-window.rst>`__

@@ -39,7 +39,7 @@ S2 and S3 report the following:
 
 S1 gave 3,976 standard cells, 128 of them ABC buffers, on 76,985 um2. That is
 a third of the 12,000 cells per partition from which the floorplan had been
-sized (Picotee-VCT Specification, section 6.1), so the partition was sized
+sized (Picotee-VCT Specification, section 6), so the partition was sized
 again from S1. The logic without ABC buffers takes 73,600 um2. The scan swap
 adds 14.5 um2 to each of the 979 registers, which gives 87,800 um2, and 18%
 for the tree and repair gives 103,600 um2. At 53% this needs 195,400 um2 of

@@ -1,0 +1,103 @@
+# Picotee-VCT
+
+Picotee-VCT is the sign-error vectoring coefficient tracker of a VDSL2 17a
+vectoring chip, in IHP SG13G2 at 141.312 MHz. Four partitions correlate the
+error signs of the chip's 16 victim lines with the Walsh pilot signs of all
+64 lines of the vectoring group, each in four 256x64 SRAMs. After every pilot
+sequence the top level exchanges the partial gradients with the three other
+chips over a one-way ring, scales the gradients of its own columns by the
+step size and writes them to the precoder. The design, its ports and its
+registers are specified in `doc/spec.rst` and `doc/interface.rst`.
+
+![Placed top level: four partitions along the north edge, the ring SRAM pair at the east end, the logic in the south strip](doc/images/vct_place.png)
+
+## Status
+
+Both levels are placed at full size with the real clocks. Nothing is signed
+off yet: no level has been routed to GDS and no whole `signoff run` has
+passed. The figures below come from commit `35447c3` and the runs that
+`runs/index.rst` lists.
+
+The table below compares the targets of the requirements with what has been
+measured so far.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core_clk setup, partition, slow corner | 7.0765 ns | WNS +0.283 ns placed, +0.061 ns after the tree | runs P16, C16 |
+| core_clk setup, top, slow corner | 7.0765 ns | WNS +0.01 ns placed (partition views) | top run P6 |
+| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
+| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.50 | bench `workload`, `phase_sweep` |
+| Core clock skew | 0.7 ns | 1.07 ns in the partition (not met) | run C16 |
+| Insertion delay | 5.1 ns | 1.65 ns in the partition; flat not measured | run C16 |
+| Utilization (ceiling) | 53% / 50% | 47.4% partition, 32.5% top | partition P16, top P6 |
+| Cell-free channels | 40 um | 20.16 um between partitions | top floorplan |
+| Lane skew, IR drop, EM, TM2.bR | see spec | not measured (no tree or route at the top) | |
+| RTL line / branch coverage | 90% | 99.44% / 98.81% | `signoff --only coverage` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 25 of 30 (open) / 19 of 20 | `signoff --only mutants` |
+
+The first synthesis gave 4,124 standard cells per partition with
+`LANES = 8` (80,469 um2, 60% of it flip-flops) and 3,308 with `LANES = 4`
+(70,566 um2), against the 12,000 that the requirements estimated. Eight
+lanes is the nearer count and the one that meets the throughput, so it
+stays. The top has 17,402 cells of its own (about 305,000 um2; merge 5,861,
+registers 3,459, exchange 1,609, transmit queue 1,432, error intake 1,394).
+The whole design is about 34,000 cells against the estimated 61,000.
+
+Closed: specification and interface, review table, ring protocol models,
+reference model, RTL of every unit, the self-checking bench (ten runs, all
+passing), the four-state check, constraints for both modes and levels, both
+levels placed, early sign-off checks of both levels, the floorplan check.
+
+Open, each with its cause in `signoff/pending` or `runs/`:
+- the mutant draw over all modules (25 of 30); the survivors cannot be
+  shown at the ports, see the specification, section 9;
+- core clock skew in the partition (1.07 ns against 0.7 ns);
+- the ring transmit window, which is judged only after the tree;
+- clock tree, routing, GDS and the whole sign-off at both levels, and the
+  project's own checks of flat timing, skew, lane skew, IR drop, EM and
+  TopMetal2 spacing.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
+Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`. `make model` also needs rumur (Debian package).
+
+## Test
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs `signoff run signoff/vct.toml --only lock,design,bench,mutants`, the
+four-state check, the partition flow through global placement, the top's
+synthesis on the partition's views, `signoff run --early` on both levels and
+the floorplan check. It takes about ten minutes on eight cores.
+
+## Build
+
+| Target | Result |
+|---|---|
+| `make bench` | vectors from the reference model, then every bench run |
+| `make xcheck` | four-state run in Icarus |
+| `make model` | both Murphi models (outside CI, about a minute) |
+| `make part-place` | partition through global placement |
+| `make part-views` | partition abstract and one Liberty view per corner |
+| `make top-place` | top through global placement |
+| `make pictures` | layout pictures of the placed levels |
+
+Results go to `build/`, which is not part of the repository.
+
+## Layout
+
+| Folder | Content |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `tests/cases/` | bench and the vectors that `model/vct_model.py` generates |
+| `model/` | reference model and Murphi models |
+| `constraints/` | SDC of each level, func and shift |
+| `flow/` | flow scripts by level, shared procedures in `flow/common/` |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and their records |
