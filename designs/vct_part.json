@@ -51,7 +51,16 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets_alone",
+      "+test=resets_min_length +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_in_transfer",
+      "+test=phase_sweep",
+      "+test=seq_boundary_late_token",
+      "+test=core_reset_mid_sequence",
+      "+test=ring_reset_mid_packet",
+      "+test=register_writes_mid_sequence",
+      "+test=token_recovery"
     ]
   },
   "spec": "doc/spec.rst",
