@@ -31,7 +31,7 @@ FLOORPLAN_CHECK = ODB=$(PART_PLACED_ODB) openroad -no_init -exit -threads 1 \
                     scripts/check_floorplan.tcl
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-image
-.PHONY: top-synth top-floorplan top-place top-image flow-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -165,8 +165,33 @@ top-place: top-floorplan
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
 
-# Layout picture of the last placement, as for the partition
+# Later stages start from the saved database of the stage before and rerun
+# no earlier stage. Each cleans only its own results.
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
+
+$(TOP_PLACED_ODB):
+	$(MAKE) -f mk/flow.mk top-place
+
+top-cts: $(TOP_PLACED_ODB)
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+
+top-route: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-route
+
+top-final: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_ODB)
+	$(MAKE) -f mk/flow.mk top-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) -f mk/flow.mk top-route
+
+# Layout picture of the last placement, as for the partition
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_tech.lef \
                  $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_stdcell.lef \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \

@@ -29,6 +29,10 @@ sdc  = ["constraints/vct_part.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench is the top's, whose ring buffers are the kit's two-port SRAM
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ============================================================================
 # Port budgets
 # ============================================================================

@@ -86,9 +86,26 @@ export POST_RESIZE_TCL        = $(PART_FLOW)/repair.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PART_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(PART_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
+
+# Hold at the SRAM data pins read 0.19 ns worse at the slow corner once
+# extracted than at global route, so the tree and route steps keep 0.12 ns
+export HOLD_SLACK_MARGIN      = 0.12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW)/route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ----------------------------------------------------------------------------
 # Run
