@@ -6,17 +6,24 @@ Picotee-VCT Runs
 ====================
 
 The runs of the partition ``vct_part`` are listed in the table below, each
-with a link to the record of the series that it belongs to. All of them use the ORFS flow
-driven by ``mk/flow.mk`` with four threads, and none reached routing, so no
-DRC count exists yet. Timing before the clock tree is with ideal clocks and
+with a link to the record of the series that it belongs to. All of them use
+the ORFS flow driven by ``mk/flow.mk``, with four threads up to P19 and eight
+from C18 on. Timing before the clock tree is with ideal clocks and
 placement parasitics at the slow corner, read in a separate OpenROAD session.
 That session reads the flow's SDC in functional mode with 5% OCV and the
 specified uncertainty, and after the tree it propagates the clocks. Hold is
 the worst hold slack over the slow and fast corners. Figures marked (f) come
-from the flow's own report after setup repair instead. Overflow is from a
-trial global route on Metal2 to Metal5 of the placed database, because the
-flow stops at placement. Area is the standard-cell area without the four
-SRAMs, and a dash marks a figure that was not measured at that stage. A state
+from the flow's own report after setup repair instead. Up to P19, overflow
+is from a trial global route on Metal2 to Metal5 of the placed database,
+because the flow then stopped at placement, and from R1 on it is that of the
+flow's own global route. After detailed routing, timing is read on the
+nominal extraction by the ECO session before it changes anything, and the
+DRC count is the detailed router's. For an ECO run, (f) marks the ECO
+session's own reading at its end, on the parasitics of the wires before the
+change. A sign-off run (SO) gives the figures of the sign-off command, and
+its DRC count is that of the command's DRC check. Area is the standard-cell
+area without the four SRAMs, and a dash marks a figure that was not measured
+at that stage. A state
 given as "before" a commit is the working tree from which that commit was
 made.
 
@@ -311,6 +318,185 @@ made.
      - \-
      - 102,916
      - `part-08 <part-08-supply-check.rst>`__
+   * - C18
+     - vct_part
+     - before 00bf37a
+     - clock tree
+     - +0.020
+     - 0
+     - +0.051
+     - \-
+     - \-
+     - \-
+     - `part-09 <part-09-tree.rst>`__
+   * - R1
+     - vct_part
+     - before 00bf37a
+     - detailed route
+     - -0.591
+     - -6.33
+     - -0.085
+     - 0
+     - 0
+     - \-
+     - `part-10 <part-10-route.rst>`__
+   * - E1
+     - vct_part
+     - before 00bf37a
+     - ECO (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - E2
+     - vct_part
+     - before 00bf37a
+     - ECO
+     - -0.532 (f)
+     - -1.18 (f)
+     - +0.051 (f)
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - C19, R2
+     - vct_part
+     - before 00bf37a
+     - detailed route
+     - -0.347
+     - -0.35
+     - +0.051
+     - 0
+     - 0
+     - 128,701
+     - `part-09 <part-09-tree.rst>`__,
+       `part-10 <part-10-route.rst>`__
+   * - E3
+     - vct_part
+     - before 00bf37a
+     - GDS
+     - +0.096 (f)
+     - 0 (f)
+     - +0.051 (f)
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - SO1
+     - vct_part
+     - before 00bf37a
+     - sign-off (not completed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - E4
+     - vct_part
+     - before 00bf37a
+     - ECO (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `part-10 <part-10-route.rst>`__,
+       `part-11 <part-11-eco-signoff.rst>`__
+   * - E5
+     - vct_part
+     - before 00bf37a
+     - GDS
+     - +0.096 (f)
+     - 0 (f)
+     - +0.051 (f)
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - SO2
+     - vct_part
+     - before 00bf37a
+     - sign-off (failed)
+     - -0.2985
+     - -0.645
+     - +0.044
+     - \-
+     - 0
+     - 128,770
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - E6
+     - vct_part
+     - before 00bf37a
+     - ECO
+     - +0.096 (f)
+     - 0 (f)
+     - +0.051 (f)
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - C20, R3
+     - vct_part
+     - before 00bf37a
+     - detailed route
+     - -0.376
+     - -0.47
+     - +0.062
+     - 0
+     - 0
+     - 131,001
+     - `part-09 <part-09-tree.rst>`__,
+       `part-10 <part-10-route.rst>`__
+   * - E7
+     - vct_part
+     - before 00bf37a
+     - GDS
+     - +0.407 (f)
+     - 0 (f)
+     - +0.062 (f)
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - E8
+     - vct_part
+     - before 00bf37a
+     - GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - SO3
+     - vct_part
+     - before 00bf37a
+     - sign-off (failed on record)
+     - +0.1175
+     - 0
+     - +0.0586
+     - \-
+     - 0
+     - 131,100
+     - `part-11 <part-11-eco-signoff.rst>`__
+   * - SO4
+     - vct_part
+     - before 00bf37a
+     - sign-off (open on record)
+     - +0.1175
+     - 0
+     - +0.0586
+     - \-
+     - 0
+     - 131,100
+     - `part-11 <part-11-eco-signoff.rst>`__
 
 2 Top level
 ===========

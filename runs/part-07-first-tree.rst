@@ -82,7 +82,10 @@ area (um2)                  \-               120,866
 4 Failed and not checked
 ========================
 
-Both trees fail the 0.7 ns skew target. The skew and latency are those of the
+Both trees fail the 0.7 ns skew target. Part-09 shows that the 1.07 ns of C16 is
+a ``report_clock_skew`` figure that counts the clock pins of the 16 clock
+gates, and that over registers and SRAM clock pins, as the specification
+measures skew, C16 spread only 0.35 ns (1.30 to 1.65 ns). The skew and latency are those of the
 partition alone with placement parasitics, and the flat skew across the top
 and the partition was not measured. The clock slew at the tree's pins was not
 measured, global route overflow was not rerun after the tree, and the area of
