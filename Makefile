@@ -46,6 +46,7 @@ pictures:
 	mkdir -p doc/images
 	openroad -python -exit flow/common/picture.py $(PART_PLACED_ODB) doc/images/vct_part_place.png 700
 	openroad -python -exit flow/common/picture.py $(TOP_RESULTS)/3_place.odb doc/images/vct_place.png 1600
+	openroad -python -exit flow/common/picture.py $(PART_RESULTS)/6_final.odb doc/images/vct_part_final.png 700
 
 clean:
 	rm -rf $(BUILD)/*

@@ -239,10 +239,17 @@ The final database holds 6,841 cells, 131,101 um2 of standard cells and
 5 Failed and not checked
 ========================
 
-The partition is not signed off. ``record`` stays open until the partition's
-row is written to ``runs/signoff.csv`` with ``--record`` and committed. A
-run with ``--record`` was started, and its log ends after the structure check
-without a summary line. Sign-off did not check density, and neither fill nor
+The recording run (SO5) wrote the partition's 15 figures to
+``runs/signoff.csv``. The next whole run (SO6), on the same database, closed
+``record`` as well::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vct_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The partition is therefore signed off at its own level, against its own
+port budgets. The top reads it through views written from its placed
+database, not from this final one, so the top's timing does not rest on
+these figures yet. Sign-off did not check density, and neither fill nor
 the density rules are configured. The stricter antenna rule deck for
 partition inputs was not run.
 
