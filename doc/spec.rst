@@ -94,10 +94,12 @@ A report is accepted only when every partition's load buffer is free and no
 readout is pending. After the last beat of a report the intake takes no beat
 until the partitions have taken its COMMIT and every load buffer is free
 again. The ``upd`` bus reaches partition p through 4 - p stage
-registers, and the status comes back through as many, so a COMMIT shows in the
-combined ``upd_free`` of stage 3 after 2 x 4 + 1 = 9 cycles for ``u_part0``.
-``vct_err_rx`` therefore ignores ``upd_free`` for 9 cycles after it issues a
-COMMIT.
+registers, and the status comes back through as many. The partition takes
+two more cycles to register the command and lower its ``upd_free``, and the
+intake's own ``err_ready`` register adds one, so a COMMIT shows in the
+combined ``upd_free`` of stage 3 after 4 + 2 + 4 + 1 = 11 cycles for
+``u_part0``. ``vct_err_rx`` ignores ``upd_free`` for 12 cycles after it
+issues a COMMIT, one cycle of margin.
 
 A sequence S is servable when its symbol 0 was accepted while an active Walsh
 set existed and symbols 1 to 63 followed in order with ``err_seq`` equal to S.
