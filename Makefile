@@ -14,6 +14,7 @@ all: test
 include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
+include mk/checks.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
