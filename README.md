@@ -13,27 +13,33 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Both levels are placed at full size with the real clocks. Nothing is signed
-off yet: no level has been routed to GDS and no whole `signoff run` has
-passed. The figures below come from commit `35447c3` and the runs that
-`runs/index.rst` lists.
+The partition `vct_part` is signed off at its own level: the whole
+`signoff run signoff/vct_part.toml` gives SIGNOFF PASS (29 checks, run SO6
+in `runs/index.rst`). The top level `vct` is placed at full size; its tree,
+routing and whole sign-off are open, so the design as a whole is not signed
+off. Figures come from commit `aed56a0` and the runs that `runs/index.rst`
+lists.
 
 The table below compares the targets of the requirements with what has been
 measured so far.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, partition, slow corner | 7.0765 ns | WNS +0.283 ns placed, +0.061 ns after the tree | runs P16, C16 |
-| core_clk setup, top, slow corner | 7.0765 ns | WNS +0.01 ns placed (partition views) | top run P6 |
+| core_clk setup, partition, slow corner | 0 ns slack | +0.118 ns routed, extracted, 5% OCV | partition SO6 |
+| core_clk hold, partition, fast corner | 0 ns slack | +0.059 ns | partition SO6 |
+| core_clk setup, top, slow corner | 0 ns slack | +0.01 ns placed (partition views) | top P6 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.50 | bench `workload`, `phase_sweep` |
-| Core clock skew | 0.7 ns | 1.07 ns in the partition (not met) | run C16 |
-| Insertion delay | 5.1 ns | 1.65 ns in the partition; flat not measured | run C16 |
-| Utilization (ceiling) | 53% / 50% | 47.4% partition, 32.5% top | partition P16, top P6 |
+| Core clock skew, partition | 0.7 ns | 0.460 ns (sign-off), 0.597 ns over registers and SRAM pins | partition SO6, part-09 |
+| Insertion delay, partition | 5.1 ns with the top | 1.50 ns slow corner | partition SO6 |
+| Static IR drop, partition share | 1.5% | 0.14% | partition SO6 |
+| DC current against the LEF | ratio 1 | 0.622 (Metal1) | `make em-part` |
+| Scan shift, partition chain | every register | 981 of 981 in order | `make scan-flush-part` |
+| Utilization (ceiling) | 53% / 50% | 47.4% partition, 28.9% top before the tree | partition P16, top P6 |
 | Cell-free channels | 40 um | 20.16 um between partitions | top floorplan |
-| Lane skew, IR drop, EM, TM2.bR | see spec | not measured (no tree or route at the top) | |
-| RTL line / branch coverage | 90% | 99.44% / 98.81% | `signoff --only coverage` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 25 of 30 (open) / 19 of 20 | `signoff --only mutants` |
+| Lane skew, flat timing, flat skew, top IR, TM2.bR | see spec | not measured (top not routed) | |
+| RTL line / branch coverage | 90% | 99.44% / 98.81% (top bench) | `signoff --only coverage` |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 25 of 30 (open) / 19 of 20 | `signoff --only mutants` |
 
 The first synthesis gave 4,124 standard cells per partition with
 `LANES = 8` (80,469 um2, 60% of it flip-flops) and 3,308 with `LANES = 4`
@@ -45,17 +51,20 @@ The whole design is about 34,000 cells against the estimated 61,000.
 
 Closed: specification and interface, review table, ring protocol models,
 reference model, RTL of every unit, the self-checking bench (ten runs, all
-passing), the four-state check, constraints for both modes and levels, both
-levels placed, early sign-off checks of both levels, the floorplan check.
+passing), the four-state check, constraints for both modes and levels, the
+partition from synthesis to GDS with its sign-off, its scan flush and DC
+current checks, the top placed, early sign-off checks of both levels, the
+floorplan check.
 
 Open, each with its cause in `signoff/pending` or `runs/`:
-- the mutant draw over all modules (25 of 30); the survivors cannot be
-  shown at the ports, see the specification, section 9;
-- core clock skew in the partition (1.07 ns against 0.7 ns);
-- the ring transmit window, which is judged only after the tree;
-- clock tree, routing, GDS and the whole sign-off at both levels, and the
-  project's own checks of flat timing, skew, lane skew, IR drop, EM and
-  TopMetal2 spacing.
+- the mutant draw of vct over all modules (25 of 30); the survivors cannot
+  be shown at the ports, see the specification, section 9.3;
+- the top's clock tree, routing, GDS and whole sign-off, the ring transmit
+  window (judged only after the tree), and the project's flat timing, flat
+  skew, lane skew table, IR sum across the levels and TopMetal2 spacing
+  checks;
+- the top reads the partition through views written from its placed
+  database, not from the signed-off one.
 
 ## Tools
 
@@ -85,7 +94,9 @@ the floorplan check. It takes about ten minutes on eight cores.
 | `make part-place` | partition through global placement |
 | `make part-views` | partition abstract and one Liberty view per corner |
 | `make top-place` | top through global placement |
-| `make pictures` | layout pictures of the placed levels |
+| `make part-final` | partition through the tree, routing, ECO and GDS |
+| `make scan-flush-part`, `make em-part` | scan flush and DC current checks of the partition |
+| `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
 
