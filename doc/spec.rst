@@ -946,14 +946,16 @@ Module              Item                        Reason
 --------------------
 
 Sign-off draws 30 mutants from all modules and 20 from the control logic.
-The control draw catches 19 of 20 against its 70%. The draw over all modules
-catches 25 of 30, with one more proved equivalent, against the 85% that needs
-26, so this item stays open and is listed in ``signoff/pending``. Each
+The draw follows the text of each expression, so it moved as the partition
+RTL changed. On the RTL of this release the draw over all modules catches
+26 of 30 (the bar is 26) and the control draw 19 of 20; an earlier state of
+the partition RTL gave 25 of 30 with the same kinds of survivor. Each
 survivor was worked through the RTL and this specification to decide whether
 a sequence at the ports of ``vct`` in functional mode (``test_mode`` and
 ``scan_en`` at 0) can show it. None can within the bench, so no run was
-changed for them. The survivors are listed below with the numbers of the
-sign-off report.
+changed for them. The survivors of both states are listed below (numbers of
+the earlier report; in the current draw the counter bit is 26 and the
+saturation constants 19 and 30).
 
 =========  =======  ===========================================================
 Mutant     Draw     Change and reason
