@@ -39,7 +39,7 @@ measured so far.
 | Cell-free channels | 40 um | 20.16 um between partitions | top floorplan |
 | Lane skew, flat timing, flat skew, top IR, TM2.bR | see spec | not measured (top not routed) | |
 | RTL line / branch coverage | 90% | 99.44% / 98.81% (top bench) | `signoff --only coverage` |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 25 of 30 (open) / 19 of 20 | `signoff --only mutants` |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | `signoff --only mutants` |
 
 The first synthesis gave 4,124 standard cells per partition with
 `LANES = 8` (80,469 um2, 60% of it flip-flops) and 3,308 with `LANES = 4`
@@ -57,8 +57,8 @@ current checks, the top placed, early sign-off checks of both levels, the
 floorplan check.
 
 Open, each with its cause in `signoff/pending` or `runs/`:
-- the mutant draw of vct over all modules (25 of 30); the survivors cannot
-  be shown at the ports, see the specification, section 9.3;
+- the mutant survivors, which no port sequence can show (specification,
+  section 9.3); the draw passes at exactly its bar of 26 of 30;
 - the top's clock tree, routing, GDS and whole sign-off, the ring transmit
   window (judged only after the tree), and the project's flat timing, flat
   skew, lane skew table, IR sum across the levels and TopMetal2 spacing
