@@ -210,10 +210,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$cfg_outside  -max $shift_budget [get_ports cfg_rst_n]
     set_input_delay {*}$cfg_outside  -min 0.0           [get_ports cfg_rst_n]
 } else {
-    set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-    set_input_delay {*}$rx_outside   0.0 [get_ports ring_rx_rst_n]
-    set_input_delay {*}$tx_outside   0.0 [get_ports ring_tx_rst_n]
-    set_input_delay {*}$cfg_outside  0.0 [get_ports cfg_rst_n]
+    # The bound below counts from the port, so the resets take their clock
+    # without the tree's mean arrival as a reference.
+    set_input_delay -clock core_clk    0.0 [get_ports core_rst_n]
+    set_input_delay -clock ring_rx_clk 0.0 [get_ports ring_rx_rst_n]
+    set_input_delay -clock ring_tx_clk 0.0 [get_ports ring_tx_rst_n]
+    set_input_delay -clock cfg_clk     0.0 [get_ports cfg_rst_n]
 
     # Resets are asserted at any time and released through a synchronizer in
     # each domain, and a two-clock FIFO takes both raw resets. They get the

@@ -644,3 +644,69 @@ from the synthesis statistics or from the placed database.
      - `top-03 <top-03-placement.rst>`__,
        `top-04 <top-04-supply-pins.rst>`__,
        `top-05 <top-05-transmit-window.rst>`__
+   * - C5
+     - vct
+     - before the tree commit
+     - clock tree
+     - -0.12
+     - -0.17
+     - +0.16 / -0.00
+     - \-
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__
+   * - G1
+     - vct
+     - before the tree commit
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 12,779
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__
+   * - C8
+     - vct
+     - before the tree commit
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.19 / +0.09
+     - \-
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__
+   * - G2
+     - vct
+     - before the tree commit
+     - global route, failed
+     - \-
+     - \-
+     - \-
+     - 11,119
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__
+   * - C9
+     - vct
+     - before the tree commit
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__
+   * - G3
+     - vct
+     - before the tree commit
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 13,841
+     - \-
+     - \-
+     - `top-06 <top-06-tree-and-route.rst>`__

@@ -78,8 +78,9 @@ export CORE_AREA = 4.8 3.78 4135.68 1031.94
 
 export MAKE_TRACKS        = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(COMMON_FLOW)/fastroute.tcl
+# TopMetal1 carries signals over the ring SRAMs, whose pins line the band
 export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
+export MAX_ROUTING_LAYER  = TopMetal1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO   = 10 10
 export TAPCELL_TCL        = $(COMMON_FLOW)/rows.tcl
@@ -99,11 +100,27 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/repair.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The kit's fanout limit of 8 binds the tree's leaves too
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ----------------------------------------------------------------------------
 # Run

@@ -1,0 +1,369 @@
+# ============================================================================
+# clock.tcl  Partition trunk, forwarded clock and repair after the tree
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {inst_name pin_name} {
+    return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+}
+
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu [snap_down $x 0.48]] [dbu [snap_down $y 3.78]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Delay cells ahead of one input pin until it arrives `needed` ns later. The
+# figures are each cell's own delay at the slow corner into a light load.
+proc delay_ahead {inst_name pin_name needed prefix} {
+    set cells {
+        {sg13g2_dlygate4sd3_1 0.67}
+        {sg13g2_dlygate4sd2_1 0.38}
+        {sg13g2_dlygate4sd1_1 0.29}
+        {sg13g2_buf_2         0.12}
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    lassign [$inst getLocation] x y
+    set start [pin_arrival $inst_name $pin_name]
+    set index 0
+    while {1} {
+        set missing [expr {$needed - ([pin_arrival $inst_name $pin_name] - $start)}]
+        set choice ""
+        foreach cell $cells {
+            lassign $cell master delay
+            if {$delay <= $missing + 0.06} {
+                set choice $master
+                break
+            }
+        }
+        if {$choice eq "" || $index >= 12} {
+            break
+        }
+        insert_buffer -buffer_cell $choice -load_pins [get_pins $inst_name/$pin_name] \
+            -location [list [um $x] [um $y]] \
+            -buffer_name ${prefix}_delay_$index -net_name ${prefix}_delay_$index
+        estimate_parasitics -placement
+        incr index
+    }
+    return [expr {[pin_arrival $inst_name $pin_name] - $start}]
+}
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# The inverter joins the tree leaf that clocks most output registers, so
+# that the forwarded edge and the bits start from one clock arrival.
+set leaf_loads {}
+foreach name $::transmit_registers {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict incr leaf_loads [$net getName]
+}
+set leaf ""
+dict for {net_name count} $leaf_loads {
+    set loads [llength [[$block findNet $net_name] getITerms]]
+    if {$loads <= 8 && ($leaf eq "" || $count > [lindex $leaf 1])} {
+        set leaf [list $net_name $count]
+    }
+}
+set inverter [$block findInst $::forward_inverter]
+set leaf_net [$block findNet [lindex $leaf 0]]
+if {[llength [$leaf_net getITerms]] >= 9} {
+    # A full leaf hands one register that is not a transmit bit to its parent
+    foreach iterm [$leaf_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getName] ni $::transmit_registers} {
+            set parent [[[output_iterm $leaf_net] getInst] findITerm A]
+            $iterm disconnect
+            $iterm connect [$parent getNet]
+            break
+        }
+    }
+}
+$inverter setDoNotTouch 0
+[$inverter findITerm A] connect $leaf_net
+$inverter setDoNotTouch 1
+utl::info FLW 170 "$::forward_inverter on [lindex $leaf 0] with [lindex $leaf 1] transmit registers"
+
+# Delay gate chosen by hand at each corner alone
+set match_delay [$block findInst ${::forward_port}_match]
+if {[[$match_delay getMaster] getName] ne $::forward_delay_master} {
+    $match_delay swapMaster [[ord::get_db] findMaster $::forward_delay_master]
+}
+
+# Bits and their port buffers stay as placed: repair would undo the match
+foreach name [ports_matching {ring_tx_data* ring_tx_frame}] {
+    set port_wire [port_net $name]
+    set buffer [[output_iterm $port_wire] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    $port_wire setDoNotTouch 1
+    $buffer setDoNotTouch 1
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partition trunk
+# ----------------------------------------------------------------------------
+
+# core_clk runs west from its port along the south strip, under the drop
+# buffer and then just south of the partitions. Each partition's pin is fed
+# from the trunk through a branch buffer beside it, and the east branches
+# get delay cells until they match the west one.
+set trunk_buffer  sg13g2_buf_16
+set trunk_step    250.0
+set trunk_south_y 40.0
+set trunk_north_y 285.0
+
+lassign [core_box] core_llx core_lly core_urx core_ury
+set clock_port [$block findBTerm core_clk]
+lassign [port_center core_clk] port_x port_y
+set port_x [um $port_x]
+
+set drop_west $core_urx
+foreach inst [instances_of $::sram_master] {
+    set drop_west [expr {min($drop_west, [um [[$inst getBBox] xMin]])}]
+}
+
+set taps {}
+foreach pin $::partition_clock_pins {
+    lassign [$pin getAvgXY] valid x y
+    lappend taps [list [um $x] [um $y] [[$pin getInst] getName]]
+}
+set taps [lsort -real -decreasing -index 0 $taps]
+set west_tap [lindex $taps end 0]
+
+# Trunk stops, east to west, with one at each tap
+set stops {}
+set x [expr {$port_x - 30.0}]
+foreach tap $taps {
+    set tap_x [lindex $tap 0]
+    while {$x - $trunk_step > $tap_x + 0.5 * $trunk_step} {
+        set x [expr {$x - $trunk_step}]
+        lappend stops [list $x ""]
+    }
+    set x $tap_x
+    lappend stops [list $x [lindex $tap 2]]
+}
+
+# A buffer at the port takes every load of the port net, so that the port's
+# driving cell sees one fixed load while the trunk and the root delay are
+# built behind it
+set tree_loads [[$clock_port getNet] getITerms]
+set port_loads {}
+foreach iterm $tree_loads {
+    lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell $trunk_buffer -load_pins $port_loads \
+    -location [list [expr {$port_x - 10.0}] [um [lindex [port_center core_clk] 1]]] \
+    -buffer_name core_clk_port_buffer -net_name core_clk_port_buffer
+set source_net [[lindex $tree_loads 0] getNet]
+
+# The top's tree hangs on a root buffer of its own beside the port, where
+# delay cells go in later
+set root_loads {}
+foreach iterm $tree_loads {
+    lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+insert_buffer -buffer_cell $trunk_buffer -load_pins $root_loads \
+    -location [list [expr {$port_x - 20.0}] $trunk_south_y] \
+    -buffer_name core_clk_top_root -net_name core_clk_top_root
+set root_buffer [[output_iterm [[lindex $tree_loads 0] getNet]] getInst]
+set upstream $source_net
+set index 0
+foreach stop $stops {
+    lassign $stop x partition
+    set y [expr {$x > $drop_west - 2 * $::macro_halo ? $trunk_south_y : $trunk_north_y}]
+    set buffer [new_cell $trunk_buffer core_clk_trunk_$index $x $y]
+    set output [new_clock_net core_clk_trunk_$index]
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $output
+    if {$partition ne ""} {
+        set branch [new_cell $trunk_buffer ${partition}_clock_buffer $x [expr {$trunk_north_y + 8.0}]]
+        set branch_net [new_clock_net ${partition}_core_clk]
+        [$branch findITerm A] connect $output
+        [$branch findITerm X] connect $branch_net
+        [[$block findInst $partition] findITerm core_clk] connect $branch_net
+    }
+    set upstream $output
+    incr index
+}
+estimate_parasitics -placement
+
+set arrivals {}
+foreach tap $taps {
+    set partition [lindex $tap 2]
+    dict set arrivals $partition [pin_arrival $partition core_clk]
+}
+set west_partition [lindex $taps end 2]
+set target [dict get $arrivals $west_partition]
+foreach tap [lrange $taps 0 end-1] {
+    set partition [lindex $tap 2]
+    set added [delay_ahead ${partition}_clock_buffer A [expr {$target - [dict get $arrivals $partition]}] $partition]
+    utl::info FLW 171 [format "%s clock pin %.3f ns, branch delayed %.3f ns" $partition \
+        [dict get $arrivals $partition] $added]
+}
+foreach tap $taps {
+    set partition [lindex $tap 2]
+    utl::info FLW 172 [format "%s clock pin at %.3f ns" $partition [pin_arrival $partition core_clk]]
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net, through buffers and delay cells, and the
+# clock gates met on the way
+proc clock_sinks {root} {
+    set pins {}
+    set gates {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {_(buf|dlygate4sd[0-9])_} $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match *lgcp* $master]} {
+                lappend gates $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return [list $pins $gates]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# The tree builder balances the gated branches only roughly against the
+# free registers. Each gate whose registers come early is delayed at its
+# clock input until they match.
+lassign [clock_sinks [$clock_port getNet]] free_pins gates
+set free_mean [mean_arrival $free_pins]
+set index 0
+foreach gate $gates {
+    lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated_pins
+    set early [expr {$free_mean - [mean_arrival $gated_pins]}]
+    if {$early > 0.08} {
+        set added [delay_ahead [$gate getName] CLK $early gate_$index]
+        utl::info FLW 177 [format "%s %d registers %.3f ns early, delayed %.3f ns" \
+            [$gate getName] [llength $gated_pins] $early $added]
+    }
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the built tree's mean arrival, so the SDC is read
+# again before the last balance and the repair that the flow's own tree step
+# skipped. Its reference registers move with the top tree's root delay.
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $::level_sdc
+
+# With both corners loaded, the forwarded clock's latency mixes them, and
+# repair chases a transmit window that neither corner has. The bits' paths
+# are held as placed, and the window is judged one corner at a time.
+set_false_path -to [get_ports {ring_tx_data[*] ring_tx_frame}]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Top tree against the partitions
+# ----------------------------------------------------------------------------
+
+# The top's registers are clocked after the partition pins by the partition's
+# own insertion delay, the middle of the clock tree path range that its slow
+# view gives. Whichever side is early gets delay cells at its root. Both
+# sides are measured late, after the SDC has been read again.
+proc view_insertion_delay {lib_file pin_name} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin_name\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set values {}
+    foreach {match value} [regexp -all -inline {values\("([0-9.]+)"\)} [string range $text $start $end]] {
+        lappend values $value
+    }
+    if {[llength $values] == 0} {
+        utl::error FLW 176 "$lib_file gives no clock tree path for $pin_name"
+    }
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+proc top_register_pins {root} {
+    lassign [clock_sinks $root] pins gates
+    foreach gate $gates {
+        lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated_pins
+        lappend pins {*}$gated_pins
+    }
+    return $pins
+}
+
+set slow_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *${::partition_master}_slow.lib]
+set partition_latency [view_insertion_delay $slow_view core_clk]
+# Two passes, since each side's delay cells shift the other's load a little
+set top_pins [top_register_pins [$clock_port getNet]]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set west_pin_arrival [pin_arrival $west_partition core_clk]
+    set top_mean [mean_arrival $top_pins]
+    set lag [expr {$west_pin_arrival + $partition_latency - $top_mean}]
+    utl::info FLW 173 [format "top registers %.3f ns, partition registers about %.3f ns (%.3f ns inside)" \
+        $top_mean [expr {$west_pin_arrival + $partition_latency}] $partition_latency]
+    if {$lag > 0.05} {
+        set added [delay_ahead [$root_buffer getName] A $lag core_clk_top_$pass]
+        utl::info FLW 174 [format "top tree delayed %.3f ns" $added]
+    } elseif {$lag < -0.05} {
+        set added [delay_ahead core_clk_trunk_0 A [expr {-$lag}] core_clk_trunk_$pass]
+        utl::info FLW 174 [format "trunk delayed %.3f ns" $added]
+    }
+}
+utl::info FLW 175 [format "top registers %.3f ns, %s clock pin %.3f ns" \
+    [mean_arrival $top_pins] $west_partition [pin_arrival $west_partition core_clk]]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design_helper
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
