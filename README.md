@@ -15,10 +15,11 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 The partition `vct_part` is signed off at its own level: the whole
 `signoff run signoff/vct_part.toml` gives SIGNOFF PASS (29 checks, run SO6
-in `runs/index.rst`). The top level `vct` is placed at full size; its tree,
-routing and whole sign-off are open, so the design as a whole is not signed
-off. Figures come from commit `aed56a0` and the runs that `runs/index.rst`
-lists.
+in `runs/index.rst`). The top level `vct` is placed at full size and its clock
+tree is built, but its global route still overflows (record top-06), so
+its routing and whole sign-off are open and the design as a whole is not
+signed off. Figures come from commit `d79dc4e` and the runs that
+`runs/index.rst` lists.
 
 The table below compares the targets of the requirements with what has been
 measured so far.
@@ -37,7 +38,9 @@ measured so far.
 | Scan shift, partition chain | every register | 981 of 981 in order | `make scan-flush-part` |
 | Utilization (ceiling) | 53% / 50% | 47.4% partition, 28.9% top before the tree | partition P16, top P6 |
 | Cell-free channels | 40 um | 20.16 um between partitions | top floorplan |
-| Lane skew, flat timing, flat skew, top IR, TM2.bR | see spec | not measured (top not routed) | |
+| Receive lane skew (estimate) | 0.25 ns | 0.016 ns slow, 0.020 ns fast, placement parasitics | top C9 |
+| Transmit bit to forwarded edge (estimate) | 0.4 ns | +0.196 / -0.225 ns slow, placement parasitics | top C9 |
+| Flat timing, flat skew, top IR, TM2.bR | see spec | not measured (top not routed) | |
 | RTL line / branch coverage | 90% | 99.44% / 98.81% (top bench) | `signoff --only coverage` |
 | Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | `signoff --only mutants` |
 
@@ -59,12 +62,12 @@ floorplan check.
 Open, each with its cause in `signoff/pending` or `runs/`:
 - the mutant survivors, which no port sequence can show (specification,
   section 9.3); the draw passes at exactly its bar of 26 of 30;
-- the top's clock tree, routing, GDS and whole sign-off, the ring transmit
-  window (judged only after the tree), and the project's flat timing, flat
-  skew, lane skew table, IR sum across the levels and TopMetal2 spacing
-  checks;
-- the top reads the partition through views written from its placed
-  database, not from the signed-off one.
+- the top's global route (east region congested; a floorplan with the ring
+  SRAMs flat in the south strip routed in a trial), detailed route, GDS and
+  whole sign-off, and the project's flat timing, flat skew, extracted lane
+  skew table, IR sum across the levels and TopMetal2 spacing checks;
+- the top reads the partition through views written from its placed or
+  tree database, not from the signed-off one.
 
 ## Tools
 
