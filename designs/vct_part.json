@@ -60,7 +60,8 @@
       "+test=core_reset_mid_sequence",
       "+test=ring_reset_mid_packet",
       "+test=register_writes_mid_sequence",
-      "+test=token_recovery"
+      "+test=token_recovery",
+      "+test=core_reset_pulse_test_mode"
     ]
   },
   "spec": "doc/spec.rst",

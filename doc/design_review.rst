@@ -64,7 +64,7 @@ or run that covers it.
      - High
      - Each report carries its symbol index. After a core reset the chip
        passes the token on until the next sequence starts.
-     - ``+test=core_reset_mid_sequence``
+     - ``+test=core_reset_mid_sequence``, ``+test=core_reset_pulse_test_mode``
    * - R5
      - A transmit reset at beat 20 of a forwarded packet leaves a short packet
        downstream whose last beat can pass a parity check. A receive reset
@@ -169,7 +169,8 @@ or run that covers it.
      - A commit bit moves the shadow Walsh set and step into use. After a core
        reset every sequence is unservable until the first commit has taken
        effect at a symbol 0.
-     - ``+test=core_reset_mid_sequence``, ``+test=register_writes_mid_sequence``
+     - ``+test=core_reset_mid_sequence``, ``+test=register_writes_mid_sequence``,
+       ``+test=core_reset_pulse_test_mode``
    * - S5
      - Packets of sequence S that arrived after symbol 0 of S + 1 had changed
        the active step were scaled by the new step.

@@ -384,6 +384,9 @@ a reset on at least two edges with margin and cover the two-stage release in
 every faster domain. **Every reset must be held for at least 80 ns.** The ring domains also
 need their clocks running at the release, and ``ring_rx_clk`` runs whenever
 the upstream chip's ``ring_tx_clk`` runs, also while that chip is in reset.
+In ``test_mode`` no synchronizer stands between a reset pin and its
+registers. A core reset of any length then clears the core domain as a long
+one does, even a pulse that falls and rises between two ``core_clk`` edges.
 
 At power-up the host releases ``cfg_rst_n`` and ``core_rst_n`` first, writes
 chip id and master bit while both ring resets are still asserted, and then
@@ -857,6 +860,11 @@ Run                                 Checks
 ``token_recovery``                  lost, held, repeated and stale tokens, a
                                     newer token against a pending block, timeout
                                     and ``token_new``
+``core_reset_pulse_test_mode``      core reset pulse of 2 ns between two
+                                    ``core_clk`` edges in ``test_mode``, in the
+                                    middle of the own block's readout from
+                                    ``u_part3``, then the next sequence's blocks
+                                    and write-back against the model
 ==================================  ==============================================
 
 9.1 Model counterexamples
@@ -906,8 +914,8 @@ the reset values and expects one sender throughout.
 9.2 Coverage
 ------------
 
-Coverage is taken over all ten runs together, with no exclusions. Lines
-reach 99.44% (1,069 of 1,075) and branches 98.81% (497 of 503). Two checks
+Coverage is taken over all eleven runs together, with no exclusions. Lines
+reach 99.44% (1,069 of 1,075) and branches 99.01% (498 of 503). Two checks
 were added to close the gaps of the first count (98.79% and 97.61%).
 ``core_reset_mid_sequence`` sends a first beat in place of beat 3 of symbol
 20 and of beat 7 of symbol 45, and the restarted reports must leave the
@@ -918,7 +926,8 @@ with the old step. A repeated symbol 0 of the current sequence refreshes that
 sequence's step and keeps the previous sequence in the merge unit's window.
 The ABORT of a cut report is redundant in these cases, because the restarted
 report writes every load word again, so only the dropping of the cut report
-is checked at the ports.
+is checked at the ports. ``core_reset_pulse_test_mode`` reaches the
+``test_mode`` bypass of the reset synchronizers.
 
 The items that stay uncovered are listed below.
 
@@ -937,36 +946,39 @@ Module              Item                        Reason
                                                 keeps 7 ns between receive
                                                 edges and has no fault
                                                 injection for it
-``vct_reset_sync``  ``test_mode`` bypass        ``test_mode`` is 0 in
-                                                functional mode and in the
-                                                bench
 ==================  ==========================  ===============================
 
 9.3 Mutant survivors
 --------------------
 
 Sign-off draws 30 mutants from all modules and 20 from the control logic.
-The draw follows the text of each expression, so it moved as the partition
-RTL changed. On the RTL of this release the draw over all modules catches
-26 of 30 (the bar is 26) and the control draw 19 of 20; an earlier state of
-the partition RTL gave 25 of 30 with the same kinds of survivor. Each
-survivor was worked through the RTL and this specification to decide whether
-a sequence at the ports of ``vct`` in functional mode (``test_mode`` and
-``scan_en`` at 0) can show it. None can within the bench, so no run was
-changed for them. The survivors of both states are listed below (numbers of
-the earlier report; in the current draw the counter bit is 26 and the
-saturation constants 19 and 30).
+The draw follows the text of each expression, so it moves as the RTL
+changes. On the RTL of this release the first ten runs catch 25 of 30 of the
+draw over all modules, one below the bar of 26. Mutant 11 shows only in
+``test_mode``, and the run ``core_reset_pulse_test_mode`` was added for it.
+With that run the draw over all modules catches 26 of 30 and the control
+draw 19 of 20. Each other survivor was worked through the RTL and this
+specification to decide whether a sequence at the ports of ``vct`` in
+functional mode (``test_mode`` and ``scan_en`` at 0) can show it. None can
+within the bench. Mutant 11 and the survivors are listed below.
 
 =========  =======  ===========================================================
 Mutant     Draw     Change and reason
 =========  =======  ===========================================================
 11         all      ``readout_fetch`` of ``u_part3.u_ctrl`` is never reset. It
                     loads ``request_bank`` on every edge, and ``request_bank``
-                    is 0 while the partition is in reset. The partition's
-                    reset synchronizer holds the reset for at least two
-                    ``core_clk`` edges after ``core_rst_n`` rises, so the
-                    register is 0 at every release. Only ``test_mode`` at 1
-                    bypasses the synchronizer.
+                    is 0 while the partition is in reset. In functional mode
+                    the partition's reset synchronizer holds the reset for at
+                    least two ``core_clk`` edges after ``core_rst_n`` rises,
+                    so the register is 0 at every release. ``test_mode``
+                    bypasses the synchronizer. A pulse between two edges in
+                    the middle of the readout of ``u_part3`` then leaves the
+                    register set, and the partition returns a word that was
+                    not requested. The merge unit discards it and sets
+                    ``merge_seq_mismatch``. The exchange unit's count of
+                    outstanding words wraps to 15, and blocks 1 to 3 of the
+                    next exchange are never read. Caught by
+                    ``core_reset_pulse_test_mode``.
 19, 29,    all      One bit of a saturation constant of a lane is inverted or
 30                  forced. The constant is chosen only when an add starts
                     from +127 or a subtract from -127 or -128. A block is read

@@ -102,6 +102,7 @@ OP_SET_TIMEOUT = 0x1E
 OP_WATCHDOG = 0x1F
 OP_SET_ALTERNATE = 0x20
 OP_CFG_READ_CLEAN = 0x21
+OP_TEST_MODE = 0x22
 
 # clock domains and reset bits
 DOMAIN_CORE = 0
@@ -609,11 +610,16 @@ class Scenario:
     def expect_own_token(self, seq, optional=False):
         return self.expect_own(token_packet(self.chip.chip_id, (self.chip.chip_id + 1) % CHIPS, seq), optional)
 
-    def expect_own_block_writeback(self, seq, group=0):
+    def expect_own_block_writeback(self, seq, group=0, required=None):
+        """Beats after the first required ones may be missing."""
         step = self.chip.step_of(seq)
         assert step is not None
         block = self.chip.accumulators.block(self.chip.chip_id)
-        self.expect_wb(writeback_beats(self.chip.chip_id, block, step), group)
+        beats = writeback_beats(self.chip.chip_id, block, step)
+        if required is None:
+            required = len(beats)
+        self.expect_wb(beats[:required], group)
+        self.expect_wb(beats[required:], group, optional=True)
 
     def foreign_packet(self, source, seq, victim, column, gradients, group=0, expect=True, optional=False):
         """A packet of another chip addressed to this one."""
@@ -1930,6 +1936,88 @@ def run_token_recovery():
     return run
 
 
+def core_reset_pulse(run):
+    """core_rst_n low from 1 ns to 3 ns after a core_clk edge, clear of both edges."""
+    run.wait_clocks(DOMAIN_CORE, 1)
+    run.wait_ns(1)
+    run.op(OP_RESET_ASSERT, RESET_CORE)
+    run.wait_ns(2)
+    run.op(OP_RESET_RELEASE, RESET_CORE)
+    run.chip.core_reset()
+
+
+def run_core_reset_pulse_test_mode():
+    """Core reset pulse between two edges in test mode, in the own readout (R4, S4)."""
+    run = Scenario("core_reset_pulse_test_mode", 1011)
+    chip_id = 1
+    step = 0x5D
+    run.op(OP_TEST_MODE, 0, 1)
+    power_up(run, chip_id, 0, step, watchdog_us=1300)
+    seq = 0x62
+
+    # sequence S with through traffic
+    total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    run.ring_op(RING_WAIT_REPORTS, 2)
+    for i in range(16):
+        run.ring_packet(run.through_packet(), gap=1 + 40 * (i % 2))
+    run.release_reports(total)
+    run.wait_reports(total)
+
+    # Victims 12 to 15 of u_part3 are the last quarter of the own block, and
+    # the write-back trails the reads by about ten cycles. The pulse after
+    # beat 896 therefore falls in the middle of that partition's readout.
+    pulse_beats = 896
+    run.expect_own_block_writeback(seq, required=pulse_beats)
+    run.op(OP_WAIT_WB, 0, pulse_beats)
+    core_reset_pulse(run)
+    run.op(OP_CHECK_QUIET, QUIET_WRITEBACK, 300)
+    run.read(REG_STATUS, 0)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # new set, and the token of the broken sequence passes at once
+    walsh = random_walsh(run.rng)
+    new_step = 0xA6
+    configure(run, walsh, new_step)
+    run.read(REG_STATUS, STATUS_COMMIT_PENDING)
+    pulsed = run.signal()
+    run.ring_wait_main(pulsed)
+    run.ring_packet(token_to_us(run, seq))
+    run.expect_own_token(seq)
+    run.op(OP_WAIT_OWN, OWN_TOKENS, 1)
+
+    # next sequence, served whole
+    next_seq = seq + 1
+    next_total, ended = sequence_reports(run, next_seq, range(SYMBOLS))
+    assert ended
+    run.release_reports(next_total - total)
+    run.expect_own_block_writeback(next_seq)
+    run.expect_own_blocks(next_seq)
+    run.expect_own_token(next_seq)
+    run.chip.last_served = next_seq
+    run.wait_reports(next_total)
+    run.read(REG_STEP_ACTIVE, new_step)
+    run.read(REG_WALSH_ACTIVE + 6, walsh_word(walsh, 6))
+
+    # the other chips serve while the own block is read out
+    run.poll(REG_STATUS, STATUS_READOUT_PENDING, mask=STATUS_READOUT_PENDING)
+    ready = run.signal()
+    run.ring_wait_main(ready)
+    for source in (c for c in range(CHIPS) if c != chip_id):
+        send_block_to_us(run, source, next_seq, random_block(run.rng, wide=True), count=32)
+    run.ring_packet(token_to_us(run, next_seq))
+    run.ring_op(RING_WAIT_TOKENS, 2)
+
+    run.op(OP_SET_TIMEOUT, 0, 500000)
+    run.op(OP_WAIT_OWN, OWN_TOKENS, 2)
+    run.op(OP_WAIT_WB, 0, pulse_beats + 1024 + 3 * 32 * 4)
+    run.wait_clocks(DOMAIN_CORE, 200)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    finish(run)
+    return run
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -1945,6 +2033,7 @@ RUNS = (
     run_ring_reset_mid_packet,
     run_register_writes_mid_sequence,
     run_token_recovery,
+    run_core_reset_pulse_test_mode,
 )
 
 

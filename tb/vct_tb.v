@@ -40,6 +40,7 @@ module vct_tb;
   localparam [7:0] OP_WATCHDOG       = 8'h1F;
   localparam [7:0] OP_SET_ALTERNATE  = 8'h20;
   localparam [7:0] OP_CFG_READ_CLEAN = 8'h21;
+  localparam [7:0] OP_TEST_MODE      = 8'h22;
 
   localparam CONTROL_DEPTH = 16384;
 
@@ -133,6 +134,9 @@ module vct_tb;
   wire ring_tx_rst_n = tx_reset_n_script & ~tx_reset_request;
   wire cfg_rst_n     = cfg_reset_n_script;
 
+  // Test mode takes every reset straight from its pin
+  reg  test_mode_script = 1'b0;
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
@@ -188,7 +192,7 @@ module vct_tb;
     .cfg_wdata       (cfg_wdata),
     .cfg_ack         (cfg_ack),
     .cfg_rdata       (cfg_rdata),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode_script),
     .scan_en         (1'b0),
     .scan_in         (5'd0),
     .scan_out        (scan_out)
@@ -614,6 +618,10 @@ module vct_tb;
 
         OP_WATCHDOG: begin
           watchdog_us = argument_b;
+        end
+
+        OP_TEST_MODE: begin
+          test_mode_script = argument_b[0];
         end
 
         default: begin
