@@ -23,14 +23,15 @@ include mk/checks.mk
 test: ci-function ci-xcheck ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/vct.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
+	signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
 
 ci-xcheck: xcheck
 
-# The top reads the partition's views, written from its placed database
+# CI builds no routed partition, so the top reads views written from the
+# partition's placed database
 ci-flow:
 	$(MAKE) -f Makefile part-place
-	$(MAKE) -f Makefile top-synth
+	$(MAKE) -f Makefile top-synth PART_ABSTRACT_SOURCE=3_place
 
 ci-early: ci-flow
 	signoff run signoff/vct_part.toml --early $(PART_PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/ci-early-part

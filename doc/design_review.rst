@@ -205,12 +205,74 @@ and changes the sizes that those rows quote, as listed below.
 Row     Plan                            Implemented
 ======  ==============================  ==================================
 R8      partitions 905 um wide, east    partitions 904.32 um wide, east
-        region 420 um, band 106 um      region 409.92 um, band 95.5 um
+        region 420 um, band 106 um      region 409.92 um, SRAMs moved
+                                        to the south strip (section 3)
 R9      partitions at 53%, die about    partitions at 47.4% after
-        4.14 x 1.035 mm                 placement, top at 32.5% by
+        4.14 x 1.035 mm                 placement, top at 32.2% by
                                         derivation, die 4.14048 x
                                         1.03572 mm
 ======  ==============================  ==================================
 
 The project's floorplan check measures the placed partition only, so R9 is
 covered at the partition level and not yet at the top.
+
+3 Top floorplan after the first global route
+============================================
+
+The top's global route overflowed by 11,119 to 13,841 where the south strip
+meets the east region. The ring band between the two upright 256x32 SRAMs
+had to carry both SRAMs' pins, the ring logic and the buses between the
+south strip and the write-back registers, and its vertical tracks could not.
+The SRAMs were therefore laid flat at the foot of the south strip under
+``u_part2`` and ``u_part3``, with the ring pins at 200 um on the east edge
+and the register port beside the south strip (Picotee-VCT Specification,
+section 6.2). This change was reviewed in the same way as the plan, from the
+requirements, the plan and a written description of the change, and the
+findings below were fixed before the top was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ring band of 95.5 um between the upright SRAMs overflows at
+       global route, with or without the tree's non-default rules and with
+       the SRAMs moved along the height.
+     - High
+     - Both SRAMs lie flat (MX) at the foot of the south strip, pins facing
+       north, and Metal5 straps cross their Metal4 supply pins.
+     - The top's global route with no overflow (runs, top-07)
+   * - F2
+     - With the ring pins no longer beside the rx buffer, the capture flops
+       follow their loads 0.6 to 0.8 mm west, and their data wires differ by
+       0.3 ns. The ``ring_rx_clk`` tree also reaches the rx buffer's write
+       clock 0.8 mm away and takes 0.85 ns, against 0.1 to 0.6 ns of data
+       wire, so no lane stays within 0.25 ns of the clock.
+     - High
+     - The nine capture flops and their port buffers stand in a column
+       beside the pins, and delay cells ahead of each D pin match each lane
+       to the clock's arrival at the slow corner.
+     - Per-lane skew table at both corners
+   * - F3
+     - The transmit window's setup slack is -0.005 ns at the slow corner on
+       placement parasitics, while its hold slack is 0.3 ns, so the routed
+       layout is likely to miss it.
+     - High
+     - Two buffers follow the forwarded clock's delay cell, chosen with one
+       corner loaded at a time. Both slacks of the window are then about
+       0.1 ns at each corner.
+     - Port timing of the sign-off run, per-lane skew table
+   * - F4
+     - The description gave coordinates that did not match the derivation,
+       and the specification still described the upright SRAMs, the band and
+       the matched routes over the rx buffer.
+     - Low
+     - The floorplan script places the SRAMs by query against the
+       partitions' east edge, and sections 3.2 and 6.2 of the specification
+       were written again for the flat SRAMs.
+     - Reading of the specification against the floorplan script

@@ -283,20 +283,31 @@ and the data at our pins change 4.2 to 5.8 ns after a rising edge. The capture
 flops take the next rising edge, so the data are stable 4.2 ns before and
 after it. After the 0.3 ns uncertainty and the 0.25 ns lane skew, about
 3.6 ns remain each way for setup and hold. The lane skew is therefore a
-matching target, not a margin. The ``ring_rx_clk`` tree drives nine capture
-flops and the rx buffer write clock, one sink more than the fanout limit of
-8, so it has two leaf buffers balanced against each other. The leaf imbalance
-takes about 0.1 ns of the 0.25 ns, and the data routes, matched to the clock
-route over the rx buffer on Metal5, must stay within the other 0.15 ns.
+matching target, not a margin.
+
+The lane skew of a receive lane is the delay from its data pin to the D pin
+of its capture flop less the delay from the ``ring_rx_clk`` pin to that
+flop's clock pin. It must stay within 0.25 ns at each corner, and the rx
+buffer's write clock must arrive within 0.25 ns of the capture flops' clock.
+The nine capture flops and their port buffers stand in a column beside the
+ring pins, so the data wires are short and alike. The ``ring_rx_clk`` tree
+also reaches the rx buffer's write clock, about 0.8 mm away, and takes
+about 0.85 ns at the slow corner. Delay cells ahead of each capture flop's
+D pin therefore match every lane to the clock at the slow corner, and the
+fast corner follows within a few tens of picoseconds.
 
 The transmit bits are launched by the rising edge of ``ring_tx_clk``, and the
-forwarded clock is the same clock inverted by ``vct_clock_forward``. Each bit
-must change within 0.4 ns of the forwarded falling edge at the pins. The
-sign-off window also carries the ring's 0.3 ns uncertainty, which leaves
-0.1 ns for the difference between the output registers' clock-to-output path
-and the forwarded-clock path. Without matching, the bits trail by about
-0.3 ns at the slow corner, so the forwarded-clock path carries a matched
-delay. The per-lane skew table reports both directions at both corners.
+forwarded clock is the same clock inverted by ``vct_clock_forward``. The lane
+skew of a transmit bit is its arrival at its pin less the arrival of the
+forwarded falling edge at ``ring_tx_fwd_clk``, both from one rising edge of
+``ring_tx_clk``, and it must stay within 0.4 ns. The sign-off window also
+carries the ring's 0.3 ns uncertainty, which leaves 0.1 ns for the
+difference between the output registers' clock-to-output path and the
+forwarded-clock path. Without matching, the bits trail by about 0.3 ns at
+the slow corner, so the forwarded-clock path carries a delay cell and two
+small buffers, chosen with one corner loaded at a time, which leave about
+0.1 ns of setup and of hold slack in the window at each corner. The per-lane
+skew table reports both directions at both corners.
 
 3.3 Clock domain crossings
 --------------------------
@@ -704,9 +715,10 @@ The partitions stand in a row along the north edge of the core, R0, with
 20.16 um gaps between them that hold no cells. Their pins face the south
 strip below them, which runs the full length of the block and holds the four
 stage registers, the ``upd`` and readout buses and the core clock trunk. The
-west strip of 43.2 um holds the register port. The east region, 409.92 um
-wide, holds the ring logic, the merge unit, the write-back registers, the
-error intake and the exchange logic.
+two 256x32 SRAMs lie flat at the foot of the south strip under ``u_part2``
+and ``u_part3``. The west strip of 43.2 um holds the register port. The east
+region, 409.92 um wide, holds the ring logic, the merge unit, the write-back
+registers, the error intake and the exchange logic.
 
 The width of the die is the sum of the partition row and the east region, as
 derived below.
@@ -718,10 +730,7 @@ core margin, west                                  4.8
 west strip                                         43.2
 four partitions                                    4 x 904.32
 gaps between partitions                            3 x 20.16
-halos between ``u_part3`` and the drop buffer      20.16
-drop buffer and rx buffer, turned                  2 x 136.97
-ring band                                          95.5
-halos facing the band                              2 x 10
+east region                                        409.92
 core margin, east                                  4.8
 die, on the site grid                              4,140.48
 =================================================  ============
@@ -731,39 +740,47 @@ At 4:1 the height is 1,035 um, which gives 274 rows of 3.78 um and a die of
 is about 292 um high below their halos. The aspect ratio sets this height,
 not the utilization.
 
-The two 256x32 SRAMs are 702.83 um wide, more than the east region, so they
-stand upright. The drop buffer is turned R90 and the rx buffer, against the
-east edge, R270, so that both pin edges face one ring band of 95.5 um between
-them. With halos each takes 156.97 x 722.83 um. They are centred on the core
-height, which leaves about 150 um of rows above them for the merge unit and
-the write-back registers at the north edge, and as much below them for the
-error intake and the exchange logic. The band also carries the vertical buses
-between the south strip and the write-back registers.
+The two 256x32 SRAMs are 702.83 x 136.97 um. They lie in a row at the foot
+of the south strip, mirrored about the x axis (MX) so that their pin edges
+face north into the strip. The rx buffer ends on the line of the partitions'
+east edge, and the drop buffer lies two halos (20.16 um) west of it, so the
+pair spans x 2,296.6 to 3,722.4 um and y 3.78 to 140.75 um. The strip above
+them keeps about 135 um of rows for the channel stages of ``u_part2`` and
+``u_part3``, the ring receive and drop logic and the core clock trunk. The
+first plan stood both SRAMs upright in the east region around one 95.5 um
+ring band, and that band overflowed at global route (Picotee-VCT Design
+Review, section 3).
 
-The ring pins lie on Metal5 on the east edge at the rx buffer's mid-height,
-2.52 um apart, with each forwarded clock among its lanes. From there they
-reach the capture and output registers in the band over the rx buffer on
-Metal5, with matched routes for data and clock. The core clock, the resets,
-``test_mode`` and the scan ports lie on the east edge below the SRAMs. The
-``err_`` ports lie on the south edge and the ``wb_`` ports on the north edge,
-both over the east region, and the ``cfg_`` ports on the west edge.
+The ring pins lie on Metal5 on the east edge, centred 200 um above the core's
+south edge, 2.52 um apart, with each forwarded clock among its lanes. The
+capture registers and the transmit registers sit in the east region next to
+them. The transmit registers, their port buffers and the forwarded clock's
+inverter and delay cell are placed in one column 10 um inside the east core
+edge, in pin order, one row each, so that all ten transmit pins see equal
+wires. The core clock, the resets, ``test_mode`` and the scan ports lie on
+the east edge below the ring pins. The ``err_`` ports lie on the south edge
+and the ``wb_`` ports on the north edge, both over the east region. The
+``cfg_`` ports lie on the west edge beside the south strip, between 23.8 and
+290 um, because the partitions leave no horizontal track free at the level of
+their pins.
 
 The transmit bits leave through a register, whose clock-to-output delay the
 single inverter of the forwarded clock does not match. A delay cell
 (``sg13g2_dlygate4sd2_1``) is therefore placed between that inverter and the
-``ring_tx_fwd_clk`` port, and both cells are kept from repair and port
-buffering. Into 40 fF the pair takes 0.50 ns at the slow corner and 0.24 ns
-at the fast corner, against 0.42 and 0.18 ns for a register and an output
-buffer. The forwarded falling edge then comes about 0.07 ns after the bits at
-both corners. The final delay cell is chosen at the clock tree.
+``ring_tx_fwd_clk`` port at the floorplan, and after the clock tree two
+buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``) follow it. These cells are
+kept from repair and port buffering. With one corner loaded at a time, the
+delay cell alone left the window's setup slack at 0.00 ns at the slow corner
+and its hold slack at 0.29 ns, and with the buffers they were 0.11 and
+0.17 ns (slow) and 0.10 and 0.27 ns (fast), on placement parasitics after
+the tree.
 
 The top's grid adds TopMetal2 straps, 10 um wide, along the strip. VDD and
 VSS alternate 35.36 um apart, which keeps far more than the 5 um of TM2.bR,
 and vias join them to the partitions' TopMetal1 supply pins. TopMetal1 straps
-feed the rows between the blocks. The SRAMs' supply pins run horizontally on
-Metal4 once the macros are turned, and stacked vias join them to the
-crossing TopMetal1 straps. No Metal5 straps are laid over the SRAMs, because
-over the rx buffer they would block the Metal5 routes of the ring pins.
+feed the rows between the blocks. The SRAMs' Metal4 supply pins run north to
+south like TopMetal1, so Metal5 straps 2 um wide at a 20 um pitch cross each
+SRAM and join its pins to the TopMetal1 straps above.
 
 The top's utilization is derived below from its first synthesis (17,345
 cells and 3,662 flip-flops besides the SRAMs and partitions).
@@ -773,20 +790,17 @@ Item                         Value
 ===========================  ===============================================
 core                         4,130.88 x 1,028.16 um = 4,247,206 um2
 partitions with halos        4 x 924.48 x 735.76 = 2,720,311 um2
-256x32 SRAMs with halos      2 x 156.97 x 722.83 = 226,925 um2
-placeable area               1,299,970 um2
+256x32 SRAMs with halos      2 x 722.83 x 146.97 = 212,469 um2
+placeable area               1,314,426 um2
 logic                        305,000 um2
-scan swap                    3,662 x 14.5 um2, 358,100 um2 in all
-tree and repair, 18%         422,600 um2
-utilization                  32.5%, under the 50% ceiling
+scan swap                    3,662 x 14.5 um2 = 53,100 um2, 358,100 um2 in all
+tree and repair, 18%         422,600 um2 in all
+utilization                  32.2%, under the 50% ceiling
 ===========================  ===============================================
 
 The partitions' halos cover the gaps between them. At the 50% ceiling the top
 would need only 0.85 mm2 of placeable area, so a die at 4:1 leaves it well
 under the ceiling.
-
-Pin access to the turned macros is checked at the first global and detailed
-route of the east region.
 
 7 Power
 =======

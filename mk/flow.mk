@@ -6,9 +6,9 @@ BUILD        ?= build
 FLOW_BUILD   := $(abspath $(BUILD))/flow
 ORFS_PLATFORM := ihp-sg13g2
 
-# Each level runs on its own four cores, so both fit in eight
+# The partition runs on four cores and the top on eight
 PART_CPUS ?= 0-3
-TOP_CPUS  ?= 4-7
+TOP_CPUS  ?= 4-11
 
 PART_WORK    := $(FLOW_BUILD)/vct_part
 PART_RESULTS := $(PART_WORK)/results/$(ORFS_PLATFORM)/vct_part/base
@@ -112,13 +112,13 @@ part-image:
 # ----------------------------------------------------------------------------
 
 # The top reads the partition as a hardened block: an abstract LEF and one
-# Liberty view per corner, written from a copy of the partition's placed
-# database. Each corner gets its own session, because with several corners
+# Liberty view per corner, written from a copy of the partition's finished
+# database and its extracted parasitics. Each corner gets its own session, because with several corners
 # loaded the fast view takes the slow clock-to-output. The copied SDC drops
 # set_driving_cell, which the timing model would add to every arc. Each view
 # gets a library name of its own, so that the top can load them side by side.
 PART_VIEWS           := $(PART_WORK)/views
-PART_ABSTRACT_SOURCE ?= 3_place
+PART_ABSTRACT_SOURCE ?= 6_final
 PART_VIEW_CORNERS    := slow fast typ
 PART_LEF             := $(PART_RESULTS)/vct_part.lef
 PART_VIEW_LIBS       := $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/vct_part_$(corner).lib)
@@ -138,6 +138,9 @@ part-views:
 	cp $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb $(PART_VIEWS)/
 	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).sdc \
 	  > $(PART_VIEWS)/$(PART_ABSTRACT_SOURCE).sdc
+	rm -f $(PART_VIEWS)/$(PART_ABSTRACT_SOURCE).spef
+	if [ -f $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).spef ]; then \
+	  cp $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).spef $(PART_VIEWS)/; fi
 	for corner in $(PART_VIEW_CORNERS); do \
 	  $(PART_ORFS) WORK_HOME=$(PART_VIEWS)/work RESULTS_DIR=$(PART_VIEWS) \
 	    ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=$$corner \

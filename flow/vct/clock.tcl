@@ -103,6 +103,31 @@ if {[[$match_delay getMaster] getName] ne $::forward_delay_master} {
     $match_delay swapMaster [[ord::get_db] findMaster $::forward_delay_master]
 }
 
+# Two small buffers behind the delay gate move the forwarded edge about
+# 0.1 ns later, which leaves the transmit window about 0.1 ns of setup and
+# of hold slack at each corner alone
+set forward_net [[$match_delay findITerm X] getNet]
+set driver $match_delay
+lassign [$match_delay getLocation] match_x match_y
+$match_delay setDoNotTouch 0
+$forward_net setDoNotTouch 0
+set index 0
+foreach master $::forward_trim_masters {
+    set trim [new_cell $master ${::forward_port}_trim_$index [um $match_x] [um $match_y]]
+    set trim_net [odb::dbNet_create $block ${::forward_port}_trim_net_$index]
+    [$driver findITerm X] disconnect
+    [$driver findITerm X] connect $trim_net
+    [$trim findITerm A] connect $trim_net
+    [$trim findITerm X] connect $forward_net
+    foreach object [list $driver $trim_net] {
+        $object setDoNotTouch 1
+    }
+    set driver $trim
+    incr index
+}
+$driver setDoNotTouch 1
+$forward_net setDoNotTouch 1
+
 # Bits and their port buffers stay as placed: repair would undo the match
 foreach name [ports_matching {ring_tx_data* ring_tx_frame}] {
     set port_wire [port_net $name]
@@ -121,8 +146,8 @@ estimate_parasitics -placement
 # Partition trunk
 # ----------------------------------------------------------------------------
 
-# core_clk runs west from its port along the south strip, under the drop
-# buffer and then just south of the partitions. Each partition's pin is fed
+# core_clk runs west from its port along the south strip, just south of the
+# partitions and north of the ring SRAMs. Each partition's pin is fed
 # from the trunk through a branch buffer beside it, and the east branches
 # get delay cells until they match the west one.
 set trunk_buffer  sg13g2_buf_16
@@ -134,11 +159,6 @@ lassign [core_box] core_llx core_lly core_urx core_ury
 set clock_port [$block findBTerm core_clk]
 lassign [port_center core_clk] port_x port_y
 set port_x [um $port_x]
-
-set drop_west $core_urx
-foreach inst [instances_of $::sram_master] {
-    set drop_west [expr {min($drop_west, [um [[$inst getBBox] xMin]])}]
-}
 
 set taps {}
 foreach pin $::partition_clock_pins {
@@ -188,9 +208,9 @@ set upstream $source_net
 set index 0
 foreach stop $stops {
     lassign $stop x partition
-    set y [expr {$x > $drop_west - 2 * $::macro_halo ? $trunk_south_y : $trunk_north_y}]
+    set y $trunk_north_y
     set buffer [new_cell $trunk_buffer core_clk_trunk_$index $x $y]
-    set output [new_clock_net core_clk_trunk_$index]
+    set output [new_clock_net core_clk_trunk_net_$index]
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm X] connect $output
     if {$partition ne ""} {
@@ -352,6 +372,27 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 utl::info FLW 175 [format "top registers %.3f ns, %s clock pin %.3f ns" \
     [mean_arrival $top_pins] $west_partition [pin_arrival $west_partition core_clk]]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Receive lanes
+# ----------------------------------------------------------------------------
+
+# Each lane's data reach its capture register a few tenths of a nanosecond
+# before ring_rx_clk does through its tree. Delay cells ahead of the D pin
+# match the lane to the clock at the slow corner, counted from the port
+# buffer beside the pin.
+set index 0
+foreach lane $::receive_registers {
+    lassign $lane port buffer register
+    set clock_arrival [pin_arrival $register CLK]
+    set data_delay [expr {[pin_arrival $register D] - [pin_arrival $buffer A]}]
+    set added [delay_ahead $register D [expr {$clock_arrival - $data_delay}] receive_$index]
+    utl::info FLW 178 [format "%s data %.3f ns, clock %.3f ns, delayed %.3f ns" $port \
+        $data_delay $clock_arrival $added]
+    incr index
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -55,7 +55,9 @@ export FAST_LIB_FILES = $(STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(PART_VIEWS)/vct_part_fast.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_2P).lef $(PART_LEF)
-export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(SRAM_2P).gds
+# The partition's own GDS carries its layout into the top's
+export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(SRAM_2P).gds \
+                         $(PROJECT_ROOT)/build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -71,14 +73,14 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 
 # A 4:1 strip sized by the partitions' row: four partitions, a 43 um west
-# strip, a 410 um east region for the ring SRAMs and a south logic strip of
-# about 290 um. The top then sits well under its 50% ceiling.
+# strip, a 410 um east region for the ring logic and a south logic strip of
+# about 290 um, whose foot holds the ring SRAMs. The top then sits well under its 50% ceiling.
 export DIE_AREA  = 0 0 4140.48 1035.72
 export CORE_AREA = 4.8 3.78 4135.68 1031.94
 
 export MAKE_TRACKS        = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(COMMON_FLOW)/fastroute.tcl
-# TopMetal1 carries signals over the ring SRAMs, whose pins line the band
+# TopMetal1 carries signals over the partitions' east region
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -126,5 +128,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Run
 # ----------------------------------------------------------------------------
 
-export NUM_CORES           = 4
+export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 0

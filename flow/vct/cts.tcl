@@ -16,12 +16,8 @@ set block [ord::get_db_block]
 # pin order, one row each, beside the forwarded clock's inverter and delay
 # gate, so that all ten pins see equal wires. Each cell gets a site of its
 # own, since the tree builder drops one of two sinks at one location.
-foreach inst [instances_of $::sram_master] {
-    if {[string match $::rx_buffer_name [$inst getName]]} {
-        set rx_buffer $inst
-    }
-}
-set band_east [expr {[um [[$rx_buffer getBBox] xMin]] - $::macro_halo}]
+lassign [core_box] core_llx core_lly core_urx core_ury
+set band_east [expr {$core_urx - 10.0}]
 set row_height 3.78
 
 set transmit_cells {}
@@ -110,6 +106,63 @@ foreach name $::transmit_registers {
         incr index
     }
 }
+
+# ----------------------------------------------------------------------------
+# Ring receive cells
+# ----------------------------------------------------------------------------
+
+# The capture registers follow their loads towards the rx buffer, 0.8 mm
+# west of the pins, where the data wires differ by 0.3 ns. Each register
+# and its port buffer move to a column beside the pins, in pin order, so
+# that the data lanes are short and alike. clock.tcl then delays each lane
+# to the clock's arrival at its register.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set receive_cells {}
+set ::receive_registers {}
+foreach name [ports_matching {ring_rx_data* ring_rx_frame}] {
+    set loads [input_loads [port_net $name]]
+    if {[llength $loads] != 1} {
+        utl::error FLW 163 "$name has [llength $loads] loads, expected its port buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set between {}
+    set loads [input_loads [[$buffer findITerm X] getNet]]
+    while {[llength $loads] == 1 && [regexp {_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        lappend between [[lindex $loads 0] getInst]
+        set loads [input_loads [[[[lindex $loads 0] getInst] findITerm X] getNet]]
+    }
+    set register [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] ne [[$register getMaster] findMTerm D]
+        || ![is_scan_flop $register]} {
+        utl::error FLW 164 "$name does not reach one register's D pin through buffers"
+    }
+    lappend receive_cells [list [lindex [port_center $name] 1] $buffer $register $between]
+    lappend ::receive_registers [list $name [$buffer getName] [$register getName]]
+}
+
+set receive_cells [lsort -integer -index 0 $receive_cells]
+set middle [expr {[llength $receive_cells] / 2}]
+set row [expr {round([um [lindex $receive_cells $middle 0]] / $row_height) - $middle}]
+foreach cells $receive_cells {
+    lassign $cells pin_y buffer register between
+    set y [dbu [expr {$row * $row_height}]]
+    $buffer setLocation [dbu [snap_down [expr {$band_east - 52.0}] 0.48]] $y
+    $register setLocation [dbu [snap_down [expr {$band_east - 70.0}] 0.48]] $y
+    foreach inst $between {
+        $inst setLocation [dbu [snap_down [expr {$band_east - 60.0}] 0.48]] $y
+    }
+    incr row
+}
+utl::info FLW 165 "[llength $::receive_registers] capture registers beside the ring pins"
 
 # The tree builder would give the inverter a leaf of its own. It leaves the
 # clock here, and clock.tcl puts it on a leaf of the output registers.

@@ -42,9 +42,13 @@ set part_east [expr {$core_llx + $::west_strip + $index * $part_width + ($index 
 # Ring SRAMs
 # ----------------------------------------------------------------------------
 
-# Both stand upright in the east region with their pin edges facing one
-# band of ring logic: R90 puts the pin edge east, R270 west. The rx buffer
-# lies against the east edge, under the ring pins.
+# Both lie flat (MX, pin edge facing north) at the foot of the south strip,
+# under u_part2 and u_part3, with the rx buffer to the east against the
+# line of the partitions' east edge. Their pins face the channel stages and
+# the ring logic in the strip above them, and the east region east of the
+# partitions stays free for the ring, merge and write-back logic. The plan
+# had them upright in the east region around one band of ring logic; that
+# band overflowed at global route (Picotee-VCT Design Review, section 3).
 set srams [instances_of $::sram_master]
 if {[llength $srams] != 2} {
     utl::error FLW 143 "expected two $::sram_master, found [llength $srams]"
@@ -62,21 +66,13 @@ if {$rx_buffer eq "NULL" || $drop_buffer eq "NULL"} {
     utl::error FLW 144 "rx buffer not found among [lmap inst $srams {$inst getName}]"
 }
 set sram_master [$rx_buffer getMaster]
-set sram_across [um [$sram_master getHeight]]
 set sram_along  [um [$sram_master getWidth]]
+set sram_y $core_lly
+set rx_x   [snap_down [expr {$part_east - $sram_along}] $site_width]
+set drop_x [snap_down [expr {$rx_x - 2 * $::macro_halo - $sram_along}] $site_width]
 
-# Centred on the core height, so that the north and south ends of the east
-# region hold the write-back and error report logic
-set sram_y [snap [expr {($core_lly + $core_ury - $sram_along) / 2.0}] $row_height]
-set drop_x [expr {$part_east + 2 * $::macro_halo}]
-set drop_x [expr {ceil($drop_x / $site_width - 1e-9) * $site_width}]
-set rx_x   [snap_down [expr {$core_urx - $sram_across}] $site_width]
-
-foreach placement [list [list $drop_buffer $drop_x R90] [list $rx_buffer $rx_x R270]] {
+foreach placement [list [list $drop_buffer $drop_x MX] [list $rx_buffer $rx_x MX]] {
     lassign $placement inst x orientation
-
-    # place_macro checks the core bounds with the unturned size, so the
-    # turned macro is placed through the database
     $inst setOrient $orientation
     $inst setLocation [dbu $x] [dbu $sram_y]
     $inst setPlacementStatus FIRM
@@ -84,18 +80,17 @@ foreach placement [list [list $drop_buffer $drop_x R90] [list $rx_buffer $rx_x R
     utl::info FLW 145 [format "%s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orientation \
         [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set band_west [expr {$drop_x + $sram_across + $::macro_halo}]
-set band_east [expr {$rx_x - $::macro_halo}]
-utl::info FLW 146 [format "ring band %.2f um wide, east region %.2f um" \
-    [expr {$band_east - $band_west}] [expr {$core_urx - $part_east}]]
+utl::info FLW 146 [format "SRAM pair %.2f um long, east region %.2f um wide" \
+    [expr {$part_east - $drop_x}] [expr {$core_urx - $part_east}]]
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-# Ring ports at the rx buffer's mid-height on Metal5, which crosses the
-# macro to the capture and output registers. Each clock sits among its lanes.
-set ring_mid [expr {$sram_y + $sram_along / 2.0}]
+# Ring ports on Metal5 on the east edge, 200 um up, in the east region
+# beside the SRAM pair and below the write-back logic. Each clock sits among
+# its lanes.
+set ring_mid 200.0
 set ring_names {
     ring_rx_data[0] ring_rx_data[1] ring_rx_data[2] ring_rx_data[3]
     ring_rx_clk
@@ -113,15 +108,17 @@ place_port_row $ring_pins east [expr {$ring_mid - $ring_span / 2}] [expr {$ring_
 # Core clock, reset and scan at the east end of the south strip, where the
 # core_clk trunk starts
 set east_south_pins [ports_matching {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}]
-place_port_row $east_south_pins east [expr {$core_lly + 20.0}] [expr {$sram_y - 20.0}] {Metal3 Metal5}
+place_port_row $east_south_pins east [expr {$core_lly + 20.0}] [expr {$ring_mid - 50.0}] {Metal3 Metal5}
 
 # Error reports on the south edge and write-back on the north edge, both
 # over the east region
 place_port_row [ports_matching err_*] south $part_east $core_urx {Metal2 Metal4}
 place_port_row [ports_matching wb_*]  north $part_east $core_urx {Metal2 Metal4}
 
-# Register port on the west edge, beside the west strip
-place_port_row [ports_matching cfg_*] west [expr {$core_lly + 20.0}] [expr {$core_ury - 20.0}] {Metal3 Metal5}
+# Register port on the west edge beside the south strip, so that its wires
+# reach vct_regs without crossing the partitions, which leave no horizontal
+# track free at the level of their pins
+place_port_row [ports_matching cfg_*] west [expr {$core_lly + 20.0}] 290.0 {Metal3 Metal5}
 
 set placed {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -139,17 +136,20 @@ if {[llength $placed] > 0} {
 
 # The ring bits leave through a register, whose clock-to-output the lone
 # inverter of the forwarded clock does not match. A delay gate behind the
-# inverter brings the clock's falling edge about 0.07 ns after the bits at
-# both corners, near the middle of the 0.4 ns window less its uncertainty.
-# It is kept from repair and port buffering, which would undo the match.
+# inverter, and two buffers that clock.tcl adds after the tree, bring the
+# clock's falling edge near the middle of the window at both corners. They
+# are kept from repair and port buffering, which would undo the match.
 set forward_bterm [[ord::get_db_block] findBTerm $::forward_port]
 set inverter_net [$forward_bterm getNet]
 set inverter_pin [output_iterm $inverter_net]
 if {$inverter_pin eq "NULL" || [llength [$inverter_net getITerms]] != 1} {
     utl::error FLW 148 "$::forward_port is not driven by its inverter alone"
 }
+# The port's net keeps the port's name, which write_verilog needs to
+# avoid an assign between two names of one port
+$inverter_net rename ${::forward_port}_inverted
 $forward_bterm disconnect
-set matched_net [odb::dbNet_create [ord::get_db_block] ${::forward_port}_matched]
+set matched_net [odb::dbNet_create [ord::get_db_block] $::forward_port]
 $forward_bterm connect $matched_net
 set matched_delay [odb::dbInst_create [ord::get_db_block] \
     [[ord::get_db] findMaster $::forward_delay_master] ${::forward_port}_match]

@@ -61,9 +61,11 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # Ring SRAMs
 # ----------------------------------------------------------------------------
 
-# Turned upright, the SRAMs' Metal4 supply pins run east to west. Stacked
-# vias join them to the crossing TopMetal1 straps, so Metal5 stays free for
-# the ring ports that cross the rx buffer.
+# Lying flat, the SRAMs' Metal4 supply pins run north to south, parallel to
+# TopMetal1, so Metal5 straps cross them and reach the TopMetal1 straps.
 define_pdn_grid -name sram -macro -cells $::sram_master -voltage_domains CORE \
     -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_stripe -grid sram -layer Metal5 -width $::sram_strap_width \
+    -pitch $::sram_strap_pitch -offset 4.0 -spacing [expr {$::sram_strap_pitch / 2 - $::sram_strap_width}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

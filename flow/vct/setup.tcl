@@ -24,6 +24,7 @@ set ::macro_halo       10.0
 # Forwarded ring clock and the delay that matches it to the bits
 set ::forward_port          ring_tx_fwd_clk
 set ::forward_delay_master  sg13g2_dlygate4sd2_1
+set ::forward_trim_masters  {sg13g2_buf_1 sg13g2_buf_2}
 
 # Supply straps. TopMetal2 straps are 10 um wide, so every TopMetal2 pair
 # keeps at least 5 um apart (TM2.bR).
@@ -31,6 +32,8 @@ set ::tm1_strap_width  2.2
 set ::tm1_strap_pitch  75.6
 set ::tm2_strap_width  10.0
 set ::tm2_strap_pitch  90.72
+set ::sram_strap_width 2.0
+set ::sram_strap_pitch 20.0
 
 # Scan chains of the top's own registers. Chain 0 runs through the
 # partitions in series and is complete in the RTL.
