@@ -122,6 +122,13 @@ module vct_tb;
   // Resets
   // --------------------------------------------------------------------------
 
+  // Every reset stays released for the first 100 ns while the clocks run, so
+  // each reset synchronizer fills with ones before the script asserts a
+  // reset. One that powers up at zero gives no edge to its registers, and a
+  // register behind a closed clock gate then keeps its power-up value in
+  // simulation.
+  localparam real POWER_UP_NS = 100.0;
+
   reg  core_reset_n_script = 1'b1;
   reg  rx_reset_n_script   = 1'b1;
   reg  tx_reset_n_script   = 1'b1;
@@ -363,6 +370,7 @@ module vct_tb;
     $sformat(control_path, "tests/cases/%0s/control.hex", test_name);
     $readmemh(control_path, control);
     $display("vct_tb: run %0s", test_name);
+    #(POWER_UP_NS);
 
     while (running) begin
       word       = control[word_index];

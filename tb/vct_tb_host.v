@@ -38,6 +38,7 @@ module vct_tb_host (
   reg          result_clean = 1'b0;
   reg          disturbed    = 1'b0;
   reg          ack_seen     = 1'b0;
+  reg          ack_judged   = 1'b0;
   reg  [31:0]  ack_data     = 32'd0;
   reg  [31:0]  done_count   = 32'd0;
   integer      samples      = 0;
@@ -122,13 +123,17 @@ module vct_tb_host (
         error_count = error_count + 1;
       end
 
+      // An acknowledge sampled before the reset acted is left alone, since
+      // the block starts from random state.
+      ack_judged = judge && settled;
+
       @(posedge cfg_clk);
       #2.0;
 
       case (state)
 
         IDLE: begin
-          if (judge && ack_seen === 1'b1) begin
+          if (ack_judged && ack_seen === 1'b1) begin
             $display("ERROR %0d ns: cfg_ack high without a request", $time);
             error_count = error_count + 1;
           end
