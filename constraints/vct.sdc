@@ -209,6 +209,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$tx_outside   -min 0.0           [get_ports ring_tx_rst_n]
     set_input_delay {*}$cfg_outside  -max $shift_budget [get_ports cfg_rst_n]
     set_input_delay {*}$cfg_outside  -min 0.0           [get_ports cfg_rst_n]
+
+    # Each port is timed against its own domain only. Where a reset also
+    # reaches another domain (the far side of a two-clock structure, a ring
+    # reset state synchronizer), the tester holds it released for the whole
+    # shift, since no chain crosses domains.
+    foreach port $reset_ports clock $reset_clocks {
+        set others [lsearch -all -inline -not -exact $reset_clocks $clock]
+        set_false_path -from [get_ports $port] -to [get_clocks $others]
+    }
 } else {
     # The bound below counts from the port, so the resets take their clock
     # without the tree's mean arrival as a reference.

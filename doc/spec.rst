@@ -839,7 +839,10 @@ Chain  Domain                     Content
 =====  =========================  =========================================
 
 The scan ports lie at the east end. In ``shift`` mode the reset synchronizers
-are bypassed, so scan controls every reset pin.
+are bypassed, so scan controls every reset pin. A reset pin that also reaches
+another clock domain (the far side of a two-clock structure, a ring reset
+state synchronizer) is held released for the whole shift, so in ``shift`` it
+is timed against its own domain only.
 
 9 Verification
 ==============
