@@ -31,7 +31,7 @@ FLOORPLAN_CHECK = ODB=$(PART_PLACED_ODB) openroad -no_init -exit -threads 1 \
                     scripts/check_floorplan.tcl
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-image
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image flow-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -67,7 +67,7 @@ PART_ECO_SPEF = $(PART_WORK)/objects/$(ORFS_PLATFORM)/vct_part/base/5_route.spef
 
 part-eco: $(PART_RESULTS)/5_route.odb
 	rm -f $(PART_RESULTS)/5_4_eco.* $(PART_ECO_SPEF)
-	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vct_part/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  EXTRACT_ODB=5_route.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=$(PART_ECO_SPEF) run
 	$(PART_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vct_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  EXTRACT_SPEF=$(PART_ECO_SPEF) run
@@ -183,10 +183,26 @@ top-route: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-route
 
-top-final: $(TOP_RESULTS)/5_route.odb
+# Setup, hold and slew left after routing are repaired on the routed
+# database, as in the partition
+TOP_ECO_SPEF = $(TOP_WORK)/objects/$(ORFS_PLATFORM)/vct/base/5_route.spef
+
+top-eco: $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_4_eco.* $(TOP_ECO_SPEF)
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_ODB=5_route.odb EXTRACT_SDC=5_route.sdc EXTRACT_SPEF=$(TOP_ECO_SPEF) run
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vct/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  EXTRACT_SPEF=$(TOP_ECO_SPEF) run
+
+top-final: $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) do-finish
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) do-6_final.sdc do-6_report elapsed
 	$(TOP_ORFS) do-gds
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb
+	$(MAKE) -f mk/flow.mk top-eco
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED_ODB)
 	$(MAKE) -f mk/flow.mk top-cts

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -10,91 +11,6 @@ set_propagated_clock [all_clocks]
 # The constraints pass through unchanged. They are written before the
 # tighter limits below enter the session.
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-# Pins of every signal net with their cells' places, to find what moved
-proc net_pins {} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                              [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
-
-set ::eco_wire_buffer sg13g2_buf_4
-
-# Drivers still over a slew or capacitance limit by the routed parasitics
-# get the next drive strength of their function.
-proc upsize_overloaded_drivers {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set resized {}
-    foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} {
-            continue
-        }
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {$pin eq ""} {
-            continue
-        }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq ""} {
-            continue
-        }
-        set inst [get_cells -of_objects $driver]
-        set name [get_full_name $inst]
-        if {$name in $resized || [[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK"} {
-            continue
-        }
-        set master [get_property $inst ref_name]
-        lappend resized $name
-        if {[regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
-            set done 0
-            foreach stronger {2 4 8 16} {
-                set candidate ${function}_$stronger
-                if {$stronger > $drive && [get_lib_cells -quiet */$candidate] ne ""} {
-                    replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
-                    utl::info FLW 161 "$name $master to $candidate"
-                    set done 1
-                    break
-                }
-            }
-            if {$done} {
-                continue
-            }
-        }
-
-        # A hold delay cell drives the wire through a buffer beside it
-        if {![string match sg13g2_dlygate* $master]} {
-            continue
-        }
-        set net [get_nets -of_objects $driver]
-        set location [[sta::sta_to_db_inst $inst] getLocation]
-        set index [llength $resized]
-        insert_buffer -buffer_cell $::eco_wire_buffer -net $net \
-            -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
-            -buffer_name eco_wire_buffer_$index -net_name eco_wire_$index
-        utl::info FLW 162 "$name $master drives its net through $::eco_wire_buffer"
-    }
-    return [llength $resized]
-}
-
-proc report_state {label} {
-    puts "eco $label"
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
 
 # ----------------------------------------------------------------------------
 # Routed parasitics
@@ -133,36 +49,14 @@ upsize_overloaded_drivers
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins were added, removed, resized or moved lose their wires,
-# so that the incremental global route and the detailed router redo them.
-set after [net_pins]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
-    }
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-utl::info FLW 160 "$rerouted nets rerouted"
+utl::info FLW 160 "[destroy_changed_wires $before] nets rerouted"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
-                    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
+route_with_antennas [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
 
 filler_placement $::env(FILL_CELLS)
 check_placement

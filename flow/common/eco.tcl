@@ -1,0 +1,118 @@
+# ============================================================================
+# eco.tcl  Shared procedures of the ECOs on routed databases
+# ============================================================================
+
+# Pins of every signal net with their cells' places, to find what moved
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                              [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+set ::eco_wire_buffer sg13g2_buf_4
+
+# Drivers still over a slew or capacitance limit by the routed parasitics
+# get the next drive strength of their function.
+proc upsize_overloaded_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set resized {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        if {$name in $resized || [[sta::sta_to_db_net [get_nets -of_objects $driver]] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        lappend resized $name
+        if {[regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
+            set done 0
+            foreach stronger {2 4 8 16} {
+                set candidate ${function}_$stronger
+                if {$stronger > $drive && [get_lib_cells -quiet */$candidate] ne ""} {
+                    replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+                    utl::info FLW 161 "$name $master to $candidate"
+                    set done 1
+                    break
+                }
+            }
+            if {$done} {
+                continue
+            }
+        }
+
+        # A hold delay cell drives the wire through a buffer beside it
+        if {![string match sg13g2_dlygate* $master]} {
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        set location [[sta::sta_to_db_inst $inst] getLocation]
+        set index [llength $resized]
+        insert_buffer -buffer_cell $::eco_wire_buffer -net $net \
+            -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+            -buffer_name eco_wire_buffer_$index -net_name eco_wire_$index
+        utl::info FLW 162 "$name $master drives its net through $::eco_wire_buffer"
+    }
+    return [llength $resized]
+}
+
+proc report_state {label} {
+    puts "eco $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Nets whose pins were added, removed, resized or moved lose their wires,
+# so that the incremental global route and the detailed router redo them
+proc destroy_changed_wires {before} {
+    set after [net_pins]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    return $rerouted
+}
+
+# Detailed routing, then antenna repair and routing again, three rounds at most
+proc route_with_antennas {drc_report} {
+    set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+}
