@@ -52,3 +52,30 @@ pictures:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Full sign-off: both levels from a clean build to GDS, then the command and
+# the project's own checks. Outside CI, about two hours on eight cores.
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-part signoff-top own-checks
+
+signoff: signoff-part signoff-top own-checks
+
+signoff-part:
+	$(MAKE) -f Makefile part-final
+	signoff run signoff/vct_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vct_part
+
+# The top reads views written from the partition's finished database
+signoff-top: signoff-part
+	$(MAKE) -f Makefile part-views
+	$(MAKE) -f Makefile top-place
+	$(MAKE) -f Makefile top-final
+	signoff run signoff/vct.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vct
+
+# Each check runs even when one before it fails, and make reports them all
+own-checks: signoff-top
+	$(MAKE) -k -f Makefile xcheck scan-flush-part scan-flush-top em-part em-top ir-sum \
+	    tm2-spacing tm2-spacing-selftest edge-area flat-timing

@@ -146,8 +146,12 @@ if {$mode eq "shift"} {
     set_output_delay -clock ring_tx_fwd_clk -clock_fall -max -0.4 $tx_outputs
     set_output_delay -clock ring_tx_fwd_clk -clock_fall -min 0.4  $tx_outputs
 
-    # Data and forwarded clock leave on the same ring_tx_clk edge, so setup
-    # and hold are both checked at that edge: each bit within 0.4 ns of it.
+    # Data and forwarded clock leave on the same ring_tx_clk edge: the bits
+    # through their registers, the forwarded falling edge through the
+    # inverter. Setup and hold are therefore both checked against that
+    # falling edge, not the next one: each bit within 0.4 ns of it. The
+    # bench's downstream model samples every bit on the forwarded rising
+    # edge, half a period later, and checks every packet it receives.
     set_multicycle_path -setup 0 -to $tx_outputs
     set_multicycle_path -hold -1 -to $tx_outputs
 }
@@ -210,13 +214,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$cfg_outside  -max $shift_budget [get_ports cfg_rst_n]
     set_input_delay {*}$cfg_outside  -min 0.0           [get_ports cfg_rst_n]
 
-    # Each port is timed against its own domain only. Where a reset also
-    # reaches another domain (the far side of a two-clock structure, a ring
-    # reset state synchronizer), the tester holds it released for the whole
-    # shift, since no chain crosses domains.
+    # Where a reset also reaches another domain (the far side of a two-clock
+    # structure, a ring reset state synchronizer), the tester holds it
+    # released for the whole shift, since no chain crosses domains. Those
+    # paths are bounded by one shift period, input delay included, and lose
+    # their hold check.
     foreach port $reset_ports clock $reset_clocks {
-        set others [lsearch -all -inline -not -exact $reset_clocks $clock]
-        set_false_path -from [get_ports $port] -to [get_clocks $others]
+        set others [get_clocks [lsearch -all -inline -not -exact $reset_clocks $clock]]
+        set_max_delay $core_period -ignore_clock_latency -from [get_ports $port] -to $others
+        set_false_path -hold -from [get_ports $port] -to $others
     }
 } else {
     # The bound below counts from the port, so the resets take their clock

@@ -6,7 +6,7 @@ CHECKS_DIR         := $(BUILD)/checks
 CHECKS_JOBS        ?= 4
 TECH_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest
+.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest edge-area flat-timing
 
 # ----------------------------------------------------------------------------
 # Scan shift through every register of the final netlist
@@ -79,3 +79,52 @@ tm2-spacing-selftest:
 	$(TM2_PYTHON) scripts/check_tm2_spacing.py -selftest $(CHECKS_DIR)/tm2_selftest.gds \
 	    > $(CHECKS_DIR)/tm2_selftest.log; status=$$?; cat $(CHECKS_DIR)/tm2_selftest.log; \
 	    test $$status -eq 1 && grep -q '^violations  2 ' $(CHECKS_DIR)/tm2_selftest.log
+
+# ----------------------------------------------------------------------------
+# Metal minimum area along the partitions' edges in the top's GDS
+# ----------------------------------------------------------------------------
+
+edge-area:
+	mkdir -p $(CHECKS_DIR)
+	$(TM2_PYTHON) scripts/check_edge_area.py $(TM2_TOP_GDS) | tee $(CHECKS_DIR)/edge_area.log; \
+	    exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with its partition netlists
+# ----------------------------------------------------------------------------
+
+FLAT_DIR           := $(CHECKS_DIR)/flat
+FLAT_TOP_ODB       ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PART_ODB      ?= $(PART_RESULTS)/6_final.odb
+FLAT_PART_SPEF     ?= $(PART_RESULTS)/6_final.spef
+FLAT_CORNERS       ?= slow fast
+FLAT_MODES         ?= func shift
+FLAT_THREADS       ?= 4
+
+# The flow's 6_final.v leaves out the antenna diodes that its SPEF names,
+# so each level's netlist is written again from its database
+FLAT_NETLIST = mkdir -p $(@D) && openroad -no_init -exit -threads $(FLAT_THREADS) \
+    <(printf 'read_db %s\nwrite_verilog %s\n' $< $@) > $@.log
+
+$(FLAT_DIR)/vct.v: $(FLAT_TOP_ODB)
+	$(FLAT_NETLIST)
+
+$(FLAT_DIR)/vct_part.v: $(FLAT_PART_ODB)
+	$(FLAT_NETLIST)
+
+# One corner and mode a session; a session that hangs fails after an hour
+flat-timing: $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        log=$(FLAT_DIR)/flat_timing_$${corner}_$$mode.log; \
+	        CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR) \
+	        TOP_NETLIST=$(FLAT_DIR)/vct.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+	        PART_NETLIST=$(FLAT_DIR)/vct_part.v PART_SPEF=$(FLAT_PART_SPEF) \
+	            timeout 3600 sta -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1 \
+	            || status=1; \
+	        echo "$$corner $$mode: $$(tail -n 1 $$log)"; \
+	    done; \
+	done; \
+	exit $$status
