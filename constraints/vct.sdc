@@ -217,11 +217,11 @@ if {$mode eq "shift"} {
     # Where a reset also reaches another domain (the far side of a two-clock
     # structure, a ring reset state synchronizer), the tester holds it
     # released for the whole shift, since no chain crosses domains. Those
-    # paths are bounded by one shift period, input delay included, and lose
-    # their hold check.
+    # paths keep their setup check at the shift period and lose their hold
+    # and removal checks, which would compare the tester's edge with another
+    # domain's clock tree.
     foreach port $reset_ports clock $reset_clocks {
         set others [get_clocks [lsearch -all -inline -not -exact $reset_clocks $clock]]
-        set_max_delay $core_period -ignore_clock_latency -from [get_ports $port] -to $others
         set_false_path -hold -from [get_ports $port] -to $others
     }
 } else {

@@ -3,62 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc pin_arrival {inst_name pin_name} {
-    return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-}
-
-proc new_cell {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [dbu [snap_down $x 0.48]] [dbu [snap_down $y 3.78]]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# Delay cells ahead of one input pin until it arrives `needed` ns later. The
-# figures are each cell's own delay at the slow corner into a light load.
-proc delay_ahead {inst_name pin_name needed prefix} {
-    set cells {
-        {sg13g2_dlygate4sd3_1 0.67}
-        {sg13g2_dlygate4sd2_1 0.38}
-        {sg13g2_dlygate4sd1_1 0.29}
-        {sg13g2_buf_2         0.12}
-    }
-    set inst [[ord::get_db_block] findInst $inst_name]
-    lassign [$inst getLocation] x y
-    set start [pin_arrival $inst_name $pin_name]
-    set index 0
-    while {1} {
-        set missing [expr {$needed - ([pin_arrival $inst_name $pin_name] - $start)}]
-        set choice ""
-        foreach cell $cells {
-            lassign $cell master delay
-            if {$delay <= $missing + 0.06} {
-                set choice $master
-                break
-            }
-        }
-        if {$choice eq "" || $index >= 12} {
-            break
-        }
-        insert_buffer -buffer_cell $choice -load_pins [get_pins $inst_name/$pin_name] \
-            -location [list [um $x] [um $y]] \
-            -buffer_name ${prefix}_delay_$index -net_name ${prefix}_delay_$index
-        estimate_parasitics -placement
-        incr index
-    }
-    return [expr {[pin_arrival $inst_name $pin_name] - $start}]
-}
 
 # ----------------------------------------------------------------------------
 # Forwarded clock
@@ -247,44 +196,6 @@ foreach tap $taps {
 # Gated branches
 # ----------------------------------------------------------------------------
 
-# Register clock pins below a net, through buffers and delay cells, and the
-# clock gates met on the way
-proc clock_sinks {root} {
-    set pins {}
-    set gates {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {_(buf|dlygate4sd[0-9])_} $master]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            } elseif {[string match *lgcp* $master]} {
-                lappend gates $inst
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-                lappend pins [get_pins [$inst getName]/CLK]
-            }
-        }
-    }
-    return [list $pins $gates]
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / max(1, [llength $pins])}]
-}
-
 # The tree builder balances the gated branches only roughly against the
 # free registers. Each gate whose registers come early is delayed at its
 # clock input until they match.
@@ -323,35 +234,6 @@ estimate_parasitics -placement
 # Top tree against the partitions
 # ----------------------------------------------------------------------------
 
-# The top's registers are clocked after the partition pins by the partition's
-# own insertion delay, the middle of the clock tree path range that its slow
-# view gives. Whichever side is early gets delay cells at its root. Both
-# sides are measured late, after the SDC has been read again.
-proc view_insertion_delay {lib_file pin_name} {
-    set stream [open $lib_file]
-    set text [read $stream]
-    close $stream
-    set start [string first "pin(\"$pin_name\")" $text]
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set values {}
-    foreach {match value} [regexp -all -inline {values\("([0-9.]+)"\)} [string range $text $start $end]] {
-        lappend values $value
-    }
-    if {[llength $values] == 0} {
-        utl::error FLW 176 "$lib_file gives no clock tree path for $pin_name"
-    }
-    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-}
-
-proc top_register_pins {root} {
-    lassign [clock_sinks $root] pins gates
-    foreach gate $gates {
-        lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated_pins
-        lappend pins {*}$gated_pins
-    }
-    return $pins
-}
-
 set slow_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *${::partition_master}_slow.lib]
 set partition_latency [view_insertion_delay $slow_view core_clk]
 # Two passes, since each side's delay cells shift the other's load a little
@@ -372,6 +254,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 utl::info FLW 175 [format "top registers %.3f ns, %s clock pin %.3f ns" \
     [mean_arrival $top_pins] $west_partition [pin_arrival $west_partition core_clk]]
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -403,7 +286,20 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
+
+# global_connect passes over dont_touch cells, such as the forwarded
+# clock's buffers, so they are released for it
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held_cells $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

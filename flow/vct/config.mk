@@ -109,7 +109,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.0
+
+# Sign-off's maximum RC reads long top wires 0.5 to 0.8 ns slower than the
+# flow's nominal parasitics, and puts 20% more load on their drivers
+export SETUP_SLACK_MARGIN     = 0.4
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -21,18 +22,76 @@ read_spef $::env(EXTRACT_SPEF)
 report_state before
 
 # ----------------------------------------------------------------------------
-# Repair
+# Start of the changes
 # ----------------------------------------------------------------------------
 
 remove_fillers
 set before [net_pins]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Core clock against the partitions
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on placement parasitics. Routed, the partition pins
+# spread by about 0.2 ns and the top's registers came about 0.6 ns before
+# the partitions' own, more than the flat skew limit of 0.7 ns can take.
+# The extracted arrivals place delay cells ahead of each early partition's
+# branch buffer and ahead of the top's root buffer. The cut clock nets are
+# routed again below, and hold is repaired after the shift.
+set ::delay_parasitics {}
+set block [ord::get_db_block]
+set pin_arrivals {}
+foreach name $::partition_names {
+    dict set pin_arrivals $name [pin_arrival $name core_clk]
+}
+set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+dict for {name arrival} $pin_arrivals {
+    if {$latest - $arrival > 0.03} {
+        set added [delay_ahead ${name}_clock_buffer A [expr {$latest - $arrival}] ${name}_routed]
+        utl::info FLW 182 [format "%s clock pin %.3f ns, delayed %.3f ns to %.3f ns" \
+            $name $arrival $added [pin_arrival $name core_clk]]
+    }
+}
+
+# The top's registers are centred in the partitions' span, from the
+# earliest partition SRAM to the latest partition register
+set earliest [tcl::mathfunc::min {*}[lmap name $::partition_names {pin_arrival $name core_clk}]]
+set latest [tcl::mathfunc::max {*}[lmap name $::partition_names {pin_arrival $name core_clk}]]
+lassign $::partition_clock_span sram_after register_after
+set low [expr {$earliest + $sram_after}]
+set high [expr {$latest + $register_after}]
+set top_pins [top_register_pins [[$block findBTerm core_clk] getNet]]
+set arrivals [lmap pin $top_pins {get_property $pin arrival_max_rise}]
+set lag [expr {($low + $high - [tcl::mathfunc::min {*}$arrivals] - [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+set root_buffer ""
+foreach inst [$block getInsts] {
+    if {[string match core_clk_top_root* [$inst getName]]} {
+        set root_buffer [$inst getName]
+    }
+}
+if {$root_buffer eq ""} {
+    utl::error FLW 183 "no core_clk_top_root buffer"
+}
+if {$lag > 0.03} {
+    set added [delay_ahead $root_buffer A $lag core_clk_routed]
+} else {
+    set added 0.0
+}
+set arrivals [lmap pin $top_pins {get_property $pin arrival_max_rise}]
+utl::info FLW 184 [format "top registers %.3f ns early, delayed %.3f ns, now %.3f to %.3f ns in %.3f to %.3f ns" \
+    $lag $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high]
+
+# ----------------------------------------------------------------------------
+# Timing and load repair
+# ----------------------------------------------------------------------------
 
 # Setup is repaired by sizing and pin swaps alone, since the SPEF does not
 # cover the nets that a new buffer would make. The margin covers sign-off's
 # maximum RC, which read the long exchange paths 0.5 ns worse than the
 # nominal extraction here. Hold buffers sit on short nets beside their
 # loads. The forwarded clock's cells are dont_touch and keep their match.
-global_route -start_incremental
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.55 -match_cell_footprint \
     -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose

@@ -42,4 +42,26 @@ foreach chain $::scan_chains {
     own_scan_tie $out_port
     stitch_scan_chain $clock $in_port $out_port
 }
+
+# Port buffering has passed by the time the chains exist, so each chain's
+# input gets its buffer here
+set block [ord::get_db_block]
+lassign [core_box] core_llx core_lly core_urx core_ury
+foreach chain $::scan_chains {
+    set in_port [lindex $chain 1]
+    set port_wire [port_net $in_port]
+    set suffix [string trim [regsub -all {\W+} $in_port _] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${suffix}_buffer]
+    set buffered [odb::dbNet_create $block ${suffix}_buffered]
+    foreach iterm [$port_wire getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $port_wire
+    [$buffer findITerm X] connect $buffered
+    lassign [port_center $in_port] x y
+    $buffer setLocation [dbu [expr {min(max([um $x], $core_llx + 20), $core_urx - 20)}]] \
+        [dbu [expr {min(max([um $y], $core_lly + 20), $core_ury - 20)}]]
+    $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement

@@ -43,3 +43,10 @@ set ::scan_chains {
     {ring_tx_clk scan_in[3] scan_out[3]}
     {cfg_clk     scan_in[4] scan_out[4]}
 }
+
+# Core clock arrivals inside a partition after its clock pin, slow corner,
+# late: its earliest SRAM clock pin and its latest register. Flat timing of
+# the routed top with the partition's netlist and SPEF gave these (run E2);
+# the partition's Liberty view reads 1.075 to 1.441 ns, without the derate
+# and the slew at the pin.
+set ::partition_clock_span {1.12 1.69}

@@ -1,0 +1,128 @@
+# ============================================================================
+# clocks.tcl  Clock arrival and delay procedures of the top
+# ============================================================================
+
+proc pin_arrival {inst_name pin_name} {
+    return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+}
+
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [dbu [snap_down $x 0.48]] [dbu [snap_down $y 3.78]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Parasitics after each delay cell: placement estimates during the tree
+# step, none in the ECO, where the routed nets keep their extraction
+set ::delay_parasitics {estimate_parasitics -placement}
+
+# Delay cells ahead of one input pin until it arrives `needed` ns later. The
+# figures are each cell's own delay at the slow corner into a light load.
+proc delay_ahead {inst_name pin_name needed prefix} {
+    set cells {
+        {sg13g2_dlygate4sd3_1 0.67}
+        {sg13g2_dlygate4sd2_1 0.38}
+        {sg13g2_dlygate4sd1_1 0.29}
+        {sg13g2_buf_2         0.12}
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    lassign [$inst getLocation] x y
+    set start [pin_arrival $inst_name $pin_name]
+    set index 0
+    while {1} {
+        set missing [expr {$needed - ([pin_arrival $inst_name $pin_name] - $start)}]
+        set choice ""
+        foreach cell $cells {
+            lassign $cell master delay
+            if {$delay <= $missing + 0.06} {
+                set choice $master
+                break
+            }
+        }
+        if {$choice eq "" || $index >= 12} {
+            break
+        }
+        insert_buffer -buffer_cell $choice -load_pins [get_pins $inst_name/$pin_name] \
+            -location [list [um $x] [um $y]] \
+            -buffer_name ${prefix}_delay_$index -net_name ${prefix}_delay_$index
+        if {$::delay_parasitics ne ""} {
+            {*}$::delay_parasitics
+        }
+        incr index
+    }
+    return [expr {[pin_arrival $inst_name $pin_name] - $start}]
+}
+
+# Register clock pins below a net, through buffers and delay cells, and the
+# clock gates met on the way
+proc clock_sinks {root} {
+    set pins {}
+    set gates {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {_(buf|dlygate4sd[0-9])_} $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match *lgcp* $master]} {
+                lappend gates $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return [list $pins $gates]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# The top's registers are clocked after the partition pins by the partition's
+# own insertion delay, the middle of the clock tree path range that its slow
+# view gives. Whichever side is early gets delay cells at its root. Both
+# sides are measured late, after the SDC has been read again.
+proc view_insertion_delay {lib_file pin_name} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin_name\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set values {}
+    foreach {match value} [regexp -all -inline {values\("([0-9.]+)"\)} [string range $text $start $end]] {
+        lappend values $value
+    }
+    if {[llength $values] == 0} {
+        utl::error FLW 176 "$lib_file gives no clock tree path for $pin_name"
+    }
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+proc top_register_pins {root} {
+    lassign [clock_sinks $root] pins gates
+    foreach gate $gates {
+        lassign [clock_sinks [[$gate findITerm GCLK] getNet]] gated_pins
+        lappend pins {*}$gated_pins
+    }
+    return $pins
+}

@@ -1,0 +1,123 @@
+===================================================
+Top runs P10 to E3: flat ring SRAMs, route and ECO
+===================================================
+
+1 Floorplan
+===========
+
+The floorplan of record top-06 overflowed at global route in the ring band
+between the two upright 256x32 SRAMs. Both SRAMs now lie flat (MX) at the
+foot of the south strip under ``u_part2`` and ``u_part3``, with Metal5 straps
+across their Metal4 supply pins, the ring pins at 200 um on the east edge and
+the register port beside the south strip (Picotee-VCT Design Review, section
+3). The first floorplan run placed the SRAMs before the grid was changed, and
+pdngen then found no crossing layer::
+
+    [WARNING PDN-0110] No via inserted between Metal4 and TopMetal1 at (2438.4300, 3.7800) - (2438.7000, 140.7500) on VSS
+
+The Metal5 straps of the SRAM grid removed all such warnings. Every run
+below used eight threads on cores 4 to 11, the partition's views written
+from its signed-off ``6_final`` database one corner a session, and timing
+read one corner a session.
+
+2 Runs
+======
+
+The runs are listed below. WNS and hold are those of the slow corner on the
+flow's nominal extraction unless marked SO (the sign-off command) or flat
+(``scripts/flat_timing.tcl`` with both levels' netlists and SPEF).
+
+=====  ===============================================  ==============================  ==================
+Run    Change                                           Timing                          Result
+=====  ===============================================  ==============================  ==================
+P10    flat SRAMs, capture column, forwarded-clock      global route 0 overflow,        routed, 0 DRT
+       trim buffers                                     WNS +0.02 on its parasitics     violations
+SO1    whole sign-off of P10's final                    setup -0.817, hold -0.055 (SO)  7 checks failed
+P11    setup margin 0.4, slew and cap margin 20%,       before ECO -0.816, after ECO    flat skew 1.146 ns
+       scan input buffers, supplies of the trim cells   -0.203                          against 0.7
+SO2    sign-off of P11 without DRC and bench            setup -0.666 (SO)               3 checks failed
+P12    wires over 400 um buffered after placement       before ECO +0.310, hold -0.074  routed, 0 DRT
+E2     ECO on P12: partition pins and top tree          flat setup +0.031, flat skew    skew 12 ps over
+       aligned to the view's middle                     0.712
+E3     ECO on P12: top tree centred in the partitions'  see section 5                   see section 5
+       flat span
+=====  ===============================================  ==============================  ==================
+
+3 What the sign-off runs found
+==============================
+
+SO1 was the top's first whole sign-off. It passed lock, design, bench,
+equivalence, placement, parasitics, corners, coverage, clocks, constrained,
+sdc, exceptions, antenna, routing, power, rtl, LVS, mutants, gatesim and
+macros, and failed these:
+
+- structure and crossings: the configuration had no ``[[allow]]`` for the
+  register port's unused bits and no ``[[crossing]]`` list. Both were written
+  from the specification and pass since.
+- grid and ir: the forwarded clock's two trim buffers are dont_touch, and
+  ``global_connect`` passes over such cells, so their supply pins were on no
+  net. They are released around ``global_connect`` now.
+- electrical: 46 pins over the slew limit and 34 over the capacitance
+  limit, worst ``u_regs/chip_id[0]`` at 418 fF, and ``scan_in[4]`` met a
+  flop with no buffer, because the chains are stitched after port buffering.
+- slack: ``u_xchg/held_seq`` to ``u_xchg/write_pair`` at -0.817 ns, driven by
+  an inv_1 into 290 fF, and removal and hold in shift from the reset ports
+  into other domains.
+
+The run was stopped in DRC. Its Metal4 deck had found 4 errors by then::
+
+    M4.d Min. Metal4 area (um2) = 0.144 4
+       polygon: (940.7,308.97;940.7,309.54;940.9,309.54;940.9,308.97)
+
+They lie at the same place in every partition, at the pin access of
+``rd_data[56]``. In the flow's GDS that piece is 0.146 um2 (0.21 x 0.715 um,
+with the Via3 and Via4 cells that land on it), and it passes. In the layout
+that the command builds for its deck (``drc/checked.gds``) the partitions
+are cut down and the via cells there are missing (68,458 Via3 shapes against
+990,614 in the flow's GDS), which leaves the 0.2 x 0.57 um wire alone.
+
+SO2 left out DRC, bench and the function checks. Setup was -0.666 ns at
+``u_part1/rd_data_valid`` into ``u_stage1/chain_rd_data_out``, through two
+nand2_1 cells driving 0.22 and 0.17 pF 800 um apart; 2 pins were over the
+slew limit and 3 SRAM outputs (``B_DOUT``) over their 64 fF. The crossings
+from the reset ports in shift had lost their bound to a false path.
+
+4 Causes and fixes
+==================
+
+Long wires. The placement's repair saw no slew or load violation on wires
+of 800 um driven by one small gate, and the routed wires came out 1.6 ns
+slower than placement predicted. A margin on setup repair did not reach
+them. ``flow/vct/repair.tcl`` now runs ``repair_design -max_wire_length 400``
+before setup repair, and P12 met setup before its ECO by +0.310 ns, against
+-0.816 ns for P11.
+
+SRAM outputs. The ECO now puts a buffer beside each 256x32 SRAM output whose
+wire spans more than 150 um; 12 were buffered.
+
+Core clock skew. The tree was balanced on placement parasitics, partition
+pins against the top's registers. The flat check of P11 showed::
+
+    top registers            3311   2.956     3.485   0.529
+    u_part0 registers        981    3.478     3.914   0.436
+    u_part3 registers        981    3.666     4.102   0.436
+
+The partition pins had spread by 0.19 ns once routed, and the top's
+registers came 0.5 ns before the partitions' own. The ECO now measures the
+routed arrivals and places delay cells ahead of each early partition's
+branch buffer and ahead of the top's root buffer. In E2 the top's target was
+the middle of the view's clock tree path range (1.075 to 1.441 ns), which
+left the flat skew at 0.712 ns, because the partition's registers arrive
+1.24 to 1.69 ns after its pin in flat timing. E3 centres the top's registers
+in the span from the earliest partition SRAM (1.12 ns after its pin) to the
+latest partition register (1.69 ns).
+
+Shift resets. A reset that reaches another domain is held released during
+shift. The SDC first cut those paths, which removed the crossing bound,
+then bounded them by 40 ns, which broke the 7 ns limit on bounds. They now
+keep their setup check at the shift period and lose only hold and removal.
+
+5 Result
+========
+
+See the table of runs in ``runs/index.rst`` for E3 and its sign-off run.
