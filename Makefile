@@ -78,4 +78,4 @@ signoff-top: signoff-part
 # Each check runs even when one before it fails, and make reports them all
 own-checks: signoff-top
 	$(MAKE) -k -f Makefile xcheck scan-flush-part scan-flush-top em-part em-top ir-sum \
-	    tm2-spacing tm2-spacing-selftest edge-area flat-timing
+	    tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check

@@ -6,7 +6,7 @@ CHECKS_DIR         := $(BUILD)/checks
 CHECKS_JOBS        ?= 4
 TECH_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest edge-area flat-timing
+.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check
 
 # ----------------------------------------------------------------------------
 # Scan shift through every register of the final netlist
@@ -128,3 +128,14 @@ flat-timing: $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v
 	    done; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Top layout against its floorplan targets
+# ----------------------------------------------------------------------------
+
+TOP_FLOORPLAN_ODB  ?= $(TOP_RESULTS)/6_final.odb
+
+top-floorplan-check:
+	mkdir -p $(CHECKS_DIR)
+	ODB=$(TOP_FLOORPLAN_ODB) openroad -no_init -exit -threads 1 -log $(CHECKS_DIR)/top_floorplan.log \
+	    scripts/check_top_floorplan.tcl
