@@ -41,13 +41,13 @@ ci-floorplan: ci-flow
 	$(FLOORPLAN_CHECK)
 
 # ----------------------------------------------------------------------------
-# Layout pictures of the placed levels for the README
+# Layout pictures of both levels for the README
 # ----------------------------------------------------------------------------
 
 pictures:
 	mkdir -p doc/images
 	openroad -python -exit flow/common/picture.py $(PART_PLACED_ODB) doc/images/vct_part_place.png 700
-	openroad -python -exit flow/common/picture.py $(TOP_RESULTS)/3_place.odb doc/images/vct_place.png 1600
+	openroad -python -exit flow/common/picture.py $(TOP_RESULTS)/6_final.odb doc/images/vct_final.png 1600
 	openroad -python -exit flow/common/picture.py $(PART_RESULTS)/6_final.odb doc/images/vct_part_final.png 700
 
 clean:
