@@ -501,8 +501,8 @@ made.
 2 Top level
 ===========
 
-The runs of the top ``vct`` are listed in the table below. They use the same
-flow with four threads, and the partition enters from synthesis on as its
+The runs of the top ``vct`` are listed in the table below. Up to G3 they use
+the same flow with four threads, and from P10 on with eight, and the partition enters from synthesis on as its
 abstract, a LEF and one Liberty view per corner written from the partition's
 placed database. Timing is read in a separate OpenROAD session, one corner per
 session, with placement parasitics, the SDC in functional mode, 5% OCV, the
@@ -710,3 +710,87 @@ from the synthesis statistics or from the placed database.
      - \-
      - \-
      - `top-06 <top-06-tree-and-route.rst>`__
+   * - P10
+     - vct
+     - before 41e6a93
+     - routed and finished
+     - -0.31
+     - -4.19
+     - -0.05 / -0.03
+     - 0
+     - 0
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - SO1
+     - vct
+     - before 41e6a93
+     - sign-off (stopped in DRC)
+     - -0.817
+     - \-
+     - -0.055
+     - \-
+     - 4 (partial)
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - P11
+     - vct
+     - before f42c2f6
+     - routed, ECO E1
+     - -0.203
+     - \-
+     - +0.02
+     - 0
+     - 0
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - SO2
+     - vct
+     - before f42c2f6
+     - sign-off without DRC
+     - -0.666
+     - \-
+     - +0.022
+     - \-
+     - \-
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - P12
+     - vct
+     - before 0109501
+     - routed
+     - +0.310
+     - 0
+     - -0.074
+     - 0
+     - 0
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - E2
+     - vct
+     - before 0109501
+     - ECO, finished
+     - +0.031 (flat)
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - E3
+     - vct
+     - 0109501
+     - ECO, finished
+     - +0.031 (flat)
+     - 0
+     - +0.096 (flat)
+     - \-
+     - 0
+     - 471,247
+     - `top-07 <top-07-flat-srams.rst>`__
+
+From P10 on, the partition's views come from its signed-off ``6_final``
+database, one corner a session, and timing after routing is read on the
+flow's nominal extraction, one corner a session, or marked (flat) where it
+comes from ``scripts/flat_timing.tcl`` on both levels' netlists and SPEF.
+Area is the standard-cell area of the top without fill, from the floorplan
+check of the final layout.

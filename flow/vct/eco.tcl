@@ -84,6 +84,65 @@ utl::info FLW 184 [format "top registers %.3f ns early, delayed %.3f ns, now %.3
     $lag $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $low $high]
 
 # ----------------------------------------------------------------------------
+# Receive lanes
+# ----------------------------------------------------------------------------
+
+# The lanes were matched to ring_rx_clk on placement parasitics, and routed
+# their data came 0.1 to 0.25 ns late. Each lane more than 0.08 ns late gets
+# faster delay cells, one swap at a time, until it is within 0.08 ns.
+set faster {
+    sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+    sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+    sg13g2_dlygate4sd1_1 {sg13g2_buf_2}
+}
+proc lane_skew {buffer register} {
+    return [expr {[pin_arrival $register D] - [pin_arrival $buffer A] - [pin_arrival $register CLK]}]
+}
+foreach port [ports_matching {ring_rx_data* ring_rx_frame}] {
+    set buffer [[lindex [lmap iterm [[port_net $port] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set chain {}
+    set inst $buffer
+    while {![is_scan_flop $inst]} {
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set inst [[lindex $loads 0] getInst]
+        if {![is_scan_flop $inst]} {
+            lappend chain $inst
+        }
+    }
+    set register [$inst getName]
+    set skew [lane_skew [$buffer getName] $register]
+    set start $skew
+    set swaps 0
+    while {$skew > 0.08 && $swaps < 3} {
+        set best ""
+        foreach cell $chain {
+            set master [[$cell getMaster] getName]
+            if {![dict exists $faster $master]} {
+                continue
+            }
+            foreach candidate [dict get $faster $master] {
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$candidate] 0]
+                set trial [lane_skew [$buffer getName] $register]
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$master] 0]
+                if {$trial > -0.08 && ($best eq "" || abs($trial) < abs([lindex $best 2]))} {
+                    set best [list $cell $candidate $trial]
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best cell candidate trial
+        replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$candidate] 0]
+        set skew [lane_skew [$buffer getName] $register]
+        incr swaps
+    }
+    utl::info FLW 185 [format "%s lane %.3f ns late, %d swaps, now %.3f ns" $port $start $swaps $skew]
+}
+
+# ----------------------------------------------------------------------------
 # Timing and load repair
 # ----------------------------------------------------------------------------
 
