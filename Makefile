@@ -15,6 +15,7 @@ include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
