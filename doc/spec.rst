@@ -275,6 +275,16 @@ flops of ``u_part0`` is 2.5 ns in the trunk and 1.5 ns in the partition,
 Skew is counted flat across both levels over every core register and SRAM
 clock pin, against 0.7 ns.
 
+A partition's own registers spread over about 0.44 ns and its SRAM clock
+pins come up to 0.23 ns earlier, so the top's registers must fall inside the
+partitions' span. The tree is balanced on placement parasitics, which place
+the partition pins and the top's registers differently from the routed
+layout. The ECO on the routed layout therefore measures the extracted
+arrivals, delays the early partition branches to the latest one, and delays
+the top's tree so that its registers sit in the middle of the span from the
+earliest partition SRAM (1.12 ns after the partition pin, flat and late at
+the slow corner) to the latest partition register (1.69 ns).
+
 3.2 Forwarded clocks and lane skew
 ----------------------------------
 
@@ -293,8 +303,10 @@ The nine capture flops and their port buffers stand in a column beside the
 ring pins, so the data wires are short and alike. The ``ring_rx_clk`` tree
 also reaches the rx buffer's write clock, about 0.8 mm away, and takes
 about 0.85 ns at the slow corner. Delay cells ahead of each capture flop's
-D pin therefore match every lane to the clock at the slow corner, and the
-fast corner follows within a few tens of picoseconds.
+D pin therefore match every lane to the clock at the slow corner, first on
+placement parasitics after the tree and again on the extracted layout in
+the ECO, which swaps a late lane's delay cells for faster ones until it is
+within 0.08 ns.
 
 The transmit bits are launched by the rising edge of ``ring_tx_clk``, and the
 forwarded clock is the same clock inverted by ``vct_clock_forward``. The lane
@@ -850,7 +862,10 @@ is timed against its own domain only.
 The top testbench is self-checking against the reference model and runs the
 cases below. Each is started with ``+test=NAME``. The ring model of the
 testbench plays the three other chips and flags an own packet of the chip
-while another chip holds the token.
+while another chip holds the token. Every run starts with 100 ns in which
+all resets are released and the clocks run, so that its first reset asserts
+every reset synchronizer from a known level, also from random power-up
+values in the gate-level runs.
 
 ==================================  ==============================================
 Run                                 Checks
