@@ -497,6 +497,17 @@ made.
      - 0
      - 131,100
      - `part-11 <part-11-eco-signoff.rst>`__
+   * - SO7
+     - vct_part
+     - 72b594f
+     - sign-off (SIGNOFF PASS)
+     - +0.1175
+     - 0
+     - +0.0586
+     - \-
+     - 0
+     - 131,100
+     - `part-11 <part-11-eco-signoff.rst>`__, `top-07 <top-07-flat-srams.rst>`__
 
 2 Top level
 ===========
@@ -786,6 +797,39 @@ from the synthesis statistics or from the placed database.
      - \-
      - 0
      - 471,247
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - SO3
+     - vct
+     - 0109501
+     - sign-off (stopped in DRC)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - E4
+     - vct
+     - 14de9ff
+     - ECO, finished
+     - +0.031 (flat)
+     - 0
+     - +0.096 (flat)
+     - \-
+     - 0
+     - 471,214
+     - `top-07 <top-07-flat-srams.rst>`__
+   * - SO4
+     - vct
+     - 14de9ff
+     - sign-off (whole)
+     - +0.0232
+     - 0
+     - +0.0360
+     - \-
+     - 5 (tool, see pending)
+     - 471,214
      - `top-07 <top-07-flat-srams.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``

@@ -39,8 +39,12 @@ SO2    sign-off of P11 without DRC and bench            setup -0.666 (SO)       
 P12    wires over 400 um buffered after placement       before ECO +0.310, hold -0.074  routed, 0 DRT
 E2     ECO on P12: partition pins and top tree          flat setup +0.031, flat skew    skew 12 ps over
        aligned to the view's middle                     0.712
-E3     ECO on P12: top tree centred in the partitions'  see section 5                   see section 5
-       flat span
+E3     ECO on P12: top tree centred in the partitions'  flat setup +0.031, flat skew    rx lane 0.248 ns,
+       flat span                                        0.651                           2 ps from its limit
+E4     ECO on P12: as E3, and receive lanes trimmed     flat setup +0.031, skew 0.651,  own checks pass
+       on the extracted layout                          lanes -0.058 to +0.106
+SO3    whole sign-off of E3                             stopped in DRC                  no other failure
+SO4    whole sign-off of E4                             setup +0.023, hold +0.036 (SO)  see section 5
 =====  ===============================================  ==============================  ==================
 
 3 What the sign-off runs found
@@ -120,4 +124,51 @@ keep their setup check at the shift period and lose only hold and removal.
 5 Result
 ========
 
-See the table of runs in ``runs/index.rst`` for E3 and its sign-off run.
+E4 is the top's result. Its ECO log gives the clock alignment and the lane
+trim::
+
+    [INFO FLW-0182] u_part0 clock pin 2.269 ns, delayed 0.123 ns to 2.415 ns
+    [INFO FLW-0184] top registers 0.559 ns early, delayed 0.543 ns, now 3.469 to 3.993 ns in 3.448 to 4.105 ns
+    [INFO FLW-0185] ring_rx_data[4] lane 0.218 ns late, 1 swaps, now 0.036 ns
+
+Flat timing of E4 (``make flat-timing``) passes at both corners in both
+modes. The core clock reaches its sinks as below at the slow corner::
+
+    top registers            3311   3.500     4.028   0.529
+    u_part0 registers        981    3.666     4.102   0.436
+    u_part2 SRAM clock pins  4      3.451     3.685   0.234
+
+The table below compares E4 with P11, the first routed top with an ECO.
+
+=================================  ================  ================
+Figure (flat, slow corner)         P11 after ECO     E4
+=================================  ================  ================
+setup WNS                          -0.205 ns         +0.031 ns
+worst hold                         +0.019 ns         +0.096 ns
+core_clk skew                      1.146 ns          0.651 ns
+core_clk insertion                 2.956 to 4.102    3.451 to 4.102
+worst receive lane                 +0.247 ns         +0.106 ns
+=================================  ================  ================
+
+The sign-off run SO4 on E4 passed every check but DRC. Slack, electrical,
+clocks, constrained, sdc, exceptions, crossings, structure, grid, IR,
+routing, antenna, LVS, gatesim, equivalence, rtl, mutants and coverage all
+passed, with setup +0.023 ns and hold +0.036 ns with the partition as its
+Liberty view. The DRC result is given in the run table and in
+``signoff/pending``. A recording run wrote the top's 16 main figures to
+``runs/signoff.csv``.
+
+The partition's whole sign-off was run again (SO7) because the bench had
+changed, and passed. The ECO procedures were moved to ``flow/common`` for
+both levels, and a rebuild of the partition's ECO and final stages with
+them gave the same database and an identical GDS. The clock procedures of
+the top moved to ``flow/vct/clocks.tcl`` after P12's tree step had run with
+them inline, and the tree step was not run again after the move.
+
+6 Not run
+=========
+
+``make signoff`` was not run end to end from a clean checkout; each stage
+ran through its own make target. The strict antenna deck of the kit was not
+run on the top's GDS; the command's antenna check passed, and it notes that
+the partition's inputs have no antenna figures in its abstract.
