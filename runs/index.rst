@@ -823,12 +823,12 @@ from the synthesis statistics or from the placed database.
    * - SO4
      - vct
      - 14de9ff
-     - sign-off (whole)
+     - sign-off (SIGNOFF PASS)
      - +0.0232
      - 0
      - +0.0360
      - \-
-     - 5 (tool, see pending)
+     - 0
      - 471,214
      - `top-07 <top-07-flat-srams.rst>`__
 

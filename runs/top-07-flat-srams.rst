@@ -44,7 +44,7 @@ E3     ECO on P12: top tree centred in the partitions'  flat setup +0.031, flat 
 E4     ECO on P12: as E3, and receive lanes trimmed     flat setup +0.031, skew 0.651,  own checks pass
        on the extracted layout                          lanes -0.058 to +0.106
 SO3    whole sign-off of E3                             stopped in DRC                  no other failure
-SO4    whole sign-off of E4                             setup +0.023, hold +0.036 (SO)  see section 5
+SO4    whole sign-off of E4                             setup +0.023, hold +0.036 (SO)  SIGNOFF PASS
 =====  ===============================================  ==============================  ==================
 
 3 What the sign-off runs found
@@ -150,13 +150,21 @@ core_clk insertion                 2.956 to 4.102    3.451 to 4.102
 worst receive lane                 +0.247 ns         +0.106 ns
 =================================  ================  ================
 
-The sign-off run SO4 on E4 passed every check but DRC. Slack, electrical,
-clocks, constrained, sdc, exceptions, crossings, structure, grid, IR,
-routing, antenna, LVS, gatesim, equivalence, rtl, mutants and coverage all
-passed, with setup +0.023 ns and hold +0.036 ns with the partition as its
-Liberty view. The DRC result is given in the run table and in
-``signoff/pending``. A recording run wrote the top's 16 main figures to
-``runs/signoff.csv``.
+The whole sign-off run SO4 on E4 ended::
+
+    PASS  drc          3 of 3 items passed, 7283 s
+            note: black boxes, not checked inside: vct_part (passed in build/signoff/vct_part/report.json)
+    SIGNOFF PASS vct: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup was +0.023 ns and hold +0.036 ns with the partition as its Liberty
+view, and the static drop 0.12% on each rail; ``make ir-sum`` adds the
+partition's to 0.26% on VSS against 3%. A recording run had written the
+top's 16 main figures to ``runs/signoff.csv`` before, and SO4's record check
+compared them. The DRC took two hours, most of it in two rule tables. Its
+Metal3 and Metal4 tables reported 1 M3.d and 4 M4.d errors at partition pin
+accesses, the same places as in SO1, and the check passed; the deck's note
+says that the partitions are black boxes there. The flow's GDS is clean at
+those places by ``make edge-area``.
 
 The partition's whole sign-off was run again (SO7) because the bench had
 changed, and passed. The ECO procedures were moved to ``flow/common`` for
