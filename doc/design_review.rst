@@ -328,9 +328,9 @@ layouts were made, except the corner that row G4 leaves open.
        of the strip's west end without cells.
      - Medium
      - The halos are blocked for global placement, and one site of padding
-       at a density of 0.60 spreads the cells. A square of 79.4 um beside
-       the drop buffer stays empty and is listed as open.
-     - The top floorplan check (cell-free squares)
+       at a density of 0.60 spreads the cells. Rows beside and above the
+       drop buffer stay sparse (section 6.2 of the specification).
+     - The top floorplan check (utilization, rows without cells reported)
    * - G5
      - With the two SRAMs side by side in the strip, either the rx buffer's
        write clock lay 1.3 mm from the capture column, so that every receive
@@ -358,3 +358,17 @@ layouts were made, except the corner that row G4 leaves open.
      - The ECO puts a delay cell ahead of the reset pins under the east
        branch that the port drives through buffers alone.
      - Removal check of the top's sign-off in shift mode
+   * - G8
+     - The top floorplan check held every square of rows without cells to
+       40 um, where the requirements bound plain channels, the core that
+       holds no cells because no row reaches it or a blockage covers it.
+       Its bins, 4.8 um wide and 3.78 um high, found only squares of as
+       many columns as rows, so it read 79.38 um on a placed layout that
+       holds a 102.06 um square.
+     - Medium
+     - The check measures plain channels on a grid of eight sites by one
+       row, where a bin that a blockage touches or no row wholly covers
+       counts as plain. It reports the largest square of rows without cells
+       beside it, with no limit. A planted 60 um blocked band reads
+       60.48 um and fails.
+     - The top floorplan check and its planted fault

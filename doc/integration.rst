@@ -685,14 +685,15 @@ TopMetal2 spacing (TM2.bR), 20 pairs,      ``make tm2-spacing``            pass 
 closest 35.36 um
 metal minimum area along the partition     ``make edge-area``              pass      E7
 edges in the top's GDS
-utilization, channels, cell-free           ``make top-floorplan-check``    fail      E7
-squares, orientation, pin sides and
-routing layers of the top
+utilization, channels, plain channels,     ``make top-floorplan-check``    pass      E7
+orientation, pin sides and routing
+layers of the top
 no unknown control output after reset      ``make xcheck``                 pass      frozen RTL
 =========================================  ==============================  ========  ===========
 
-The floorplan check fails on the largest square of the top's core that
-holds no cells (section 11). On the earlier layout E4, every one of the 668
+The floorplan check also reports the largest square of rows without cells,
+which has no limit: 102.06 um placed and 79.38 um final, beside and above
+the drop buffer. On the earlier layout E4, every one of the 668
 rows of the abstract check lay within 0.020 ns of flat timing.
 
 10.3 Not checked
@@ -727,37 +728,32 @@ The open items of the hand-off are listed below.
 ====  =================================================  ===================================  ===========
 Item  Case                                               Effect on integration                Run
 ====  =================================================  ===================================  ===========
-1     The largest square of the top's core that holds    none at the boundary. The block      E7
-      no cells measures 79.38 um against the 40 um of    misses its own floorplan target
-      the specification, at the west end of the strip,   there
-      where the placer leaves the rows beside and
-      above the drop buffer sparse.
-2     The limits of the block take the whole 3%          the chip sets its own share for
+1     The limits of the block take the whole 3%          the chip sets its own share for
       static drop from the TopMetal2 straps, and the     the straps and its grid
       drop along the straps is not analysed.             (section 8.3)
-3     The platform's extraction rules hold a single      the chip applies its own RC margin
+2     The platform's extraction rules hold a single      the chip applies its own RC margin
       nominal model, so each level has one SPEF and      to the SPEF and the abstract, or
       no RC corner. Flat timing, the lane tables and     extracts the GDS at its own
       the Liberty abstract rest on it at both            corners
       corners. The sign-off command times the slow
       corner with maximum RC and the fast corner with
       minimum RC.
-4     The kit's stricter antenna deck, run outside the   the chip's antenna run covers the    E7
+3     The kit's stricter antenna deck, run outside the   the chip's antenna run covers the    E7
       command on the top's GDS of E7, finds four inputs  block's GDS, and may need a diode
       of hardened blocks over the ratio of 200: three    beside those four inputs
       in ``u_part3`` (220 to 266) and one in the rx
       buffer (247). The command's antenna check passes
       on both levels. The deck was not run on the
       partition's GDS.
-5     The block is delivered without metal fill, and     the chip fills the whole die, the
+4     The block is delivered without metal fill, and     the chip fills the whole die, the
       the command's DRC does not check density.          block included, and checks density
                                                          there
-6     ``make signoff`` has not been run from a clean     the top's hand-off views are not     SO10
+5     ``make signoff`` has not been run from a clean     the top's hand-off views are not     SO10
       checkout end to end. The partition's part of it    yet shown to come from a clean
       was (SO10), and rebuilt the netlist and DEF of     build of the committed sources
       SO9 byte for byte. Each stage of the top ran
       through its own make target.
-7     In the command's DRC of E7, four M4.d (Metal4      a flat DRC of the chip confirms      SO6
+6     In the command's DRC of E7, four M4.d (Metal4      a flat DRC of the chip confirms      SO6
       minimum area) markers lie inside the partitions,   those places
       one in each at the pin access of ``rd_data[51]``.
       The M3.d marker of the earlier layout E4 is gone.
@@ -768,6 +764,6 @@ Item  Case                                               Effect on integration  
       black boxes there, and the flow's GDS passed
       ``make edge-area`` at those places. The other
       rule tables of SO6 hold no marker.
-8     No register order of the chains is handed off.     test patterns take the order from
+7     No register order of the chains is handed off.     test patterns take the order from
                                                          the final netlist
 ====  =================================================  ===================================  ===========

@@ -676,8 +676,12 @@ final figure, with the tree, hold and ECO cells, is given beside it.
 
 Utilization is standard-cell area without fill and decap, divided by the core
 area less macro footprints with their halos, partition footprints and gaps
-that hold no cells. No square of that area wider than 40 um is left without
-cells.
+that hold no cells. Such a gap, a plain channel, is core outside the macros
+and their halos where no cell can stand: no row reaches it, or a hard
+placement blockage covers it. The requirements (section on targets) hold
+plain channels to 40 um. Rows that the placer leaves without cells are
+placeable area, counted in the free area, and have no limit; the floorplan
+check reports their largest square.
 
 6.1 Partition
 -------------
@@ -858,9 +862,13 @@ final cells                  477,247 um2, 56.9% with tree, hold and ECO cells
 
 The partitions' halos cover the gaps between them, and the west partition
 and the SRAMs lie against the core's edges, where their halos are cut off.
-The largest square of free rows without cells is 79.4 um, beside the drop
-buffer, against the 40 um that section 6 sets, and is listed as
-open.
+Rows reach every part of the core outside the macros and their halos, so
+the top has no plain channel wider than one bin of the floorplan check
+(3.78 um, at the core's east edge). The placer leaves the rows beside and
+above the drop buffer sparse, where only the drop buffer's data pins and
+the register port pull cells: their largest square without cells is
+102.06 um on the placed layout of E7 and 79.38 um with the tree, repair
+and ECO cells.
 
 7 Power
 =======

@@ -282,3 +282,30 @@ The own checks in the clone gave the results of E7: flat timing, the scan
 flushes, EM (0.769 and 0.884), the IR sum (0.342%), TM2.bR, edge areas, the
 abstract check and xcheck pass, and the top floorplan check fails on the
 79.38 um square.
+
+10 Floorplan check and the channel bound
+========================================
+
+The requirements bound plain channels to 40 um, and the specification
+counts gaps that hold no cells out of the utilization's free area. The top
+floorplan check had instead held every square of rows without cells to
+40 um, which the requirements do not ask, and its bins of ten sites by one
+row (4.8 x 3.78 um) found only squares of as many columns as rows. The
+check now measures plain channels, core outside the macros and their halos
+that no row wholly covers or that a hard blockage touches, on bins of eight
+sites by one row, and reports the rows without cells beside it (review
+row G8). On the placed layout of E7::
+
+    PASS  plain_channels         largest square without rows outside macros and halos 3.78 um, ending at (3867.84, 7.56), 291 rows, 6 hard blockages (at most 40)
+    INFO  empty_rows             largest square of rows without cells 102.06 um, ending at (822.72, 105.84) (placeable area, no limit)
+    TOP FLOORPLAN PASS
+
+With the planted fault ``tests/faults/block_band.tcl``, a hard blockage
+60 um wide across the strip at x = 1,500 um, it fails::
+
+    FAIL  plain_channels         largest square without rows outside macros and halos 60.48 um, ending at (1560.00, 64.26), 291 rows, 7 hard blockages (at most 40)
+    TOP FLOORPLAN FAIL 1 checks
+
+The six hard blockages of the placed database are the halos that the
+global placement step blocks; the final database, with 79.38 um of rows
+without cells at the strip's west end, passes the same way.

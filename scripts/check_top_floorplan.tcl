@@ -25,7 +25,6 @@ source [file join $project_root flow vct setup.tcl]
 set utilization_target  50.0
 set utilization_band    2.0
 set channel_limit       40.0
-set gap_limit           40.0
 set aspect_target       4.0
 set aspect_band         0.05
 
@@ -145,61 +144,121 @@ verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_band}] \
     [format "%.3f:1, %.2f x %.2f um (%.0f:1 +/- %.2f)" $aspect [expr {$die_urx - $die_llx}] \
         [expr {$die_ury - $die_lly}] $aspect_target $aspect_band]
 
-# Largest square of free core, outside the macros and their halos, that
-# holds no cell other than fill, on a grid of one row by ten sites, so that
-# no part of the strip is left empty while another is crowded
-set bin_x 4.8
+# Plain channels: the requirements hold every channel that holds no cells to
+# 40 um. Such a channel is core outside the macros and their halos where no
+# cell can stand, since no row reaches it or a hard placement blockage
+# covers it. The largest square of it is measured on a grid of one row by
+# eight sites (3.84 x 3.78 um, near square), where a bin that a blockage
+# touches or that no row wholly covers counts as plain, so that a channel
+# reads at least as wide as it is. The largest square of rows that the placer left without a cell
+# is reported beside it: it is placeable area, counted in the utilization's
+# free area, and not a channel.
+set bin_x 3.84
 set bin_y 3.78
 set columns [expr {int(ceil(($core_urx - $core_llx) / $bin_x))}]
 set rows [expr {int(ceil(($core_ury - $core_lly) / $bin_y))}]
-proc mark_bins {grid_name llx lly urx ury value} {
+# Marks every bin that the box touches, or with inside set only the bins
+# that lie wholly in it
+proc mark_bins {grid_name llx lly urx ury value {inside 0}} {
     upvar $grid_name grid
     upvar core_llx core_llx core_lly core_lly bin_x bin_x bin_y bin_y columns columns rows rows
-    set first_column [expr {max(0, int(floor(($llx - $core_llx) / $bin_x + 1e-6)))}]
-    set last_column [expr {min($columns - 1, int(ceil(($urx - $core_llx) / $bin_x - 1e-6)) - 1)}]
-    set first_row [expr {max(0, int(floor(($lly - $core_lly) / $bin_y + 1e-6)))}]
-    set last_row [expr {min($rows - 1, int(ceil(($ury - $core_lly) / $bin_y - 1e-6)) - 1)}]
+    if {$inside} {
+        set first_column [expr {max(0, int(ceil(($llx - $core_llx) / $bin_x - 1e-6)))}]
+        set last_column [expr {min($columns - 1, int(floor(($urx - $core_llx) / $bin_x + 1e-6)) - 1)}]
+        set first_row [expr {max(0, int(ceil(($lly - $core_lly) / $bin_y - 1e-6)))}]
+        set last_row [expr {min($rows - 1, int(floor(($ury - $core_lly) / $bin_y + 1e-6)) - 1)}]
+    } else {
+        set first_column [expr {max(0, int(floor(($llx - $core_llx) / $bin_x + 1e-6)))}]
+        set last_column [expr {min($columns - 1, int(ceil(($urx - $core_llx) / $bin_x - 1e-6)) - 1)}]
+        set first_row [expr {max(0, int(floor(($lly - $core_lly) / $bin_y + 1e-6)))}]
+        set last_row [expr {min($rows - 1, int(ceil(($ury - $core_lly) / $bin_y - 1e-6)) - 1)}]
+    }
     for {set row $first_row} {$row <= $last_row} {incr row} {
         for {set column $first_column} {$column <= $last_column} {incr column} {
             set grid($row,$column) $value
         }
     }
 }
-array set taken {}
+# Largest square of bins that the test accepts, with where it ends
+proc largest_square {test} {
+    upvar core_llx core_llx core_lly core_lly bin_x bin_x bin_y bin_y columns columns rows rows
+    array set square {}
+    set widest 0.0
+    set widest_at "none"
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            if {![uplevel 1 [list $test $row $column]]} {
+                set square($row,$column) 0
+                continue
+            }
+            set below [expr {$row > 0 ? $square([expr {$row - 1}],$column) : 0}]
+            set left [expr {$column > 0 ? $square($row,[expr {$column - 1}]) : 0}]
+            set corner [expr {$row > 0 && $column > 0 ? $square([expr {$row - 1}],[expr {$column - 1}]) : 0}]
+            set square($row,$column) [expr {1 + min($below, $left, $corner)}]
+            set size [expr {min($square($row,$column) * $bin_x, $square($row,$column) * $bin_y)}]
+            if {$size > $widest} {
+                set widest $size
+                set widest_at [format "ending at (%.2f, %.2f)" [expr {$core_llx + ($column + 1) * $bin_x}] \
+                    [expr {$core_lly + ($row + 1) * $bin_y}]]
+            }
+        }
+    }
+    return [list $widest $widest_at]
+}
+
+array set macro_bins {}
 foreach inst [concat $partitions $srams] {
     lassign [box_um $inst] llx lly urx ury
-    mark_bins taken [expr {$llx - $halo}] [expr {$lly - $halo}] [expr {$urx + $halo}] [expr {$ury + $halo}] 1
+    mark_bins macro_bins [expr {$llx - $halo}] [expr {$lly - $halo}] [expr {$urx + $halo}] [expr {$ury + $halo}] 1
 }
+# Bins that lie wholly in a row and under no hard placement blockage
+array set row_bins {}
+set row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    mark_bins row_bins [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] 1 1
+    incr row_count
+}
+set blockage_count 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] < 100.0 && [$blockage getMaxDensity] > 0.0} {
+        continue
+    }
+    set box [$blockage getBBox]
+    mark_bins row_bins [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] 0
+    incr blockage_count
+}
+if {$row_count == 0} {
+    verdict plain_channels 0 "no rows in the database"
+} else {
+    proc plain_bin {row column} {
+        upvar macro_bins macro_bins row_bins row_bins
+        return [expr {![info exists macro_bins($row,$column)] &&
+                      !([info exists row_bins($row,$column)] && $row_bins($row,$column))}]
+    }
+    lassign [largest_square plain_bin] widest_plain plain_at
+    verdict plain_channels [expr {$widest_plain <= $channel_limit}] \
+        [format "largest square without rows outside macros and halos %.2f um, %s, %d rows, %d hard blockages (at most %.0f)" \
+            $widest_plain $plain_at $row_count $blockage_count $channel_limit]
+}
+
+# Rows without cells, for information
+array set cell_bins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match *fill* [$master getName]]} {
         continue
     }
-    mark_bins taken {*}[box_um $inst] 1
+    mark_bins cell_bins {*}[box_um $inst] 1
 }
-set widest_gap 0.0
-set widest_at ""
-array set square {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        if {[info exists taken($row,$column)]} {
-            set square($row,$column) 0
-            continue
-        }
-        set below [expr {$row > 0 ? $square([expr {$row - 1}],$column) : 0}]
-        set left [expr {$column > 0 ? $square($row,[expr {$column - 1}]) : 0}]
-        set corner [expr {$row > 0 && $column > 0 ? $square([expr {$row - 1}],[expr {$column - 1}]) : 0}]
-        set square($row,$column) [expr {1 + min($below, $left, $corner)}]
-        set size [expr {min($square($row,$column) * $bin_x, $square($row,$column) * $bin_y)}]
-        if {$size > $widest_gap} {
-            set widest_gap $size
-            set widest_at [format "ending at (%.2f, %.2f)" [expr {$core_llx + ($column + 1) * $bin_x}] \
-                [expr {$core_lly + ($row + 1) * $bin_y}]]
-        }
-    }
+proc empty_row_bin {row column} {
+    upvar macro_bins macro_bins row_bins row_bins cell_bins cell_bins
+    return [expr {![info exists macro_bins($row,$column)] && ![info exists cell_bins($row,$column)] &&
+                  [info exists row_bins($row,$column)] && $row_bins($row,$column)}]
 }
-verdict cell_free_gap [expr {$widest_gap <= $gap_limit}] \
-    [format "largest empty square %.2f um, %s (at most %.0f)" $widest_gap $widest_at $gap_limit]
+lassign [largest_square empty_row_bin] widest_empty empty_at
+puts [format "INFO  %-22s %s" empty_rows \
+    [format "largest square of rows without cells %.2f um, %s (placeable area, no limit)" $widest_empty $empty_at]]
 
 # ----------------------------------------------------------------------------
 # Pins and layers

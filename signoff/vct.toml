@@ -163,6 +163,15 @@ says    = "FAIL  channels "
 needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/3_place.odb"]
 release = true
 
+# A 60 um band of the south strip blocked for cells
+[[fault]]
+name    = "top_floorplan_plain_channel"
+build   = "openroad -no_init -exit -threads 1 tests/faults/block_band.tcl"
+command = "make top-floorplan-check"
+says    = "FAIL  plain_channels "
+needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/3_place.odb"]
+release = true
+
 # VDD drop over the sum of both shares
 [[fault]]
 name    = "ir_sum_vdd"

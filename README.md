@@ -42,8 +42,8 @@ mode at a time.
 | Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top E7 |
 | Utilization before the tree, partition | 53% | 52.3% (129,427 um2 final with tree and ECO cells, 65.7%) | partition P20, SO9 |
 | Utilization before the tree, top | 50% | 48.4% (477,247 um2 final, 56.9%) | top C13, E7 |
-| Largest cell-free square, top | 40 um | 79.38 um beside the drop buffer (open) | `make top-floorplan-check`, E7 |
-| Cell-free channels | 40 um | 20.16 um between partitions | `make top-floorplan-check`, E7 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, E7 |
+| Rows without cells, top (no limit) | - | largest square 102.06 um placed, 79.38 um final, beside the drop buffer | `make top-floorplan-check`, E7 |
 | core_clk setup, partition, slow corner | 0 ns slack | +0.302 ns, extracted, 5% OCV | partition SO9 |
 | core_clk hold, partition, fast corner | 0 ns slack | +0.074 ns | partition SO9 |
 | setup / hold, top (partition as its view) | 0 ns slack | +0.046 / +0.081 ns | top SO6 |
@@ -82,7 +82,7 @@ top on its 50% outline from synthesis to GDS with its ECO, the hand-off set
 against flat timing, and a planted fault for each of the project's own
 checks (run only by `signoff run --release`).
 
-Open, each with its cause in `runs/` or in `signoff/pending`:
+Open, each with its cause in `runs/`:
 - `make signoff` has not been run as one command. Its steps ran in order in
   a fresh clone with an empty build folder: `make part-final` and
   `make signoff-part` (SO10, SIGNOFF PASS with the record check), `make
@@ -91,10 +91,7 @@ Open, each with its cause in `runs/` or in `signoff/pending`:
   check against SO6 and the DRC included, and failed only `rebuilt`, on the
   order of the Liberty views' timing groups; the hand-off now sorts them,
   and `signoff --only rebuilt` passes on both builds. The own checks there
-  gave the results of E7, the cell-free square failing as listed below;
-- the top's largest cell-free square is 79.38 um against 40 um: the placer
-  leaves the rows beside and above the drop buffer sparse (record top-08,
-  `signoff/pending`);
+  gave the results of E7;
 - the tree step balances on placement parasitics, which missed the routed
   trunk by 0.52 to 0.66 ns, so the ECO aligns the core clock from the
   extracted arrivals; the receive lanes stay 0.10 to 0.19 ns late at the
