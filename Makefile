@@ -66,11 +66,16 @@ PART_SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-part top-flow signoff-top own-checks
 
 # The partition's sign-off and the top's flow both start from the
-# partition's finished database, so they run side by side. The own checks
-# run after the top's sign-off even when it fails.
+# partition's finished database, so they run side by side, as two serial
+# makes: under make -j2 the jobs of both would share one job server. The
+# own checks run after the top's sign-off even when it fails.
 signoff:
 	$(MAKE) -f Makefile part-final
-	$(MAKE) -f Makefile -j2 signoff-part top-flow
+	$(MAKE) -f Makefile signoff-part & part=$$!; \
+	status=0; \
+	$(MAKE) -f Makefile top-flow || status=1; \
+	wait $$part || status=1; \
+	exit $$status
 	status=0; \
 	$(MAKE) -f Makefile signoff-top || status=1; \
 	$(MAKE) -f Makefile own-checks || status=1; \

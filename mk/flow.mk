@@ -19,10 +19,14 @@ PART_SYNTH_V    := $(PART_RESULTS)/1_2_yosys.v
 PART_PLACED_ODB := $(PART_RESULTS)/3_place.odb
 TOP_SYNTH_V     := $(TOP_RESULTS)/1_2_yosys.v
 
-PART_ORFS = taskset -c $(PART_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS names a stage's SDC as a prerequisite that only the stage's database
+# rule writes, so under a parallel make it stops with "No rule to make
+# target 2_1_floorplan.sdc": each ORFS run is serial, and its tools take the
+# threads
+PART_ORFS = taskset -c $(PART_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/vct_part/config.mk \
               PROJECT_ROOT=$(CURDIR) WORK_HOME=$(PART_WORK)
-TOP_ORFS  = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS  = taskset -c $(TOP_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/vct/config.mk \
               PROJECT_ROOT=$(CURDIR) WORK_HOME=$(TOP_WORK)
 
