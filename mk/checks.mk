@@ -31,18 +31,33 @@ scan-flush-top:
 # Supply currents of the sign-off run against the LEF limits
 # ----------------------------------------------------------------------------
 
-EM_PART_CURRENTS   ?= $(BUILD)/signoff/vct_part/ir/VDD.current.csv \
-                      $(BUILD)/signoff/vct_part/ir/VSS.current.csv
+# The sign-off command keeps its run folders to itself, and a copy of the
+# project for a planted fault holds only their reports. The supply currents
+# are therefore copied out of each run's folder into the checks' own, where
+# the check and its fault read them. A copy is renewed when the run's file is
+# newer, and stands alone where the run's folder is absent.
+EM_DIR             := $(CHECKS_DIR)/em
+EM_LEVELS          := vct_part vct
+EM_NETS            := VDD VSS
 
-em-part:
+define em_currents
+$(EM_DIR)/$(1)/$(2).current.csv: $(wildcard $(BUILD)/signoff/$(1)/ir/$(2).current.csv)
+	@test -n "$$<" || { echo "EM FAIL no supply currents $(BUILD)/signoff/$(1)/ir/$(2).current.csv: run the level's sign-off first"; exit 1; }
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(EM_LEVELS),$(foreach net,$(EM_NETS),$(eval $(call em_currents,$(level),$(net)))))
+
+EM_PART_CURRENTS   ?= $(EM_DIR)/vct_part/VDD.current.csv $(EM_DIR)/vct_part/VSS.current.csv
+
+em-part: $(EM_PART_CURRENTS)
 	mkdir -p $(CHECKS_DIR)
 	tclsh scripts/check_em.tcl -lef $(TECH_LEF) $(EM_PART_CURRENTS) | tee $(CHECKS_DIR)/em_part.log; \
 	    exit $${PIPESTATUS[0]}
 
-EM_TOP_CURRENTS    ?= $(BUILD)/signoff/vct/ir/VDD.current.csv \
-                      $(BUILD)/signoff/vct/ir/VSS.current.csv
+EM_TOP_CURRENTS    ?= $(EM_DIR)/vct/VDD.current.csv $(EM_DIR)/vct/VSS.current.csv
 
-em-top:
+em-top: $(EM_TOP_CURRENTS)
 	mkdir -p $(CHECKS_DIR)
 	tclsh scripts/check_em.tcl -lef $(TECH_LEF) $(EM_TOP_CURRENTS) | tee $(CHECKS_DIR)/em_top.log; \
 	    exit $${PIPESTATUS[0]}

@@ -183,10 +183,10 @@ release = true
 # Top Metal1 rail segment over its limit
 [[fault]]
 name    = "em_top_rail"
-build   = "python3 tests/faults/raise_current.py build/signoff/vct/ir/VDD.current.csv Metal1 Metal1 0.25"
+build   = "python3 tests/faults/raise_current.py build/checks/em/vct/VDD.current.csv Metal1 Metal1 0.25"
 command = "make em-top"
 says    = "EM FAIL worst ratio"
-needs   = ["build/signoff/vct/ir/VDD.current.csv", "build/signoff/vct/ir/VSS.current.csv"]
+needs   = ["build/checks/em/vct/VDD.current.csv", "build/checks/em/vct/VSS.current.csv"]
 release = true
 
 # TopMetal2 line 3 um beside a strap

@@ -97,10 +97,10 @@ reason = "test_mode bypasses the reset synchronizer, so the tester drives every 
 # Partition Via1 cut over its limit
 [[fault]]
 name    = "em_part_via"
-build   = "python3 tests/faults/raise_current.py build/signoff/vct_part/ir/VSS.current.csv Metal1 Metal2 0.6"
+build   = "python3 tests/faults/raise_current.py build/checks/em/vct_part/VSS.current.csv Metal1 Metal2 0.6"
 command = "make em-part"
 says    = "EM FAIL worst ratio"
-needs   = ["build/signoff/vct_part/ir/VDD.current.csv", "build/signoff/vct_part/ir/VSS.current.csv"]
+needs   = ["build/checks/em/vct_part/VDD.current.csv", "build/checks/em/vct_part/VSS.current.csv"]
 release = true
 
 # Partition scan register with its scan input tied off
