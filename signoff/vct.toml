@@ -223,7 +223,8 @@ command = "make abstract-check"
 says    = "ABSTRACT CHECK FAIL"
 needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/6_final.spef",
            "build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.spef",
-           "build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb"]
+           "build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb",
+           "build/checks/flat/vct.v", "build/checks/flat/vct_part.v"]
 release = true
 
 # ============================================================================
