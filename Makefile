@@ -56,8 +56,8 @@ clean:
 
 # ----------------------------------------------------------------------------
 # Full sign-off: both levels from a clean build to GDS, then the command and
-# the project's own checks. Outside CI, about three and a half hours on the
-# fifteen cores, most of it in the top's DRC.
+# the project's own checks. Outside CI, 90 minutes on the fifteen cores from
+# a clean checkout (run M2), 35 of them in the top's DRC.
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS      ?= 8

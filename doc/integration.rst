@@ -32,6 +32,13 @@ top's whole sign-off on E7, which gave SIGNOFF PASS. Positions, layers and
 limits carry no run, because they come from the floorplan and power grid
 scripts, the abstract and the requirements.
 
+Run M2 (Picotee-VCT Runs, section 3) is ``make signoff`` from a clean
+checkout of commit 8be125f. It rebuilt both layouts with final netlists and
+DEF byte for byte those of E7 and SO9, and its sign-off runs (SO12 of the
+partition, SO8 of the top, both SIGNOFF PASS) and own checks gave the same
+figures, the four flat timing reports byte for byte. The hand-off of
+release 1.0 comes from that build.
+
 2 Hand-off views
 ================
 
@@ -609,12 +616,14 @@ the scan inputs of the hand-off timing netlist of E7.
 10.1 Sign-off command
 ---------------------
 
-The machine's ``signoff`` command is the project's sign-off. The
-partition's whole run on its final layout (SO9) gave SIGNOFF PASS. The
-top's whole run on E7 (SO6), which takes the partition's passing run as its
-``levels`` check, ended as follows::
+The machine's ``signoff`` command is the project's sign-off. In M2, from a
+clean checkout, the partition's whole run (SO12) and the top's whole run
+(SO8), which takes the partition's passing run as its ``levels`` check,
+gave SIGNOFF PASS. The release runs on M2's build, which also plant the
+faults of the project's own checks, ended as follows::
 
-    SIGNOFF PASS vct: 31 passed; not applicable: frozen, faults, record
+    SIGNOFF PASS vct_part: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS vct: 33 passed; not applicable: frozen
 
 The checks are listed below by group.
 
@@ -637,20 +646,20 @@ levels                                     the partition's own    pass          
                                            run
 rebuilt                                    committed hand-off     pass           none to judge
                                            views
-faults                                     planted faults of the  not planted    none listed
-                                           project's checks
-record                                     recorded figures       written, not   written, not
-                                                                  compared       compared
+faults                                     planted faults of the  11 of 11       2 of 2 caught
+                                           project's checks       caught
+record                                     figures of SO6 (top)   pass           pass
+                                           and SO9 (partition)
 frozen                                     ECO                    none to judge  none to judge
-run                                                               SO6            SO9
+run                                                               SO9 (release)  SO14 (release)
 =========================================  =====================  =============  ==============
 
-SO6 and SO9 wrote the main figures of their level as the record that
-later runs are compared with, so their own record checks had nothing to
-compare. The partition's run from a clean checkout (SO10) gave SIGNOFF PASS
-with 29 checks, the same figures as SO9 and its record check passing. The
-command plants the faults listed in the configurations, ten for the top and
-two for the partition, only in a release run, so none of these runs judged
+SO6 of the top and SO9 of the partition wrote the main figures of their
+level as the record that later runs are compared with; SO8 of the top, SO12
+of the partition and both release runs matched them. Run names count per
+level (Picotee-VCT Runs, sections 1 and 2), so the top's release run SO9 is
+not the partition's SO9. The
+faults are planted only in a release run, so SO8 and SO12 did not judge
 them.
 
 10.2 Project checks
@@ -743,17 +752,12 @@ Item  Case                                               Effect on integration  
       of hardened blocks over the ratio of 200: three    beside those four inputs
       in ``u_part3`` (220 to 266) and one in the rx
       buffer (247). The command's antenna check passes
-      on both levels. The deck was not run on the
-      partition's GDS.
+      on both levels, and the same deck finds nothing
+      on the partition's GDS (record release-10).
 4     The block is delivered without metal fill, and     the chip fills the whole die, the
       the command's DRC does not check density.          block included, and checks density
                                                          there
-5     ``make signoff`` has not been run from a clean     the top's hand-off views are not     SO10
-      checkout end to end. The partition's part of it    yet shown to come from a clean
-      was (SO10), and rebuilt the netlist and DEF of     build of the committed sources
-      SO9 byte for byte. Each stage of the top ran
-      through its own make target.
-6     In the command's DRC of E7, four M4.d (Metal4      a flat DRC of the chip confirms      SO6
+5     In the command's DRC of E7, four M4.d (Metal4      a flat DRC of the chip confirms      SO6
       minimum area) markers lie inside the partitions,   those places
       one in each at the pin access of ``rd_data[51]``.
       The M3.d marker of the earlier layout E4 is gone.
@@ -764,6 +768,6 @@ Item  Case                                               Effect on integration  
       black boxes there, and the flow's GDS passed
       ``make edge-area`` at those places. The other
       rule tables of SO6 hold no marker.
-7     No register order of the chains is handed off.     test patterns take the order from
+6     No register order of the chains is handed off.     test patterns take the order from
                                                          the final netlist
 ====  =================================================  ===================================  ===========

@@ -552,6 +552,50 @@ made.
      - 0
      - 129,427
      - `part-12 <part-12-target-outline.rst>`__
+   * - SO11
+     - vct_part
+     - 3ad92f7 (clean clone, M1)
+     - sign-off (SIGNOFF PASS)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `release-10 <release-10.rst>`__
+   * - SO12
+     - vct_part
+     - 8be125f (clean clone, M2)
+     - sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `release-10 <release-10.rst>`__
+   * - SO13
+     - vct_part
+     - 8be125f (clean clone, M2)
+     - release run (SIGNOFF FAIL, faults only)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `release-10 <release-10.rst>`__
+   * - SO14
+     - vct_part
+     - 2c44d58 (clean clone, M2)
+     - release run (SIGNOFF PASS, 2 of 2 faults caught)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `release-10 <release-10.rst>`__
 
 2 Top level
 ===========
@@ -1007,6 +1051,28 @@ from the synthesis statistics or from the placed database.
      - 0
      - 477,247
      - `top-08 <top-08-target-outline.rst>`__
+   * - SO8
+     - vct
+     - 8be125f (clean clone, M2)
+     - sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.0465
+     - 0
+     - +0.0807
+     - \-
+     - 0
+     - 477,247
+     - `release-10 <release-10.rst>`__
+   * - SO9
+     - vct
+     - 2c44d58 (clean clone, M2)
+     - release run (SIGNOFF PASS, 11 of 11 faults caught)
+     - +0.0465
+     - 0
+     - +0.0807
+     - \-
+     - 0
+     - 477,247
+     - `release-10 <release-10.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1014,3 +1080,33 @@ flow's nominal extraction, one corner a session, or marked (flat) where it
 comes from ``scripts/flat_timing.tcl`` on both levels' netlists and SPEF.
 Area is the standard-cell area of the top without fill, from the floorplan
 check of the final layout.
+
+3 Full sign-off runs
+====================
+
+Each run below is ``make signoff`` in a fresh clone of the repository with
+an empty build folder: both levels from synthesis to GDS, the hand-off, the
+sign-off command on each level and every own check. Its sign-off runs have
+rows of their own in sections 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 14 24
+
+   * - Run
+     - Commit
+     - Result
+     - Time
+     - Record
+   * - M1
+     - 3ad92f7
+     - stopped in the top's floorplan (ORFS under make's job server);
+       the partition's sign-off SO11 passed
+     - 24 min
+     - `release-10 <release-10.rst>`__
+   * - M2
+     - 8be125f
+     - exit 0: SO12 and SO8 SIGNOFF PASS, every own check passes; final
+       netlists and DEF byte for byte those of SO9 and E7
+     - 90 min
+     - `release-10 <release-10.rst>`__
