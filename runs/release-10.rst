@@ -174,4 +174,20 @@ partition's GDS of SO9, which M2 rebuilt byte for byte in its netlist and
 DEF, with KLayout on one core in 71 s. Its report holds no marker in any of
 its 31 rule categories. On the top's GDS of E7 the same deck found the four
 inputs of hardened blocks listed in record top-08, section 7, which stay
-open.
+open. Read against the databases of E7 and SO9, with OpenROAD:
+
+- the three gates in ``u_part3`` are the hold buffers on its input ports
+  ``rd_addr[0]``, ``rd_addr[1]`` and ``rd_part[1]`` (``hold2057``,
+  ``hold2045``, ``hold2027``), just inside the pins at x = 3,614 to
+  3,616 um. At the top each of these nets runs mostly on Metal4 and Metal5
+  from a ``sg13g2_buf_8`` that stands 310 um west of the pin, and its
+  diode stands 34 um south of the pin, outside the partition's halo;
+- the gate in the rx buffer lies on ``A_ADDR[5]``, whose net runs 180 um on
+  Metal2 to Metal4 from ``u_rx_buffer/wire2583`` and carries no diode, since
+  the flow puts diodes only beside the partitions' pins.
+
+A repeater beside each such pin, outside the halo, would leave the gate
+only a short stub; a diode beside each partition input inside the
+partition, or beside each SRAM input at the top, would protect it where
+the gate's own metal joins. Each changes a layout that is signed off, and
+none was tried.
