@@ -49,11 +49,12 @@ handoff_part_libs = $(call handoff_cell_lib,$(1)) $(call handoff_sram_lib,$(1),1
 handoff_flat_libs = $(call handoff_cell_lib,$(1)) $(call handoff_sram_lib,$(1),1P_256x64) \
                     $(call handoff_sram_lib,$(1),2P_256x32)
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/,vct.gds vct.v vct_lvs.v vct.spef vct.lef \
+HANDOFF_FILES := $(addprefix $(HANDOFF_TOP)/,vct.gds vct.v vct_lvs.v vct.spef vct_slow.spef vct_fast.spef vct.lef \
                    $(foreach mode,$(HANDOFF_MODES),vct_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),vct_$(corner).lib) \
                    flat_timing_slow_func.rst flat_timing_fast_func.rst) \
-                 $(addprefix $(HANDOFF_PART)/,vct_part.gds vct_part.v vct_part_lvs.v vct_part.spef vct_part.lef \
+                 $(addprefix $(HANDOFF_PART)/,vct_part.gds vct_part.v vct_part_lvs.v vct_part.spef \
+                   vct_part_slow.spef vct_part_fast.spef vct_part.lef \
                    $(foreach mode,$(HANDOFF_MODES),vct_part_$(mode).sdc) \
                    $(foreach corner,$(HANDOFF_CORNERS),vct_part_$(corner).lib))
 
@@ -131,16 +132,31 @@ $(HANDOFF_PART)/vct_part.v $(HANDOFF_PART)/vct_part_lvs.v &: $(PART_RESULTS)/6_f
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform has a single OpenRCX rule set, so each level has one SPEF
+# The platform has a single OpenRCX rule set. Each level's SPEF is the
+# flow's one nominal extraction, and its slow and fast SPEF scale every
+# capacitance of it as the sign-off does for those corners (1.12 and 0.88,
+# resistance unchanged), so that the chip times the block's wires as its
+# sign-off did
+HANDOFF_RC_slow := 1.12
+HANDOFF_RC_fast := 0.88
 HANDOFF_RC_NOTE := Parasitics: the platform's OpenRCX rules (rcx_patterns.rules) hold a single \
-    nominal model, so vct.spef and vct_part.spef are the flow's one extraction of each level and \
-    serve the slow and the fast corner alike. No RC corner was derived from them.
+    nominal model. vct.spef and vct_part.spef are the flow's one extraction of each level, and \
+    vct_slow.spef, vct_fast.spef, vct_part_slow.spef and vct_part_fast.spef scale every capacitance \
+    of it by $(HANDOFF_RC_slow) and $(HANDOFF_RC_fast), resistance unchanged, as the sign-off times \
+    the slow and fast corners. The Liberty views, the lane tables and the flat timing reports \
+    were written on the nominal SPEF.
 
 $(HANDOFF_TOP)/vct.spef: $(TOP_RESULTS)/6_final.spef | $(HANDOFF_TOP)
 	cp $< $@
 
 $(HANDOFF_PART)/vct_part.spef: $(PART_RESULTS)/6_final.spef | $(HANDOFF_PART)
 	cp $< $@
+
+$(HANDOFF_TOP)/vct_%.spef: $(HANDOFF_TOP)/vct.spef $(HANDOFF_SCRIPT)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPT) spef --corner $* --factor $(HANDOFF_RC_$*) $< $@
+
+$(HANDOFF_PART)/vct_part_%.spef: $(HANDOFF_PART)/vct_part.spef $(HANDOFF_SCRIPT)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPT) spef --corner $* --factor $(HANDOFF_RC_$*) $< $@
 
 # ----------------------------------------------------------------------------
 # Constraints

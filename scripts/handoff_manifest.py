@@ -327,6 +327,55 @@ def write_sdc(args):
 
 
 # ============================================================================
+# Parasitics by corner
+# ============================================================================
+
+# The platform's extraction rules hold one nominal model, and the sign-off
+# times the slow corner with its capacitance times 1.12 and the fast corner
+# times 0.88, resistance unchanged. A corner's SPEF is the nominal one with
+# every capacitance (net totals, ground and coupling) scaled so.
+def scale_spef(args):
+    if args.factor <= 0:
+        fail(f"capacitance factor {args.factor} is not positive")
+    section = None
+    nets = 0
+    nominal = scaled = 0.0
+    with open(args.input) as source, open(args.output, "w") as target:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if fields[:1] == ["*L_UNIT"]:
+                target.write(line)
+                target.write(f"// {args.corner} corner: capacitance of the nominal extraction times "
+                             f"{args.factor:g}, resistance unchanged (scripts/handoff_manifest.py spef)\n")
+                continue
+            if fields[:1] == ["*D_NET"]:
+                if len(fields) != 3:
+                    fail(f"{args.input}:{number}: unparsed *D_NET line")
+                nets += 1
+                value = float(fields[2])
+                nominal += value
+                scaled += value * args.factor
+                target.write(f"*D_NET {fields[1]} {value * args.factor:.6g}\n")
+                section = None
+                continue
+            if fields[:1] and fields[0].startswith("*"):
+                section = fields[0] if fields[0] in ("*CAP", "*RES", "*CONN") else None
+                target.write(line)
+                continue
+            if section == "*CAP" and fields:
+                if len(fields) not in (3, 4):
+                    fail(f"{args.input}:{number}: unparsed *CAP line")
+                value = float(fields[-1])
+                target.write(" ".join(fields[:-1] + [f"{value * args.factor:.6g}"]) + "\n")
+                continue
+            target.write(line)
+    if nets == 0:
+        fail(f"{args.input} holds no *D_NET")
+    print(f"{os.path.basename(args.output)}: {nets} nets, total capacitance "
+          f"{nominal:.4f} pF nominal, {scaled:.4f} pF at {args.corner} (times {args.factor:g})")
+
+
+# ============================================================================
 # Manifest
 # ============================================================================
 
@@ -420,6 +469,13 @@ command.add_argument("--log", required=True)
 command.add_argument("--sdc", required=True)
 command.add_argument("output")
 command.set_defaults(run=write_sdc)
+
+command = commands.add_parser("spef", help="a corner's SPEF from the nominal extraction")
+command.add_argument("--corner", required=True)
+command.add_argument("--factor", type=float, required=True, help="capacitance factor")
+command.add_argument("input")
+command.add_argument("output")
+command.set_defaults(run=scale_spef)
 
 command = commands.add_parser("manifest", help="sizes and checksums of every view")
 command.add_argument("--repository", default=".")
