@@ -55,7 +55,10 @@ timing netlist   both       Verilog written from the final database without
                             that the SPEF names
 LVS netlist      both       Verilog with every cell and the supply pins
 SPEF             both       parasitics of the flow's single nominal
-                            extraction, for both corners (section 11)
+                            extraction, and a slow and a fast SPEF with
+                            every capacitance of it times 1.12 and 0.88,
+                            resistance unchanged, as the sign-off command
+                            times those corners (section 11)
 SDC              both       constraints of the functional and the shift
                             mode, one file each, resolved on the final
                             layout
@@ -740,13 +743,15 @@ Item  Case                                               Effect on integration  
 1     The limits of the block take the whole 3%          the chip sets its own share for
       static drop from the TopMetal2 straps, and the     the straps and its grid
       drop along the straps is not analysed.             (section 8.3)
-2     The platform's extraction rules hold a single      the chip applies its own RC margin
-      nominal model, so each level has one SPEF and      to the SPEF and the abstract, or
-      no RC corner. Flat timing, the lane tables and     extracts the GDS at its own
-      the Liberty abstract rest on it at both            corners
-      corners. The sign-off command times the slow
-      corner with maximum RC and the fast corner with
-      minimum RC.
+2     The platform's extraction rules hold a single      the chip reads the corner SPEF, or
+      nominal model. The corner SPEF of each level       applies its own RC margin to the
+      scale its capacitance as the sign-off command      abstract, or extracts the GDS at
+      does (1.12 slow, 0.88 fast, resistance             its own corners
+      unchanged), which gives the command's wire
+      capacitance at each corner (407.79, 364.10 and
+      320.41 pF at the top). Flat timing, the lane
+      tables and the Liberty abstract rest on the
+      nominal SPEF at both corners.
 3     The kit's stricter antenna deck, run outside the   the chip's antenna run covers the    E7
       command on the top's GDS of E7, finds four inputs  block's GDS, and may need a diode
       of hardened blocks over the ratio of 200: three    beside those four inputs

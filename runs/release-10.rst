@@ -191,3 +191,25 @@ only a short stub; a diode beside each partition input inside the
 partition, or beside each SRAM input at the top, would protect it where
 the gate's own metal joins. Each changes a layout that is signed off, and
 none was tried.
+
+6 Hand-off
+==========
+
+``make handoff`` ran on M2's build after ``git pull`` to 2c44d58 (the
+manifest's commit line moved to eb0370d) and again at fdc252e and 39ca8ca.
+From 39ca8ca it also writes a slow and a fast SPEF of each level from the
+nominal one, with every capacitance times 1.12 and 0.88 and resistance
+unchanged, as the sign-off command times those corners::
+
+    vct_slow.spef: 24276 nets, total capacitance 364.1020 pF nominal, 407.7942 pF at slow (times 1.12)
+    vct_fast.spef: 24276 nets, total capacitance 364.1020 pF nominal, 320.4097 pF at fast (times 0.88)
+
+The totals equal the command's wire capacitance in SO8 at each corner
+(407.794, 364.102 and 320.410 pF), and the partition's equal SO12's
+(83.737 pF slow, 74.765 pF typical). OpenSTA read the partition's slow
+SPEF with its hand-off netlist, and a net's wire capacitance read
+0.00227 pF against 0.00202 pF nominal. The writer stops on an unparsed
+``*CAP`` line and on a SPEF without nets, as tried on two damaged files.
+After each hand-off ``signoff run signoff/vct.toml --only rebuilt`` passed
+(8 of 8), so the compared views did not change, and the manifest of the
+last one is committed.

@@ -108,10 +108,10 @@ notes:
   flow's GDS is clean there by `make edge-area` (integration notes,
   section 11);
 - density was not checked by the command (the block is delivered unfilled);
-- the hand-off SPEF of each level is the platform's one nominal extraction,
-  since the flow's extraction rules hold no slow or fast corner; the
-  sign-off command times the slow corner with that capacitance times 1.12
-  and the fast corner times 0.88.
+- the platform's extraction rules hold one nominal model, so the corner
+  SPEF of the hand-off scale its capacitance as the sign-off command does;
+  the Liberty abstract, the lane tables and flat timing rest on the nominal
+  SPEF at both corners.
 
 ## Release 1.0
 
@@ -121,9 +121,10 @@ Release 1.0 is the design of commit `8be125f`, with the RTL frozen at
 constraint or flow script: `eb0370d` copies the supply currents of the
 sign-off runs into the EM checks' own folder, so that a planted-fault copy
 of the project holds them, `2c44d58` gives the abstract check's fault the
-flat netlists that it needs, and the rest change documents, records and a
-comment. The release runs ran at `2c44d58` on M2's build (record
-`runs/release-10.rst`):
+flat netlists that it needs, `39ca8ca` adds the corner SPEF to the
+hand-off, and the rest change documents, records and a comment. The release runs ran at `2c44d58` on M2's build, and `make
+handoff` ran again there at `39ca8ca`, with the views that the sign-off
+compares unchanged (`rebuilt` 8 of 8; record `runs/release-10.rst`):
 
 | Level | Run | Verdict | Checks | Planted faults caught |
 |---|---|---|---|---|
@@ -135,8 +136,10 @@ sizes and SHA-256 sums in `handoff/manifest.txt`:
 - `vct.gds` with the four partitions merged in, and `vct_part.gds`;
 - timing netlists `vct.v` and `vct_part.v`, and LVS netlists with supply
   pins `vct_lvs.v` and `vct_part_lvs.v`;
-- SPEF of both levels, the platform's one nominal extraction (see the open
-  items);
+- SPEF of both levels: the platform's one nominal extraction, and a slow
+  and a fast SPEF with every capacitance of it times 1.12 and 0.88,
+  resistance unchanged, as the sign-off command times those corners (their
+  wire capacitance equals the command's at each corner);
 - constraints of both modes of both levels as handed off
   (`vct_func.sdc`, `vct_shift.sdc`), with the reason of every exception;
 - the timing abstract of `vct`: Liberty at the slow, typical and fast
