@@ -14,8 +14,10 @@ all: test
 include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
+include eco/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/antenna.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
@@ -55,29 +57,43 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ----------------------------------------------------------------------------
-# Full sign-off: both levels from a clean build to GDS, then the command and
-# the project's own checks. Outside CI, 90 minutes on the fifteen cores from
-# a clean checkout (run M2), 35 of them in the top's DRC.
+# Full sign-off: release 1.0 from a clean build to GDS, the release 1.1 ECO
+# on its databases, the command on every configuration, the hand-off and
+# the project's own checks
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS      ?= 8
 PART_SIGNOFF_JOBS ?= 4
+SIDE_CPUS         ?= 12-14
+SIDE_JOBS         ?= 3
 
-.PHONY: signoff signoff-part top-flow signoff-top own-checks
+.PHONY: signoff signoff-part top-flow signoff-top signoff-part-eco signoff-top-eco own-checks
 
-# The partition's sign-off and the top's flow both start from the
-# partition's finished database, so they run side by side, as two serial
-# makes: under make -j2 the jobs of both would share one job server. The
-# own checks run after the top's sign-off even when it fails.
+# Independent branches run side by side, each as a serial make of its own,
+# because under make -j the jobs of all would share one job server. The
+# first stage builds release 1.0's partition. The second signs it off,
+# builds release 1.0's top and the partition's ECO. The third signs off the
+# partition's ECO and release 1.0's top while the top's ECO and the
+# hand-off are built, and the last signs off the top's ECO and runs the
+# own checks, even when the sign-off fails.
 signoff:
 	$(MAKE) -f Makefile part-final
-	$(MAKE) -f Makefile signoff-part & part=$$!; \
 	status=0; \
+	$(MAKE) -f Makefile signoff-part & part=$$!; \
+	$(MAKE) -f Makefile part-eco11 part-eco11-views PART_CPUS=$(SIDE_CPUS) & eco=$$!; \
 	$(MAKE) -f Makefile top-flow || status=1; \
 	wait $$part || status=1; \
+	wait $$eco || status=1; \
 	exit $$status
 	status=0; \
-	$(MAKE) -f Makefile signoff-top || status=1; \
+	$(MAKE) -f Makefile signoff-part-eco & part=$$!; \
+	$(MAKE) -f Makefile signoff-top TOP_SIGNOFF_CPUS=$(SIDE_CPUS) SIGNOFF_JOBS=$(SIDE_JOBS) & top=$$!; \
+	{ $(MAKE) -f Makefile top-eco11 && $(MAKE) -f Makefile handoff; } || status=1; \
+	wait $$part || status=1; \
+	wait $$top || status=1; \
+	exit $$status
+	status=0; \
+	$(MAKE) -f Makefile signoff-top-eco || status=1; \
 	$(MAKE) -f Makefile own-checks || status=1; \
 	exit $$status
 
@@ -85,20 +101,30 @@ signoff-part:
 	taskset -c $(PART_CPUS) signoff run signoff/vct_part.toml -j $(PART_SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/vct_part
 
-# The top reads views written from the partition's finished database. The
-# hand-off views come before the top's sign-off, which compares them with
-# the committed ones.
+signoff-part-eco:
+	taskset -c $(PART_CPUS) signoff run signoff/vct_part_eco.toml -j $(PART_SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/vct_part_eco
+
+# The top reads views written from the partition's finished database
 top-flow:
 	$(MAKE) -f Makefile part-views
 	$(MAKE) -f Makefile top-place
 	$(MAKE) -f Makefile top-final
-	$(MAKE) -f Makefile handoff
+
+TOP_SIGNOFF_CPUS ?= 0-14
 
 signoff-top:
-	signoff run signoff/vct.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vct
+	taskset -c $(TOP_SIGNOFF_CPUS) signoff run signoff/vct.toml -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/vct
+
+# The hand-off views come before the top's ECO sign-off, which compares
+# them with the committed ones
+signoff-top-eco:
+	signoff run signoff/vct_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vct_eco
 
 # Each check runs even when one before it fails, and make reports them all
 own-checks:
 	$(MAKE) -k -f Makefile xcheck scan-flush-part scan-flush-top em-part em-top ir-sum \
 	    tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check \
-	    abstract-check abstract-check-selftest
+	    abstract-check abstract-check-selftest strict-antenna
+

@@ -870,6 +870,64 @@ the register port pull cells: their largest square without cells is
 102.06 um on the placed layout of E7 and 79.38 um with the tree, repair
 and ECO cells.
 
+6.3 Spare cells
+---------------
+
+Both levels carry spare cells for fixes that change only the metal layers.
+A late fix of the usual kind (a missing or inverted term of a condition, a
+changed select, one more state bit or pipeline register, a new enable on a
+register bank, a long net driven again) takes at most six gates, two
+registers and one clock gate. One group of spares is sized for one such fix
+or two smaller ones, and is made of the cells below. Every spare has a tie
+cell of its own on all its inputs (``sg13g2_tielo``), so that a fix frees
+one spare without touching another, and its outputs are left open. The
+registers are the design's own scan flip-flop with reset, held in reset by
+the tie.
+
+=====  ======================  ======  ===================================
+Kind   Cell                    Count   Builds
+=====  ======================  ======  ===================================
+inv    ``sg13g2_inv_2``        2       inversions, polarity fixes
+nand   ``sg13g2_nand2_2``      2       AND and OR terms, with the inverters
+nor    ``sg13g2_nor2_2``       2       AND and OR terms, with the inverters
+mux    ``sg13g2_mux2_2``       1       a changed select or a hold path
+dff    ``sg13g2_sdfrbpq_1``    2       state bits and pipeline registers
+icg    ``sg13g2_slgcp_1``      1       a new enable of a register bank
+buf    ``sg13g2_buf_4``        1       a long or loaded net driven again
+=====  ======================  ======  ===================================
+
+Groups stand where a change is most likely, each at the unit's cell nearest
+to the unit's centroid, and evenly over the rest of the logic. Each group is
+named ``spare_GROUP_KINDn``, with the tie ``spare_GROUP_KINDn_tie`` on the
+net ``spare_GROUP_KINDn_tied``, so that an ECO script finds them by name.
+
+==========  ======  ======================================================
+Level       Groups  Places
+==========  ======  ======================================================
+partition   5       the controller (``ctrl``), and the logic nearest to the
+                    centre of each quarter of the die (``spread0`` to
+                    ``spread3``), in the two bands of lanes and banks
+top         13      the register port and its decode (``regs``), exchange
+                    and token control (``xchg``), the merge unit
+                    (``merge``), the ring framing of each direction
+                    (``ring_tx``, ``ring_rx``), and eight along the south
+                    strip at equal steps (``strip0`` to ``strip7``)
+==========  ======  ======================================================
+
+A group takes 330.2 um2 with its ties, and leaks 4.0 nW at the typical
+corner and 15.9 nW at the slow corner by the cells' Liberty figures. The
+table below gives the cost of all spares at each level.
+
+==========  =========  ===========  ================  ================
+Level       Cells      Area (um2)   Share of cells    Leakage, slow
+==========  =========  ===========  ================  ================
+partition   110        1,651        1.3%              79 nW
+top         286        4,293        0.9%              207 nW
+==========  =========  ===========  ================  ================
+
+The spares draw no switching current, so they leave the static IR drop of
+either level where it was (section 7).
+
 7 Power
 =======
 

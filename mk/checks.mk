@@ -12,7 +12,7 @@ TECH_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # Scan shift through every register of the final netlist
 # ----------------------------------------------------------------------------
 
-SCAN_PART_NETLIST  ?= $(PART_RESULTS)/6_final.v
+SCAN_PART_NETLIST  ?= $(PART_SHIP)/6_final.v
 SCAN_PART_BENCH    ?= tb/vct_part_scan_tb.v
 
 scan-flush-part:
@@ -20,7 +20,7 @@ scan-flush-part:
 	    -out $(CHECKS_DIR)/scan_part -jobs $(CHECKS_JOBS)
 
 # The top's chain 0 runs through the four partitions' netlists
-SCAN_TOP_NETLIST   ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_NETLIST   ?= $(TOP_SHIP)/6_final.v
 SCAN_TOP_BENCH     ?= tb/vct_scan_tb.v tb/vct_scan_tb_chain.v
 
 scan-flush-top:
@@ -41,8 +41,8 @@ EM_LEVELS          := vct_part vct
 EM_NETS            := VDD VSS
 
 define em_currents
-$(EM_DIR)/$(1)/$(2).current.csv: $(wildcard $(BUILD)/signoff/$(1)/ir/$(2).current.csv)
-	@test -n "$$<" || { echo "EM FAIL no supply currents $(BUILD)/signoff/$(1)/ir/$(2).current.csv: run the level's sign-off first"; exit 1; }
+$(EM_DIR)/$(1)/$(2).current.csv: $(wildcard $(BUILD)/signoff/$(SHIP_RUN_$(1))/ir/$(2).current.csv)
+	@test -n "$$<" || { echo "EM FAIL no supply currents $(BUILD)/signoff/$(SHIP_RUN_$(1))/ir/$(2).current.csv: run the level's sign-off first"; exit 1; }
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -66,7 +66,7 @@ em-top: $(EM_TOP_CURRENTS)
 # Static IR drop of both levels added per rail
 # ----------------------------------------------------------------------------
 
-IR_REPORTS         ?= $(BUILD)/signoff/vct_part/report.json $(BUILD)/signoff/vct/report.json
+IR_REPORTS         ?= $(BUILD)/signoff/$(SHIP_RUN_vct_part)/report.json $(BUILD)/signoff/$(SHIP_RUN_vct)/report.json
 
 ir-sum:
 	mkdir -p $(CHECKS_DIR)
@@ -78,8 +78,8 @@ ir-sum:
 # ----------------------------------------------------------------------------
 
 TM2_PYTHON         ?= $(or $(PYTHON_EXE),$(PYTHON))
-TM2_PART_GDS       ?= $(PART_RESULTS)/6_final.gds
-TM2_TOP_GDS        ?= $(TOP_RESULTS)/6_final.gds
+TM2_PART_GDS       ?= $(PART_SHIP)/6_final.gds
+TM2_TOP_GDS        ?= $(TOP_SHIP)/6_final.gds
 
 tm2-spacing:
 	mkdir -p $(CHECKS_DIR)
@@ -109,10 +109,10 @@ edge-area:
 # ----------------------------------------------------------------------------
 
 FLAT_DIR           := $(CHECKS_DIR)/flat
-FLAT_TOP_ODB       ?= $(TOP_RESULTS)/6_final.odb
-FLAT_TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PART_ODB      ?= $(PART_RESULTS)/6_final.odb
-FLAT_PART_SPEF     ?= $(PART_RESULTS)/6_final.spef
+FLAT_TOP_ODB       ?= $(TOP_SHIP)/6_final.odb
+FLAT_TOP_SPEF      ?= $(TOP_SHIP)/6_final.spef
+FLAT_PART_ODB      ?= $(PART_SHIP)/6_final.odb
+FLAT_PART_SPEF     ?= $(PART_SHIP)/6_final.spef
 FLAT_CORNERS       ?= slow fast
 FLAT_MODES         ?= func shift
 FLAT_THREADS       ?= 4
@@ -148,8 +148,8 @@ flat-timing: $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v
 # Top layout against its floorplan targets
 # ----------------------------------------------------------------------------
 
-TOP_FLOORPLAN_ODB  ?= $(TOP_RESULTS)/6_final.odb
-TOP_FLOORPLAN_PLACED_ODB ?= $(TOP_RESULTS)/3_place.odb
+TOP_FLOORPLAN_ODB  ?= $(TOP_SHIP)/6_final.odb
+TOP_FLOORPLAN_PLACED_ODB ?= $(TOP_PLACED_ODB)
 
 # Utilization is held to its target on the placed database and reported on
 # the final one, which carries the tree, repair and ECO cells

@@ -13,7 +13,7 @@ HANDOFF_PYTHON    ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_SCRIPT    := scripts/handoff_manifest.py
 
 # The manifest names the last commit that changed these
-HANDOFF_SOURCES   := rtl constraints flow designs design.json Makefile mk scripts
+HANDOFF_SOURCES   := rtl constraints flow eco designs design.json Makefile mk scripts
 
 # Small text views, committed under handoff/. The sign-off compares all but
 # the manifest, whose GDS and SPEF sums carry their write dates.
@@ -44,7 +44,7 @@ handoff_sram_lib = $(HANDOFF_SRAM_DIR)/RM_IHPSG13_$(2)_c2_bm_bist_$(HANDOFF_SRAM
 # The top with its partitions as Liberty cells, the partition, and the top
 # with the partition netlists
 handoff_top_libs  = $(call handoff_cell_lib,$(1)) $(call handoff_sram_lib,$(1),2P_256x32) \
-                    $(PART_VIEWS)/vct_part_$(1).lib
+                    $(PART_SHIP_VIEWS)/vct_part_$(1).lib
 handoff_part_libs = $(call handoff_cell_lib,$(1)) $(call handoff_sram_lib,$(1),1P_256x64)
 handoff_flat_libs = $(call handoff_cell_lib,$(1)) $(call handoff_sram_lib,$(1),1P_256x64) \
                     $(call handoff_sram_lib,$(1),2P_256x32)
@@ -92,10 +92,10 @@ $(HANDOFF_WORK) $(HANDOFF_TOP) $(HANDOFF_PART):
 
 # The flow merges the partition's GDS into the top's (ADDITIONAL_GDS), so
 # the top's GDS is checked to hold the partition's own layout
-$(HANDOFF_TOP)/vct.gds: $(TOP_RESULTS)/6_final.gds | $(HANDOFF_TOP)
+$(HANDOFF_TOP)/vct.gds: $(TOP_SHIP)/6_final.gds | $(HANDOFF_TOP)
 	cp $< $@
 
-$(HANDOFF_PART)/vct_part.gds: $(PART_RESULTS)/6_final.gds | $(HANDOFF_PART)
+$(HANDOFF_PART)/vct_part.gds: $(PART_SHIP)/6_final.gds | $(HANDOFF_PART)
 	cp $< $@
 
 $(HANDOFF_WORK)/gds.txt: $(HANDOFF_TOP)/vct.gds $(HANDOFF_PART)/vct_part.gds | $(HANDOFF_WORK)
@@ -122,10 +122,10 @@ HANDOFF_NETLISTS = openroad -no_init -exit -threads $(HANDOFF_THREADS) <(printf 
     'write_verilog -include_pwr_gnd $(2)_lvs.v') > $(HANDOFF_WORK)/$(notdir $(2))_netlists.log 2>&1 \
     || { tail -n 20 $(HANDOFF_WORK)/$(notdir $(2))_netlists.log; exit 1; }
 
-$(HANDOFF_TOP)/vct.v $(HANDOFF_TOP)/vct_lvs.v &: $(TOP_RESULTS)/6_final.odb | $(HANDOFF_TOP) $(HANDOFF_WORK)
+$(HANDOFF_TOP)/vct.v $(HANDOFF_TOP)/vct_lvs.v &: $(TOP_SHIP)/6_final.odb | $(HANDOFF_TOP) $(HANDOFF_WORK)
 	$(call HANDOFF_NETLISTS,$<,$(HANDOFF_TOP)/vct)
 
-$(HANDOFF_PART)/vct_part.v $(HANDOFF_PART)/vct_part_lvs.v &: $(PART_RESULTS)/6_final.odb | $(HANDOFF_PART) $(HANDOFF_WORK)
+$(HANDOFF_PART)/vct_part.v $(HANDOFF_PART)/vct_part_lvs.v &: $(PART_SHIP)/6_final.odb | $(HANDOFF_PART) $(HANDOFF_WORK)
 	$(call HANDOFF_NETLISTS,$<,$(HANDOFF_PART)/vct_part)
 
 # ----------------------------------------------------------------------------
@@ -146,10 +146,10 @@ HANDOFF_RC_NOTE := Parasitics: the platform's OpenRCX rules (rcx_patterns.rules)
     the slow and fast corners. The Liberty views, the lane tables and the flat timing reports \
     were written on the nominal SPEF.
 
-$(HANDOFF_TOP)/vct.spef: $(TOP_RESULTS)/6_final.spef | $(HANDOFF_TOP)
+$(HANDOFF_TOP)/vct.spef: $(TOP_SHIP)/6_final.spef | $(HANDOFF_TOP)
 	cp $< $@
 
-$(HANDOFF_PART)/vct_part.spef: $(PART_RESULTS)/6_final.spef | $(HANDOFF_PART)
+$(HANDOFF_PART)/vct_part.spef: $(PART_SHIP)/6_final.spef | $(HANDOFF_PART)
 	cp $< $@
 
 $(HANDOFF_TOP)/vct_%.spef: $(HANDOFF_TOP)/vct.spef $(HANDOFF_SCRIPT)
@@ -217,13 +217,13 @@ HANDOFF_SDC = HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(1).sdc HANDOFF_ODB=$(2) 
     $(HANDOFF_PYTHON) $(HANDOFF_SCRIPT) sdc --design $(1) --mode $* --source constraints/$(1).sdc \
     --log $(HANDOFF_WORK)/$(1)_$*.exceptions --sdc $(HANDOFF_WORK)/$(1)_$*.sdc $@
 
-$(HANDOFF_TOP)/vct_%.sdc: constraints/vct.sdc $(HANDOFF_WORK)/write_sdc.tcl $(TOP_RESULTS)/6_final.odb \
+$(HANDOFF_TOP)/vct_%.sdc: constraints/vct.sdc $(HANDOFF_WORK)/write_sdc.tcl $(TOP_SHIP)/6_final.odb \
                           $(PART_VIEW_LIBS) | $(HANDOFF_TOP)
-	$(call HANDOFF_SDC,vct,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(call handoff_top_libs,slow),$(call handoff_top_libs,fast))
+	$(call HANDOFF_SDC,vct,$(TOP_SHIP)/6_final.odb,$(TOP_SHIP)/6_final.spef,$(call handoff_top_libs,slow),$(call handoff_top_libs,fast))
 
 $(HANDOFF_PART)/vct_part_%.sdc: constraints/vct_part.sdc $(HANDOFF_WORK)/write_sdc.tcl \
-                                $(PART_RESULTS)/6_final.odb | $(HANDOFF_PART)
-	$(call HANDOFF_SDC,vct_part,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.spef,$(call handoff_part_libs,slow),$(call handoff_part_libs,fast))
+                                $(PART_SHIP)/6_final.odb | $(HANDOFF_PART)
+	$(call HANDOFF_SDC,vct_part,$(PART_SHIP)/6_final.odb,$(PART_SHIP)/6_final.spef,$(call handoff_part_libs,slow),$(call handoff_part_libs,fast))
 
 # ----------------------------------------------------------------------------
 # Abstracts
@@ -271,8 +271,8 @@ $(HANDOFF_WORK)/clocks.sdc: $(HANDOFF_TOP)/vct_func.sdc
 $(HANDOFF_TOP)/vct_%.lib: $(HANDOFF_WORK)/write_liberty.tcl $(HANDOFF_WORK)/clocks.sdc \
                           $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_flat_libs,$*)" HANDOFF_CLOCKS=$(HANDOFF_WORK)/clocks.sdc \
-	HANDOFF_TOP_NETLIST=$(FLAT_DIR)/vct.v HANDOFF_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	HANDOFF_PART_NETLIST=$(FLAT_DIR)/vct_part.v HANDOFF_PART_SPEF=$(PART_RESULTS)/6_final.spef \
+	HANDOFF_TOP_NETLIST=$(FLAT_DIR)/vct.v HANDOFF_TOP_SPEF=$(TOP_SHIP)/6_final.spef \
+	HANDOFF_PART_NETLIST=$(FLAT_DIR)/vct_part.v HANDOFF_PART_SPEF=$(PART_SHIP)/6_final.spef \
 	HANDOFF_OUT=$(HANDOFF_WORK)/vct_$*.lib \
 	    sta -no_init -exit -threads $(HANDOFF_THREADS) $< > $(HANDOFF_WORK)/vct_$*_lib.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_WORK)/vct_$*_lib.log; exit 1; }
@@ -281,13 +281,13 @@ $(HANDOFF_TOP)/vct_%.lib: $(HANDOFF_WORK)/write_liberty.tcl $(HANDOFF_WORK)/cloc
 
 # The LEF as the flow writes it for an abstract: pins, supply pins and
 # obstructions on every layer the layout occupies
-$(HANDOFF_TOP)/vct.lef: $(TOP_RESULTS)/6_final.odb | $(HANDOFF_TOP) $(HANDOFF_WORK)
+$(HANDOFF_TOP)/vct.lef: $(TOP_SHIP)/6_final.odb | $(HANDOFF_TOP) $(HANDOFF_WORK)
 	openroad -no_init -exit -threads $(HANDOFF_THREADS) \
 	    <(printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $< $@) \
 	    > $(HANDOFF_WORK)/vct_lef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/vct_lef.log; exit 1; }
 
 # The partition's views are the ones the top was built with
-$(HANDOFF_PART)/vct_part_%.lib: $(PART_VIEWS)/vct_part_%.lib | $(HANDOFF_PART)
+$(HANDOFF_PART)/vct_part_%.lib: $(PART_SHIP_VIEWS)/vct_part_%.lib | $(HANDOFF_PART)
 	cp $< $@
 
 $(HANDOFF_PART)/vct_part.lef: $(PART_LEF) | $(HANDOFF_PART)

@@ -151,8 +151,14 @@ proc is_input {module net} {
     return [expr {[info exists ::port_dir($module,$net)] && $::port_dir($module,$net) eq "input"}]
 }
 
+# Spare registers stand tied off beside the logic and join no chain until
+# an ECO uses one
+proc is_spare {inst} {
+    return [string match spare_* $inst]
+}
+
 proc is_scan_register {module inst} {
-    return [info exists ::pin_net($module,$inst,SCD)]
+    return [expr {[info exists ::pin_net($module,$inst,SCD)] && ![is_spare $inst]}]
 }
 
 # Input pin that passes a buffer's, inverter's or clock gate's signal on,
@@ -301,6 +307,8 @@ run_logged [file join $out_dir yosys.log] \
 # Only scan registers have a scan data pin, so SCD counts the chain.
 # The clock gates share the SCE name and are left out by that.
 set text [read_text $netlist]
+set spare_count [regexp -all {\msg13g2_sdf\w+\s+spare_\w+\s*\(} $text]
+regsub -all {\msg13g2_\w+\s+spare_\w+\s*\([^;]*\);} $text {} text
 set scan_pins [regexp -all -inline -indices {\.SCD\s*\(\s*[^()]*?\s*\)} $text]
 set chain_length [llength $scan_pins]
 set gate_count [regexp -all {(?n)^\s*sg13g2_slgcp_\d+\s} $text]
@@ -310,6 +318,7 @@ if {$chain_length == 0 && $part_netlist eq ""} {
 
 if {$part_netlist eq ""} {
     puts [format "%-26s %d" "scan registers" $chain_length]
+    puts [format "%-26s %d" "spare registers" $spare_count]
     puts [format "%-26s %d" "clock gates" $gate_count]
 } else {
     read_netlist $cells 1
