@@ -164,6 +164,55 @@ abstract therefore obstructs Metal1 to TopMetal2 over the full die, and the
 chip reaches the block only at its edge pins and at the ends of its
 TopMetal2 straps (section 8.1).
 
+3.4 Release 1.1 ECO and spare cells
+-----------------------------------
+
+Release 1.1 is an ECO on the routed layouts of release 1.0. It moves,
+resizes and removes no cell, and keeps every pin, the outline, the clock
+trees and the logic. It adds two things to the base layers of both levels.
+
+- Antenna diodes on the eight inputs of hardened blocks whose top-level
+  wire the router's antenna check flags once each input is given half the
+  gate area behind it: seven inputs of ``u_part3`` and ``u_part2`` and
+  ``A_ADDR[5]`` of the rx buffer. The kit's stricter antenna deck, in which
+  a diode counts only where the gate's own lower metal joins it, finds no
+  gate over the ratio of 200 on either level's GDS of release 1.1, where it
+  found four on release 1.0's top.
+- Spare cells, in five groups in each partition and thirteen at the top.
+
+Each group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two
+``sg13g2_nor2_2``, one ``sg13g2_mux2_2``, two ``sg13g2_sdfrbpq_1``, one
+``sg13g2_slgcp_1`` and one ``sg13g2_buf_4``, enough for a fix of up to six
+gates, two registers and a clock gate. The groups stand as listed below.
+
+=========  ==================================  ==================================
+Level      Group                               Place
+=========  ==================================  ==================================
+partition  ``ctrl``                            the controller
+partition  ``spread0`` to ``spread3``          the lanes and bank logic nearest to
+                                               the centre of each quarter of the
+                                               partition
+top        ``regs``                            register port and its decode
+top        ``xchg``                            exchange and token control
+top        ``merge``                           merge unit, east region
+top        ``ring_tx``, ``ring_rx``            ring framing of each direction
+top        ``strip0`` to ``strip7``            the south strip, west to east at
+                                               equal steps
+=========  ==================================  ==================================
+
+A spare is named ``spare_GROUP_KINDn`` (``spare_xchg_nand1``, say), and its
+tie cell ``spare_GROUP_KINDn_tie`` drives all its inputs through the net
+``spare_GROUP_KINDn_tied``. Its outputs are open, its registers are held in
+reset and clocked by the tie, and it is on no scan chain. A metal-only fix
+finds the spares by name in the database, disconnects the inputs that it
+needs from the tie net, connects the spare into the logic and routes the
+changed nets again (``global_route -start_incremental`` and
+``-end_incremental`` around the edits, ``odb::dbWire_destroy`` on each
+changed net, then ``detailed_route``). Spare registers that join the logic
+are stitched into a chain by the same change if they must be tested. The
+spares take 1,651 um2 in each partition and 4,293 um2 at the top, and
+leak 79 nW and 207 nW at the slow corner.
+
 4 Pin map
 =========
 

@@ -928,6 +928,13 @@ top         286        4,293        0.9%              207 nW
 The spares draw no switching current, so they leave the static IR drop of
 either level where it was (section 7).
 
+The spares were added by an ECO on the routed layouts of release 1.0. Each
+adds its tie net, and the detailed router moves at most two neighbouring
+nets for each new net where it repairs its own spacing, so the ECO may
+reroute three nets for each net that it adds. The partition's ECO adds 110
+cells and 55 nets, and the top's 286 cells and 143 nets, with one antenna
+diode on each input of a hardened block that the router's check flags.
+
 7 Power
 =======
 

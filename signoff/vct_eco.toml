@@ -29,8 +29,20 @@ report = "build/signoff/vct_part_eco/report.json"
 [frozen]
 start  = "build/flow/vct/results/ihp-sg13g2/vct/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*", "eco_diode_*"]
-reason = "the ECO adds spare cells, each with its own tie cell (spare_*), and antenna diodes (eco_diode_*)"
+except = ["spare_*"]
+reason = "the ECO adds spare cells, each with its own tie cell (spare_*); the antenna diodes that it adds change no logic"
+
+# Thirteen groups of eleven spares, each with its tie cell, and a diode on
+# each of the eight nets that the router's antenna check flags on release
+# 1.0. The router adds the 143 tie nets, reroutes the eight, and moves at
+# most two neighbours for each (specification, section 6.3).
+[[goal]]
+figure = "cells_added"
+max    = 294
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 453
 
 # ============================================================================
 # Faults of the project's own checks

@@ -1,0 +1,175 @@
+========================================================
+Release 1.1: antenna repair and spare cells as an ECO
+========================================================
+
+Release 1.1 changes the base layers of both levels once more before
+tape-out, as an ECO on release 1.0's routed databases. The frozen design's
+RTL, constraints and flow scripts are unchanged, so ``make`` still builds
+release 1.0's layouts. The ECO is a scripted stage (``eco/``, ``make
+eco11``) that copies each level's ``6_final`` database into the ORFS
+variant ``eco`` and writes that variant's ``6_1_fill``, which the stock
+finishing steps take to ``6_final`` and its GDS. Every run here used the
+databases of M2's build (release 1.0, commit 8be125f) and the working tree
+before commit 9808b0b, or that commit.
+
+1 Cause of the four antenna gates
+=================================
+
+The kit's stricter antenna deck (a diode counts only where the gate's own
+lower metal joins it) found four gates over the ratio of 200 on the top's
+GDS of release 1.0 (records top-08, section 7, and release-10, section 5).
+Read against the routed databases, two faults of the flow explain them.
+
+- The partition's diode of each input was placed before global routing,
+  beside the input's first load. The repair on the routed database then
+  put hold buffers between the pin and that load, at the pins, so the
+  diodes of ``rd_addr[0]``, ``rd_addr[1]`` and ``rd_part[1]`` stand up to
+  100 um from the gates they were meant for. The top's diode of each of
+  these inputs stands 34 um south of the pin, off the pin's line, and the
+  router joined it to the net with a 16 um Metal5 stub. At the Metal4 step
+  the gate sees 88 um of the top's Metal4 and no diode.
+- The router's antenna check knows no gate behind an input of a hardened
+  block: the partition's abstract carries no antenna figures, and the SRAM's
+  LEF leaves out the macro's own wire behind its pin. The check therefore
+  passed ``A_ADDR[5]`` of the rx buffer, whose net runs 180 um from
+  ``u_rx_buffer/wire2583`` and had no diode.
+
+Given the gate area of the smallest gate behind each partition input (a
+hold delay cell, 0.1092 um2) and the SRAM's own figure (0.20085 um2), the
+router's check (``check_antennas``) read the four nets at 0.71 to 0.90 of
+its limit on release 1.0, where the deck read 1.10 to 1.33. The difference
+is the wire inside the blocks, which the abstracts do not show. With half
+those gate areas the check flagged eight nets, the four above and four
+more inputs of ``u_part3`` and ``u_part2``:
+
+=====================================  ==========  ==================
+Input                                  Check/limit  Deck ratio (1.0)
+=====================================  ==========  ==================
+``u_part3/rd_part[1]``                 1.774        265.6
+``u_part3/rd_addr[1]``                 1.672        231.5
+``u_part3/rd_addr[3]``                 1.645        under 200
+``u_part2/upd_data[6]``                1.518        under 200
+``u_part3/rd_addr[5]``                 1.457        under 200
+``u_part3/rd_addr[0]``                 1.425        220.3
+``u_part3/rd_addr[6]``                 1.309        under 200
+``u_rx_buffer/u_macro/A_ADDR[5]``      1.793        246.6
+=====================================  ==========  ==================
+
+2 First tries
+=============
+
+The first ECO of the partition (PE1) put a diode beside each gate of its
+60 inputs. The rows at the pins hold about 2 um of fill each (97% used), so
+the legaliser moved all 58 new diodes 130 um or more away, where they
+would protect nothing, and the script took them out again. Their sites
+stayed marked in the placer's grid of that session, so the fill left gaps
+there, and the command's DRC of PE1 (SO15, stopped after it) failed NW.b
+and pSD.k at four and one places beside them. SO15 also showed that ``frozen`` counts no fill
+cell, so ``FILLER_*`` left the exception list. The partition's ECO now adds
+spare cells only (PE2).
+
+The first ECO of the top (TE1) put a diode in line with every input pin of
+the partitions and the SRAMs just outside the macro's halo, and one beside
+every gate that a partition output drives with no diode within 10 um. A
+fault of the script treated only every second macro of each kind (the
+loop read pairs from a plain list), so ``u_part1``, ``u_part3`` and the rx
+buffer got 480 diodes between them. The stricter deck then found the four
+gates of release 1.0 gone and two new ones, on inputs whose nets the ECO
+had routed again from scratch::
+
+    gate       x um       y um     ratio  markers  categories
+       1    3603.09     258.82    457.45       10  Ant.b_Metal3 Ant.b_Metal4 ...
+       2    1758.45     258.82    205.14        8  Ant.b_Metal4 Ant.b_Metal5 ...
+    STRICT ANTENNA FAIL top: 18 markers on 2 gates, largest ratio 457.5
+
+The diode of ``u_part3/upd_data[20]`` (gate 1) stood 33 um west of its pin
+after legalisation, and the new route joined it above Metal3. A diode at
+each pin does not hold as long as the router picks the layers that join it,
+and a net routed again from scratch can come out worse than before.
+
+3 The ECO
+=========
+
+The top's ECO (TE2) lets the router's own check and repair treat each net
+as it is built. The session gives every input of the partitions and of the
+ring SRAMs half the gate area behind it (0.0546 and 0.100425 um2), which
+only that session sees, so that the check allows for as much wire again
+inside the block. After the spares are routed, the check flags the eight
+nets of section 1, ``repair_antennas`` puts a diode on each, and the router
+routes them again::
+
+    [INFO FLW-0306] vct_part: 59 inputs at a gate area of 0.0546 um2
+    [INFO FLW-0306] RM_IHPSG13_2P_256x32_c2_bm_bist: 304 inputs at a gate area of 0.100425 um2
+    [INFO ANT-0002] Found 8 net violations.
+    [INFO FLW-0324] 286 cells added
+    [INFO FLW-0325] 143 nets rerouted
+    [INFO GRT-0012] Found 8 antenna violations.
+    [INFO GRT-0015] Inserted 8 diodes.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Every other input of a hardened block keeps the wire that the check passes
+with half its gate area, and the nets of the partitions' outputs keep
+theirs, since the stricter deck finds none of them over the limit. The
+diodes of ``u_part3`` stand in the east region, 93 to 102 um from the
+pins, and the router joins them below the layers that collect the charge.
+
+Spare cells: five groups of eleven in the partition and thirteen at the
+top, each spare with its own tie cell (specification, section 6.3). The
+partition's ECO adds 110 cells and the top's 286 and the eight diodes.
+
+The stricter deck on the ECO's GDS, ``make strict-antenna`` (KLayout on
+one core, 69 s for the partition and about 9 minutes for the top)::
+
+    STRICT ANTENNA PASS part: 0 markers
+    STRICT ANTENNA PASS top: 0 markers
+
+and on release 1.0's top GDS, the fault that the top's release run
+plants::
+
+    STRICT ANTENNA FAIL top: 34 markers on 4 gates, largest ratio 265.6
+
+4 Sign-off
+==========
+
+The partition's ECO (PE2) was signed off with its own configuration,
+``signoff/vct_part_eco.toml``, whose ``[frozen]`` table starts from
+release 1.0's final database and keeps ports, pins, pin order, outline,
+placement, clock tree and logic, with ``spare_*`` excepted::
+
+    PASS  frozen       8 of 8 items passed, 38 s
+            note: clock_tree: frozen.except allows 15 changes
+            note: logic: frozen.except allows 10 changes
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS vct_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.2928 ns and hold +0.0740 ns (release 1.0: +0.3017 and
++0.0739 ns), 110 cells added, none moved, removed or resized, and 134 nets
+rerouted. The goal on rerouted nets allows the 55 tie nets and two
+neighbours for each, which the detailed router moves where it repairs its
+own spacing. SO16 had held it to the tie nets alone and failed there
+(134 against 55), and SO17 ran with ``--record``.
+
+5 Flow change for a derivative
+==============================
+
+A derivative that runs the flow again must not bring the fault back. The
+flow needs two changes, which release 1.0's scripts do not carry, since
+they must rebuild its layouts unchanged:
+
+- the partition's input diodes are placed after the repair on the routed
+  database, beside the gate that the pin drives at that point, with room
+  kept for them in the rows at the pins;
+- the top gives every hardened input a gate area before its first global
+  route (``set_input_gate_area`` of ``eco/common.tcl``, half the smallest
+  gate behind the pin), so that the router's antenna repair sees them, and
+  drops its own diodes beside the partitions' pins.
+
+6 Not checked
+=============
+
+The partition's 60 input gates have no diode inside the partition, where
+the rows leave no room; the top's wire to each of them passes the router's
+check with half their gate area, and the stricter deck on the merged GDS.
+The spares are not on any scan chain and are not tested. Density is not
+checked, as in release 1.0.
