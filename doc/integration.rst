@@ -39,6 +39,14 @@ partition, SO8 of the top, both SIGNOFF PASS) and own checks gave the same
 figures, the four flat timing reports byte for byte. The hand-off of
 release 1.0 comes from that build.
 
+Release 1.1 is an ECO on those layouts (section 3.4). Its partition layout
+is PE2 and its top layout TE2 (Picotee-VCT Runs, record eco-11), signed off
+by the ECO's own configurations in SO17 and SO18 (partition) and in the
+top's runs named in section 10.1. The hand-off of release 1.1 comes from
+TE2 and PE2. Figures in the tables that name E7 or SO9 are those of
+release 1.0; the ECO moved no cell and changed no clock tree, and the
+flat timing of TE2 and PE2 lies within 0.003 ns of them.
+
 2 Hand-off views
 ================
 
@@ -672,7 +680,7 @@ The machine's ``signoff`` command is the project's sign-off. In M2, from a
 clean checkout, the partition's whole run (SO12) and the top's whole run
 (SO8), which takes the partition's passing run as its ``levels`` check,
 gave SIGNOFF PASS. The release runs on M2's build, which also plant the
-faults of the project's own checks, ended as follows::
+faults of the project's own checks, ended as follows for release 1.0::
 
     SIGNOFF PASS vct_part: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS vct: 33 passed; not applicable: frozen
@@ -801,13 +809,14 @@ Item  Case                                               Effect on integration  
       320.41 pF at the top). Flat timing, the lane
       tables and the Liberty abstract rest on the
       nominal SPEF at both corners.
-3     The kit's stricter antenna deck, run outside the   the chip's antenna run covers the    E7
-      command on the top's GDS of E7, finds four inputs  block's GDS, and may need a diode
-      of hardened blocks over the ratio of 200: three    beside those four inputs
-      in ``u_part3`` (220 to 266) and one in the rx
-      buffer (247). The command's antenna check passes
-      on both levels, and the same deck finds nothing
-      on the partition's GDS (record release-10).
+3     The partitions' 60 input gates each have no       the chip's antenna run covers the    TE2
+      diode inside the partition, whose rows at the      block's GDS
+      pins are full. The top's wire to each passes the
+      router's antenna check with half their gate area
+      and the kit's stricter deck on the merged GDS of
+      release 1.1, which finds no gate over 200 on
+      either level (section 3.4). The spares are on no
+      scan chain and untested.
 4     The block is delivered without metal fill, and     the chip fills the whole die, the
       the command's DRC does not check density.          block included, and checks density
                                                          there

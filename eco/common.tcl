@@ -201,3 +201,22 @@ proc start_places {} {
     }
     return $places
 }
+
+# Legalise the new cells, route the nets whose pins changed, repair their
+# antennas and fill again
+proc place_and_route_change {start before} {
+    global_connect
+    legalise_new_cells
+    if {[moved_start_cells $start] > 0} {
+        utl::error FLW 307 "ECO moved start cells"
+    }
+    utl::info FLW 308 "[llength $::eco_new_insts] cells added"
+    utl::info FLW 309 "[destroy_changed_wires $before] nets rerouted"
+    global_route -end_incremental
+
+    route_with_antennas [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+}

@@ -62,19 +62,6 @@ utl::info FLW 322 "$spares spare cells in 13 groups"
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-global_connect
-legalise_new_cells
-if {[moved_start_cells $start] > 0} {
-    utl::error FLW 323 "ECO moved start cells"
-}
-utl::info FLW 324 "[llength $::eco_new_insts] cells added"
-utl::info FLW 325 "[destroy_changed_wires $before] nets rerouted"
-global_route -end_incremental
-
-route_with_antennas [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+place_and_route_change $start $before
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -18,9 +18,7 @@ load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-set block [eco_block]
 set start [start_places]
-report_state before
 
 remove_fillers
 set before [net_pins]
@@ -48,20 +46,6 @@ utl::info FLW 311 "$spares spare cells in [expr {$index + 1}] groups"
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-global_connect
-legalise_new_cells
-if {[moved_start_cells $start] > 0} {
-    utl::error FLW 312 "ECO moved start cells"
-}
-utl::info FLW 313 "[llength $::eco_new_insts] cells added"
-utl::info FLW 314 "[destroy_changed_wires $before] nets rerouted"
-global_route -end_incremental
-
-route_with_antennas [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-report_state after
+place_and_route_change $start $before
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -596,6 +596,72 @@ made.
      - 0
      - 129,427
      - `release-10 <release-10.rst>`__
+   * - PE1
+     - vct_part
+     - before 9808b0b, on M2
+     - ECO: 58 input diodes pushed 130 um or more away and taken out, 55 spares
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-11 <eco-11.rst>`__
+   * - SO15
+     - vct_part
+     - before 9808b0b, on PE1
+     - sign-off, stopped after DRC (frozen: unused FILLER_* exception; DRC NW.b 4, pSD.k 1 at gaps in the fill)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5
+     - \-
+     - `eco-11 <eco-11.rst>`__
+   * - PE2
+     - vct_part
+     - before 9808b0b, on M2
+     - ECO: 55 spares with their ties, 110 cells, 134 nets rerouted
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 131,080
+     - `eco-11 <eco-11.rst>`__
+   * - SO16
+     - vct_part
+     - before 9808b0b, on PE2
+     - sign-off (SIGNOFF FAIL: goals, 134 nets rerouted against 55; record)
+     - +0.2928
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,080
+     - `eco-11 <eco-11.rst>`__
+   * - SO17
+     - vct_part
+     - before 9808b0b, on PE2
+     - sign-off with ``--record`` (SIGNOFF PASS, 30 checks)
+     - +0.2928
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,080
+     - `eco-11 <eco-11.rst>`__
+   * - SO18
+     - vct_part
+     - 9808b0b, on PE2
+     - release run (SIGNOFF PASS, 32 checks, 2 of 2 faults caught)
+     - +0.2928
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,080
+     - `eco-11 <eco-11.rst>`__
 
 2 Top level
 ===========
@@ -1073,6 +1139,29 @@ from the synthesis statistics or from the placed database.
      - 0
      - 477,247
      - `release-10 <release-10.rst>`__
+   * - TE1
+     - vct
+     - before 9808b0b, on M2
+     - ECO: 480 diodes at the pins of every second hardened block and beside partition loads, 143 spares; stricter deck: 2 gates (457.5, 205.1)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-11 <eco-11.rst>`__
+   * - TE2
+     - vct
+     - before 9808b0b, on M2 and PE2
+     - ECO: 143 spares with their ties, 8 diodes from the router's antenna repair; stricter deck: 0 markers
+     - +0.048 (flat)
+     - 0
+     - +0.061 (flat)
+     - \-
+     - 0 (router)
+     - 481,583
+     - `eco-11 <eco-11.rst>`__
+TOP_SO_ROWS
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the

@@ -13,22 +13,23 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Both levels are laid out on the outlines of the requirements' utilization
-targets and signed off by the command: the partition `vct_part` on
+Release 1.1 is release 1.0 with one ECO on its routed databases, which adds
+antenna diodes on eight inputs of hardened blocks and spare cells at both
+levels (record `runs/eco-11.rst`). The partition `vct_part` stands on
 904.32 x 703.08 um at 52.3% before the clock tree, and the top `vct` on
 3,871.68 x 960.12 um (4.03:1) at 48.4% before the tree.
 
-`make signoff` ran once end to end from a fresh clone of commit `8be125f`
-with an empty build folder (run M2, 90 minutes, record
-`runs/release-10.rst`). It rebuilt both levels from synthesis to GDS, byte
-for byte in their final netlists and DEF the layouts of SO9 (partition) and
-E7 (top), and gave SIGNOFF PASS at both levels: the partition's whole
-`signoff run signoff/vct_part.toml` in SO12 (30 checks) and the top's
-whole `signoff run signoff/vct.toml` in SO8 (32 checks, with the lock, the
-committed hand-off views, the partition's own sign-off and the record
-check). Every own check passed there. The figures below come from M2 at
-commit `8be125f`. The release runs of both levels, which also plant every
-fault of the project's own checks, are described in the release section.
+The ECO ran stage by stage on the build of run M2 (release 1.0, commit
+`8be125f`), and its sign-off runs ran at commits `9808b0b` and `2d3ed3f`:
+the partition's ECO configuration `signoff/vct_part_eco.toml` gave SIGNOFF
+PASS whole (SO17) and with `--release` (SO18, both faults caught), and the
+top's `signoff/vct_eco.toml` gave TOP_RESULT. The kit's stricter antenna
+deck, now `make strict-antenna`, finds no gate over the ratio of 200 on
+either level's ECO GDS, where it found four on release 1.0's top. Every own
+check passed on the ECO databases. `make signoff`, which now also runs the
+ECO, its sign-off and the stricter deck, has not yet run end to end from a
+clean checkout for release 1.1. The figures below come from the ECO's
+stage runs named in the table, on M2's build.
 
 RTL freeze: the RTL is frozen at commit `17dc7a6`, the last one that changed
 `rtl/`. Both levels' layouts, the bench and the sign-off runs rest on it, and
@@ -86,15 +87,20 @@ with its committed views in `handoff/`, the abstract check against flat
 timing, and a planted fault for each of the project's own checks, which
 the release runs plant (record `runs/release-10.rst`).
 
+Release 1.1 closes the stricter antenna deck (`make strict-antenna`, 0
+markers at both levels) and adds spare cells (record `runs/eco-11.rst`).
+
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
-- the kit's stricter antenna deck, run outside the command, finds four
-  inputs of hardened blocks on the top's GDS of E7 (three in `u_part3`, one
-  in the rx buffer) at ratios of 220 to 266 against 200, where the flow's
-  diode beside each pin joins the net only on a higher metal (record top-08,
-  section 7). The command's antenna check passes at both levels, and the
-  same deck finds nothing on the partition's GDS (record release-10,
-  section 5);
+- `make signoff` has not run end to end from a clean checkout for release
+  1.1; each stage of the ECO, its sign-off runs and the own checks ran on
+  their own on M2's build (the run time of release 1.0's part was 90
+  minutes in M2 and 136 minutes elsewhere);
+- the partition's 60 input gates have no diode inside the partition, whose
+  rows at the pins leave no room; the top's wire to each passes the
+  router's antenna check with half their gate area, and the stricter deck
+  on the merged GDS (record eco-11, section 6);
+- the spares are on no scan chain and are not tested;
 - the tree step balances on placement parasitics, which missed the routed
   trunk by 0.52 to 0.66 ns, so the ECO aligns the core clock from the
   extracted arrivals; the receive lanes stay 0.10 to 0.19 ns late at the
@@ -112,6 +118,54 @@ notes:
   SPEF of the hand-off scale its capacitance as the sign-off command does;
   the Liberty abstract, the lane tables and flat timing rest on the nominal
   SPEF at both corners.
+
+## Release 1.1
+
+Release 1.1 is release 1.0's layouts with one ECO on each level, made
+before tape-out because it changes the base layers (record
+`runs/eco-11.rst`, integration notes section 3.4).
+
+- Antenna repair. Release 1.0's router saw no gate behind an input of a
+  hardened block, so four such gates ended over the antenna ratio at the
+  top by the kit's stricter deck. The top's ECO gives every input of the
+  partitions and of the ring SRAMs half the gate area behind it, and the
+  router's own check and repair put a diode on each of the eight nets that
+  then fail. The partition's input gates get no diode inside, where the
+  rows leave no room.
+- Spare cells: five groups of eleven in each partition and thirteen at the
+  top, each spare with its own tie cell (specification, section 6.3).
+- The stricter deck is `make strict-antenna`, an own check that fails on
+  any gate over 200. It found 34 markers on 4 gates on release 1.0's top
+  GDS, and the top's release run plants that GDS as a fault.
+
+The ECO is `make eco11` (`eco/`), which copies each level's final database
+of release 1.0 into the ORFS variant `eco` and finishes it there. RTL,
+constraints and flow scripts are those of release 1.0. The ECO's sign-off
+configurations `signoff/vct_part_eco.toml` and `signoff/vct_eco.toml`
+include the same locked limits, with a `[frozen]` table that starts from
+release 1.0's final database and keeps ports, pins, pin order, outline,
+placement, clock tree and logic, with the spares excepted, and goals on the
+cells added and nets rerouted. The hand-off views, their `[[rebuilt]]`
+comparison and the planted faults of the own checks moved to the ECO's
+configurations, and the own checks and `make handoff` read the ECO's
+databases. Release 1.0's configurations still sign off release 1.0's
+databases.
+
+| Level | Run | Verdict | Checks | Planted faults caught |
+|---|---|---|---|---|
+| `vct_part` | SO17, `signoff run signoff/vct_part_eco.toml --record` | SIGNOFF PASS | 30 passed; N/A: rebuilt, levels, faults, record | - |
+| `vct_part` | SO18, `signoff run signoff/vct_part_eco.toml --release` | SIGNOFF PASS | 32 passed; N/A: rebuilt, levels | 2 of 2 (EM, scan flush) |
+TOP_ROWS
+
+To rebuild release 1.1, check out this commit into a folder with an empty
+`build/` and run `make signoff`. It builds release 1.0's layouts, signs
+them off with `signoff/vct_part.toml` and `signoff/vct.toml`, runs the ECO
+and signs it off with the ECO's configurations, writes the hand-off and
+runs every own check on the ECO's databases. The release runs then read
+that build:
+
+    signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco
+    signoff run signoff/vct_eco.toml --release --out build/release/vct_eco
 
 ## Release 1.0
 
@@ -153,14 +207,20 @@ The integration notes for the chip's top owner are `doc/integration.rst`.
 The targets and their figures are the table above (run M2), and what stays
 open is the list above it.
 
-To rebuild the release, check out this commit into a folder with an empty
-`build/` and run `make signoff` (90 minutes on fifteen cores in M2), which
-also writes the hand-off; `make handoff` after it only renews what is out of
-date. The release runs then read that build's sign-off runs and own-check
-files:
+Release 1.0 stays rebuildable. Its hand-off and the commands below are
+those of commit `64c3579`: check it out into a folder with an empty
+`build/` and run `make signoff` (90 minutes on fifteen cores in M2), then
 
     signoff run signoff/vct_part.toml --release --out build/release/vct_part
     signoff run signoff/vct.toml --release --out build/release/vct
+
+At this commit, `make signoff` builds release 1.0's layouts with release
+1.0's unchanged flow scripts on the way to the ECO, and `signoff run
+signoff/vct_part.toml` and `signoff run signoff/vct.toml` sign them off,
+without the planted faults and hand-off views, which moved to release
+1.1's configurations. The own checks read release 1.0's databases with
+`make own-checks RELEASE=1.0`, after `rm -rf build/checks`, since the
+copies of the supply currents there follow the newer sign-off run.
 
 ## Tools
 
@@ -199,7 +259,9 @@ the floorplan check. It takes about ten minutes on eight cores.
 | `make handoff` | GDS, netlists, SPEF, SDC, LEF and Liberty of both levels, the lane tables and a manifest, in `build/handoff` |
 | `make handoff-views` | copies the small hand-off views into `handoff/`, which the sign-off compares |
 | `make abstract-check`, `make abstract-check-selftest` | the top's Liberty abstract against flat timing, and its self-test on a damaged view |
-| `make signoff` | both levels from a clean build to GDS, the hand-off, the sign-off command on each and every own check (90 minutes on the fifteen cores in run M2, outside CI) |
+| `make eco11` | release 1.1's ECO of both levels on release 1.0's final databases (`part-eco11`, `part-eco11-views`, `top-eco11`, each with a `-final` step) |
+| `make strict-antenna` | the kit's stricter antenna deck on both levels' GDS, generated into `build/checks/antenna` |
+| `make signoff` | release 1.0 from a clean build to GDS, the ECO, the sign-off command on all four configurations, the hand-off and every own check (outside CI; release 1.0's part took 90 minutes on the fifteen cores in run M2) |
 | `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
@@ -213,6 +275,7 @@ Results go to `build/`, which is not part of the repository.
 | `model/` | reference model and Murphi models |
 | `constraints/` | SDC of each level, func and shift |
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
+| `eco/` | release 1.1's ECO scripts and their make targets |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `handoff/` | committed hand-off views of the top and their manifest |
