@@ -71,11 +71,12 @@ SIDE_JOBS         ?= 3
 
 # Independent branches run side by side, each as a serial make of its own,
 # because under make -j the jobs of all would share one job server. The
-# first stage builds release 1.0's partition. The second signs it off,
-# builds release 1.0's top and the partition's ECO. The third signs off the
-# partition's ECO and release 1.0's top while the top's ECO and the
-# hand-off are built, and the last signs off the top's ECO and runs the
-# own checks, even when the sign-off fails.
+# first stage builds release 1.0's partition. The second signs it off and
+# builds release 1.0's top and the partition's ECO. The third signs off
+# release 1.0's top on the side cores to the end, and the partition's ECO
+# while the top's ECO and the hand-off are built. The last signs off the
+# top's ECO beside the own checks that do not read its supply currents,
+# and the own checks run even when a sign-off fails.
 signoff:
 	$(MAKE) -f Makefile part-final
 	status=0; \
@@ -86,15 +87,15 @@ signoff:
 	wait $$eco || status=1; \
 	exit $$status
 	status=0; \
-	$(MAKE) -f Makefile signoff-part-eco & part=$$!; \
 	$(MAKE) -f Makefile signoff-top TOP_SIGNOFF_CPUS=$(SIDE_CPUS) SIGNOFF_JOBS=$(SIDE_JOBS) & top=$$!; \
+	$(MAKE) -f Makefile signoff-part-eco & part=$$!; \
 	{ $(MAKE) -f Makefile top-eco11 && $(MAKE) -f Makefile handoff; } || status=1; \
 	wait $$part || status=1; \
-	wait $$top || status=1; \
-	exit $$status
-	status=0; \
+	taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(lastword $(subst -, ,$(PART_CPUS))) & own=$$!; \
 	$(MAKE) -f Makefile signoff-top-eco || status=1; \
-	$(MAKE) -f Makefile own-checks || status=1; \
+	$(MAKE) -k -f Makefile em-part em-top ir-sum || status=1; \
+	wait $$own || status=1; \
+	wait $$top || status=1; \
 	exit $$status
 
 signoff-part:
@@ -119,12 +120,23 @@ signoff-top:
 
 # The hand-off views come before the top's ECO sign-off, which compares
 # them with the committed ones
-signoff-top-eco:
-	signoff run signoff/vct_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vct_eco
+ECO_SIGNOFF_CPUS ?= 4-11
 
-# Each check runs even when one before it fails, and make reports them all
+signoff-top-eco:
+	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/vct_eco.toml -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/vct_eco
+
+# Each check runs even when one before it fails, and make reports them all.
+# The supply checks read the currents and drops of both levels' sign-off.
+OWN_LAYOUT_CHECKS := xcheck scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
+                     edge-area flat-timing top-floorplan-check abstract-check \
+                     abstract-check-selftest strict-antenna
+
+.PHONY: own-checks-layout
+
+own-checks-layout:
+	$(MAKE) -k -f Makefile $(OWN_LAYOUT_CHECKS)
+
 own-checks:
-	$(MAKE) -k -f Makefile xcheck scan-flush-part scan-flush-top em-part em-top ir-sum \
-	    tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check \
-	    abstract-check abstract-check-selftest strict-antenna
+	$(MAKE) -k -f Makefile $(OWN_LAYOUT_CHECKS) em-part em-top ir-sum
 
