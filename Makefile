@@ -50,8 +50,8 @@ ci-floorplan: ci-flow
 pictures:
 	mkdir -p doc/images
 	openroad -python -exit flow/common/picture.py $(PART_PLACED_ODB) doc/images/vct_part_place.png 700
-	openroad -python -exit flow/common/picture.py $(TOP_RESULTS)/6_final.odb doc/images/vct_final.png 1600
-	openroad -python -exit flow/common/picture.py $(PART_RESULTS)/6_final.odb doc/images/vct_part_final.png 700
+	openroad -python -exit flow/common/picture.py $(TOP_SHIP)/6_final.odb doc/images/vct_final.png 1600
+	openroad -python -exit flow/common/picture.py $(PART_SHIP)/6_final.odb doc/images/vct_part_final.png 700
 
 clean:
 	rm -rf $(BUILD)/*

@@ -129,13 +129,20 @@ plants::
 
     STRICT ANTENNA FAIL top: 34 markers on 4 gates, largest ratio 265.6
 
-4 Sign-off
-==========
+4 Sign-off on the stage build
+=============================
 
-The partition's ECO (PE2) was signed off with its own configuration,
-``signoff/vct_part_eco.toml``, whose ``[frozen]`` table starts from
-release 1.0's final database and keeps ports, pins, pin order, outline,
-placement, clock tree and logic, with ``spare_*`` excepted::
+Each level's ECO has a sign-off configuration of its own,
+``signoff/vct_part_eco.toml`` and ``signoff/vct_eco.toml``, which includes
+the same locked limits file as release 1.0's and shares the rest of its
+settings with it (``signoff/*.common.toml``). Its ``[frozen]`` table starts
+from release 1.0's final database and keeps ports, pins, pin order,
+outline, placement, clock tree and logic, with ``spare_*`` excepted. Its
+goals hold the cells added and the nets rerouted to what the ECO plan
+derives (specification, section 6.3): 110 cells and 165 nets in the
+partition, 294 cells and 453 nets at the top.
+
+The partition's ECO (PE2) gave, in SO17 (with ``--record``)::
 
     PASS  frozen       8 of 8 items passed, 38 s
             note: clock_tree: frozen.except allows 15 changes
@@ -145,10 +152,55 @@ placement, clock tree and logic, with ``spare_*`` excepted::
 
 with setup +0.2928 ns and hold +0.0740 ns (release 1.0: +0.3017 and
 +0.0739 ns), 110 cells added, none moved, removed or resized, and 134 nets
-rerouted. The goal on rerouted nets allows the 55 tie nets and two
-neighbours for each, which the detailed router moves where it repairs its
-own spacing. SO16 had held it to the tie nets alone and failed there
-(134 against 55), and SO17 ran with ``--record``.
+rerouted. SO16 had held the rerouted nets to the 55 tie nets alone and
+failed there. The release run SO18 gave SIGNOFF PASS with 32 checks and
+both planted faults caught.
+
+The top's ECO (TE2) gave, in SO10 (with ``--record``), every check but
+one::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    FAIL  frozen       7 of 8 items passed, 111 s
+            fail listed: 1 frozen.except names that match no change: eco_diode_*
+    PASS  drc          3 of 3 items passed, 1911 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL vct_eco (not signed off): 31 passed; failed: frozen; not applicable: faults, record
+
+with setup +0.0460 ns and hold +0.0805 ns (release 1.0: +0.0465 and
++0.0807 ns), a standard-cell area of 481,583 um2, 286 cells added (the
+diodes do not count as logic), none moved, removed or resized, and 370
+nets rerouted. The exception named
+the diodes of TE1, which TE2 does not add, and ``frozen`` counts no
+antenna diode as a change of logic, so the configuration now excepts the
+spares alone. The release run SO11 on the corrected configuration passed
+every check but two, both for want of files that SO10 had not yet
+written when it started: the fault ``ir_sum_vdd`` found no clean
+``ir-sum`` (SO10's report was missing), and ``record`` found no row of
+``vct_eco``. The other eleven faults were caught, the stricter deck's on
+release 1.0's top GDS among them::
+
+    PASS  frozen       8 of 8 items passed, 147 s
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR faults       11 of 12 items passed, 823 s
+            error ir_sum_vdd: the command fails without the fault
+    ERROR record       0 of 1 items passed, 0 s
+
+The own checks on PE2 and TE2 all passed, ``ir-sum`` on the reports of
+SO17 and SO10:
+
+===================================  =============================================
+Check                                Result
+===================================  =============================================
+flat timing, slow corner             setup +0.048 ns, hold +0.136 ns, skew 0.627 ns
+flat timing, fast corner             setup +0.074 ns, hold +0.061 ns, skew 0.507 ns
+receive lane skew                    +0.102 to +0.185 ns slow, +0.032 to +0.055 ns fast
+abstract against flat timing         668 rows within 0.020 ns at both corners and modes
+scan flush                           981 registers, 10 spares left off; 5 chains at the top
+EM                                   0.769 partition, 0.884 top
+static drop of both levels added     0.342% on VSS (partition 0.167%, top 0.175%)
+stricter antenna deck                0 markers at both levels
+top floorplan, final                 57.4% (481,583 um2), channels 20.16 um
+===================================  =============================================
 
 5 Flow change for a derivative
 ==============================

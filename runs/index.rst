@@ -1161,7 +1161,28 @@ from the synthesis statistics or from the placed database.
      - 0 (router)
      - 481,583
      - `eco-11 <eco-11.rst>`__
-TOP_SO_ROWS
+   * - SO10
+     - vct
+     - 9808b0b, on TE2
+     - sign-off with ``--record`` (SIGNOFF FAIL: frozen, an exception that matched no change)
+     - +0.0460
+     - 0
+     - +0.0805
+     - \-
+     - 0
+     - 481,583
+     - `eco-11 <eco-11.rst>`__
+   * - SO11
+     - vct
+     - 2d3ed3f, on TE2
+     - release run (SIGNOFF FAIL: faults 11 of 12 and record, both for want of SO10's report and rows)
+     - +0.0460
+     - 0
+     - +0.0805
+     - \-
+     - 0
+     - 481,583
+     - `eco-11 <eco-11.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the

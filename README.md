@@ -23,7 +23,10 @@ The ECO ran stage by stage on the build of run M2 (release 1.0, commit
 `8be125f`), and its sign-off runs ran at commits `9808b0b` and `2d3ed3f`:
 the partition's ECO configuration `signoff/vct_part_eco.toml` gave SIGNOFF
 PASS whole (SO17) and with `--release` (SO18, both faults caught), and the
-top's `signoff/vct_eco.toml` gave TOP_RESULT. The kit's stricter antenna
+top's `signoff/vct_eco.toml` passed every check in SO10 but `frozen`, whose
+exception named diodes of an earlier try and has since been corrected, and
+its release run SO11 failed only where SO10's report and record rows were
+not yet written. The kit's stricter antenna
 deck, now `make strict-antenna`, finds no gate over the ratio of 200 on
 either level's ECO GDS, where it found four on release 1.0's top. Every own
 check passed on the ECO databases. `make signoff`, which now also runs the
@@ -42,31 +45,32 @@ mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO12 (M2) |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO8 (M2) |
-| Utilization before the tree, partition | 53% | 52.3% (129,427 um2 final with tree and ECO cells, 65.7%) | partition SO12 (M2) |
-| Utilization before the tree, top | 50% | 48.4% (477,247 um2 final, 56.9%) | `make top-floorplan-check`, M2 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, M2 |
-| Rows without cells, top (no limit) | - | largest square 102.06 um placed, 79.38 um final, beside the drop buffer | `make top-floorplan-check`, M2 |
-| core_clk setup, partition, slow corner | 0 ns slack | +0.302 ns, extracted, 5% OCV | partition SO12 (M2) |
-| core_clk hold, partition, fast corner | 0 ns slack | +0.074 ns | partition SO12 (M2) |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.046 / +0.081 ns | top SO8 (M2) |
-| setup / hold, flat, slow corner | 0 ns slack | +0.048 / +0.135 ns | `make flat-timing`, M2 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.075 / +0.061 ns | `make flat-timing`, M2 |
-| Core clock skew, flat | 0.7 ns | 0.628 ns slow, 0.507 ns fast | `make flat-timing`, M2 |
-| Insertion delay, flat | 5.1 ns | 3.411 to 4.039 ns slow, 1.484 to 1.991 ns fast | `make flat-timing`, M2 |
-| Receive lane skew | 0.25 ns | +0.103 to +0.186 ns slow, +0.032 to +0.056 ns fast | `make flat-timing`, M2 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.089 to -0.059 ns slow, -0.037 to -0.026 ns fast | `make flat-timing`, M2 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.040 ns slow, 0.020 ns fast | `make flat-timing`, M2 |
+| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO17 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO10 |
+| Utilization before the tree, partition | 53% | 52.3% (131,080 um2 final with tree, ECO cells and spares, 66.5%) | partition SO17 |
+| Utilization before the tree, top | 50% | 48.4% (481,583 um2 final, 57.4%) | `make top-floorplan-check`, TE2 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TE2 |
+| Rows without cells, top (no limit) | - | largest square 102.06 um placed, 79.38 um final, beside the drop buffer | `make top-floorplan-check`, TE2 |
+| core_clk setup, partition, slow corner | 0 ns slack | +0.293 ns, extracted, 5% OCV | partition SO17 |
+| core_clk hold, partition, fast corner | 0 ns slack | +0.074 ns | partition SO17 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.046 / +0.081 ns | top SO10 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.048 / +0.136 ns | `make flat-timing`, TE2 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.074 / +0.061 ns | `make flat-timing`, TE2 |
+| Core clock skew, flat | 0.7 ns | 0.627 ns slow, 0.507 ns fast | `make flat-timing`, TE2 |
+| Insertion delay, flat | 5.1 ns | 3.411 to 4.038 ns slow, 1.484 to 1.991 ns fast | `make flat-timing`, TE2 |
+| Receive lane skew | 0.25 ns | +0.102 to +0.185 ns slow, +0.032 to +0.055 ns fast | `make flat-timing`, TE2 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.087 to -0.059 ns slow, -0.037 to -0.025 ns fast | `make flat-timing`, TE2 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.041 ns slow, 0.021 ns fast | `make flat-timing`, TE2 |
+| Antenna ratio, kit's stricter deck | 200 | no gate over the limit at either level | `make strict-antenna`, PE2 and TE2 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
-| Static IR drop, per level | 1.5% each | partition 0.11% VDD, 0.17% VSS; top 0.12% VDD, 0.17% VSS | SO12, SO8 (M2) |
-| Static IR drop, levels added | 3% | 0.34% worst rail (VSS) | `make ir-sum`, M2 |
-| DC current against the LEF | ratio 1 | 0.769 partition, 0.884 top (VSS Metal1) | `make em-part`, `make em-top`, M2 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, M2 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,311 + 30 + 239 + 84 at the top | `make scan-flush-part`, `make scan-flush-top`, M2 |
-| RTL line / branch coverage | 90% | 99.44% / 99.01% (top bench) | top SO8 (M2) |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (one more of each proved equivalent) | top SO8 (M2) |
+| Static IR drop, per level | 1.5% each | partition 0.11% VDD, 0.17% VSS; top 0.12% VDD, 0.17% VSS | SO17, SO10 |
+| Static IR drop, levels added | 3% | 0.34% worst rail (VSS) | `make ir-sum`, SO17 and SO10 |
+| DC current against the LEF | ratio 1 | 0.769 partition, 0.884 top (VSS Metal1) | `make em-part`, `make em-top`, SO17 and SO10 |
+| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TE2 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,311 + 30 + 239 + 84 at the top; spares left off | `make scan-flush-part`, `make scan-flush-top`, PE2 and TE2 |
+| RTL line / branch coverage | 90% | 99.44% / 99.01% (top bench) | top SO10 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (one more of each proved equivalent) | top SO10 |
 
 The first synthesis gave 4,124 standard cells per partition with
 `LANES = 8` (80,469 um2, 60% of it flip-flops) and 3,308 with `LANES = 4`
@@ -155,7 +159,8 @@ databases.
 |---|---|---|---|---|
 | `vct_part` | SO17, `signoff run signoff/vct_part_eco.toml --record` | SIGNOFF PASS | 30 passed; N/A: rebuilt, levels, faults, record | - |
 | `vct_part` | SO18, `signoff run signoff/vct_part_eco.toml --release` | SIGNOFF PASS | 32 passed; N/A: rebuilt, levels | 2 of 2 (EM, scan flush) |
-TOP_ROWS
+| `vct` | SO10, `signoff run signoff/vct_eco.toml --record` | SIGNOFF FAIL | 31 passed; failed: frozen (an exception that matched no change, since corrected) | - |
+| `vct` | SO11, `signoff run signoff/vct_eco.toml --release` | SIGNOFF FAIL | 32 passed; failed: faults, record, both for want of SO10's report and rows when it started | 11 of 12 (the stricter deck on release 1.0's GDS among them) |
 
 To rebuild release 1.1, check out this commit into a folder with an empty
 `build/` and run `make signoff`. It builds release 1.0's layouts, signs
