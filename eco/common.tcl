@@ -79,6 +79,11 @@ proc set_input_gate_area {master_name area layer_name} {
 # Spare cells
 # ----------------------------------------------------------------------------
 
+proc distance_um {inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [expr {(abs($ix - [dbu $x]) + abs($iy - [dbu $y])) / double([dbu 1.0])}]
+}
+
 # The standard cell of a unit nearest to the unit's centroid, or of any
 # logic when the pattern is empty, nearest to the point given
 proc anchor_of {pattern {px ""} {py ""}} {
@@ -112,8 +117,7 @@ proc anchor_of {pattern {px ""} {py ""}} {
     set best ""
     set best_distance 1e12
     foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs([um $x] - $px) + abs([um $y] - $py)}]
+        set distance [distance_um $inst $px $py]
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
