@@ -372,3 +372,61 @@ layouts were made, except the corner that row G4 leaves open.
        beside it, with no limit. A planted 60 um blocked band reads
        60.48 um and fails.
      - The top floorplan check and its planted fault
+
+5 Release 1.1 ECO
+=================
+
+The rows below were found while release 1.0's layouts were prepared for
+tape-out and in the ECO that followed (Picotee-VCT Runs, record eco-11).
+Each was fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The kit's stricter antenna deck found four gates behind inputs of
+       hardened blocks over the ratio of 200 at the top. The partition's
+       input diodes stood beside the first loads of global routing, up to
+       100 um from the hold buffers that later repair put at the pins, the
+       top's diodes joined those nets only on Metal5, and the router's
+       check saw no gate behind a partition or SRAM pin.
+     - High
+     - The top's ECO gives every hardened input half the gate area behind
+       it, and the router's own antenna check and repair put a diode on
+       each of the eight nets that then fail.
+     - ``make strict-antenna`` and its planted fault (release 1.0's GDS)
+   * - E2
+     - A diode at every hardened pin sent each net back to the router from
+       scratch, and two nets that had passed came out at ratios of 457 and
+       205.
+     - High
+     - Only the nets that the router's check flags get a diode; every
+       other net keeps the wire that the check passes.
+     - ``make strict-antenna``
+   * - E3
+     - Diodes that the partition's ECO placed and took out again stayed
+       marked in the session's placement grid, so fill left gaps there and
+       the sign-off DRC failed NW.b and pSD.k beside them.
+     - High
+     - The partition's ECO adds spare cells only, and no ECO removes a
+       cell that it added.
+     - DRC of the partition's sign-off
+   * - E4
+     - Release 1.0 held no spare cells, so any fix after tape-out would
+       need every mask again.
+     - Medium
+     - Groups of spare cells at both levels (specification, section 6.3).
+     - ``frozen`` and goals of the ECO's sign-off
+   * - E5
+     - The scan flush counted every scan flip-flop of a netlist into the
+       chain, the spares too, and would fail on their length.
+     - Medium
+     - Registers named ``spare_*`` are left off the chain count and
+       reported apart.
+     - ``make scan-flush-part`` and ``make scan-flush-top``

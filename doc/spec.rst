@@ -977,6 +977,10 @@ another clock domain (the far side of a two-clock structure, a ring reset
 state synchronizer) is held released for the whole shift, so in ``shift`` it
 is timed against its own domain only.
 
+The spare flip-flops and clock gates of section 6.3 are on no chain. A
+change that takes one into the logic stitches it into a chain of its
+domain.
+
 9 Verification
 ==============
 

@@ -39,21 +39,30 @@ hold delay cell, 0.1092 um2) and the SRAM's own figure (0.20085 um2), the
 router's check (``check_antennas``) read the four nets at 0.71 to 0.90 of
 its limit on release 1.0, where the deck read 1.10 to 1.33. The difference
 is the wire inside the blocks, which the abstracts do not show. With half
-those gate areas the check flagged eight nets, the four above and four
-more inputs of ``u_part3`` and ``u_part2``:
+those gate areas the check flagged eight nets of release 1.0, the four
+above and four more inputs of ``u_part3`` and ``u_part2``. They are listed
+below with the check's ratio to its limit on release 1.0 and the deck's
+ratio before and after the ECO.
 
-=====================================  ==========  ==================
-Input                                  Check/limit  Deck ratio (1.0)
-=====================================  ==========  ==================
-``u_part3/rd_part[1]``                 1.774        265.6
-``u_part3/rd_addr[1]``                 1.672        231.5
-``u_part3/rd_addr[3]``                 1.645        under 200
-``u_part2/upd_data[6]``                1.518        under 200
-``u_part3/rd_addr[5]``                 1.457        under 200
-``u_part3/rd_addr[0]``                 1.425        220.3
-``u_part3/rd_addr[6]``                 1.309        under 200
-``u_rx_buffer/u_macro/A_ADDR[5]``      1.793        246.6
-=====================================  ==========  ==================
+=====================================  ===========  ==========  ==========
+Input                                  Check/limit  Deck, 1.0   Deck, 1.1
+=====================================  ===========  ==========  ==========
+``u_part3/rd_part[1]``                 1.774        231.5       under 20
+``u_part3/rd_addr[1]``                 1.672        265.6       102.9
+``u_part3/rd_addr[3]``                 1.645        21.2        21.2
+``u_part2/upd_data[6]``                1.518        under 20    under 20
+``u_part3/rd_addr[5]``                 1.457        146.2       28.3
+``u_part3/rd_addr[0]``                 1.425        220.3       140.5
+``u_part3/rd_addr[6]``                 1.309        under 20    under 20
+``u_rx_buffer/u_macro/A_ADDR[5]``      1.793        246.6       87.3
+=====================================  ===========  ==========  ==========
+
+The deck's columns give the largest cumulative ratio (Ant.b, any layer) at
+each input's gate, the hold buffer behind the pin or the SRAM's input,
+from one run of the stricter deck with its Ant.b limit lowered to 20,
+outside the project, on the top GDS of release 1.0 and of TE2 (section 3).
+"Under 20" means that the gate carried no such marker. The four gates over
+200 in release 1.0 lie between 0 and 141 in release 1.1.
 
 2 First tries
 =============

@@ -11,8 +11,8 @@
 #
 #   cfg_clk      slow  0.618  fast  0.272  u_regs/cfg_rdata[27]$_DFFE_PN0P_/CLK
 #   core_clk     slow  3.513  fast  1.589  u_xchg/buffer_word0[21]$_DFF_PN0_/CLK
-#   ring_rx_clk  slow  0.701  fast  0.306  u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK
-#   ring_tx_clk  slow  2.415  fast  1.109  u_ring_tx/beat_drop$_DFF_PN0_/CLK
+#   ring_rx_clk  slow  0.702  fast  0.307  u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK
+#   ring_tx_clk  slow  2.415  fast  1.109  u_ring_tx/beat_frame$_DFF_PN0_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:
 #
@@ -458,8 +458,8 @@ set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference
 set_input_delay 1.7691 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xchg/buffer_word0[21]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
 set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
 set_input_delay 2.5000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/beat_drop$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.5000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/beat_drop$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/beat_frame$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.5000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/beat_frame$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
 set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[27]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
 set_input_delay 5.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[27]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xchg/buffer_word0[21]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
@@ -556,8 +556,8 @@ set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -referenc
 set_output_delay 1.7691 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xchg/buffer_word0[21]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
 set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
 set_output_delay 2.5000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[2]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/beat_drop$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.5000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/beat_drop$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/beat_frame$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.5000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/beat_frame$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
 set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[27]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
 set_output_delay 5.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[27]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xchg/buffer_word0[21]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]

@@ -89,7 +89,10 @@ top on its 50% outline from synthesis to GDS with its ECO, `make signoff`
 end to end from a clean checkout (M2), the hand-off set (`make handoff`)
 with its committed views in `handoff/`, the abstract check against flat
 timing, and a planted fault for each of the project's own checks, which
-the release runs plant (record `runs/release-10.rst`).
+the release runs plant (record `runs/release-10.rst`). Release 1.1 adds the
+ECO of both levels with its own sign-off configurations, antenna repair of
+the hardened blocks' inputs, spare cells, and the stricter antenna deck as
+an own check with its planted fault (record `runs/eco-11.rst`).
 
 Release 1.1 closes the stricter antenna deck (`make strict-antenna`, 0
 markers at both levels) and adds spare cells (record `runs/eco-11.rst`).
