@@ -399,7 +399,7 @@ Each was fixed in release 1.1.
      - High
      - The top's ECO gives every hardened input half the gate area behind
        it, and the router's own antenna check and repair put a diode on
-       each of the eight nets that then fail.
+       the eight nets that then fail.
      - ``make strict-antenna`` and its planted fault (release 1.0's GDS)
    * - E2
      - A diode at every hardened pin sent each net back to the router from

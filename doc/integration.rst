@@ -39,13 +39,14 @@ partition, SO8 of the top, both SIGNOFF PASS) and own checks gave the same
 figures, the four flat timing reports byte for byte. The hand-off of
 release 1.0 comes from that build.
 
-Release 1.1 is an ECO on those layouts (section 3.4). Its partition layout
-is PE2 and its top layout TE2 (Picotee-VCT Runs, record eco-11), signed off
-by the ECO's own configurations in SO17 and SO18 (partition) and in the
-top's runs named in section 10.1. The hand-off of release 1.1 comes from
-TE2 and PE2. Figures in the tables that name E7 or SO9 are those of
-release 1.0; the ECO moved no cell and changed no clock tree, and the
-flat timing of TE2 and PE2 lies within 0.003 ns of them.
+Release 1.1 is an ECO on those layouts (section 3.4). Run M4 is ``make
+signoff`` from a clean checkout of commit a80e442: it rebuilt release 1.0,
+ran the ECO of both levels and signed off all four configurations, and the
+hand-off of release 1.1 comes from that build. Figures in the tables that
+name E7 or SO9 are those of release 1.0. The ECO moved no cell and changed
+no clock tree. The summary figures and lane tables of release 1.1's flat
+timing lie within 0.003 ns of release 1.0's, and no listed path through a
+partition pin moved by more than 0.013 ns.
 
 2 Hand-off views
 ================
@@ -676,14 +677,18 @@ the scan inputs of the hand-off timing netlist of E7.
 10.1 Sign-off command
 ---------------------
 
-The machine's ``signoff`` command is the project's sign-off. In M2, from a
-clean checkout, the partition's whole run (SO12) and the top's whole run
-(SO8), which takes the partition's passing run as its ``levels`` check,
-gave SIGNOFF PASS. The release runs on M2's build, which also plant the
-faults of the project's own checks, ended as follows for release 1.0::
+The machine's ``signoff`` command is the project's sign-off. Release 1.1
+is signed off by the ECO's configurations, ``vct_part_eco`` and
+``vct_eco``, which include the same locked limits as release 1.0's and
+compare the final layouts with release 1.0's (``frozen``). In M4, from a
+clean checkout, all four configurations gave SIGNOFF PASS: release 1.0's
+on the rebuilt 1.0 layouts, and the ECO's whole runs SO23 (partition) and
+SO16 (top), which takes the partition's ECO run as its ``levels`` check.
+The release runs, which also plant the faults of the project's own checks,
+ran on M3's build of the same layouts and ended as follows::
 
-    SIGNOFF PASS vct_part: 31 passed; not applicable: frozen, rebuilt, levels
-    SIGNOFF PASS vct: 33 passed; not applicable: frozen
+    SIGNOFF PASS vct_part_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS vct_eco: 34 passed
 
 The checks are listed below by group.
 
@@ -700,63 +705,68 @@ drc, lvs                                   kit decks              pass          
 corners, parasitics, slack, clocks,        timing in both modes   pass           pass
 electrical, sdc, constrained, exceptions   at three corners
 goals                                      throughput,            pass           pass
-                                           pass-through and die
-                                           area
+                                           pass-through, die
+                                           area, cells added and
+                                           nets rerouted
 levels                                     the partition's own    pass           none to judge
                                            run
 rebuilt                                    committed hand-off     pass           none to judge
                                            views
-faults                                     planted faults of the  11 of 11       2 of 2 caught
+faults                                     planted faults of the  12 of 12       2 of 2 caught
                                            project's checks       caught
-record                                     figures of SO6 (top)   pass           pass
-                                           and SO9 (partition)
-frozen                                     ECO                    none to judge  none to judge
-run                                                               SO9 (release)  SO14 (release)
+record                                     figures of SO10 (top)  pass           pass
+                                           and SO17 (partition)
+frozen                                     ECO against release    pass           pass
+                                           1.0's final layout
+release run                                                       SO14           SO21
 =========================================  =====================  =============  ==============
 
-SO6 of the top and SO9 of the partition wrote the main figures of their
-level as the record that later runs are compared with; SO8 of the top, SO12
-of the partition and both release runs matched them. Run names count per
-level (Picotee-VCT Runs, sections 1 and 2), so the top's release run SO9 is
-not the partition's SO9. The
-faults are planted only in a release run, so SO8 and SO12 did not judge
-them.
+SO10 of the top's ECO and SO17 of the partition's ECO wrote the main
+figures of their configuration as the record that later runs are compared
+with, and the runs of M3, M4 and both release runs matched them. Run names
+count per level (Picotee-VCT Runs, sections 1 and 2), so the top's release
+run SO14 is not the partition's SO14 of release 1.0. The faults are
+planted only in a release run, so the runs of M4 did not judge them.
 
 10.2 Project checks
 -------------------
 
 The project's own scripts cover what the command does not measure. They
-are listed below. All of them were run on the final layouts of both
-levels.
+are listed below. All of them ran on release 1.1's final layouts of both
+levels in M4.
 
 =========================================  ==============================  ========  ===========
 Check                                      Target                          Result    Run
 =========================================  ==============================  ========  ===========
-flat timing of both levels, functional     ``make flat-timing``            pass      E7, flat
+flat timing of both levels, functional     ``make flat-timing``            pass      M4
 mode, both corners, core clock skew and
 insertion, lane tables
-flat timing of both levels, shift mode,    ``make flat-timing``            pass      E7, flat
+flat timing of both levels, shift mode,    ``make flat-timing``            pass      M4
 both corners
-Liberty abstract against flat timing,      ``make abstract-check``         pass      E7
+Liberty abstract against flat timing,      ``make abstract-check``         pass      M4
 every port, both corners and modes,
 within 0.020 ns (668 rows)
-scan shift through every chain of the      ``make scan-flush-part``        pass      SO9
+scan shift through every chain of the      ``make scan-flush-part``        pass      M4
 partition's final netlist, 981 registers
-scan shift through every chain of the      ``make scan-flush-top``         pass      E7
+scan shift through every chain of the      ``make scan-flush-top``         pass      M4
 top's final netlist, five chains
-DC current against the LEF, partition,     ``make em-part``                pass      SO9
+DC current against the LEF, partition,     ``make em-part``                pass      M4
 worst ratio 0.769
-DC current against the LEF, top,           ``make em-top``                 pass      SO6
+DC current against the LEF, top,           ``make em-top``                 pass      M4
 worst ratio 0.884
-static drop of both levels added,          ``make ir-sum``                 pass      SO9, SO6
+static drop of both levels added,          ``make ir-sum``                 pass      M4
 worst 0.342% on VSS
-TopMetal2 spacing (TM2.bR), 20 pairs,      ``make tm2-spacing``            pass      E7
+TopMetal2 spacing (TM2.bR), 20 pairs,      ``make tm2-spacing``            pass      M4
 closest 35.36 um
-metal minimum area along the partition     ``make edge-area``              pass      E7
+metal minimum area along the partition     ``make edge-area``              pass      M4
 edges in the top's GDS
-utilization, channels, plain channels,     ``make top-floorplan-check``    pass      E7
+utilization, channels, plain channels,     ``make top-floorplan-check``    pass      M4
 orientation, pin sides and routing
 layers of the top
+antenna ratio by the kit's stricter        ``make strict-antenna``         pass      M4
+deck (a diode counts only where the
+gate's own lower metal joins it), both
+levels
 no unknown control output after reset      ``make xcheck``                 pass      frozen RTL
 =========================================  ==============================  ========  ===========
 
@@ -769,8 +779,8 @@ rows of the abstract check lay within 0.020 ns of flat timing.
 ----------------
 
 The items below were checked neither by the command nor by the project's
-scripts. Those of the layout fall to the chip. Metal fill, density and the
-kit's antenna deck are open items of section 11.
+scripts. Those of the layout fall to the chip. Metal fill and density are
+open items of section 11.
 
 =========================================  ================================================
 Item                                       Reason and cover
@@ -787,6 +797,8 @@ the forwarded-clock multicycle             not proved by the command. The bench'
                                            downstream model samples every transmitted bit
                                            on the forwarded rising edge and checks every
                                            packet
+the spare cells                            tied off and on no scan chain, so neither the
+                                           bench nor the scan flush exercises them
 =========================================  ================================================
 
 11 Open items
@@ -809,14 +821,13 @@ Item  Case                                               Effect on integration  
       320.41 pF at the top). Flat timing, the lane
       tables and the Liberty abstract rest on the
       nominal SPEF at both corners.
-3     The partitions' 60 input gates each have no       the chip's antenna run covers the    TE2
-      diode inside the partition, whose rows at the      block's GDS
-      pins are full. The top's wire to each passes the
-      router's antenna check with half their gate area
-      and the kit's stricter deck on the merged GDS of
-      release 1.1, which finds no gate over 200 on
-      either level (section 3.4). The spares are on no
-      scan chain and untested.
+3     The partitions' 60 input gates have no diode       the chip's antenna run covers the    M4
+      inside the partition, whose rows at the pins are   block's GDS
+      full. The top's wire to each passes the router's
+      antenna check with half their gate area, and the
+      kit's stricter deck finds no gate over 200 on
+      either level of release 1.1 (section 3.4). The
+      spares are on no scan chain and untested.
 4     The block is delivered without metal fill, and     the chip fills the whole die, the
       the command's DRC does not check density.          block included, and checks density
                                                          there

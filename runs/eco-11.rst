@@ -8,9 +8,11 @@ RTL, constraints and flow scripts are unchanged, so ``make`` still builds
 release 1.0's layouts. The ECO is a scripted stage (``eco/``, ``make
 eco11``) that copies each level's ``6_final`` database into the ORFS
 variant ``eco`` and writes that variant's ``6_1_fill``, which the stock
-finishing steps take to ``6_final`` and its GDS. Every run here used the
-databases of M2's build (release 1.0, commit 8be125f) and the working tree
-before commit 9808b0b, or that commit.
+finishing steps take to ``6_final`` and its GDS. The stage runs of
+sections 2 to 4 used the databases of M2's build (release 1.0, commit
+8be125f) and the working tree before commit 9808b0b, or a commit named
+with them. The full runs of section 5 started from fresh clones with empty
+build folders.
 
 1 Cause of the four antenna gates
 =================================
@@ -49,10 +51,10 @@ Input                                  Check/limit  Deck, 1.0   Deck, 1.1
 =====================================  ===========  ==========  ==========
 ``u_part3/rd_part[1]``                 1.774        231.5       under 20
 ``u_part3/rd_addr[1]``                 1.672        265.6       102.9
-``u_part3/rd_addr[3]``                 1.645        21.2        21.2
+``u_part3/rd_addr[3]``                 1.645        21.2        23.0
 ``u_part2/upd_data[6]``                1.518        under 20    under 20
-``u_part3/rd_addr[5]``                 1.457        146.2       28.3
-``u_part3/rd_addr[0]``                 1.425        220.3       140.5
+``u_part3/rd_addr[5]``                 1.457        146.2       61.7
+``u_part3/rd_addr[0]``                 1.425        220.3       139.7
 ``u_part3/rd_addr[6]``                 1.309        under 20    under 20
 ``u_rx_buffer/u_macro/A_ADDR[5]``      1.793        246.6       87.3
 =====================================  ===========  ==========  ==========
@@ -60,9 +62,10 @@ Input                                  Check/limit  Deck, 1.0   Deck, 1.1
 The deck's columns give the largest cumulative ratio (Ant.b, any layer) at
 each input's gate, the hold buffer behind the pin or the SRAM's input,
 from one run of the stricter deck with its Ant.b limit lowered to 20,
-outside the project, on the top GDS of release 1.0 and of TE2 (section 3).
-"Under 20" means that the gate carried no such marker. The four gates over
-200 in release 1.0 lie between 0 and 141 in release 1.1.
+outside the project, on the top GDS of release 1.0 and of release 1.1 as
+M3 and M4 built it (section 5). "Under 20" means that the gate carried no
+such marker. The four gates over 200 in release 1.0 lie under 140 in
+release 1.1.
 
 2 First tries
 =============
@@ -211,7 +214,83 @@ stricter antenna deck                0 markers at both levels
 top floorplan, final                 57.4% (481,583 um2), channels 20.16 um
 ===================================  =============================================
 
-5 Flow change for a derivative
+5 Full sign-off runs
+====================
+
+``make signoff`` ran in a fresh clone of commit e1bed3d with an empty build
+folder (M3), from 20:07 to 21:35 (88 minutes on the fifteen cores). It
+rebuilt release 1.0 (final netlist and DEF of both levels byte for byte
+those of M2), ran both ECOs, signed off all four configurations, wrote the
+hand-off and ran every own check, and exited with 2 for one item::
+
+    SIGNOFF PASS vct_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vct_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vct: 31 passed; not applicable: frozen, rebuilt, faults
+    FAIL  rebuilt      1 of 8 items passed, 0 s
+    SIGNOFF FAIL vct_eco (not signed off): 32 passed; failed: rebuilt; not applicable: faults
+
+The committed hand-off views were those of TE2, and M3's top differs from
+TE2. TE2's script measured the distance to a group's anchor in microns,
+the committed one in database units, as PE2's did, so that the tie
+between two cells broke the other way and the group ``strip5`` stands
+7.56 um higher (132.30 against 124.74 um). The router's check then found
+a second diode needed on ``u_part3/rd_addr[3]`` after the first round, so
+M3's top carries nine new diodes. The partition's ECO of M3 is byte for
+byte PE2. Its flat timing differs from TE2's by at most 0.003 ns, which the
+text comparison of the flat timing reports does not allow. The views of M3
+were committed at a80e442 (only the views and documents changed).
+
+The own checks of M3, all passing (the two self-tests fail on their planted
+inputs, as they must):
+
+===================================  ==================================================
+Check                                Result
+===================================  ==================================================
+flat timing, slow corner             setup +0.048 ns, hold +0.136 ns, skew 0.625 ns,
+                                     insertion 3.413 to 4.038 ns
+flat timing, fast corner             setup +0.074 ns, hold +0.061 ns, skew 0.507 ns,
+                                     insertion 1.484 to 1.991 ns
+receive lanes                        +0.101 to +0.184 ns slow, +0.031 to +0.055 ns fast
+transmit bits to forwarded edge      -0.088 to -0.060 ns slow, -0.037 to -0.026 ns fast
+abstract against flat timing         668 rows within 0.020 ns, both corners and modes
+scan flush                           981 registers; five chains at the top
+EM                                   0.769 partition, 0.884 top
+static drop of both levels added     0.342% on VSS
+TopMetal2 spacing, edge areas        pass
+top floorplan, final                 57.4% (481,589 um2)
+stricter antenna deck                0 markers at both levels
+===================================  ==================================================
+
+The sign-off figures of M3's ECO runs: partition setup +0.2927 ns, hold
++0.0740 ns, 110 cells added and 134 nets rerouted; top setup +0.0463 ns,
+hold +0.0806 ns, 286 cells added and 375 nets rerouted, DRC 2,005 s.
+
+``make signoff`` then ran in a fresh clone of a80e442 with an empty build
+folder (M4), from 21:46 to 23:14 (88 minutes), and exited with 0. Its four
+layouts are byte for byte those of M3 in final netlist and DEF, and its
+hand-off views equal the committed ones::
+
+    SIGNOFF PASS vct_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vct_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS vct: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS vct_eco: 33 passed; not applicable: faults
+    STRICT ANTENNA PASS part: 0 markers
+    STRICT ANTENNA PASS top: 0 markers
+    EM PASS worst ratio 0.769, VSS Metal1 at (670.4150, 207.9000), line 18858
+    EM PASS worst ratio 0.884, VSS Metal1 at (1832.1900, 238.1400), line 54581
+    IR SUM PASS worst rail VSS, 0.3420 % over the levels, limit 3 %
+
+with the own checks' figures of M3 above and the sign-off figures of M3's
+runs (the top's DRC took 1,908 s). The release runs ran at a80e442 on
+M3's build, while M4 ran::
+
+    SIGNOFF PASS vct_part_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS vct_eco: 34 passed
+
+The top's release run (SO14) caught all twelve planted faults, the
+stricter deck's on release 1.0's top GDS among them, in 1,116 s.
+
+6 Flow change for a derivative
 ==============================
 
 A derivative that runs the flow again must not bring the fault back. The
@@ -226,7 +305,7 @@ they must rebuild its layouts unchanged:
   gate behind the pin), so that the router's antenna repair sees them, and
   drops its own diodes beside the partitions' pins.
 
-6 Not checked
+7 Not checked
 =============
 
 The partition's 60 input gates have no diode inside the partition, where

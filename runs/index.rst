@@ -662,6 +662,61 @@ made.
      - 0
      - 131,080
      - `eco-11 <eco-11.rst>`__
+   * - SO19
+     - vct_part
+     - e1bed3d (clean clone, M3)
+     - release 1.0 sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `eco-11 <eco-11.rst>`__
+   * - SO20
+     - vct_part
+     - e1bed3d (clean clone, M3)
+     - ECO sign-off in ``make signoff`` (SIGNOFF PASS, 31 checks)
+     - +0.2927
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,078
+     - `eco-11 <eco-11.rst>`__
+   * - SO21
+     - vct_part
+     - a80e442, on M3's build
+     - ECO release run (SIGNOFF PASS, 32 checks, 2 of 2 faults caught)
+     - +0.2927
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,078
+     - `eco-11 <eco-11.rst>`__
+   * - SO22
+     - vct_part
+     - a80e442 (clean clone, M4)
+     - release 1.0 sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.3017
+     - 0
+     - +0.0739
+     - \-
+     - 0
+     - 129,427
+     - `eco-11 <eco-11.rst>`__
+   * - SO23
+     - vct_part
+     - a80e442 (clean clone, M4)
+     - ECO sign-off in ``make signoff`` (SIGNOFF PASS, 31 checks)
+     - +0.2927
+     - 0
+     - +0.0740
+     - \-
+     - 0
+     - 131,078
+     - `eco-11 <eco-11.rst>`__
 
 2 Top level
 ===========
@@ -1183,6 +1238,61 @@ from the synthesis statistics or from the placed database.
      - 0
      - 481,583
      - `eco-11 <eco-11.rst>`__
+   * - SO12
+     - vct
+     - e1bed3d (clean clone, M3)
+     - release 1.0 sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.0465
+     - 0
+     - +0.0807
+     - \-
+     - 0
+     - 477,247
+     - `eco-11 <eco-11.rst>`__
+   * - SO13
+     - vct
+     - e1bed3d (clean clone, M3)
+     - ECO sign-off in ``make signoff`` (SIGNOFF FAIL: rebuilt, views of TE2)
+     - +0.0463
+     - 0
+     - +0.0806
+     - \-
+     - 0
+     - 481,589
+     - `eco-11 <eco-11.rst>`__
+   * - SO14
+     - vct
+     - a80e442, on M3's build
+     - ECO release run (SIGNOFF PASS, 34 checks, 12 of 12 faults caught)
+     - +0.0463
+     - 0
+     - +0.0806
+     - \-
+     - 0
+     - 481,589
+     - `eco-11 <eco-11.rst>`__
+   * - SO15
+     - vct
+     - a80e442 (clean clone, M4)
+     - release 1.0 sign-off in ``make signoff`` (SIGNOFF PASS)
+     - +0.0465
+     - 0
+     - +0.0807
+     - \-
+     - 0
+     - 477,247
+     - `eco-11 <eco-11.rst>`__
+   * - SO16
+     - vct
+     - a80e442 (clean clone, M4)
+     - ECO sign-off in ``make signoff`` (SIGNOFF PASS, 33 checks)
+     - +0.0463
+     - 0
+     - +0.0806
+     - \-
+     - 0
+     - 481,589
+     - `eco-11 <eco-11.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1196,8 +1306,9 @@ check of the final layout.
 
 Each run below is ``make signoff`` in a fresh clone of the repository with
 an empty build folder: both levels from synthesis to GDS, the hand-off, the
-sign-off command on each level and every own check. Its sign-off runs have
-rows of their own in sections 1 and 2.
+sign-off command on each level and every own check, and from M3 on also
+the ECO of both levels with its own sign-off configurations. Its sign-off
+runs have rows of their own in sections 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -1220,3 +1331,16 @@ rows of their own in sections 1 and 2.
        netlists and DEF byte for byte those of SO9 and E7
      - 90 min
      - `release-10 <release-10.rst>`__
+   * - M3
+     - e1bed3d
+     - exit 2: release 1.0 rebuilt byte for byte (SO19, SO12 PASS), the ECO
+       (SO20 PASS, SO13 FAIL on ``rebuilt`` alone, views of TE2); every own
+       check passes
+     - 88 min
+     - `eco-11 <eco-11.rst>`__
+   * - M4
+     - a80e442
+     - exit 0: SO22, SO23, SO15 and SO16 SIGNOFF PASS, every own check
+       passes; the four layouts byte for byte those of M3
+     - 88 min
+     - `eco-11 <eco-11.rst>`__

@@ -19,20 +19,19 @@ levels (record `runs/eco-11.rst`). The partition `vct_part` stands on
 904.32 x 703.08 um at 52.3% before the clock tree, and the top `vct` on
 3,871.68 x 960.12 um (4.03:1) at 48.4% before the tree.
 
-The ECO ran stage by stage on the build of run M2 (release 1.0, commit
-`8be125f`), and its sign-off runs ran at commits `9808b0b` and `2d3ed3f`:
-the partition's ECO configuration `signoff/vct_part_eco.toml` gave SIGNOFF
-PASS whole (SO17) and with `--release` (SO18, both faults caught), and the
-top's `signoff/vct_eco.toml` passed every check in SO10 but `frozen`, whose
-exception named diodes of an earlier try and has since been corrected, and
-its release run SO11 failed only where SO10's report and record rows were
-not yet written. The kit's stricter antenna
-deck, now `make strict-antenna`, finds no gate over the ratio of 200 on
-either level's ECO GDS, where it found four on release 1.0's top. Every own
-check passed on the ECO databases. `make signoff`, which now also runs the
-ECO, its sign-off and the stricter deck, has not yet run end to end from a
-clean checkout for release 1.1. The figures below come from the ECO's
-stage runs named in the table, on M2's build.
+`make signoff` ran end to end from a fresh clone of commit `a80e442` with
+an empty build folder (run M4, 88 minutes, record `runs/eco-11.rst`).
+It rebuilt release 1.0 byte for byte, ran the ECO of both levels, and gave
+SIGNOFF PASS on all four configurations: release 1.0's
+`signoff/vct_part.toml` and `signoff/vct.toml` on the rebuilt 1.0
+databases, and the ECO's `signoff/vct_part_eco.toml` and
+`signoff/vct_eco.toml`, each whole. Every own check passed there, among
+them the kit's stricter antenna deck, now `make strict-antenna`, which
+finds no gate over the ratio of 200 on either level's GDS, where it found
+four on release 1.0's top. The release runs of both ECO configurations
+(`--release`, with every planted fault) passed at the same commit on the
+build of run M3, whose layouts M4 rebuilt byte for byte. The figures below
+come from M4 at commit `a80e442`.
 
 RTL freeze: the RTL is frozen at commit `17dc7a6`, the last one that changed
 `rtl/`. Both levels' layouts, the bench and the sign-off runs rest on it, and
@@ -45,32 +44,32 @@ mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO17 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO10 |
-| Utilization before the tree, partition | 53% | 52.3% (131,080 um2 final with tree, ECO cells and spares, 66.5%) | partition SO17 |
-| Utilization before the tree, top | 50% | 48.4% (481,583 um2 final, 57.4%) | `make top-floorplan-check`, TE2 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TE2 |
-| Rows without cells, top (no limit) | - | largest square 102.06 um placed, 79.38 um final, beside the drop buffer | `make top-floorplan-check`, TE2 |
-| core_clk setup, partition, slow corner | 0 ns slack | +0.293 ns, extracted, 5% OCV | partition SO17 |
-| core_clk hold, partition, fast corner | 0 ns slack | +0.074 ns | partition SO17 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.046 / +0.081 ns | top SO10 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.048 / +0.136 ns | `make flat-timing`, TE2 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.074 / +0.061 ns | `make flat-timing`, TE2 |
-| Core clock skew, flat | 0.7 ns | 0.627 ns slow, 0.507 ns fast | `make flat-timing`, TE2 |
-| Insertion delay, flat | 5.1 ns | 3.411 to 4.038 ns slow, 1.484 to 1.991 ns fast | `make flat-timing`, TE2 |
-| Receive lane skew | 0.25 ns | +0.102 to +0.185 ns slow, +0.032 to +0.055 ns fast | `make flat-timing`, TE2 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.087 to -0.059 ns slow, -0.037 to -0.025 ns fast | `make flat-timing`, TE2 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.041 ns slow, 0.021 ns fast | `make flat-timing`, TE2 |
-| Antenna ratio, kit's stricter deck | 200 | no gate over the limit at either level | `make strict-antenna`, PE2 and TE2 |
+| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO23 (M4) |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO16 (M4) |
+| Utilization before the tree, partition | 53% | 52.3% (131,078 um2 final with tree, ECO cells and spares, 66.5%) | partition SO23 (M4) |
+| Utilization before the tree, top | 50% | 48.4% (481,589 um2 final, 57.4%) | `make top-floorplan-check`, M4 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, M4 |
+| Rows without cells, top (no limit) | - | largest square 102.06 um placed, 79.38 um final, beside the drop buffer | `make top-floorplan-check`, M4 |
+| core_clk setup, partition, slow corner | 0 ns slack | +0.293 ns, extracted, 5% OCV | partition SO23 (M4) |
+| core_clk hold, partition, fast corner | 0 ns slack | +0.074 ns | partition SO23 (M4) |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.046 / +0.081 ns | top SO16 (M4) |
+| setup / hold, flat, slow corner | 0 ns slack | +0.048 / +0.136 ns | `make flat-timing`, M4 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.074 / +0.061 ns | `make flat-timing`, M4 |
+| Core clock skew, flat | 0.7 ns | 0.625 ns slow, 0.507 ns fast | `make flat-timing`, M4 |
+| Insertion delay, flat | 5.1 ns | 3.413 to 4.038 ns slow, 1.484 to 1.991 ns fast | `make flat-timing`, M4 |
+| Receive lane skew | 0.25 ns | +0.101 to +0.184 ns slow, +0.031 to +0.055 ns fast | `make flat-timing`, M4 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.088 to -0.060 ns slow, -0.037 to -0.026 ns fast | `make flat-timing`, M4 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.040 ns slow, 0.021 ns fast | `make flat-timing`, M4 |
+| Antenna ratio, kit's stricter deck | 200 | no gate over the limit at either level | `make strict-antenna`, M4 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
-| Static IR drop, per level | 1.5% each | partition 0.11% VDD, 0.17% VSS; top 0.12% VDD, 0.17% VSS | SO17, SO10 |
-| Static IR drop, levels added | 3% | 0.34% worst rail (VSS) | `make ir-sum`, SO17 and SO10 |
-| DC current against the LEF | ratio 1 | 0.769 partition, 0.884 top (VSS Metal1) | `make em-part`, `make em-top`, SO17 and SO10 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TE2 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,311 + 30 + 239 + 84 at the top; spares left off | `make scan-flush-part`, `make scan-flush-top`, PE2 and TE2 |
-| RTL line / branch coverage | 90% | 99.44% / 99.01% (top bench) | top SO10 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (one more of each proved equivalent) | top SO10 |
+| Static IR drop, per level | 1.5% each | partition 0.11% VDD, 0.17% VSS; top 0.12% VDD, 0.17% VSS | SO23, SO16 (M4) |
+| Static IR drop, levels added | 3% | 0.34% worst rail (VSS) | `make ir-sum`, M4 |
+| DC current against the LEF | ratio 1 | 0.769 partition, 0.884 top (VSS Metal1) | `make em-part`, `make em-top`, M4 |
+| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, M4 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,311 + 30 + 239 + 84 at the top; spares left off | `make scan-flush-part`, `make scan-flush-top`, M4 |
+| RTL line / branch coverage | 90% | 99.44% / 99.01% (top bench) | top SO16 (M4) |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (one more of each proved equivalent) | top SO16 (M4) |
 
 The first synthesis gave 4,124 standard cells per partition with
 `LANES = 8` (80,469 um2, 60% of it flip-flops) and 3,308 with `LANES = 4`
@@ -99,14 +98,10 @@ markers at both levels) and adds spare cells (record `runs/eco-11.rst`).
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
-- `make signoff` has not run end to end from a clean checkout for release
-  1.1; each stage of the ECO, its sign-off runs and the own checks ran on
-  their own on M2's build (the run time of release 1.0's part was 90
-  minutes in M2 and 136 minutes elsewhere);
 - the partition's 60 input gates have no diode inside the partition, whose
   rows at the pins leave no room; the top's wire to each passes the
   router's antenna check with half their gate area, and the stricter deck
-  on the merged GDS (record eco-11, section 6);
+  on the merged GDS (record eco-11, section 7);
 - the spares are on no scan chain and are not tested;
 - the tree step balances on placement parasitics, which missed the routed
   trunk by 0.52 to 0.66 ns, so the ECO aligns the core clock from the
@@ -136,7 +131,7 @@ before tape-out because it changes the base layers (record
   hardened block, so four such gates ended over the antenna ratio at the
   top by the kit's stricter deck. The top's ECO gives every input of the
   partitions and of the ring SRAMs half the gate area behind it, and the
-  router's own check and repair put a diode on each of the eight nets that
+  router's own check and repair put nine diodes on the eight nets that
   then fail. The partition's input gates get no diode inside, where the
   rows leave no room.
 - Spare cells: five groups of eleven in each partition and thirteen at the
@@ -158,12 +153,19 @@ configurations, and the own checks and `make handoff` read the ECO's
 databases. Release 1.0's configurations still sign off release 1.0's
 databases.
 
+The runs of release 1.1 are listed below. M3, `make signoff` from a clean
+checkout of `e1bed3d`, built the same layouts, but its committed hand-off
+views came from an earlier stage run, so that its top ECO sign-off failed
+`rebuilt` alone (record eco-11, section 5). Its views were committed at
+`a80e442`, and the release runs ran on M3's build at that commit, whose
+layouts M4 rebuilt byte for byte.
+
 | Level | Run | Verdict | Checks | Planted faults caught |
 |---|---|---|---|---|
-| `vct_part` | SO17, `signoff run signoff/vct_part_eco.toml --record` | SIGNOFF PASS | 30 passed; N/A: rebuilt, levels, faults, record | - |
-| `vct_part` | SO18, `signoff run signoff/vct_part_eco.toml --release` | SIGNOFF PASS | 32 passed; N/A: rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct` | SO10, `signoff run signoff/vct_eco.toml --record` | SIGNOFF FAIL | 31 passed; failed: frozen (an exception that matched no change, since corrected) | - |
-| `vct` | SO11, `signoff run signoff/vct_eco.toml --release` | SIGNOFF FAIL | 32 passed; failed: faults, record, both for want of SO10's report and rows when it started | 11 of 12 (the stricter deck on release 1.0's GDS among them) |
+| `vct_part` | SO23 in M4, `signoff run signoff/vct_part_eco.toml` | SIGNOFF PASS | 31 passed; N/A: rebuilt, levels, faults | - |
+| `vct` | SO16 in M4, `signoff run signoff/vct_eco.toml` | SIGNOFF PASS | 33 passed; N/A: faults | - |
+| `vct_part` | SO21, `signoff run signoff/vct_part_eco.toml --release` on M3's build | SIGNOFF PASS | 32 passed; N/A: rebuilt, levels | 2 of 2 (EM, scan flush) |
+| `vct` | SO14, `signoff run signoff/vct_eco.toml --release` on M3's build | SIGNOFF PASS | 34 passed | 12 of 12 (IR sum, TM2.bR, channels, plain channels, EM, scan flush, flat timing three ways, abstract, edge areas, the stricter antenna deck on release 1.0's top GDS) |
 
 To rebuild release 1.1, check out this commit into a folder with an empty
 `build/` and run `make signoff`. It builds release 1.0's layouts, signs
@@ -269,7 +271,7 @@ the floorplan check. It takes about ten minutes on eight cores.
 | `make abstract-check`, `make abstract-check-selftest` | the top's Liberty abstract against flat timing, and its self-test on a damaged view |
 | `make eco11` | release 1.1's ECO of both levels on release 1.0's final databases (`part-eco11`, `part-eco11-views`, `top-eco11`, each with a `-final` step) |
 | `make strict-antenna` | the kit's stricter antenna deck on both levels' GDS, generated into `build/checks/antenna` |
-| `make signoff` | release 1.0 from a clean build to GDS, the ECO, the sign-off command on all four configurations, the hand-off and every own check (outside CI; release 1.0's part took 90 minutes on the fifteen cores in run M2) |
+| `make signoff` | release 1.0 from a clean build to GDS, the ECO, the sign-off command on all four configurations, the hand-off and every own check (outside CI; 88 minutes in each of M3 and M4 on the fifteen cores, 136 minutes for release 1.0 alone on another machine) |
 | `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
