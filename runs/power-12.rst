@@ -189,11 +189,11 @@ trunk. Release 1.2 gives the tree builder ``sg13g2_buf_4`` for the leaves,
 ``sg13g2_buf_4`` and ``sg13g2_buf_8`` for the wire segments and
 ``sg13g2_buf_8`` for the root, at both levels, with every other setting
 unchanged. The specification, section 3.3, derives the expected saving
-from the tree of release 1.1: 20.3 to 11.1 mW at the top, 3.61 to
-1.92 mW in each partition, and about 54 mW for the block. Gating the idle
-banks of section 1.4 needs an RTL change and would save at most about
-3.5 mW of register power. It is left out while the cell change meets both
-goals.
+from the tree of release 1.1: 20.3 to 12.0-12.4 mW at the top, 3.61 to
+about 2.3 mW in each partition, and about 57 mW for the block. Gating
+the idle banks of section 1.4 needs an RTL change and would save at most
+about 3.5 mW of register power. It is left out while the cell change
+meets both goals.
 
 2 Partition runs
 ================
@@ -519,14 +519,28 @@ The partition's release run SO27 on PW3 at 8e219cf gave::
 6 Not checked
 =============
 
-The expected saving of the specification, section 3.3, was derived on
-release 1.1's tree and came within MISSPCT of the measured figure. Glitch
-power is left out by the command, and the slow and fast corners were not
-analysed for power. The gated banks that the analysis found idle were not
-changed. The ECO's delay estimates carry no parasitics for the nets that
-they make, so its SRAM clock step was tuned on the routed results of TW4
-to TW9, not derived. ``scripts/clock_power.py`` and
-``scripts/clock_slack.py`` were seen to stop on a damaged table
-(``CLOCK POWER FAIL ... no number in internal_w``, ``CLOCK SLACK FAIL no
-timing tables``), and ``scripts/lef_antenna.tcl`` on a LEF pin that the
-database lacks.
+The expected figures of the specification, section 3.3, were derived on
+release 1.1's tree with each cell resized and its shape kept. The table
+below compares them with the measured figures of section 4.1, taken from
+the top's release run SO20 on TW9 and the partition's sign-off SO26 on PW3.
+The difference is the measured figure less the expected one, in percent
+of the expected one.
+
+=======================  ============  ========  =============  ====
+Figure                   Expected      Measured  Difference     Run
+=======================  ============  ========  =============  ====
+top clock network        12.0-12.4 mW  12.56 mW  +1.3 to +4.7%  SO20
+partition clock network  about 2.3 mW  2.037 mW  -11.4%         SO26
+block                    about 57 mW   55.72 mW  -2.2%          SO20
+=======================  ============  ========  =============  ====
+
+The top's clock network lies just above the expected range, and the
+partition's well below its estimate. Glitch power is left out by the
+command, and the slow and fast corners were not analysed for power. The
+gated banks that the analysis found idle were not changed. The ECO's
+delay estimates carry no parasitics for the nets that they make, so its
+SRAM clock step was tuned on the routed results of TW4 to TW9, not
+derived. ``scripts/clock_power.py`` and ``scripts/clock_slack.py`` were
+seen to stop on a damaged table (``CLOCK POWER FAIL ... no number in
+internal_w``, ``CLOCK SLACK FAIL no timing tables``), and
+``scripts/lef_antenna.tcl`` on a LEF pin that the database lacks.

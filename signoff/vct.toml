@@ -124,6 +124,15 @@ command = "make edge-area"
 says    = "EDGE AREA FAIL"
 release = true
 
+# Gate on a lone Metal1 plate between the western partitions
+[[fault]]
+name    = "strict_antenna_gate"
+build   = "python3 tests/faults/gate_on_plate.py"
+command = "make strict-antenna-top"
+says    = "markers on 1 gates, largest ratio"
+needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/6_final.gds"]
+release = true
+
 # Top scan register with its scan enable tied low
 [[fault]]
 name    = "scan_flush_top_enable"
