@@ -17,6 +17,8 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/antenna.mk
+include mk/eco.mk
+include mk/eco_bench.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
@@ -69,8 +71,10 @@ PART_SIGNOFF_JOBS ?= 4
 # of its own, because under make -j the jobs of both would share one job
 # server. The top's sign-off compares the hand-off views, so the hand-off
 # comes first, and it runs beside the own checks that do not read its
-# supply currents. The own checks run even when a sign-off fails, and the
-# clock power analysis comes last.
+# supply currents, after which the same cores take release 1.3's change of
+# the finished top. The change's sign-off then runs beside its own checks.
+# Every check runs even when one before it fails, the clock power analysis
+# comes after each level's sign-off, and make fails if any step failed.
 signoff:
 	$(MAKE) -f Makefile part-final
 	status=0; \
@@ -79,11 +83,20 @@ signoff:
 	wait $$part || status=1; \
 	exit $$status
 	status=0; \
-	taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(lastword $(subst -, ,$(PART_CPUS))) & own=$$!; \
+	{ taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(PART_LAST_CPU) || touch $(BUILD)/own-checks.failed; \
+	  $(MAKE) -f Makefile eco-synth eco-layout ECO_CPUS=$(PART_CPUS) TOP_CPUS=$(PART_CPUS); } & own=$$!; \
 	$(MAKE) -f Makefile signoff-top || status=1; \
 	$(MAKE) -k -f Makefile em-part em-top ir-sum clock-power || status=1; \
 	wait $$own || status=1; \
+	test ! -e $(BUILD)/own-checks.failed || status=1; \
+	$(MAKE) -f Makefile eco-handoff || status=1; \
+	taskset -c $(PART_CPUS) $(MAKE) -f Makefile eco-own-checks-layout eco-bench-gate STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
+	$(MAKE) -f Makefile eco-signoff || status=1; \
+	$(MAKE) -k -f Makefile eco-supply-checks || status=1; \
+	wait $$own || status=1; \
 	exit $$status
+
+PART_LAST_CPU = $(lastword $(subst -, ,$(PART_CPUS)))
 
 signoff-part:
 	taskset -c $(PART_CPUS) signoff run signoff/vct_part.toml -j $(PART_SIGNOFF_JOBS) \

@@ -527,3 +527,72 @@ before the first run.
      - The ECO centres the registers on extracted arrivals, and flat
        timing reads the span again.
      - Flat skew of ``make flat-timing``
+
+7 Release 1.3 ECO plan
+======================
+
+The plan of the metal-only change of release 1.3 (Picotee-VCT
+Specification, section 6.4) was reviewed against the requirements before
+its first routed run, on release 1.2's final database with the planned
+connections applied in a read-only session and timed on placement
+estimates and the release 1.2 parasitics. The rows below were found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first plan put the new register on chain 1 between
+       ``stale_token_sticky`` and ``merge_mismatch_sticky``. The launching
+       leaf arrives at 1.595 ns at the fast corner, and the new register's
+       leaf, once it carries the new sink 400 um from its driver, about
+       0.28 ns later. The shift path into the new register kept an
+       estimated 0.014 to 0.03 ns of hold slack, which no cell could mend
+       once routed.
+     - High
+     - The register follows a register of its own clock leaf on the
+       chain, so that the shift path into it sees no skew
+       (``u_xchg/units[10]`` to ``u_xchg/units[9]``).
+     - Hold in the ``shift`` mode at the fast corner, in sign-off and in
+       ``make flat-timing``
+   * - E2
+     - The leaf ``clknet_leaf_0_core_clk_regs`` (``sg13g2_buf_4``) goes from
+       50 to 110 fF, and the clock slew at the typical corner at the new
+       register was estimated at 0.135 ns against the limit of 0.150 ns,
+       with 10 to 30% more wire once routed.
+     - Medium
+     - The routed slew is read before sign-off. Above 0.145 ns the buffer
+       spare of the group drives the register's clock pin from beside it.
+     - ``clocks`` slew of the sign-off of release 1.3
+   * - E3
+     - Every clear of ``exchange_timeout`` needs the master bit. A master
+       whose ``master`` bit is cleared while its core runs keeps
+       ``exchange_timeout`` and so sets the new flag in every cycle, and
+       ``clear_status`` cannot clear it. Bit 14 then reads 1 on a chip that
+       is not the master, as bit 2 already did in release 1.2.
+     - Medium
+     - The RTL stays as the release asks. The interface (section 6.1)
+       now requires a core reset when the master bit is taken from a chip.
+     - The bench's non-master case of ``exchange_timeout_seen``
+   * - E4
+     - The read path of ``core_rdata[14]`` gains about 870 um and two gates,
+       and ``u_regs/_3743_`` (``sg13g2_a22oi_1``) drives 72 fF at a slew of
+       0.71 ns. The path loses about 0.7 ns, not the 0.5 ns first given,
+       and its slack against the 7.0 ns crossing bound falls from 2.09 to
+       about 1.4 ns at the slow corner.
+     - Low
+     - The figure in the plan is corrected. The Liberty limits (0.3 pF,
+       2.5 ns) hold.
+     - ``electrical`` and setup of the sign-off of release 1.3
+   * - E5
+     - The first gate-level bench target of the change pointed at a
+       netlist that the change does not write, so it would have failed on
+       a missing file instead of running.
+     - Low
+     - The target reads the change's own final netlist.
+     - ``make eco-bench-gate`` in ``make signoff``

@@ -269,6 +269,10 @@ ring and core logic as static values, so the host writes ``RING_CTRL`` before
 it releases the ring resets and releases them only after ``cfg_ack`` of the
 write. A write that overlaps the release of a ring reset is not allowed,
 because the register port sees the release up to 3 ``cfg_clk`` cycles late.
+A chip whose ``master`` bit is cleared while its core runs keeps
+``exchange_timeout`` and ``exchange_timeout_seen`` set until its next core
+reset, so the host also asserts ``core_rst_n`` when it takes the master bit
+from a chip.
 
 6.2 CTRL
 --------
@@ -332,7 +336,13 @@ Bit    Field                   Kind    Set when
                                        being served, or by the master because it was
                                        not the token it passed last
 13     ``merge_seq_mismatch``  sticky  a packet matched neither step of the merge unit
+14     ``exchange_timeout_``   sticky  in every core cycle in which ``exchange_timeout`` is
+       ``seen``                        set, so master only. From release 1.3
 =====  ======================  ======  ===================================================
+
+Bit 14 keeps a timeout that a late token cleared between two reads of a
+host that polls ``STATUS``. It reads 0 on releases 1.0 to 1.2. Like bits 7
+to 13 it is cleared by a core reset and not by ``cfg_rst_n``.
 
 6.4 SEQ_STATE
 -------------

@@ -392,8 +392,8 @@ block power            69.85 mW     about 57 mW   63.5 mW
 
 The runs of release 1.2 met both goals (record power-12, section 4). The
 top's clock network took 12.56 mW and the block 55.72 mW in the sign-off
-of the final layout (run SO19), and a partition's clock network 2.04 mW
-(SO26). The top came 1 to 4% over the expected figure and the partition
+of the final layout (run SO20), and a partition's clock network 2.04 mW
+(SO26). The top came 1 to 5% over the expected figure and the partition
 11% under it. The slower cells also widened the tree builder's balance of
 gated against free branches, to 0.72 ns flat in the first partition, so
 the clock step of each level now delays every group of registers, gated or
@@ -453,7 +453,8 @@ The effect of each reset alone is given below.
 ``core_rst_n``
    Clears the error intake, the stage registers, the partitions' control,
    the sequence state, the token logic, the merge unit and the core register
-   file (Walsh sets, steps, limits). It also clears the own packet FIFO, the
+   file (Walsh sets, steps, limits, and the sticky flags of ``STATUS`` bits 7
+   to 14). It also clears the own packet FIFO, the
    drop buffer and the host side of the register handshake, so ``cfg_ack``
    falls and a register transfer waits for the release. An own packet in
    transmission is cut short and discarded downstream as too short, and a
@@ -1009,12 +1010,175 @@ top         286        4,293        0.9%              207 nW
 The spares draw no switching current, so they leave the static IR drop of
 either level where it was (section 7).
 
-The spares were added by an ECO on the routed layouts of release 1.0. Each
-adds its tie net, and the detailed router moves at most two neighbouring
-nets for each new net where it repairs its own spacing, so the ECO may
-reroute three nets for each net that it adds. The partition's ECO adds 110
-cells and 55 nets, and the top's 286 cells and 143 nets, with one antenna
-diode on each input of a hardened block that the router's check flags.
+Up to release 1.1 the spares were added by an ECO on the routed layouts.
+From release 1.2 the flow places them right after global placement, once
+the scan chains are stitched, so the spare registers stay off the chains.
+Each group is put down at its place given above, the detailed placer moves
+its cells into legal sites nearby, and from then on the spares are placed,
+routed and signed off with the rest of the logic. The partition holds 110
+spare cells with 55 tie nets, and the top 286 cells with 143 tie nets.
+Once the new cells' supply pins are joined, every spare other than the
+registers, every tie cell and every tie net is marked dont_touch, so that
+repair and resizing leave them alone. The supply pins are joined first
+because ``global_connect`` passes over dont_touch cells. The spare
+registers are not marked, because the clock tree builder stops on a
+dont_touch register (ODB-0370).
+
+6.4 Metal-only change of release 1.3
+------------------------------------
+
+Release 1.3 adds the sticky flag ``exchange_timeout_seen`` (``STATUS`` bit
+14, interface section 6.3) to the routed top of release 1.2, in the metal and
+via layers alone. The register lives in ``vct_regs`` beside
+``stale_token_sticky``:
+
+.. code-block:: verilog
+
+   exchange_timeout_seen <= exchange_timeout | (exchange_timeout_seen & ~clear_status);
+
+It is cleared by a core reset, and its read value joins bit 14 of the
+``STATUS`` read data. The partitions, the ports, every cell's place and the
+base layers stay those of release 1.2.
+
+The netlist change is built from the spares of the ``regs`` group. The
+register takes ``exchange_timeout`` whenever ``clear_status`` is high and
+``exchange_timeout | exchange_timeout_seen`` otherwise, so one NOR, one
+inverter and the multiplexer build its next state. The read data register
+``core_rdata[14]`` loads the complement of ``read_value[14]`` through an
+AOI cell that also holds it while no read is served, so that cell's input
+is replaced by ``~read_value[14] & ~(status_address & exchange_timeout_seen)``,
+which two NANDs and an inverter build. The spares used are listed below.
+
+==================  ======================  ==================================================
+Spare               Cell                    Connection
+==================  ======================  ==================================================
+spare_regs_nor1     ``sg13g2_nor2_2``       ``exchange_timeout``, ``exchange_timeout_seen``
+spare_regs_inv0     ``sg13g2_inv_2``        complement of the NOR: timeout or seen
+spare_regs_mux0     ``sg13g2_mux2_2``       S = ``clear_status``, A0 = timeout or seen,
+                                            A1 = ``exchange_timeout``
+spare_regs_dff0     ``sg13g2_sdfrbpq_1``    D = mux output, Q = ``exchange_timeout_seen``
+spare_regs_nand0    ``sg13g2_nand2_2``      STATUS decode, ``exchange_timeout_seen``
+spare_regs_nand1    ``sg13g2_nand2_2``      complement of ``read_value[14]``, NAND0
+spare_regs_inv1     ``sg13g2_inv_2``        drives the AOI input of ``core_rdata[14]``
+==================  ======================  ==================================================
+
+A group was sized for six gates, two registers and one clock gate
+(section 6.3), and this change takes six gates and one register. One NOR,
+one register, the clock gate and the buffer stay spare.
+
+The nets that the new logic joins are found in the release 1.2 database by
+their function, which the ECO's query script computes from the cells'
+Liberty functions back to register outputs. A net must also have room for
+its new loads under the fanout limit of 8. The nets found are listed below.
+
+=========================  ===========================  ==================================
+Term                       Net in release 1.2           Loads before and after
+=========================  ===========================  ==================================
+``exchange_timeout``       ``exchange_timeout``         4, 6
+``clear_status``           ``u_regs/_0193_``            5, 6
+STATUS address decode      ``u_regs/_1416_``            2, 3 (exact whenever a read is
+                                                        served)
+complement of read data    ``u_regs/_1336_``            1, 1 (moves from the AOI to NAND1)
+=========================  ===========================  ==================================
+
+The register's clock, reset and scan enable come from nets of the trees
+that serve ``stale_token_sticky``, taking on each tree the net with room
+for a load whose nearest load lies nearest to the spare. The clock is
+``clknet_leaf_0_core_clk_regs``, a free-running core clock leaf driven by a
+``sg13g2_buf_4`` with three registers and one tree load. Every free leaf
+closer to the group already drives eight sinks, and the registers around
+the group are clocked by the Walsh set's clock gates. The new sink lies
+about 310 um from the leaf's nearest register and 400 um from its driver,
+so the leaf's load rises from about 50 to 110 fF. At the fast corner its
+registers arrive at 1.67 ns, and the added load is expected to delay the
+leaf by about 0.05 ns. This stays within the insertion delay range of the
+top (1.65 to 2.02 ns fast, section 3.1), so the flat skew is not expected
+to move. The clock slew at the typical corner is expected to rise from
+0.07 ns to about 0.135 ns at the new register, close to the limit of
+0.150 ns. If the routed leaf exceeds about 0.145 ns, the buffer spare
+drives the register's clock pin from beside it. The reset is
+``u_regs/net1648`` of the core reset tree, which serves six registers of
+the Walsh set 10 um away, and the scan enable is ``u_regs/net3414``.
+
+Full scan holds after the change. The register joins chain 1 after a
+register of its own clock leaf, so that the shift path into it sees no
+skew, and of those links the one with the least detour is taken:
+``u_xchg/units[10]`` to ``u_xchg/units[9]``, both about 440 um west of the
+group. Chain 1 grows from 3,311 to 3,312 registers and its order is
+otherwise unchanged. The link beside ``stale_token_sticky``, 215 um away,
+was rejected because that register's leaf arrives about 0.28 ns before the
+new register's at the fast corner, which left an estimated 0.01 to 0.03 ns
+of hold slack in shift. Shift is timed with the new links in the
+``shift`` mode.
+
+Each used spare's tie net loses its last load, so the net is removed and
+its tie cell stays placed with its output open, because removing the cell
+would change the base layers. The structure check sees an open tie output
+as it sees the open outputs of the unused spares: no net, and nothing to
+judge.
+
+The routing expected before the run is given below, as the distance from
+the new pin to the nearest pin of each net that exists already, or the
+span of each new net.
+
+=======================================  ==========  ====================================
+Net                                      Added wire  Path
+=======================================  ==========  ====================================
+``exchange_timeout``                     490 um      from ``u_regs/_4597_`` west to the group
+``u_regs/_0193_``                        140 um      from ``u_regs/_2535_`` east
+``u_regs/_1416_``                        10 um       already passes the group
+``u_regs/_1336_``                        390 um      from ``core_rdata[14]``'s read logic east
+AOI input of ``core_rdata[14]`` (new)    475 um      from the group west
+``clknet_leaf_0_core_clk_regs``          310 um      from ``step_shadow[3]`` east
+``u_xchg/units[10]``                     440 um      scan link east to the group
+``exchange_timeout_seen`` (new)          470 um      in the group, and back west to
+                                                     ``u_xchg/units[9]``
+reset and scan enable                    45 um       within the group
+five local nets inside the group         140 um
+total                                    2,910 um    about 3.2 to 3.8 mm once routed
+=======================================  ==========  ====================================
+
+Fifteen nets change their pins: seven new ones and eight that exist. Their
+wires are removed and routed again, and the seven tie nets of the used
+spares are removed. The detailed router may also move up to two
+neighbouring nets for each changed net where it repairs spacing, so at
+most 45 nets are expected to be rerouted, with 22 as the likely figure.
+The sign-off goal holds ``nets_rerouted`` at 52, the 45 and the seven tie
+nets.
+
+The new paths are short against the core clock period. The longest runs
+from ``exchange_timeout`` through 490 um to the register (about 1 ns at the
+slow corner), and from the register through the three read gates and
+475 um to ``core_rdata[14]``. The existing read path of bit 14 gains about
+870 um and two gates. Its ``u_regs/_3743_`` (``sg13g2_a22oi_1``) then
+drives about 72 fF instead of 23 fF, with a slew of about 0.7 ns at the
+slow corner, so the path loses about 0.7 ns and its slack against the
+7.0 ns bound of the register crossing falls from 2.09 to about 1.4 ns.
+Hold at the fast corner is closest on the shift path into the new
+register, about 0.13 ns, and on the paths from ``exchange_timeout``, which
+are launched at 1.66 ns and pass at least one multiplexer and 490 um of
+wire (about 0.2 ns or more). No cell can be added or resized, so a missed
+path can only be mended by connection, such as another clock leaf or scan
+link.
+
+The new nets to gate inputs are up to 490 um long, and no diode can be
+added. The router's antenna check runs after detailed routing, and a net
+that it flags gets jumpers to a higher layer (``repair_antennas
+-jumper_only``) and is routed again. The strict antenna deck must still
+show no marker on the layout.
+
+The new flag follows ``exchange_timeout`` as the RTL of release 1.3 asks,
+so a master that is made a slave while its core runs keeps both bits set
+until its next core reset, because every clear of ``exchange_timeout``
+needs the master bit. The board therefore asserts ``core_rst_n`` while it
+changes the master bit (interface, section 6.1).
+
+The change runs as a flow variant of the top on a copy of release 1.2's
+final database. Its sign-off configuration includes the locked limits and
+freezes the base layers, placement, ports, pins, pin order and outline
+against that database, with no cell added, removed, moved or resized.
+Equivalence is proved against the patched RTL, resynthesized with the
+top's flow settings.
 
 7 Power
 =======
@@ -1103,7 +1267,18 @@ Run                                 Checks
                                     middle of the own block's readout from
                                     ``u_part3``, then the next sequence's blocks
                                     and write-back against the model
+``exchange_timeout_seen``           release 1.3 only: ``STATUS`` bit 14 on a chip
+                                    that is not the master, after a timeout that
+                                    a late token clears before the read, with
+                                    ``clear_status`` alone and together with
+                                    ``token_new``, and across a ``cfg_rst_n`` and
+                                    a core reset in mid-sequence
 ==================================  ==============================================
+
+The run ``exchange_timeout_seen`` and its case are written by patches of the
+bench and the model that the release 1.3 build applies to a copy, because
+the bench of release 1.2 stays as it is. The patched bench reads its cases
+from the folder given by ``+cases=``.
 
 9.1 Model counterexamples
 -------------------------

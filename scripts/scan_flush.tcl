@@ -152,13 +152,14 @@ proc is_input {module net} {
 }
 
 # Spare registers stand tied off beside the logic and join no chain until
-# an ECO uses one
-proc is_spare {inst} {
-    return [string match spare_* $inst]
+# an ECO uses one, which takes its scan data pin off the spare's tie net
+proc is_spare {module inst} {
+    return [expr {[string match spare_* $inst]
+                  && [string match *_tied $::pin_net($module,$inst,SCD)]}]
 }
 
 proc is_scan_register {module inst} {
-    return [expr {[info exists ::pin_net($module,$inst,SCD)] && ![is_spare $inst]}]
+    return [expr {[info exists ::pin_net($module,$inst,SCD)] && ![is_spare $module $inst]}]
 }
 
 # Input pin that passes a buffer's, inverter's or clock gate's signal on,
@@ -306,9 +307,17 @@ run_logged [file join $out_dir yosys.log] \
 
 # Only scan registers have a scan data pin, so SCD counts the chain.
 # The clock gates share the SCE name and are left out by that.
+# A spare counts only once an ECO has taken it off its tie net.
 set text [read_text $netlist]
-set spare_count [regexp -all {\msg13g2_sdf\w+\s+spare_\w+\s*\(} $text]
-regsub -all {\msg13g2_\w+\s+spare_\w+\s*\([^;]*\);} $text {} text
+set spare_count 0
+foreach spare [regexp -all -inline {\msg13g2_\w+\s+spare_\w+\s*\([^;]*\);} $text] {
+    if {[string match *_tied* $spare]} {
+        set text [string map [list $spare {}] $text]
+        if {[regexp {^sg13g2_sdf} $spare]} {
+            incr spare_count
+        }
+    }
+}
 set scan_pins [regexp -all -inline -indices {\.SCD\s*\(\s*[^()]*?\s*\)} $text]
 set chain_length [llength $scan_pins]
 set gate_count [regexp -all {(?n)^\s*sg13g2_slgcp_\d+\s} $text]

@@ -6,7 +6,8 @@ import sys
 
 import klayout.db as db
 
-GDS = "build/flow/vct/results/ihp-sg13g2/vct/base/6_final.gds"
+# Release 1.2's top, or the GDS given first on the command line
+GDS = sys.argv[1] if len(sys.argv) > 1 else "build/flow/vct/results/ihp-sg13g2/vct/base/6_final.gds"
 
 
 class TopLayer:
