@@ -7,7 +7,7 @@ PYTHON     ?= python3
 JOBS       ?= 8
 BUILD      := build
 
-.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
+.PHONY: all test ci-function ci-eco-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
 
 all: test
 
@@ -24,10 +24,14 @@ include mk/eco_bench.mk
 # CI: function checks, partition through global placement, early checks
 # ----------------------------------------------------------------------------
 
-test: ci-function ci-xcheck ci-flow ci-early ci-floorplan
+test: ci-function ci-eco-function ci-xcheck ci-flow ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
+
+# Release 1.3's patched RTL, model and bench on a patched copy
+ci-eco-function: eco-source
+	signoff run signoff/vct_eco.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/ci-eco-function
 
 ci-xcheck: xcheck
 
@@ -90,7 +94,7 @@ signoff:
 	wait $$own || status=1; \
 	test ! -e $(BUILD)/own-checks.failed || status=1; \
 	$(MAKE) -f Makefile eco-handoff || status=1; \
-	taskset -c $(PART_CPUS) $(MAKE) -f Makefile eco-own-checks-layout eco-bench-gate STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
+	taskset -c $(PART_CPUS) $(MAKE) -k -f Makefile eco-own-checks-layout eco-mask-diff eco-bench-gate eco-paths STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
 	$(MAKE) -f Makefile eco-signoff || status=1; \
 	$(MAKE) -k -f Makefile eco-supply-checks || status=1; \
 	wait $$own || status=1; \

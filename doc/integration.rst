@@ -51,6 +51,15 @@ and E4 an earlier one. SO6 and SO9 are the sign-off runs of the top and the
 partition on release 1.0's layouts, and SO16 is the top's sign-off of
 release 1.1.
 
+Release 1.3 changes release 1.2's top in the metal and via layers alone
+(section 12). It adds ``STATUS`` bit 14, ``exchange_timeout_seen``, built
+from spare cells of the ``regs`` group, and leaves every cell's place, the
+ports, the pins and the base layers of release 1.2. The hand-off views of
+release 1.3 are written from TE7, the change's layout, with the partition
+of PW3. Every figure of these notes that the change can move was measured
+again on TE7 and its sign-off SE1, and the rest stand as release 1.2 gave
+them, because the change leaves them alone.
+
 2 Hand-off views
 ================
 
@@ -237,7 +246,8 @@ changed nets again (``global_route -start_incremental`` and
 changed net, then ``detailed_route``). Spare registers that join the logic
 are stitched into a chain by the same change if they must be tested. The
 spares take 1,651 um2 in each partition and 4,293 um2 at the top, and
-leak 79 nW and 207 nW at the slow corner.
+leak 79 nW and 207 nW at the slow corner. Release 1.3 uses seven spares of
+the top's ``regs`` group (section 12).
 
 4 Pin map
 =========
@@ -685,7 +695,7 @@ layout. Chain 0 runs from ``scan_in[0]`` through ``u_part0``, ``u_part1``,
 Chain  Clock            Content                    Registers  Load (us)   Run
 =====  ===============  =========================  =========  ==========  ==========
 0      ``core_clk``     the four partitions        3,924      157.0       SO26
-1      ``core_clk``     top core logic             3,311      132.4       TW9
+1      ``core_clk``     top core logic             3,312      132.5       TE7
 2      ``ring_rx_clk``  ring receiver              30         1.2         TW9
 3      ``ring_tx_clk``  ring transmitter, drop     239        9.6         TW9
                         buffer write side
@@ -913,3 +923,49 @@ Item  Case                                               Effect on integration  
       every cycle changed less than once in 2,800
       cycles of the workload and took 3.49 mW.
 ====  =================================================  ===================================  ===========
+
+12 Release 1.3 change
+=====================
+
+Release 1.3 adds one field to the register map, given below. Every other
+register and field is that of release 1.2.
+
+========  ====  =========================  ======  ==========================================
+Register  Bit   Field                      Kind    Change
+========  ====  =========================  ======  ==========================================
+STATUS    14    ``exchange_timeout_seen``  sticky  reads 0 on release 1.2, and from release
+                                                   1.3 is set in every core cycle in which
+                                                   ``exchange_timeout`` is set, cleared by
+                                                   ``clear_status`` and by a core reset
+========  ====  =========================  ======  ==========================================
+
+The change uses seven of the ``regs`` group's thirteen spares (one NOR,
+both inverters, the multiplexer, both NANDs and one register), and their
+seven tie cells stay placed with open outputs. The new register is on chain
+1 between ``u_xchg/units[10]`` and ``u_xchg/units[9]`` (section 9), and is
+clocked by ``clknet_leaf_0_core_clk_regs``. The group keeps one NOR, one
+register, its clock gate and its buffer.
+
+The masks whose shapes changed between the GDS of release 1.2 (TW9) and of
+release 1.3 (TE7) are listed below, as ``make eco-mask-diff`` found them.
+Only the top cell changed. A via is a cell of its own in the GDS, so it
+counts by placement, and a new Via1 changes Metal1 by its enclosure.
+
+=========  ==========  ===========  =============
+Layer      GDS layer   Changes      Area (um2)
+=========  ==========  ===========  =============
+Metal1     8/0         20           0 (vias)
+Via1       19/0        20           0 (vias)
+Metal2     10/0        206          77.7
+Via2       29/0        108          0 (vias)
+Metal3     30/0        189          463.3
+Via3       49/0        21           0 (vias)
+Metal4     50/0        47           33.9
+Via4       66/0        10           0 (vias)
+Metal5     67/0        15           370.1
+=========  ==========  ===========  =============
+
+TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are the
+same in both files. The change rerouted 25 nets: 15 whose pins changed, the
+seven emptied tie nets, which are gone, and three neighbours that the
+router moved (Picotee-VCT Runs, record eco-13, section 3.1).

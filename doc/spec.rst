@@ -1111,11 +1111,12 @@ new register's at the fast corner, which left an estimated 0.01 to 0.03 ns
 of hold slack in shift. Shift is timed with the new links in the
 ``shift`` mode.
 
-Each used spare's tie net loses its last load, so the net is removed and
-its tie cell stays placed with its output open, because removing the cell
-would change the base layers. The structure check sees an open tie output
-as it sees the open outputs of the unused spares: no net, and nothing to
-judge.
+Each used spare's tie net loses its last load. The tie cell stays placed,
+because removing it would change the base layers, and it keeps its net,
+which then has no load and no wire. The structure check finds no fault in
+a driven net without loads, and the netlist comparison of the sign-off
+command keeps the tie cell, which it would count as removed if its output
+were left open (run SE1 of record eco-13).
 
 The routing expected before the run is given below, as the distance from
 the new pin to the nearest pin of each net that exists already, or the
@@ -1140,7 +1141,7 @@ total                                    2,910 um    about 3.2 to 3.8 mm once ro
 
 Fifteen nets change their pins: seven new ones and eight that exist. Their
 wires are removed and routed again, and the seven tie nets of the used
-spares are removed. The detailed router may also move up to two
+spares lose their wires. The detailed router may also move up to two
 neighbouring nets for each changed net where it repairs spacing, so at
 most 45 nets are expected to be rerouted, with 22 as the likely figure.
 The sign-off goal holds ``nets_rerouted`` at 52, the 45 and the seven tie
@@ -1174,7 +1175,11 @@ needs the master bit. The board therefore asserts ``core_rst_n`` while it
 changes the master bit (interface, section 6.1).
 
 The change runs as a flow variant of the top on a copy of release 1.2's
-final database. Its sign-off configuration includes the locked limits and
+final database. While the router runs, the clock tree's non-default rules
+take the kit's spacing, which the layout keeps everywhere, and every net
+whose shapes the router left as they were gets release 1.2's wire back, so
+that only the changed nets differ from release 1.2 (record eco-13,
+section 2). Its sign-off configuration includes the locked limits and
 freezes the base layers, placement, ports, pins, pin order and outline
 against that database, with no cell added, removed, moved or resized.
 Equivalence is proved against the patched RTL, resynthesized with the

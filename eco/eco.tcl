@@ -54,14 +54,14 @@ set pins_before  [net_pins]
 set spares {spare_regs_nor1 spare_regs_inv0 spare_regs_mux0 spare_regs_dff0
             spare_regs_nand0 spare_regs_nand1 spare_regs_inv1}
 
-# The spares' tie nets lose every load; the tie cells stay placed with
-# their outputs open. The flow held spares, ties and tie nets dont_touch
-# against repair.
+# The spares' tie nets lose every load. The tie cells stay placed and keep
+# their nets, which are taken out while the router runs, because it wants
+# a route to every pin of a net, and come back afterwards without a wire.
+# The flow held spares, ties and tie nets dont_touch against repair.
 set freed_ties {}
 foreach spare $spares {
     set net [eco_net ${spare}_tied]
-    set tie [eco_inst ${spare}_tie]
-    foreach object [list [eco_inst $spare] $tie $net] {
+    foreach object [list [eco_inst $spare] [eco_inst ${spare}_tie] $net] {
         $object setDoNotTouch 0
     }
     foreach iterm [$net getITerms] {
@@ -76,9 +76,9 @@ foreach spare $spares {
     } else {
         $net setDoNotTouch 1
     }
-    $tie setDoNotTouch 1
+    [eco_inst ${spare}_tie] setDoNotTouch 1
 }
-utl::info FLW 410 "ties left open: $freed_ties"
+utl::info FLW 410 "ties without loads: $freed_ties"
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -154,19 +154,26 @@ set changed [destroy_changed_wires $pins_before]
 utl::info FLW 411 "$changed nets with changed pins"
 global_route -end_incremental
 
-# The clock nets' double spacing is a routing rule of the tree, which the
-# cells placed after the tree and the release 1.2 ECO break in many places
-# while the layout keeps the kit's spacing. The router would reroute every
-# such clock net to restore it, so the rules are set aside while it runs.
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
+# The clock nets' non-default rules keep twice the kit's spacing. The cells
+# placed after the tree and the release 1.2 ECO break that spacing in many
+# places while the layout keeps the kit's own, and the router would reroute
+# every such clock net to restore it. The rules take the kit's spacing
+# while the router runs, and their own again afterwards.
+set relaxed_rules {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            continue
+        }
+        lappend relaxed_rules [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
     }
 }
-utl::info FLW 414 "[llength $ruled_nets] nets routed without their non-default rule"
+utl::info FLW 414 "[llength $relaxed_rules] layer rules of [llength [$block getNonDefaultRules]] non-default rules at the kit's spacing"
 set drc_report [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
@@ -179,8 +186,15 @@ while {[check_antennas] && $rounds < 2} {
     incr rounds
 }
 utl::info FLW 412 "antenna rounds with jumpers: $rounds"
-foreach entry $ruled_nets {
-    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+foreach entry $relaxed_rules {
+    [lindex $entry 0] setSpacing [lindex $entry 1]
+}
+foreach tie $freed_ties {
+    set net [new_net [regsub {_tie$} $tie _tied]]
+    [eco_inst $tie] setDoNotTouch 0
+    [[eco_inst $tie] findITerm L_LO] connect $net
+    [eco_inst $tie] setDoNotTouch 1
+    $net setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------

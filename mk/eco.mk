@@ -72,6 +72,9 @@ eco-route: eco-query
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_QUERY=$(abspath $(ECO_DIR))/query.tcl ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef run
+	openroad -python -no_splash -exit eco/restore_wires.py $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  > $(ECO_DIR)/restore_wires.log 2>&1 || { tail -n 5 $(ECO_DIR)/restore_wires.log; exit 1; }
+	grep "^WIRES RESTORED" $(ECO_DIR)/restore_wires.log
 
 # The nets whose wires differ from release 1.2's, by their geometry
 eco-final: $(ECO_RESULTS)/6_1_fill.odb
@@ -98,6 +101,31 @@ ECO_SHIP_ARGS = TOP_SHIP=$(ECO_RESULTS) SHIP_RUN_vct=vct_eco CHECKS_DIR=$(BUILD)
 ECO_SIGNOFF_CPUS ?= $(TOP_SIGNOFF_CPUS)
 
 .PHONY: eco-handoff eco-handoff-views eco-own-checks eco-own-checks-layout eco-supply-checks eco-signoff
+.PHONY: eco-mask-diff eco-paths
+
+# Slack of the new register's paths in the flat netlist, one corner and
+# mode a session; the flat timing check writes the netlists first
+ECO_FLAT_DIR := $(BUILD)/checks_eco/flat
+
+eco-paths:
+	test -f $(ECO_FLAT_DIR)/vct.v -a -f $(ECO_FLAT_DIR)/vct_part.v
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode ECO_QUERY=$(ECO_DIR)/query.tcl \
+	    TOP_NETLIST=$(ECO_FLAT_DIR)/vct.v TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    PART_NETLIST=$(ECO_FLAT_DIR)/vct_part.v PART_SPEF=$(PART_SHIP)/6_final.spef \
+	      timeout 1800 sta -no_init -exit -threads 4 eco/paths.tcl > $(ECO_DIR)/paths_$${corner}_$$mode.txt 2>&1; \
+	    grep -q "ECO PATHS DONE" $(ECO_DIR)/paths_$${corner}_$$mode.txt || { tail -n 5 $(ECO_DIR)/paths_$${corner}_$$mode.txt; exit 1; }; \
+	    grep -v "^Warning" $(ECO_DIR)/paths_$${corner}_$$mode.txt | grep -A 14 "^paths"; \
+	  done; \
+	done
+
+# Mask layers whose shapes differ from release 1.2's GDS; only metal and
+# via layers may
+eco-mask-diff:
+	mkdir -p $(ECO_DIR)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/gds_mask_diff.py $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	  | tee $(ECO_DIR)/mask_diff.log; exit $${PIPESTATUS[0]}
 
 eco-handoff:
 	$(MAKE) -f Makefile handoff $(ECO_SHIP_ARGS)
@@ -113,7 +141,7 @@ eco-supply-checks:
 	$(MAKE) -k -f Makefile em-top ir-sum clock-power $(ECO_SHIP_ARGS)
 
 eco-own-checks:
-	$(MAKE) -k -f Makefile eco-own-checks-layout eco-supply-checks eco-bench-gate
+	$(MAKE) -k -f Makefile eco-own-checks-layout eco-mask-diff eco-supply-checks eco-bench-gate eco-paths
 
 eco-signoff:
 	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/vct_eco.toml -j $(SIGNOFF_JOBS) \

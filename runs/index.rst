@@ -733,72 +733,6 @@ made.
      - 0
      - \-
      - `power-12 <power-12.rst>`__
-   * - TW7
-     - vct
-     - before 8e219cf
-     - global route from the floorplan with the partition's LEF without input diffusion (stopped in detailed routing)
-     - \-
-     - \-
-     - \-
-     - 0
-     - \-
-     - \-
-     - `power-12 <power-12.rst>`__
-   * - TW8
-     - vct
-     - before 8e219cf
-     - GDS with input diodes; strict antenna deck 0 markers; setup -0.014 ns on the drop buffer's read path
-     - -0.014
-     - -0.016
-     - \-
-     - 0
-     - 0
-     - \-
-     - `power-12 <power-12.rst>`__
-   * - TW9
-     - vct
-     - 8e219cf
-     - GDS with buf_4 SRAM output buffers; flat timing passes
-     - +0.0189
-     - 0
-     - +0.0588
-     - 0
-     - 0
-     - 453,804
-     - `power-12 <power-12.rst>`__
-   * - SO19
-     - vct
-     - TW9 at 8e219cf
-     - release run (SIGNOFF FAIL: record only, excepted endpoints 3,507 against the 3,499 of TW6); faults 11 of 11
-     - +0.0189
-     - 0
-     - +0.0588
-     - \-
-     - 0
-     - 453,804
-     - `power-12 <power-12.rst>`__
-   * - SO20
-     - vct
-     - TW9 at 9eb530b
-     - release run with the rows of SO19 (SO20VERDICT)
-     - +0.0189
-     - 0
-     - +0.0588
-     - \-
-     - 0
-     - 453,804
-     - `power-12 <power-12.rst>`__
-   * - SO21
-     - vct
-     - 9eb530b (clean clone, M6)
-     - sign-off in ``make signoff`` (SIGNOFF PASS vct: 32 passed; not applicable: frozen, faults)
-     - +0.0189
-     - 0
-     - +0.0588
-     - \-
-     - 0
-     - 453,800
-     - `power-12 <power-12.rst>`__
    * - PW2
      - vct_part
      - before the release 1.2 commit
@@ -1551,6 +1485,182 @@ from the synthesis statistics or from the placed database.
      - 0
      - 452,911
      - `power-12 <power-12.rst>`__
+   * - TW7
+     - vct
+     - before 8e219cf
+     - global route from the floorplan with the partition's LEF without input diffusion (stopped in detailed routing)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `power-12 <power-12.rst>`__
+   * - TW8
+     - vct
+     - before 8e219cf
+     - GDS with input diodes; strict antenna deck 0 markers; setup -0.014 ns on the drop buffer's read path
+     - -0.014
+     - -0.016
+     - \-
+     - 0
+     - 0
+     - \-
+     - `power-12 <power-12.rst>`__
+   * - TW9
+     - vct
+     - 8e219cf
+     - GDS with buf_4 SRAM output buffers; flat timing passes
+     - +0.0189
+     - 0
+     - +0.0588
+     - 0
+     - 0
+     - 453,804
+     - `power-12 <power-12.rst>`__
+   * - SO19
+     - vct
+     - TW9 at 8e219cf
+     - release run (SIGNOFF FAIL: record only, excepted endpoints 3,507 against the 3,499 of TW6); faults 11 of 11
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,804
+     - `power-12 <power-12.rst>`__
+   * - SO20
+     - vct
+     - TW9 at 9eb530b
+     - release run with the rows of SO19 (SIGNOFF PASS, 33 checks, faults 11 of 11)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,804
+     - `power-12 <power-12.rst>`__
+   * - SO21
+     - vct
+     - 9eb530b (clean clone, M6)
+     - sign-off in ``make signoff`` (SIGNOFF PASS vct: 32 passed; not applicable: frozen, faults)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,800
+     - `power-12 <power-12.rst>`__
+   * - TE3
+     - vct
+     - before 6b63585, on M6's build
+     - release 1.3 ECO, stopped by hand in detailed routing before the plan's review; not read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE4
+     - vct
+     - before 6b63585, on M6's build
+     - ECO: router restores the clock rules' spacing on 180 nets; 1 antenna net left; finishing stopped (no 5_route.sdc)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE5
+     - vct
+     - before 6b63585, on M6's build
+     - ECO trial, one router iteration: 466 of 472 violations are clock rule spacing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 472
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE6
+     - vct
+     - before 6b63585, on M6's build
+     - ECO trial with the clock rules taken off the nets: 67 violations to 0, no antenna violation
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE7
+     - vct
+     - 6b63585, on M6's build
+     - ECO to GDS: 25 nets changed by shape, 9 masks
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - SE1
+     - vct
+     - TE7 at 6b63585
+     - sign-off (SIGNOFF FAIL: goals, 7 tie cells with open outputs counted removed and 162 nets rerouted; rebuilt and record not yet written)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - TE8
+     - vct
+     - before the release 1.3 records
+     - ECO with the tie nets kept: router stops on one-pin nets (DRT-0222)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE9
+     - vct
+     - before the release 1.3 records
+     - ECO with the tie nets joined after routing: stops on a dont_touch tie (ODB-0369)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `eco-13 <eco-13.rst>`__
+   * - TE10
+     - vct
+     - before the release 1.3 records
+     - ECO to GDS with the clock rules at the kit's spacing: 96 clock nets of unchanged shape re-encoded
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - TE11
+     - vct
+     - before the release 1.3 records
+     - ECO to GDS with release 1.2's wires restored on unchanged nets: 25 nets changed by shape and by encoding
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the

@@ -17,20 +17,20 @@ vct,timed_endpoints,23024
 vct,wire_length_um,2013779
 vct_eco,bench_passthrough_clocks,5.2
 vct_eco,bench_sync_cycles,504.38
-vct_eco,cell_area_um2,481583
-vct_eco,core_area_um2,3.67886e+06
-vct_eco,die_area_um2,3.71728e+06
-vct_eco,excepted_endpoints,3507
+vct_eco,cell_area_um2,453800
+vct_eco,core_area_um2,3678863
+vct_eco,die_area_um2,3717277
+vct_eco,excepted_endpoints,3511
 vct_eco,exceptions,29
-vct_eco,hold_slack_ns,0.080473
+vct_eco,hold_slack_ns,0.058705
 vct_eco,max_delays_ns,9
 vct_eco,multicycles,-1
 vct_eco,period_ns,7.0765
-vct_eco,power_mw,69.8496
-vct_eco,setup_slack_ns,0.045979
-vct_eco,synth_cells,17396
-vct_eco,timed_endpoints,23024
-vct_eco,wire_length_um,2.03731e+06
+vct_eco,power_mw,55.7353
+vct_eco,setup_slack_ns,0.01886
+vct_eco,synth_cells,17411
+vct_eco,timed_endpoints,23030
+vct_eco,wire_length_um,2016429
 vct_part,bench_passthrough_clocks,5.2
 vct_part,bench_sync_cycles,504.38
 vct_part,cell_area_um2,123241

@@ -115,3 +115,14 @@ command = "make strict-antenna-top TOP_SHIP=build/flow/vct/results/ihp-sg13g2/vc
 says    = "markers on 1 gates, largest ratio"
 needs   = ["build/flow/vct/results/ihp-sg13g2/vct/eco13/6_final.gds"]
 release = true
+
+# The same gate in the change's GDS, which then differs from release 1.2's
+# on the base layers
+[[fault]]
+name    = "mask_diff_base_layer"
+build   = "python3 tests/faults/gate_on_plate.py build/flow/vct/results/ihp-sg13g2/vct/eco13/6_final.gds"
+command = "make eco-mask-diff"
+says    = "MASK DIFF FAIL layers other than metal and via changed"
+needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/6_final.gds",
+           "build/flow/vct/results/ihp-sg13g2/vct/eco13/6_final.gds"]
+release = true

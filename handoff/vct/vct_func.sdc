@@ -10,8 +10,8 @@
 # arrival of each clock. The mean arrival, in ns:
 #
 #   cfg_clk      slow  0.636  fast  0.271  u_regs/cfg_ack$_DFFE_PN0P_/CLK
-#   core_clk     slow  3.915  fast  1.713  u_regs/core_rdata[12]$_DFFE_PN0P_/CLK
-#   ring_rx_clk  slow  0.712  fast  0.302  u_ring_rx/write_gray[0]$_DFFE_PN0P_/CLK
+#   core_clk     slow  3.915  fast  1.712  u_regs/core_rdata[12]$_DFFE_PN0P_/CLK
+#   ring_rx_clk  slow  0.712  fast  0.303  u_ring_rx/write_gray[0]$_DFFE_PN0P_/CLK
 #   ring_tx_clk  slow  2.365  fast  1.060  u_drop/assembly[7]$_DFF_PN0_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:

@@ -10,8 +10,8 @@
 # arrival of each clock. The mean arrival, in ns:
 #
 #   cfg_clk      slow  0.636  fast  0.271  u_regs/cfg_ack$_DFFE_PN0P_/CLK
-#   core_clk     slow  3.915  fast  1.713  u_regs/core_rdata[12]$_DFFE_PN0P_/CLK
-#   ring_rx_clk  slow  0.712  fast  0.302  u_ring_rx/write_gray[0]$_DFFE_PN0P_/CLK
+#   core_clk     slow  3.915  fast  1.712  u_regs/core_rdata[12]$_DFFE_PN0P_/CLK
+#   ring_rx_clk  slow  0.712  fast  0.303  u_ring_rx/write_gray[0]$_DFFE_PN0P_/CLK
 #   ring_tx_clk  slow  2.365  fast  1.060  u_drop/assembly[7]$_DFF_PN0_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:
@@ -1660,7 +1660,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]]\
     -to [get_clocks {cfg_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
+    -from [list [get_cells {spare_regs_dff0}]\
+           [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[0]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[10]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[11]$_DFF_PN0_}]\
@@ -4977,7 +4978,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_xchg/write_word[3]$_DFFE_PN0P_}]]\
     -to [get_clocks {ring_tx_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
+    -from [list [get_cells {spare_regs_dff0}]\
+           [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[0]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[10]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[11]$_DFF_PN0_}]\
@@ -8735,7 +8737,8 @@ set_false_path -hold\
            [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
+    -from [list [get_cells {spare_regs_dff0}]\
+           [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[0]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[10]$_DFF_PN0_}]\
            [get_cells {u_drop/packet_word[11]$_DFF_PN0_}]\
@@ -12166,7 +12169,8 @@ set_false_path -hold\
            [get_cells {u_xchg/write_word[3]$_DFFE_PN0P_}]]\
     -to [get_clocks {ring_tx_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/_1061_}]\
+    -from [list [get_cells {spare_regs_dff0}]\
+           [get_cells {u_drop/_1061_}]\
            [get_cells {u_drop/_1062_}]\
            [get_cells {u_drop/_1063_}]\
            [get_cells {u_drop/_1064_}]\
