@@ -55,10 +55,11 @@ Release 1.3 changes release 1.2's top in the metal and via layers alone
 (section 12). It adds ``STATUS`` bit 14, ``exchange_timeout_seen``, built
 from spare cells of the ``regs`` group, and leaves every cell's place, the
 ports, the pins and the base layers of release 1.2. The hand-off views of
-release 1.3 are written from TE7, the change's layout, with the partition
-of PW3. Every figure of these notes that the change can move was measured
-again on TE7 and its sign-off SE1, and the rest stand as release 1.2 gave
-them, because the change leaves them alone.
+release 1.3 are written from TE11, the change's layout, with the partition
+of PW3. The figures of sections 5.2, 9 and 12 were measured again on TE11
+and its sign-off SE2. The others stand as release 1.2's runs gave them,
+which SE2 and the change's own checks reproduce within 0.002 ns of slack
+and 0.02 mW of power (Picotee-VCT Runs, record eco-13, section 4).
 
 2 Hand-off views
 ================
@@ -356,11 +357,11 @@ top's own registers only. The figures are listed below.
 =================================  ================  ================  ==========
 Clock and sinks                    Slow corner (ns)  Fast corner (ns)  Run
 =================================  ================  ================  ==========
-``core_clk``, all 7,252 registers  3.770 to 4.312    1.648 to 2.024    TW9, flat
+``core_clk``, all 7,253 registers  3.768 to 4.312    1.648 to 2.024    TE11, flat
 and SRAM clock pins
-``core_clk`` skew over the same    0.543             0.376             TW9, flat
+``core_clk`` skew over the same    0.544             0.376             TE11, flat
 sinks (limit 0.7)
-``core_clk``, the top's 3,311      3.876 to 4.288    1.722 to 1.967    TW9, flat
+``core_clk``, the top's 3,312      3.885 to 4.287    1.725 to 1.966    TE11, flat
 registers
 ``core_clk``, mean over the top's  3.915             1.713             TW9, SDC
 registers
@@ -695,7 +696,7 @@ layout. Chain 0 runs from ``scan_in[0]`` through ``u_part0``, ``u_part1``,
 Chain  Clock            Content                    Registers  Load (us)   Run
 =====  ===============  =========================  =========  ==========  ==========
 0      ``core_clk``     the four partitions        3,924      157.0       SO26
-1      ``core_clk``     top core logic             3,312      132.5       TE7
+1      ``core_clk``     top core logic             3,312      132.5       TE11
 2      ``ring_rx_clk``  ring receiver              30         1.2         TW9
 3      ``ring_tx_clk``  ring transmitter, drop     239        9.6         TW9
                         buffer write side
@@ -707,7 +708,7 @@ their own clocks and can be loaded together. Chain 0 holds 981 registers in
 each partition, as SO26 counts them and the partition's scan flush shifted
 them on PW3. The top's scan flush traces the counts of chains 1 to 4 from
 ``scan_in`` to ``scan_out`` through the scan inputs of the final netlist of
-TW9.
+TW9, and of TE11 for release 1.3, whose chain 1 holds the new register.
 
 10 Checks at hand-off
 =====================
@@ -947,7 +948,7 @@ clocked by ``clknet_leaf_0_core_clk_regs``. The group keeps one NOR, one
 register, its clock gate and its buffer.
 
 The masks whose shapes changed between the GDS of release 1.2 (TW9) and of
-release 1.3 (TE7) are listed below, as ``make eco-mask-diff`` found them.
+release 1.3 (TE11) are listed below, as ``make eco-mask-diff`` found them.
 Only the top cell changed. A via is a cell of its own in the GDS, so it
 counts by placement, and a new Via1 changes Metal1 by its enclosure.
 

@@ -1229,7 +1229,8 @@ is timed against its own domain only.
 
 The spare flip-flops and clock gates of section 6.3 are on no chain. A
 change that takes one into the logic stitches it into a chain of its
-domain.
+domain, as release 1.3 does with ``spare_regs_dff0`` on chain 1 (section
+6.4).
 
 9 Verification
 ==============

@@ -348,9 +348,11 @@ ABSTRACT_FLAT = OUT_DIR=$(ABSTRACT_DIR) TOP_NETLIST=$(FLAT_DIR)/vct.v TOP_SPEF=$
     PART_NETLIST=$(FLAT_DIR)/vct_part.v PART_SPEF=$(FLAT_PART_SPEF)
 
 # Flat figures of both modes first, since each comparison reads both. One
-# corner, mode and view a session; a session that hangs fails.
+# corner, mode and view a session; a session that hangs fails. The views
+# are checked as they stand: they are written only where missing, never
+# again because a script is newer, which would hide a stale view.
 abstract-check: $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v \
-                $(foreach corner,$(ABSTRACT_CORNERS),$(HANDOFF_TOP)/vct_$(corner).lib)
+                | $(foreach corner,$(ABSTRACT_CORNERS),$(HANDOFF_TOP)/vct_$(corner).lib)
 	mkdir -p $(ABSTRACT_DIR)
 	status=0; \
 	for corner in $(ABSTRACT_CORNERS); do \
@@ -377,7 +379,7 @@ abstract-check: $(FLAT_DIR)/vct.v $(FLAT_DIR)/vct_part.v \
 # fail on that port and no other
 ABSTRACT_SELFTEST := $(ABSTRACT_DIR)/selftest
 
-abstract-check-selftest: $(HANDOFF_TOP)/vct_slow.lib
+abstract-check-selftest: | $(HANDOFF_TOP)/vct_slow.lib
 	test -f $(ABSTRACT_DIR)/flat_slow_func.txt -a -f $(ABSTRACT_DIR)/flat_slow_shift.txt \
 	    || $(MAKE) -f Makefile abstract-check ABSTRACT_CORNERS=slow
 	mkdir -p $(ABSTRACT_SELFTEST)
@@ -388,7 +390,7 @@ abstract-check-selftest: $(HANDOFF_TOP)/vct_slow.lib
 	     arc && /values\(/ {match($$0, /"[-0-9.]+"/); \
 	         value = substr($$0, RSTART + 1, RLENGTH - 2); \
 	         sub(/"[-0-9.]+"/, sprintf("\"%.5f\"", value + 0.050)); arc = 0; pin = 0; moved++} \
-	     {print} END {exit moved != 1}' $< > $(ABSTRACT_SELFTEST)/vct_slow.lib
+	     {print} END {exit moved != 1}' $(HANDOFF_TOP)/vct_slow.lib > $(ABSTRACT_SELFTEST)/vct_slow.lib
 	CORNER=slow MODE=func VIEW=abstract OUT_DIR=$(ABSTRACT_SELFTEST) TOLERANCE=$(ABSTRACT_TOLERANCE) \
 	ABSTRACT_LIB=$(ABSTRACT_SELFTEST)/vct_slow.lib \
 	    timeout 600 sta -no_init -exit -threads $(HANDOFF_THREADS) scripts/abstract_check.tcl \

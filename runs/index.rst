@@ -1661,6 +1661,28 @@ from the synthesis statistics or from the placed database.
      - 0
      - 453,800
      - `eco-13 <eco-13.rst>`__
+   * - SE2
+     - vct
+     - TE11 at c5c0c6b
+     - sign-off (SIGNOFF FAIL: record only, rows of release 1.1's configuration of the same name); goals pass, 39 nets rerouted
+     - +0.0189
+     - 0
+     - +0.0587
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - SE3
+     - vct
+     - TE11 at c5c0c6b
+     - release run with the rows of SE2 (SIGNOFF PASS, 34 checks, faults 3 of 3)
+     - +0.0189
+     - 0
+     - +0.0587
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
