@@ -101,7 +101,12 @@ ECO_SHIP_ARGS = TOP_SHIP=$(ECO_RESULTS) SHIP_RUN_vct=vct_eco CHECKS_DIR=$(BUILD)
 ECO_SIGNOFF_CPUS ?= $(TOP_SIGNOFF_CPUS)
 
 .PHONY: eco-handoff eco-handoff-views eco-own-checks eco-own-checks-layout eco-supply-checks eco-signoff
-.PHONY: eco-mask-diff eco-paths
+.PHONY: eco-mask-diff eco-paths eco-picture
+
+# The change's new wires over the wires around them, for the README
+eco-picture:
+	klayout -zz -r eco/picture.py -rd start=$(TOP_RESULTS)/6_final.gds -rd final=$(ECO_RESULTS)/6_final.gds \
+	  -rd image=doc/images/vct_eco_change.png -rd box="840 30 1880 190"
 
 # Slack of the new register's paths in the flat netlist, one corner and
 # mode a session; the flat timing check writes the netlists first

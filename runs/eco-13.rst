@@ -331,3 +331,89 @@ netlist::
 and passes on TE11's (``BENCH PASS gate level``). That run is a planted
 fault of the change's configuration, with the strict antenna deck and the
 mask comparison on a GDS with a planted gate.
+
+5 Release run and full run
+==========================
+
+SE3 is ``signoff run signoff/vct_eco.toml --release`` on TE11 at commit
+c5c0c6b, with SE2's rows, on three cores::
+
+    PASS  faults       3 of 3 items passed, 893 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vct_eco: 34 passed
+
+Its planted faults are release 1.2's final netlist under the patched bench
+at gate level (``BENCH FAIL gate level``), a gate on a lone Metal1 plate
+in the change's GDS under the strict antenna deck, and the same gate under
+the mask comparison.
+
+The planted strict-antenna fault of release 1.2's configuration was run
+by its release run SO30 on the stage build (``signoff run
+signoff/vct.toml --release``, release 1.2's layouts of M6)::
+
+    FAIL  faults       11 of 12 items passed, 1193 s
+            fail abstract_check_stale_view: the command exited with 0 and did not print 'ABSTRACT CHECK FAIL'
+    SIGNOFF FAIL vct (not signed off): 32 passed; failed: faults; not applicable: frozen
+
+The new fault ``strict_antenna_gate`` was caught. The abstract check's
+fault was not: in the copy, make wrote the planted Liberty view again from
+the database before comparing it, because ``mk/handoff.mk`` had been edited
+after the stage build's hand-off was written, and the check then passed on
+the fresh view (``slow func: ABSTRACT CHECK PASS: 668 rows within 0.020
+ns``). A view that is older than a script would so be checked fresh and
+never as handed off. The check now takes the views as order-only
+prerequisites, so that it writes them only where they are missing.
+SO31 is the same release run after the stage build's hand-off of release
+1.2 was written again (its views equal the committed ones, ``rebuilt``
+passed)::
+
+    PASS  faults       12 of 12 items passed, 1176 s
+    SIGNOFF PASS vct: 33 passed; not applicable: frozen
+
+In its copy the abstract check compared the planted view without writing
+it again (``slow func: ABSTRACT CHECK FAIL: 2 of 668 rows out of
+tolerance or missing``), and the strict antenna deck flagged the planted
+gate (``STRICT ANTENNA FAIL top: 7 markers on 1 gates, largest ratio
+1641.0``).
+
+M7 is ``make signoff`` in a fresh clone of commit c5c0c6b with an empty
+build folder, on the fifteen cores: 120 minutes, exit 0. It built release
+1.2 (both layouts byte for byte those of M6 by their DEF and netlists, and
+the hand-off views equal to the committed ones), signed off both levels, ran every own check of release
+1.2, then built the change and its hand-off and signed it off::
+
+    SIGNOFF PASS vct_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vct: 32 passed; not applicable: frozen, faults
+    SIGNOFF PASS vct_eco: 33 passed; not applicable: faults
+
+The change's DEF and final netlist are byte for byte those of TE11, so
+TE11's figures are M7's. Its resynthesized netlist differs from the stage
+build's only in the source paths of its attributes. Every own check of
+the change passed in M7 (``STRICT ANTENNA PASS top: 0 markers``, ``MASK
+DIFF PASS 9 metal and via layers changed``, ``BENCH PASS gate level``,
+``SCAN FLUSH PASS 5 chains``, ``EM PASS worst ratio 0.691``, ``IR SUM PASS
+worst rail VSS, 0.2913 %``). The abstract-check fix of commit 537eecc came
+after M7 and changes no built file. A CI run of ``.ci/run`` in a fresh
+clone of 537eecc with an empty home folder passed.
+
+6 Not checked
+=============
+
+- The new run does not tell a flag that a clear beats in the cycle of an
+  event from one that the event beats, because the ports cannot place a
+  clear in the last cycle of a timeout. Seven changes made by hand to the
+  patched RTL were caught, that one not, and the mutant draw put no mutant
+  in the new logic.
+- The four-state check runs on the patched RTL and not on a netlist.
+- Which four endpoints the exceptions cover in addition (3,511 against
+  3,507) was not traced.
+- The difference between the command's 39 rerouted nets and the 25 of
+  ``eco/rerouted.py`` was read from the DEF that the command writes, in
+  which some clock nets differ only in ``TAPER`` marks. The command's own
+  rule was not read.
+- The restore step copies wires between two databases entry for entry. It
+  checks each copy by its decoded shapes and its pins, and relies on the
+  change adding no cell and no via definition ahead of the old ones, which
+  holds here.
+- The spares left in the group (one NOR, one register, the clock gate and
+  the buffer) and the other groups' spares are untested.

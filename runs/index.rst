@@ -1683,6 +1683,61 @@ from the synthesis statistics or from the placed database.
      - 0
      - 453,800
      - `eco-13 <eco-13.rst>`__
+   * - SO30
+     - vct
+     - TW9 at c5c0c6b, on M6's build
+     - release 1.2's release run with the planted strict-antenna fault (SIGNOFF FAIL: faults 11 of 12, the abstract check's fault uncaught because make wrote the planted view again)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - SO31
+     - vct
+     - TW9 at c5c0c6b, hand-off written again
+     - release 1.2's release run (SIGNOFF PASS, 33 checks, faults 12 of 12)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - SO32
+     - vct_part
+     - c5c0c6b (clean clone, M7)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 30 checks)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `eco-13 <eco-13.rst>`__
+   * - SO33
+     - vct
+     - c5c0c6b (clean clone, M7)
+     - release 1.2's sign-off in ``make signoff`` (SIGNOFF PASS, 32 checks)
+     - +0.0189
+     - 0
+     - +0.0588
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
+   * - SE4
+     - vct
+     - c5c0c6b (clean clone, M7)
+     - release 1.3's sign-off in ``make signoff`` (SIGNOFF PASS, 33 checks); layout byte for byte TE11
+     - +0.0189
+     - 0
+     - +0.0587
+     - \-
+     - 0
+     - 453,800
+     - `eco-13 <eco-13.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1697,8 +1752,9 @@ check of the final layout.
 Each run below is ``make signoff`` in a fresh clone of the repository with
 an empty build folder: both levels from synthesis to GDS, the hand-off, the
 sign-off command on each level and every own check. M3 and M4 also ran
-release 1.1's ECO of both levels with its own sign-off configurations, and
-from M5 on it builds release 1.2. Its sign-off runs have rows of their own
+release 1.1's ECO of both levels with its own sign-off configurations,
+from M5 on it builds release 1.2, and from M7 on release 1.3's change of
+it. Its sign-off runs have rows of their own
 in sections 1 and 2.
 
 .. list-table::
@@ -1747,3 +1803,10 @@ in sections 1 and 2.
      - exit 0: SO29 and SO21 SIGNOFF PASS, every own check passes; both layouts and the hand-off views byte for byte those of PW3 and TW9
      - 83 min
      - `power-12 <power-12.rst>`__
+   * - M7
+     - c5c0c6b
+     - exit 0: SO32, SO33 and SE4 SIGNOFF PASS, every own check of both
+       releases passes; release 1.2 byte for byte M6, the change byte for
+       byte TE11
+     - 120 min
+     - `eco-13 <eco-13.rst>`__

@@ -13,96 +13,121 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Release 1.2 rebuilds both levels from synthesis with the clock power of
-the top recovered (record `runs/power-12.rst`). Up to release 1.1 the
-clock tree builder used `sg13g2_buf_16` for every tree cell, and the top's
-clock network took 20.3 mW of the block's 69.8 mW. It now builds with
-`sg13g2_buf_8` and sizes each leaf by its load, the gated branches are
-balanced against the free registers at both levels, and the drop buffer's
-core clock pin is aligned in the ECO (specification, section 3.3). The
-spare cells and the antenna figures that release 1.1 added by an ECO are
-now placed by the flow. The partition `vct_part` stands on 904.32 x 703.08
-um and the top `vct` on 3,871.68 x 960.12 um (4.03:1), as before.
+Release 1.3 is release 1.2 with one functional change made in the metal
+and via layers alone, as a chip team makes it once the base masks are
+ordered (record `runs/eco-13.rst`). `STATUS` bit 14,
+`exchange_timeout_seen`, keeps a timeout that a late token cleared between
+two reads of the host (interface, section 6.3). The frozen `rtl/`, `tb/`,
+`tests/cases/` and model stay as they are, so `make` still builds release
+1.2. The RTL, model and bench changes are patches in `eco/patches/` that
+make applies to a copy, and the change is a scripted stage (`make
+eco-layout`) on release 1.2's final top database. It takes seven spares of
+the `regs` group, moves, adds, removes and resizes no cell, and changes
+Metal1 to Metal5 and Via1 to Via4 only. The partition stays release 1.2's.
 
-Release 1.2 is signed off on its final layouts, PW3 (partition) and TW9
-(top), with `--release` and every planted fault: SO27 and SO20 gave
-SIGNOFF PASS (record `runs/power-12.rst`, section 5). `make signoff` from
-a clean checkout of commit `8e219cf` (run M5) rebuilt both layouts byte
-for byte and signed off the partition (SO28, SIGNOFF PASS). It was stopped
-before the top's sign-off, because the top's record rows then still came
-from an earlier layout and were written again at `9eb530b`. Run M6, `make
-signoff` from a clean checkout of `9eb530b` with an empty build folder,
-rebuilt both layouts byte for byte and the committed hand-off views
-unchanged, and gave SIGNOFF PASS on both levels (SO29 and SO21) with every
-own check passing in 83 minutes (exit 0). Both power goals of release 1.2
-are met: the top's clock network takes 12.56 mW at the typical corner on
-the workload (goal 14.0, release 1.1 20.33), and the block 55.72 mW (goal
-63.5, release 1.1 69.85). The figures below come from those runs at
-`8e219cf` (layouts and sign-off) and `9eb530b` (the top's release run
-SO20).
+Release 1.3 is signed off on its layout TE11 (record `runs/eco-13.rst`):
+SE2 passed every check but the record, whose rows were then written from
+it, and the release run SE3 at commit `c5c0c6b` gave SIGNOFF PASS with
+34 checks and its three planted faults. The frozen check of SE2 and SE3
+found no change of ports, placement, base layers, pins, pin order or
+outline against release 1.2's final database, and the goals hold: no cell
+added, removed, moved or resized and 39 nets rerouted against the plan's
+52. Run M7, `make signoff` from a clean checkout of `c5c0c6b` with an
+empty build folder, built release 1.2 byte for byte as M6 did, signed off
+both its levels (SO32, SO33), built the change byte for byte as TE11 and
+signed it off (SE4): SIGNOFF PASS on all three configurations with every
+own check of both releases passing, in 120 minutes (exit 0). Release 1.2's
+own configuration with its new planted strict-antenna fault passed its
+release run SO31 (33 checks, 12 of 12 faults). The figures below come from
+SE2 and SE3 at `c5c0c6b` and from the own checks on TE11, which M7
+repeated, except where a row names a partition run, which is release 1.2's
+and unchanged. The records, README and the abstract check's rule changed
+after `c5c0c6b` (commits `537eecc` and later), and no built file with them.
 
 RTL freeze: the RTL is frozen at commit `17dc7a6`, the last one that changed
-`rtl/`. Release 1.2 changes no RTL, constraint or bench file, and the bench
-and its cases equal the locked ones (`signoff lock`).
+`rtl/`. Release 1.3's RTL is release 1.2's with `eco/patches/rtl.patch`
+applied, and the bench and its cases in the repository equal the locked
+ones (`signoff lock`).
 
-The table below compares the targets of the requirements and of release
-1.2 with what has been measured. "Flat" figures come from `make
-flat-timing`, which reads both levels' final netlists and extracted SPEF
-into one session, one corner and mode at a time.
+The table below compares the targets of the requirements and of the
+releases with what has been measured on release 1.3. "Flat" figures come
+from `make flat-timing` on the change's layout, which reads both levels'
+final netlists and extracted SPEF into one session, one corner and mode at
+a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Top clock network power, typical corner, workload | 14.0 mW (release 1.2) | 12.56 mW (release 1.1: 20.33 mW) | top SO20 |
-| Block power, typical corner, workload | 63.5 mW (release 1.2) | 55.72 mW (release 1.1: 69.85 mW) | top SO20 |
-| Partition clock network power | - | 2.04 mW (release 1.1: 3.61 mW) | partition SO26 |
+| Cells added, removed, moved, resized by the change | 0 (release 1.3) | 0, 0, 0, 0 | top SE2 |
+| Nets rerouted by the change | 52 (plan of release 1.3) | 39 by the command's count; 25 by shape (`eco/rerouted.py`) | top SE2, TE11 |
+| Masks changed by the change | metal and via only | Metal1 to Metal5, Via1 to Via4; no other layer | `make eco-mask-diff`, TE11 |
+| Top clock network power, typical corner, workload | 14.0 mW (release 1.2) | 12.57 mW (release 1.2: 12.56 mW) | top SE2 |
+| Block power, typical corner, workload | 63.5 mW (release 1.2) | 55.74 mW (release 1.2: 55.72 mW) | top SE2 |
+| Partition clock network power | - | 2.04 mW | partition SO26 |
 | Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO26 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO20 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SE2 |
 | Utilization before the tree, partition | 53% | 53.2% placed (123,241 um2 final with tree and spares) | `make ci-floorplan` on PW3's placement, SO26 |
-| Utilization before the tree, top | 50% | 48.4% (453,800 um2 final) | `make top-floorplan-check`, TW9 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TW9 |
+| Utilization before the tree, top | 50% | 48.4% (453,800 um2 final) | `make top-floorplan-check`, TE11 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TE11 |
 | core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO26 |
 | core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO26 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.019 / +0.059 ns | top SO20 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.026 / +0.069 ns | `make flat-timing`, TW9 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.073 / +0.058 ns | `make flat-timing`, TW9 |
-| Core clock skew, flat | 0.7 ns | 0.543 ns slow, 0.376 ns fast | `make flat-timing`, TW9 |
-| Insertion delay, flat | 5.1 ns | 3.770 to 4.312 ns slow, 1.648 to 2.024 ns fast | `make flat-timing`, TW9 |
-| Receive lane skew | 0.25 ns | +0.031 to +0.173 ns slow, +0.011 to +0.061 ns fast | `make flat-timing`, TW9 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.147 to -0.033 ns slow, -0.060 to -0.018 ns fast | `make flat-timing`, TW9 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.056 ns slow, 0.027 ns fast | `make flat-timing`, TW9 |
-| Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, PW3 and TW9 |
-| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
-| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
-| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.15% | SO26, SO20 |
-| Static IR drop, levels added | 3% | 0.291% on VSS, the worse rail | `make ir-sum` on SO26 and SO20 |
-| DC current against the LEF | ratio 1 | 0.581 partition, 0.691 top | `make em-part`, `make em-top` on SO26 and SO20 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TW9 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,311 + 30 + 239 + 84 at the top; spares left off | `make scan-flush-part`, `make scan-flush-top`, TW9 |
-| RTL line / branch coverage | 90% | 99.44% / 99.01% (top bench) | top SO20 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | top SO20 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.019 / +0.059 ns | top SE2 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.026 / +0.069 ns | `make flat-timing`, TE11 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.073 / +0.058 ns | `make flat-timing`, TE11 |
+| New register's paths, worst setup / hold | 0 ns slack | +1.327 ns (read data bit 14, slow) / +0.265 ns (read data bit 14, fast); shift into it +0.358 ns hold | `make eco-paths`, TE11 |
+| Core clock skew, flat | 0.7 ns | 0.544 ns slow, 0.376 ns fast | `make flat-timing`, TE11 |
+| Insertion delay, flat | 5.1 ns | 3.768 to 4.312 ns slow, 1.648 to 2.024 ns fast | `make flat-timing`, TE11 |
+| Clock pin slew, typical corner | 150 ps | 138.61 ps | top SE2 |
+| Receive lane skew | 0.25 ns | +0.031 to +0.173 ns slow, +0.011 to +0.061 ns fast | `make flat-timing`, TE11 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.147 to -0.033 ns slow, -0.060 to -0.018 ns fast | `make flat-timing`, TE11 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.056 ns slow, 0.027 ns fast | `make flat-timing`, TE11 |
+| Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, PW3 and TE11 |
+| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload`, patched copy |
+| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep`, patched copy |
+| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.15% | SO26, SE2 |
+| Static IR drop, levels added | 3% | 0.291% on VSS, the worse rail | `make ir-sum` on SO26 and SE2 |
+| DC current against the LEF | ratio 1 | 0.581 partition, 0.691 top | `make em-part` on SO26, `make em-top` on SE2 |
+| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TE11 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,312 + 30 + 239 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TE11 |
+| RTL line / branch coverage | 90% | 99.44% / 99.01% (patched bench on the patched RTL) | top SE2 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (patched RTL) | top SE2 |
 
-
-Closed: specification and interface, review tables (with the review of
-release 1.2's clock plan), ring protocol models, reference model, RTL of
-every unit (frozen), the self-checking bench (locked), the four-state
-check, constraints for both modes and levels, both levels from synthesis to
-GDS with their sign-off, the ECO of each level's routed database as a
-scripted stage, `make signoff` end to end from a clean checkout, the
-hand-off set with its committed views, the abstract check against flat
-timing, a planted fault for each of the project's own checks but one, and
-the clock power goals of release 1.2.
+Closed: specification and interface, review tables (with the reviews of
+release 1.2's clock plan and release 1.3's change), ring protocol models,
+reference model, RTL of every unit (frozen), the self-checking bench
+(locked) and its patched copy for release 1.3, the four-state check,
+constraints for both modes and levels, both levels from synthesis to GDS
+with their sign-off, release 1.3's metal-only change as a scripted stage
+with its own sign-off configuration, `make signoff` end to end from a clean
+checkout, the hand-off sets of releases 1.2 and 1.3 with their committed
+views, the abstract check against flat timing, a planted fault for each of
+the project's own checks, and the clock power goals of release 1.2.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
 - the idle register banks of the analysis (625 top registers, 3.49 mW on
   release 1.1) stay ungated, because the RTL is frozen (specification,
   section 3.3);
-- the spares are on no scan chain and are not tested;
+- a chip whose master bit is taken while its core runs keeps
+  `exchange_timeout` and `exchange_timeout_seen` set until its next core
+  reset, as bit 2 did in release 1.2, so the interface asks for a core
+  reset then (design review, row E3);
+- the new run `exchange_timeout_seen` does not tell a flag that a clear
+  beats in the cycle of an event from one that the event beats, because
+  the ports cannot place a clear in the last cycle of a timeout; no drawn
+  mutant falls in the new logic, and seven changes made by hand to the
+  patched RTL were caught but that one;
+- the locked bench of release 1.2 passes a run whose case files are
+  missing; the patched copy fails such a run;
+- the unused spares are on no scan chain and are not tested;
 - the partition's own input diodes stand up to 105 um from their gates, so
   its LEF claims no diffusion for them and the top protects each partition
   input itself;
-- `make strict-antenna` has no planted fault in release 1.2; it was seen to
-  fail on release 1.0's top GDS (34 markers) at commit `290709f`;
+- the four-state check of release 1.3 runs on the patched RTL, as release
+  1.2's did on its RTL, and not on a netlist;
+- the sign-off command counts 39 nets rerouted by the change, where the
+  project's comparison of shapes finds 25; the others are clock nets whose
+  written DEF differs only in `TAPER` marks (record `runs/eco-13.rst`,
+  section 4);
 - the tree step balances on placement parasitics, so the ECO aligns the
   core clock, the drop buffer's core clock pin and the receive lanes on the
   extracted arrivals;
@@ -114,6 +139,67 @@ notes:
 - density was not checked by the command (the block is delivered unfilled);
 - the platform's extraction rules hold one nominal model, so the corner
   SPEF of the hand-off scale its capacitance as the sign-off command does.
+
+## Release 1.3
+
+Release 1.3 adds the sticky flag `exchange_timeout_seen` to the routed top
+of release 1.2 in the metal and via layers. The plan (specification,
+section 6.4) derived the netlist change and its routing before the runs,
+and one review of it (design review, section 7, rows E1 to E5) moved the
+new register's scan link to its own clock leaf before the first routed
+run. The change is made as follows:
+
+- `eco/patches/` holds the RTL patch (one register beside
+  `stale_token_sticky` and one more bit of `status_value`), the reference
+  model's patch and the bench's: a new run `exchange_timeout_seen` and a
+  `+cases=` plusarg, so that the patched bench reads the patched cases. `make
+  eco-source` applies them to a copy in `build/eco/src`, and `make
+  eco-synth` resynthesizes the patched RTL with the top's flow settings;
+- `eco/query.py` finds the nets that the new logic joins in release 1.2's
+  database by their function, computed from the cells' Liberty functions
+  back to register outputs, and keeps every loaded net within the fanout
+  limit of 8;
+- `eco/eco.tcl` connects seven spares of the `regs` group (a NOR, both
+  inverters, the multiplexer, both NANDs and a register) and routes the 15
+  nets whose pins changed. The clock tree's non-default rules take the
+  kit's spacing while the router runs, and antennas would be repaired by
+  jumpers alone;
+- `eco/restore_wires.py` gives every net whose shapes the router left as
+  they were its release 1.2 wire again, and `eco/rerouted.py` and
+  `scripts/gds_mask_diff.py` list the nets and masks that changed.
+
+![Release 1.3's new wires between x = 840 and 1,880 um, y = 30 and 190 um of the top, one colour a metal layer over the release's wiring in grey (`make eco-picture`)](doc/images/vct_eco_change.png)
+
+The new register is clocked by `clknet_leaf_0_core_clk_regs`, reset by the
+core reset tree and stitched into chain 1 between `u_xchg/units[10]` and
+`u_xchg/units[9]`, which now holds 3,312 registers. The change reroutes 25
+nets (15 with new pins, the seven emptied tie nets and three neighbours)
+with 2,650 um of new wire, and changes the masks Metal1 to Metal5 and
+Via1 to Via4. TopVia1 to TopMetal2 and every base layer are unchanged.
+
+The runs of release 1.3 are listed below (record `runs/eco-13.rst`).
+
+| Level | Run | Verdict | Checks | Planted faults caught |
+|---|---|---|---|---|
+| `vct` | SE1 on TE7 at `6b63585`, `signoff run signoff/vct_eco.toml` | SIGNOFF FAIL | 30 passed; failed: rebuilt, goals (7 ties counted removed, 162 nets rerouted), record | - |
+| `vct` | SE2 on TE11 at `c5c0c6b` | SIGNOFF FAIL | 32 passed; failed: record (rows of release 1.1's configuration of the same name) | - |
+| `vct` | SE3 on TE11 at `c5c0c6b`, with `--release` | SIGNOFF PASS | 34 passed | 3 of 3 (patched bench on release 1.2's netlist, strict antenna, mask comparison) |
+| `vct` | SO30 on TW9 at `c5c0c6b`, `signoff/vct.toml` with `--release` | SIGNOFF FAIL | 32 passed; failed: faults (the abstract check's planted view was written again by make) | 11 of 12 |
+| `vct` | SO31 on TW9 at `c5c0c6b`, hand-off written again, with `--release` | SIGNOFF PASS | 33 passed; N/A: frozen | 12 of 12 (with the strict antenna deck) |
+| `vct_part` | SO32 in M7, `make signoff` at `c5c0c6b` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO33 in M7, release 1.2 | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
+| `vct` | SE4 in M7, release 1.3 | SIGNOFF PASS | 33 passed; N/A: faults | - |
+
+To rebuild release 1.3, check out its commit into a folder with an empty
+`build/` and run `make signoff`, which builds release 1.2 and then its
+change, then
+
+    signoff run signoff/vct_eco.toml --release --out build/release/vct_eco
+
+Release 1.2 is built by the same `make signoff` and its configurations
+are unchanged. The first part of `make signoff` (up to the top's own
+checks) is release 1.2's, and its hand-off views stand in
+`handoff/release-1.2/`.
 
 ## Release 1.2
 
@@ -179,8 +265,8 @@ to +0.056 ns (the drop buffer's read path, whose SRAM clock now
 comes later), and the transmit bits' setup against the forwarded clock
 from +0.046 to +0.019 ns.
 
-To rebuild release 1.2, check out this commit into a folder with an empty
-`build/` and run `make signoff`, then
+To rebuild release 1.2 as it was released, check out commit `5e6b60d`
+into a folder with an empty `build/` and run `make signoff`, then
 
     signoff run signoff/vct_part.toml --release --out build/release/vct_part
     signoff run signoff/vct.toml --release --out build/release/vct
@@ -228,8 +314,9 @@ The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
 Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`. `make model` also needs rumur (Debian package),
-`make ir-sum` Tcl's tcllib (its json package), and the TopMetal2 and edge
-checks the Python in `$PYTHON_EXE`, which has KLayout's module.
+`make ir-sum` Tcl's tcllib (its json package), the TopMetal2, edge and
+mask checks the Python in `$PYTHON_EXE`, which has KLayout's module, and
+release 1.3's stage `patch` and OpenROAD's Python (`openroad -python`).
 
 ## Test
 
@@ -237,10 +324,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants`, the
-four-state check, the partition flow through global placement, the top's
-synthesis on the partition's views, `signoff run --early` on both levels and
-the floorplan check. It takes about ten minutes on eight cores.
+It runs `signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants`,
+the patched copy of release 1.3 with `signoff run signoff/vct_eco.toml --only
+lock,design,bench`, the four-state check, the partition flow through global
+placement, the top's synthesis on the partition's views, `signoff run
+--early` on both levels and the floorplan check. It took about five minutes
+on seven cores in a fresh clone of `537eecc` with an empty home folder.
 
 ## Build
 
@@ -261,7 +350,13 @@ the floorplan check. It takes about ten minutes on eight cores.
 | `make abstract-check`, `make abstract-check-selftest` | the top's Liberty abstract against flat timing, and its self-test on a damaged view |
 | `make clock-power` | clock network power, tree shape and gating of both levels from the sign-off runs' power inputs, and the worst slack of each clock, into `build/checks/clock_power` |
 | `make strict-antenna` | the kit's stricter antenna deck on both levels' GDS, generated into `build/checks/antenna` |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on both configurations, the hand-off and every own check (outside CI; M5MIN minutes in M5 on the fifteen cores) |
+| `make eco-source`, `make eco-synth` | release 1.3's patched copy of the RTL, model, bench and cases in `build/eco/src`, and its synthesis |
+| `make eco-layout` | release 1.3's change on release 1.2's final top database, to GDS, with the list of changed nets in `build/eco/rerouted.txt` |
+| `make eco-handoff`, `make eco-handoff-views` | the hand-off of release 1.3 in `build/handoff_eco`, and its small views into `handoff/` |
+| `make eco-own-checks`, `make eco-mask-diff`, `make eco-bench-gate`, `make eco-paths` | the own checks on the change's layout, the masks that changed, the patched bench at gate level and the new register's paths |
+| `make eco-signoff` | `signoff run signoff/vct_eco.toml` |
+| `make eco-picture` | picture of the change's new wires |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on both configurations, the hand-off and every own check, then release 1.3's change with its hand-off, sign-off and own checks (outside CI; 120 minutes in M7 on the fifteen cores) |
 | `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
@@ -277,6 +372,7 @@ Results go to `build/`, which is not part of the repository.
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | committed hand-off views of the top and their manifest |
+| `handoff/` | committed hand-off views of the top and their manifest, release 1.3's in `vct/` and release 1.2's in `release-1.2/` |
+| `eco/` | release 1.3's patches, query, edit, restore and comparison scripts |
 | `tests/faults/` | planted faults of the project's own checks |
 | `runs/` | table of runs and their records |
