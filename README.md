@@ -100,7 +100,8 @@ with their sign-off, release 1.3's metal-only change as a scripted stage
 with its own sign-off configuration, `make signoff` end to end from a clean
 checkout, the hand-off sets of releases 1.2 and 1.3 with their committed
 views, the abstract check against flat timing, a planted fault for each of
-the project's own checks, and the clock power goals of release 1.2.
+the project's own checks (for the strict antenna deck on the top's GDS
+only), and the clock power goals of release 1.2.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
