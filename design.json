@@ -92,7 +92,8 @@
       "+test=ring_reset_mid_packet",
       "+test=register_writes_mid_sequence",
       "+test=token_recovery",
-      "+test=core_reset_pulse_test_mode"
+      "+test=core_reset_pulse_test_mode",
+      "+test=exchange_timeout_seen"
     ]
   },
   "spec": "doc/spec.rst",

@@ -340,6 +340,7 @@ module vct_tb;
 
   reg  [63:0]    control [0:CONTROL_DEPTH-1];
   reg  [8*48:1]  test_name;
+  reg  [8*64:1]  case_folder;
   reg  [8*96:1]  control_path;
   reg  [63:0]    word;
   reg  [7:0]     op;
@@ -367,8 +368,19 @@ module vct_tb;
       test_name = "workload";
     if (!$value$plusargs("error_limit=%d", error_limit))
       error_limit = 40;
-    $sformat(control_path, "tests/cases/%0s/control.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    $sformat(control_path, "%0s/%0s/control.hex", case_folder, test_name);
+
+    // A script that cannot be read would leave OP_END in the first word
+    // and pass, so that word starts with an unknown op.
+    control[0] = {8'hFF, 56'd0};
     $readmemh(control_path, control);
+    if (control[0][63:56] === 8'hFF) begin
+      $display("ERROR: no control script in %0s", control_path);
+      script_errors = script_errors + 1;
+      running       = 1'b0;
+    end
     $display("vct_tb: run %0s", test_name);
     #(POWER_UP_NS);
 

@@ -30,6 +30,7 @@ module vct_tb_reporter (
 
   reg  [63:0]   reports [0:REPORT_DEPTH-1];
   reg  [8*48:1] test_name;
+  reg  [8*64:1] case_folder;
   reg  [8*96:1] path;
 
   reg  [63:0]   header        = 64'd0;
@@ -59,7 +60,9 @@ module vct_tb_reporter (
     error_count    = 32'd0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $sformat(path, "tests/cases/%0s/reports.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    $sformat(path, "%0s/%0s/reports.hex", case_folder, test_name);
     $readmemh(path, reports);
   end
 

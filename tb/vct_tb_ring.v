@@ -88,6 +88,7 @@ module vct_tb_ring (
   integer       forward_write = 0;
 
   reg  [8*48:1] test_name;
+  reg  [8*64:1] case_folder;
   reg  [8*96:1] path;
   integer       entry;
   integer       beat;
@@ -106,9 +107,11 @@ module vct_tb_ring (
     error_count        = 32'd0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $sformat(path, "tests/cases/%0s/ring.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    $sformat(path, "%0s/%0s/ring.hex", case_folder, test_name);
     $readmemh(path, script);
-    $sformat(path, "tests/cases/%0s/own.hex", test_name);
+    $sformat(path, "%0s/%0s/own.hex", case_folder, test_name);
     $readmemh(path, own_expect);
 
     // own packet table

@@ -24,6 +24,7 @@ module vct_tb_writeback (
   reg  [31:0]   index [0:4095];
   reg           seen [0:EXPECT_DEPTH-1];
   reg  [8*48:1] test_name;
+  reg  [8*64:1] case_folder;
   reg  [8*96:1] path;
 
   reg  [15:0]   last_own_address = 16'hFFFF;
@@ -40,9 +41,11 @@ module vct_tb_writeback (
     error_count = 32'd0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $sformat(path, "tests/cases/%0s/wb_expect.hex", test_name);
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    $sformat(path, "%0s/%0s/wb_expect.hex", case_folder, test_name);
     $readmemh(path, expected);
-    $sformat(path, "tests/cases/%0s/wb_index.hex", test_name);
+    $sformat(path, "%0s/%0s/wb_index.hex", case_folder, test_name);
     $readmemh(path, index);
     for (entry = 0; entry < EXPECT_DEPTH; entry = entry + 1)
       seen[entry] = 1'b0;
