@@ -7,7 +7,7 @@ PYTHON     ?= python3
 JOBS       ?= 8
 BUILD      := build
 
-.PHONY: all test ci-function ci-eco-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
+.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
 
 all: test
 
@@ -17,21 +17,15 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/antenna.mk
-include mk/eco.mk
-include mk/eco_bench.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
 # ----------------------------------------------------------------------------
 
-test: ci-function ci-eco-function ci-xcheck ci-flow ci-early ci-floorplan
+test: ci-function ci-xcheck ci-flow ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
-
-# Release 1.3's patched RTL, model and bench on a patched copy
-ci-eco-function: eco-source
-	signoff run signoff/vct_eco.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/ci-eco-function
 
 ci-xcheck: xcheck
 
@@ -75,10 +69,9 @@ PART_SIGNOFF_JOBS ?= 4
 # of its own, because under make -j the jobs of both would share one job
 # server. The top's sign-off compares the hand-off views, so the hand-off
 # comes first, and it runs beside the own checks that do not read its
-# supply currents, after which the same cores take release 1.3's change of
-# the finished top. The change's sign-off then runs beside its own checks.
-# Every check runs even when one before it fails, the clock power analysis
-# comes after each level's sign-off, and make fails if any step failed.
+# supply currents. Every check runs even when one before it fails, the
+# clock power analysis comes after each level's sign-off, and make fails if
+# any step failed.
 signoff:
 	$(MAKE) -f Makefile part-final
 	status=0; \
@@ -87,16 +80,9 @@ signoff:
 	wait $$part || status=1; \
 	exit $$status
 	status=0; \
-	{ taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(PART_LAST_CPU) || touch $(BUILD)/own-checks.failed; \
-	  $(MAKE) -f Makefile eco-synth eco-layout ECO_CPUS=$(PART_CPUS) TOP_CPUS=$(PART_CPUS); } & own=$$!; \
+	taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
 	$(MAKE) -f Makefile signoff-top || status=1; \
 	$(MAKE) -k -f Makefile em-part em-top ir-sum clock-power || status=1; \
-	wait $$own || status=1; \
-	test ! -e $(BUILD)/own-checks.failed || status=1; \
-	$(MAKE) -f Makefile eco-handoff || status=1; \
-	taskset -c $(PART_CPUS) $(MAKE) -k -f Makefile eco-own-checks-layout eco-mask-diff eco-bench-gate eco-paths STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
-	$(MAKE) -f Makefile eco-signoff || status=1; \
-	$(MAKE) -k -f Makefile eco-supply-checks || status=1; \
 	wait $$own || status=1; \
 	exit $$status
 

@@ -17,7 +17,7 @@ HANDOFF_SOURCES   := rtl constraints flow designs design.json Makefile mk script
 
 # Small text views, committed under handoff/. The sign-off compares all but
 # the manifest, whose GDS and SPEF sums carry their write dates.
-HANDOFF_COMMITTED ?= handoff/release-1.2
+HANDOFF_COMMITTED ?= handoff
 HANDOFF_VIEWS     := vct/vct_slow.lib vct/vct_fast.lib vct/vct_typ.lib vct/vct.lef \
                      vct/vct_func.sdc vct/vct_shift.sdc \
                      vct/flat_timing_slow_func.rst vct/flat_timing_fast_func.rst \

@@ -163,17 +163,17 @@ release = true
 # layouts. The manifest is committed beside them but not compared, because
 # the GDS and SPEF it sums carry the date they were written.
 [[rebuilt]]
-committed = "handoff/release-1.2/vct/*.lib"
+committed = "handoff/vct/*.lib"
 built     = "build/handoff/vct/*.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.2/vct/vct.lef"
+committed = "handoff/vct/vct.lef"
 built     = "build/handoff/vct/vct.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.2/vct/*.sdc"
+committed = "handoff/vct/*.sdc"
 built     = "build/handoff/vct/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-1.2/vct/flat_timing_*_func.rst"
+committed = "handoff/vct/flat_timing_*_func.rst"
 built     = "build/handoff/vct/flat_timing_*_func.rst"
