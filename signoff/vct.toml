@@ -1,5 +1,5 @@
 # ============================================================================
-# vct.toml  Sign-off configuration of the top level, release 1.2
+# vct.toml  Sign-off configuration of the top level, release 1.4
 # ============================================================================
 
 include  = ["signoff/vct.limits.toml", "signoff/vct.common.toml"]
@@ -26,15 +26,16 @@ report = "build/signoff/vct_part/report.json"
 # Power
 # ============================================================================
 
-# Release 1.2 recovers the clock network's power at the typical corner on
-# the workload activity (specification, section 3.3)
+# Clock network at the typical corner on the workload activity, as in
+# release 1.2, and the block with the idle register banks gated
+# (specification, section 3.5)
 [[goal]]
 figure = "clock_power_mw"
 max    = 14.0
 
 [[goal]]
 figure = "power_mw"
-max    = 63.5
+max    = 53.5
 
 # ============================================================================
 # Faults of the project's own checks
