@@ -7,7 +7,7 @@ PYTHON     ?= python3
 JOBS       ?= 8
 BUILD      := build
 
-.PHONY: all test ci-function ci-xcheck ci-flow ci-early ci-floorplan pictures clean
+.PHONY: all test ci-function ci-xcheck ci-formal ci-flow ci-early ci-floorplan pictures clean
 
 all: test
 
@@ -17,17 +17,20 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/antenna.mk
+include mk/formal.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
 # ----------------------------------------------------------------------------
 
-test: ci-function ci-xcheck ci-flow ci-early ci-floorplan
+test: ci-function ci-xcheck ci-formal ci-flow ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
 
 ci-xcheck: xcheck
+
+ci-formal: formal formal-selftest
 
 # CI builds no routed partition, so the top reads views written from the
 # partition's placed database
@@ -108,7 +111,7 @@ signoff-top:
 # The supply checks read the currents and drops of both levels' sign-off.
 OWN_LAYOUT_CHECKS := xcheck scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
                      edge-area flat-timing top-floorplan-check abstract-check \
-                     abstract-check-selftest strict-antenna
+                     abstract-check-selftest strict-antenna formal formal-selftest
 
 .PHONY: own-checks-layout
 
