@@ -596,3 +596,69 @@ estimates and the release 1.2 parasitics. The rows below were found in it.
      - Low
      - The target reads the change's own final netlist.
      - ``make eco-bench-gate`` in ``make signoff``
+
+8 Release 1.4 clock gating plan
+===============================
+
+The plan of the idle bank gates (Picotee-VCT Specification, section 3.5)
+and its RTL were reviewed against the requirements before the first layout
+run of release 1.4. Besides reading every changed unit against its release
+1.3 form, the review ran a co-simulation in Icarus of each gated unit
+against its release 1.3 form, with the bench's model of the clock gate,
+random inputs and random core and register port resets, 200,000 cycles
+each: ``vct_err_rx``, ``vct_merge``, ``vct_xchg`` and ``vct_regs`` showed no
+difference at the outputs, and ``vct_chan_stage`` none on three seeds once
+its chain input was driven as a stage to its west. ``vct_drop`` was read but
+not simulated. No missed load was found. The rows below were found in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first derivation priced 68 banks of 503 idle bits with 68
+       gates, grouped from the power analysis by register name, while the
+       RTL has 46 gates over 1,529 bits, of which 489 are idle. On the
+       RTL's banks the same unit figures give a saving of 3.17 mW, not
+       3.01 mW, and 0.488 mW of gates, not 0.730 mW. The bits that share a
+       gate with idle registers but are not idle had no derived enable
+       duty.
+     - Medium
+     - The derivation is redone on the RTL's banks (section 3.5.4) and
+       counts only the idle bits. The bits that are not idle are named as
+       an uncounted saving.
+     - Power of the gated top, with each gate's enable duty, in the
+       release 1.4 record
+   * - G2
+     - The plan left banks under 4 bits ungated, where its own figures
+       give a break-even of 1.4 bits. ``u_xchg/settle_count`` (4 idle bits,
+       24.3 uW) stayed ungated "at the threshold" and would save 21 uW.
+       Four figures of the derivation's arithmetic were off by up to 1%.
+     - Low
+     - ``settle_count`` gets its own gate. Banks of 2 or 3 bits stay on the
+       free clock, because their gain (4 to 12 uW) is within the spread of
+       one gate's balance cost (none to about 20 uW). The arithmetic is
+       corrected.
+     - Bench and coverage on the RTL; power of the gated top
+   * - G3
+     - A register port reset alone during a write in flight clears
+       ``request_write``, ``request_address`` and ``request_wdata``
+       asynchronously while the core still sees the synchronized request
+       for up to two edges. A write enable such as ``hold_write`` can then
+       fall inside the gate latch's setup window, so the gate may pass a
+       short pulse and ``hold_limit`` load a mix of old and new bits. The
+       read gate's enable rises asynchronously in the same event.
+     - Low
+     - None in release 1.4. The hold multiplexer of release 1.3 met the
+       same event at its select with the same outcome (old, new or mixed
+       bits), and the transfer is dropped as the specification states.
+       Keeping the request fields out of the asynchronous reset would
+       change the register port's behaviour in every reset for a hazard
+       that predates the gates, so the row stays open.
+     - Not covered; listed as open in the README

@@ -410,8 +410,8 @@ but take 3.49 mW of internal power. The largest banks are
 ``u_regs/hold_limit`` and ``u_xchg/units`` (16 each), and the 8-bit
 sequence and step registers of ``u_merge``, ``u_xchg`` and ``u_err_rx``.
 They stay ungated in release 1.2, because the RTL is frozen and the cell
-change is expected to meet both goals. Gating them would save at most
-about 3.5 mW of register power and a tenth of the leaves.
+change is expected to meet both goals. Release 1.4 gates them (section
+3.5).
 
 3.4 Clock domain crossings
 --------------------------
@@ -432,6 +432,235 @@ ring reset state       ring_rx and ring_tx to cfg   two-stage synchronizers
 status flags           ring_rx and ring_tx to core  toggle and synchronizer
 chip id, master bit    cfg to all                   static while rings in reset
 =====================  ===========================  ============================
+
+3.5 Clock gating of idle banks
+------------------------------
+
+Release 1.4 gates the top's register banks that hold their value for long
+stretches of the workload. Each gate is written in the RTL through the
+``vct_clock_gate`` wrapper (``sg13g2_slgcp_1``) with ``scan_en`` on its
+test enable. The gated registers load on every edge of the gated clock, so
+their hold multiplexer is removed and the gate's enable is exactly the
+register's load condition. Registers of one unit and one clock with the
+same load condition share one gate.
+
+The selection rests on the clock power analysis of release 1.2's final
+top on the workload (``make clock-power``). A register counts as clocked on
+every cycle when its clock pin toggles at over 0.9 of its clock's edge
+rate, and as idle when its output changes less than once in 2,800 cycles.
+The top has 625 such registers, which take 3.46 mW of internal power at the
+typical corner (3.49 mW on release 1.1, section 3.3).
+
+3.5.1 Energy per cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+The energies below are taken from the typical Liberty view at the slews
+and loads of release 1.2's tree, read from its final database with the
+typical SPEF: 0.054 ns at the free registers' clock pins, 0.030 ns at the
+gates' clock pins, and 0.072 ns at the inputs of the ``sg13g2_buf_4``
+leaves, whose nets carry 23.8 fF of pins and 23.8 fF of wire. Power is
+energy times 141.312 MHz (100 MHz on ring_tx_clk).
+
+==========================================  ==========  ========
+Item                                        pJ a cycle  Power
+==========================================  ==========  ========
+``sg13g2_sdfrbpq_1`` CLK, Liberty, Q = 0    0.0212      2.99 uW
+``sg13g2_sdfrbpq_1`` CLK, power analysis    0.0403      5.70 uW
+``sg13g2_slgcp_1`` CLK, enable low or high  0.0151      2.13 uW
+``sg13g2_slgcp_1`` GCLK when enabled        0.0304      4.29 uW
+``sg13g2_buf_4`` leaf with 8 registers      0.1057      14.94 uW
+one register's share of a leaf              0.0132      1.87 uW
+balance cells, release 1.2 mean a gate      0.0478      6.75 uW
+==========================================  ==========  ========
+
+The power analysis of the sign-off command charges a register's clock pin
+with both the table without condition and the table of the present state,
+so it counts about twice the Liberty figure (a one-register netlist in
+OpenSTA gave 6.17 uW). The goals are judged on that analysis, so the
+savings below use its figure, the mean of the 556 idle ``sg13g2_sdfrbpq_1``
+on core_clk.
+
+A bit that moves behind a gate that is almost never enabled saves its
+clock pin and its slot on a free leaf, 7.57 uW. A gate costs its clock
+pin, its own slot on a free leaf and its balance cells, 10.75 uW. A bank
+therefore repays its gate from 1.4 bits. The balance cost of one gate
+ranges from none to about 20 uW, so a bank of 2 or 3 bits (4 to 12 uW
+gained) may lose as much, and banks of fewer than 4 bits stay on the free
+clock. A bank whose enable is high for a fraction d of the cycles saves
+(1 - d) of its share and adds d times its branch (gate output, leaf and
+registers).
+
+3.5.2 Gated banks
+~~~~~~~~~~~~~~~~~
+
+The 47 gates are listed below. Bits are those of the RTL registers, and
+idle bits are those of the release 1.2 analysis. Every register in the
+table is also cleared or set by its unit's asynchronous reset, which acts
+whatever the gated clock does.
+
+==========================  =============================================  ====  ====  ==================================================  ===============================
+Unit                        Registers                                      Bits  Idle  Enable                                              Gate
+==========================  =============================================  ====  ====  ==================================================  ===============================
+``u_regs``                  ``step_shadow``                                8     8     write to STEP                                       ``u_step_clock_gate``
+``u_regs``                  ``hold_limit``                                 16    16    write to HOLD_LIMIT                                 ``u_hold_clock_gate``
+``u_regs``                  ``exchange_timeout_limit``                     16    16    write to XCHG_TIMEOUT                               ``u_timeout_clock_gate``
+``u_regs``                  ``sequence_step_seq``                          8     8     ``symbol_zero_valid``                               ``u_step_seq_clock_gate``
+``u_regs``                  ``ring_toggle_seen``, ``ring_sticky``          10    10    ``(|ring_event) | clear_status``                    ``u_ring_event_clock_gate``
+``u_regs``                  ``core_rdata``                                 32    31    ``access & ~request_write``                         ``u_read_clock_gate``
+``u_err_rx``                ``report_symbol``, ``report_seq``,             22    13    ``accept & err_first``                              ``u_report_clock_gate``
+                            ``symbol_zero_seq``
+``u_err_rx``                ``pilot_negative``                             64    55    ``pilot_refresh``                                   ``u_pilot_clock_gate``
+``u_err_rx``                ``upd_op``, ``upd_word``, ``upd_data``         39    1     ``send_state != SEND_IDLE``                         ``u_upd_clock_gate``
+``u_err_rx``                ``commit_*`` (4 registers)                     16    15    ``send_state == SEND_COMMIT``                       ``u_commit_clock_gate``
+``u_stage0`` to ``3``       ``upd_*_out`` (3 registers)                    156   4     ``upd_valid_in``                                    ``u_upd_clock_gate``
+``u_stage0`` to ``3``       ``rd_part_out``, ``rd_addr_out``               48    20    ``rd_valid_in``                                     ``u_rd_clock_gate``
+``u_stage0`` to ``3``       ``chain_rd_data_out``                          256   32    valid from the partition, chain in or chain out     ``u_chain_clock_gate``
+``u_merge``                 ``current_*`` (3 registers)                    17    17    ``sequence_step_valid``                             ``u_current_clock_gate``
+``u_merge``                 ``previous_*`` (3 registers)                   17    17    ``sequence_step_valid & ~step_repeat``              ``u_previous_clock_gate``
+``u_merge``                 ``own_hold_*`` (3 registers)                   82    21    ``own_valid``                                       ``u_own_clock_gate``
+``u_merge``                 ``header_*`` (4 registers)                     19    15    ``header_take``                                     ``u_header_clock_gate``
+``u_merge``                 ``last_valid``, ``last_seq``, ``last_index``   51    42    packet recorded for that source distance            ``source_entry[1..3].u_clock_gate``
+``u_merge``                 ``pair_*`` (3 registers)                       84    14    ``pair_complete``                                   ``u_pair_clock_gate``
+``u_merge``                 ``slot_*`` (3 registers)                       84    13    ``own_hold_valid | pair_leaves``                    ``u_slot_clock_gate``
+``u_merge``                 ``partial_address``, 16 partial products       204   5     ``slot_loaded``                                     ``u_partial_clock_gate``
+``u_merge``                 ``wb_addr``, ``wb_data``                       140   5     ``partial_loaded``                                  ``u_write_back_clock_gate``
+``u_xchg``                  ``next_symbol``, ``seq_current``,              20    18    ``commit_valid``                                    ``u_commit_clock_gate``
+                            ``seq_last_symbol``
+``u_xchg``                  ``current_seq``                                8     8     ``commit_zero``                                     ``u_sequence_clock_gate``
+``u_xchg``                  ``held_seq``                                   8     8     ``token_take | token_create``                       ``u_held_clock_gate``
+``u_xchg``                  ``sent_valid``, ``sent_seq``                   9     9     ``send_last``                                       ``u_sent_clock_gate``
+``u_xchg``                  ``passed_seq``                                 8     8     ``master_pass``                                     ``u_passed_clock_gate``
+``u_xchg``                  ``prescale``                                   10    10    ``timer_clear | timer_count``                       ``u_prescale_clock_gate``
+``u_xchg``                  ``units``                                      16    16    ``timer_clear | (timer_count & (&prescale))``       ``u_units_clock_gate``
+``u_xchg``                  ``settle_count``                               4     4     ``block_finished | (settle_count != 0)``            ``u_settle_clock_gate``
+``u_xchg``                  ``read_index``, ``read_finished``              13    6     ``block_finished | read_launch``                    ``u_index_clock_gate``
+``u_xchg``                  ``last_part``, ``rd_part``, ``rd_addr``        14    5     ``read_launch``                                     ``u_launch_clock_gate``
+``u_xchg``                  ``return_index``                               12    5     ``block_finished | chain_rd_data_valid``            ``u_return_clock_gate``
+``u_xchg``                  ``write_pair``                                 8     4     ``start_send | packet_end``                         ``u_pair_clock_gate``
+``u_drop`` (ring_tx_clk)    ``start_good``, ``packet_type``,               6     6     ``packet_start``                                    ``u_start_clock_gate``
+                            ``header_source``, ``returned``, ``full``
+``u_drop`` (ring_tx_clk)    ``header_seq``                                 8     8     beat 1 of a packet                                  ``u_seq_clock_gate``
+==========================  =============================================  ====  ====  ==================================================  ===============================
+
+Three banks reload from other registers on every cycle:
+``pilot_negative`` from the active Walsh set, the partial products from
+the slot, and the write-back word from the partial products. Each changes
+only in the cycle after its source loads, so its enable is its source's
+load delayed by one register (``pilot_refresh``, ``slot_loaded`` and
+``partial_loaded``, on the free clock). Each stage's ``chain_rd_data_out``
+falls back to its chain input in the cycle after a valid word, so its gate
+stays open in that cycle too.
+
+The gated banks hold 1,533 bits, of which 493 are idle, and 1,040 bits that
+are not idle load in few cycles and share a gate with idle registers of
+the same enable. ``u_regs/core_rdata`` loads in exactly the cycles in which
+it loaded before, together with the acknowledge, so it is as stable when
+cfg_clk samples it as before and the crossing of section 3.4 is unchanged.
+
+3.5.3 Registers left on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+132 idle registers stay on the free clock, for the reasons below.
+Synchronizer stages must sample on every edge, and a crossing's source
+keeps its own clock so that the crossing is launched as section 3.4 gives
+it. An active bank is one whose low bits change on most cycles in which
+the bank runs, so its gate would seldom close.
+
+==========================================================  =====  ====  ========
+Reason                                                      Banks  Idle  Power
+==========================================================  =====  ====  ========
+synchronizer stages                                         23     68    0.370 mW
+crossing sources (Gray pointers and event toggles)          8      12    0.052 mW
+active banks (``u_drop`` pointers, ``occupancy_previous``,  5      16    0.070 mW
+``u_xchg/outstanding``)
+banks of 1 to 3 bits                                        34     36    0.197 mW
+==========================================================  =====  ====  ========
+
+3.5.4 Expected power
+~~~~~~~~~~~~~~~~~~~~
+
+The expected saving counts only the 493 idle bits. For each, the register
+clock pin and its leaf slot are removed, and for each gate its clock pin,
+slot and balance cells are added. The register pins belong to the
+sequential group and the rest to the clock network.
+
+===============================  =========
+Term                             Power
+===============================  =========
+idle register clock pins         -2.774 mW
+their free leaf slots            -0.914 mW
+47 gates                         +0.499 mW
+saving                           3.19 mW
+===============================  =========
+
+The expected figures are listed below against the goals.
+
+===================  ===========  ========  ========
+Figure               Release 1.2  Expected  Goal
+===================  ===========  ========  ========
+block power          55.72 mW     52.53 mW  53.5 mW
+top clock network    12.56 mW     12.15 mW  14.0 mW
+===================  ===========  ========  ========
+
+The margin to the block goal rests on the tree. If the tree builder keeps
+its leaf count and spreads the free registers over leaves with fewer
+sinks, the slots are not recovered and the block comes to 53.45 mW, 0.05
+mW under the goal. The 1,040 bits that are not idle save (1 - d) of their
+clock pin power in addition, which is not counted because their enables'
+duty is known only from the gated netlist's analysis.
+
+3.5.5 Tree and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is a sink of the trunk and branch tree, as the 37 gates of
+release 1.2 are, and its registers form a gated branch that the tree
+builder builds below its output. The clock step then delays every group
+of registers, gated or free, at its root to within 0.08 ns of the latest
+group's mean arrival (section 3.3), so a gate and its registers move
+together. In release 1.2 a gate's clock pin arrived 0.49 to 0.70 ns ahead
+of its registers at the slow corner and 0.19 to 0.26 ns at the fast
+corner. The gate's pin is not a register clock pin, so it does not count in
+the skew. A gated group that comes out later than the free registers moves
+every other group later, and the latest flat insertion of release 1.2,
+4.31 ns, leaves 0.79 ns to the cap of 5.1 ns.
+
+The gate's latch closes at the edge at its own clock pin, so an enable
+loses about 0.65 ns at the slow corner against a path of the same logic to
+a register's D pin, and gets back the setup difference (0.14 to 0.21 ns on
+GATE against 0.34 to 0.36 ns on D) and the removed multiplexer. Release
+1.2's worst gating setup check was +1.000 ns (``u_regs/shadow[1]``). Most
+new enables come straight from registers. The enables with logic are the
+16-bit timer compare of ``u_units_clock_gate``, the err port's
+``accept & err_first`` and the partitions' read valid into each stage's
+``u_chain_clock_gate``, whose D paths had +0.47 to +0.56 ns in release 1.2.
+At the fast corner the early gate edge adds 0.19 to 0.26 ns to an enable's
+hold margin, less 0.06 ns for the gate's later hold requirement. Release
+1.2's worst gating hold check was +0.425 ns.
+
+In shift mode ``scan_en`` holds every gate open through its test enable,
+so every gated register shifts at each shift clock. In capture mode the
+gates follow their functional enables.
+
+3.5.6 Resets
+~~~~~~~~~~~~
+
+An asynchronous reset loads each gated register whatever its gate does.
+Every enable is 0 while its unit is in reset, because it comes from
+registers or ports that the same reset clears or holds idle. In the first
+cycle after a reset, a gate opens only for a load that the ungated register
+would also have made. The three enable registers reset to 0, so
+``pilot_negative``, the partial products and the write-back word do not load
+in that cycle. Their sources are then in reset too, so they already hold
+what an ungated register would have loaded. A co-simulation of each gated
+unit against its release 1.3 form, over 200,000 random cycles with core and
+register port resets, found no difference at the outputs (design review,
+section 8).
+A register port reset alone during a write in flight clears the request
+fields asynchronously while the core still sees the request, as in release
+1.2. The write enable then falls at any point of the cycle, so the gated
+register can load the old value, the new one or a mix of both (design
+review, row G3). The hold multiplexer of release 1.2 met the same
+event at its select.
 
 4 Resets
 ========

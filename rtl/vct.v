@@ -63,6 +63,7 @@ module vct (
   // Walsh set and steps
   wire [383:0] walsh_active;
   wire         active_set_valid;
+  wire         active_set_load;
   wire         symbol_zero_valid;
   wire [7:0]   symbol_zero_seq;
   wire         sequence_step_valid;
@@ -168,6 +169,7 @@ module vct (
     .ring_tx_in_reset          (ring_tx_in_reset),
     .walsh_active              (walsh_active),
     .active_set_valid          (active_set_valid),
+    .active_set_load           (active_set_load),
     .symbol_zero_valid         (symbol_zero_valid),
     .symbol_zero_seq           (symbol_zero_seq),
     .sequence_step_valid       (sequence_step_valid),
@@ -216,6 +218,7 @@ module vct (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .err_valid         (err_valid),
     .err_ready         (err_ready),
     .err_first         (err_first),
@@ -235,6 +238,7 @@ module vct (
     .commit_set_valid  (commit_set_valid),
     .walsh_active      (walsh_active),
     .active_set_valid  (active_set_valid),
+    .active_set_load   (active_set_load),
     .symbol_zero_valid (symbol_zero_valid),
     .symbol_zero_seq   (symbol_zero_seq)
   );
@@ -266,6 +270,7 @@ module vct (
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .upd_valid_in            (upd_valid[1]),
     .upd_op_in               (upd_op[1]),
     .upd_word_in             (upd_word[1]),
@@ -320,6 +325,7 @@ module vct (
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .upd_valid_in            (upd_valid[2]),
     .upd_op_in               (upd_op[2]),
     .upd_word_in             (upd_word[2]),
@@ -374,6 +380,7 @@ module vct (
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .upd_valid_in            (upd_valid[3]),
     .upd_op_in               (upd_op[3]),
     .upd_word_in             (upd_word[3]),
@@ -428,6 +435,7 @@ module vct (
     .core_clk                (core_clk),
     .core_rst_n              (core_rst_n),
     .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .upd_valid_in            (upd_valid[4]),
     .upd_op_in               (upd_op[4]),
     .upd_word_in             (upd_word[4]),
@@ -534,6 +542,7 @@ module vct (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .chip_id             (core_chip_id),
     .own_valid           (own_valid),
     .own_word            (own_word),

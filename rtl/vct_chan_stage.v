@@ -6,6 +6,7 @@ module vct_chan_stage (
   input  wire        core_clk,
   input  wire        core_rst_n,
   input  wire        test_mode,
+  input  wire        scan_en,
 
   // Westward commands from the east neighbour
   input  wire        upd_valid_in,
@@ -61,33 +62,52 @@ module vct_chan_stage (
   // Westward command stage
   // --------------------------------------------------------------------------
 
-  always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      upd_valid_out <= 1'b0;
-      upd_op_out    <= 2'd0;
-      upd_word_out  <= 5'd0;
-      upd_data_out  <= 32'd0;
-    end else begin
-      upd_valid_out <= upd_valid_in;
-      if (upd_valid_in) begin
-        upd_op_out   <= upd_op_in;
-        upd_word_out <= upd_word_in;
-        upd_data_out <= upd_data_in;
-      end
-    end
-  end
+  wire upd_clock;
+  wire rd_clock;
+
+  vct_clock_gate u_upd_clock_gate (
+    .clk         (core_clk),
+    .enable      (upd_valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (upd_clock)
+  );
+
+  vct_clock_gate u_rd_clock_gate (
+    .clk         (core_clk),
+    .enable      (rd_valid_in),
+    .test_enable (scan_en),
+    .gated_clk   (rd_clock)
+  );
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid_out <= 1'b0;
-      rd_part_out  <= 2'd0;
-      rd_addr_out  <= 10'd0;
+      upd_valid_out <= 1'b0;
+      rd_valid_out  <= 1'b0;
     end else begin
-      rd_valid_out <= rd_valid_in;
-      if (rd_valid_in) begin
-        rd_part_out <= rd_part_in;
-        rd_addr_out <= rd_addr_in;
-      end
+      upd_valid_out <= upd_valid_in;
+      rd_valid_out  <= rd_valid_in;
+    end
+  end
+
+  always @(posedge upd_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_op_out   <= 2'd0;
+      upd_word_out <= 5'd0;
+      upd_data_out <= 32'd0;
+    end else begin
+      upd_op_out   <= upd_op_in;
+      upd_word_out <= upd_word_in;
+      upd_data_out <= upd_data_in;
+    end
+  end
+
+  always @(posedge rd_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_part_out <= 2'd0;
+      rd_addr_out <= 10'd0;
+    end else begin
+      rd_part_out <= rd_part_in;
+      rd_addr_out <= rd_addr_in;
     end
   end
 
@@ -107,16 +127,31 @@ module vct_chan_stage (
   end
 
   always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       chain_rd_data_valid_out <= 1'b0;
-      chain_rd_data_out       <= 64'd0;
-    end else begin
+    else
       chain_rd_data_valid_out <= part_rd_data_valid | chain_rd_data_valid_in;
-      if (part_rd_data_valid)
-        chain_rd_data_out <= part_rd_data;
-      else
-        chain_rd_data_out <= chain_rd_data_in;
-    end
+  end
+
+  // The data falls back to the chain input in the cycle after a valid word, so
+  // the gate also stays open while chain_rd_data_valid_out is high. Input data
+  // changes only in the cycle after a valid word in the stage to the west.
+  wire chain_clock;
+
+  vct_clock_gate u_chain_clock_gate (
+    .clk         (core_clk),
+    .enable      (part_rd_data_valid | chain_rd_data_valid_in | chain_rd_data_valid_out),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clock)
+  );
+
+  always @(posedge chain_clock or negedge rst_n) begin
+    if (!rst_n)
+      chain_rd_data_out <= 64'd0;
+    else if (part_rd_data_valid)
+      chain_rd_data_out <= part_rd_data;
+    else
+      chain_rd_data_out <= chain_rd_data_in;
   end
 
 endmodule

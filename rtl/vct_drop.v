@@ -220,27 +220,54 @@ module vct_drop (
   wire       token_full     = used_words > 9'd255;
   wire       incoming_token = beat_data[6];
 
+  wire seq_beat = ~packet_start & packet_beat & (beat_count == 6'd1);
+  wire start_clock;
+  wire seq_clock;
+
+  vct_clock_gate u_start_clock_gate (
+    .clk         (ring_tx_clk),
+    .enable      (packet_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  vct_clock_gate u_seq_clock_gate (
+    .clk         (ring_tx_clk),
+    .enable      (seq_beat),
+    .test_enable (scan_en),
+    .gated_clk   (seq_clock)
+  );
+
   always @(posedge ring_tx_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n)
+      parity <= 8'd0;
+    else if (packet_start)
+      parity <= beat_data;
+    else if (packet_beat)
+      parity <= parity ^ beat_data;
+  end
+
+  always @(posedge start_clock or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      parity        <= 8'd0;
       start_good    <= 1'b0;
       packet_type   <= 1'b0;
       header_source <= 2'd0;
-      header_seq    <= 8'd0;
       returned      <= 1'b0;
       full          <= 1'b0;
-    end else if (packet_start) begin
-      parity        <= beat_data;
+    end else begin
       start_good    <= beat_data[7];
       packet_type   <= incoming_token;
       header_source <= beat_data[3:2];
       returned      <= ~incoming_token & (beat_data[3:2] == chip_id);
       full          <= incoming_token ? token_full : data_full;
-    end else if (packet_beat) begin
-      parity <= parity ^ beat_data;
-      if (beat_count == 6'd1)
-        header_seq <= beat_data;
     end
+  end
+
+  always @(posedge seq_clock or negedge ring_reset_n) begin
+    if (!ring_reset_n)
+      header_seq <= 8'd0;
+    else
+      header_seq <= beat_data;
   end
 
   wire length_good = packet_type ? (beat_count == TOKEN_BEATS) : (beat_count == DATA_BEATS);

@@ -6,6 +6,7 @@ module vct_err_rx (
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         test_mode,
+  input  wire         scan_en,
 
   // Error report stream
   input  wire         err_valid,
@@ -33,6 +34,7 @@ module vct_err_rx (
   // Register file
   input  wire [383:0] walsh_active,
   input  wire         active_set_valid,
+  input  wire         active_set_load,
   output reg          symbol_zero_valid,
   output reg  [7:0]   symbol_zero_seq
 );
@@ -118,26 +120,34 @@ module vct_err_rx (
     end
   end
 
-  always @(posedge core_clk or negedge rst_n) begin
+  wire report_start = accept & err_first;
+  wire report_clock;
+
+  vct_clock_gate u_report_clock_gate (
+    .clk         (core_clk),
+    .enable      (report_start),
+    .test_enable (scan_en),
+    .gated_clk   (report_clock)
+  );
+
+  always @(posedge report_clock or negedge rst_n) begin
     if (!rst_n) begin
-      report_symbol <= 6'd0;
-      report_seq    <= 8'd0;
-    end else if (accept & err_first) begin
-      report_symbol <= err_symbol;
-      report_seq    <= err_seq;
+      report_symbol   <= 6'd0;
+      report_seq      <= 8'd0;
+      symbol_zero_seq <= 8'd0;
+    end else begin
+      report_symbol   <= err_symbol;
+      report_seq      <= err_seq;
+      symbol_zero_seq <= err_seq;
     end
   end
 
   // Symbol 0 pulse to the register file
   always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       symbol_zero_valid <= 1'b0;
-      symbol_zero_seq   <= 8'd0;
-    end else begin
-      symbol_zero_valid <= accept & err_first & (err_symbol == 6'd0);
-      if (accept & err_first)
-        symbol_zero_seq <= err_seq;
-    end
+    else
+      symbol_zero_valid <= report_start & (err_symbol == 6'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -170,11 +180,28 @@ module vct_err_rx (
       send_state <= send_state_next;
   end
 
-  // Pilot signs, refreshed every cycle
+  // Pilot signs, refreshed in the cycle after the symbol or the active set loads
+  reg  pilot_refresh;
+  wire pilot_clock;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      pilot_refresh <= 1'b0;
+    else
+      pilot_refresh <= report_start | active_set_load;
+  end
+
+  vct_clock_gate u_pilot_clock_gate (
+    .clk         (core_clk),
+    .enable      (pilot_refresh),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_clock)
+  );
+
   genvar line;
   generate
     for (line = 0; line < 64; line = line + 1) begin : pilot
-      always @(posedge core_clk or negedge rst_n) begin
+      always @(posedge pilot_clock or negedge rst_n) begin
         if (!rst_n)
           pilot_negative[line] <= 1'b0;
         else
@@ -184,14 +211,28 @@ module vct_err_rx (
   endgenerate
 
   // upd output register
+  wire upd_clock;
+
+  vct_clock_gate u_upd_clock_gate (
+    .clk         (core_clk),
+    .enable      (send_state != SEND_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (upd_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       upd_valid <= 1'b0;
+    else
+      upd_valid <= (send_state != SEND_IDLE);
+  end
+
+  always @(posedge upd_clock or negedge rst_n) begin
+    if (!rst_n) begin
       upd_op    <= OP_WORD;
       upd_word  <= 5'd0;
       upd_data  <= 32'd0;
     end else begin
-      upd_valid <= (send_state != SEND_IDLE);
       case (send_state)
         SEND_ABORT: begin
           upd_op   <= OP_ABORT;
@@ -218,36 +259,44 @@ module vct_err_rx (
           upd_word <= 5'd17;
           upd_data <= pilot_negative[63:32];
         end
-        SEND_COMMIT: begin
+        // SEND_COMMIT, the only other state that opens the gate
+        default: begin
           upd_op   <= OP_COMMIT;
           upd_word <= 5'd0;
           upd_data <= {31'd0, report_symbol == 6'd0};
-        end
-        default: begin
-          upd_op   <= upd_op;
-          upd_word <= upd_word;
-          upd_data <= upd_data;
         end
       endcase
     end
   end
 
   // Commit event to the exchange
+  wire commit_clock;
+
+  vct_clock_gate u_commit_clock_gate (
+    .clk         (core_clk),
+    .enable      (send_state == SEND_COMMIT),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      commit_valid <= 1'b0;
+    else
+      commit_valid <= (send_state == SEND_COMMIT);
+  end
+
+  always @(posedge commit_clock or negedge rst_n) begin
     if (!rst_n) begin
-      commit_valid     <= 1'b0;
       commit_symbol    <= 6'd0;
       commit_seq       <= 8'd0;
       commit_first     <= 1'b0;
       commit_set_valid <= 1'b0;
     end else begin
-      commit_valid <= (send_state == SEND_COMMIT);
-      if (send_state == SEND_COMMIT) begin
-        commit_symbol    <= report_symbol;
-        commit_seq       <= report_seq;
-        commit_first     <= (report_symbol == 6'd0);
-        commit_set_valid <= active_set_valid;
-      end
+      commit_symbol    <= report_symbol;
+      commit_seq       <= report_seq;
+      commit_first     <= (report_symbol == 6'd0);
+      commit_set_valid <= active_set_valid;
     end
   end
 

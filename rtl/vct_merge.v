@@ -6,6 +6,7 @@ module vct_merge (
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         test_mode,
+  input  wire         scan_en,
   input  wire [1:0]   chip_id,
 
   // Own block words from the exchange, one per cycle at most
@@ -77,23 +78,44 @@ module vct_merge (
   // A repeated symbol 0 of the current sequence only refreshes its step
   wire       step_repeat = current_valid & (sequence_step_seq == current_seq);
 
-  always @(posedge core_clk or negedge rst_n) begin
+  wire       current_clock;
+  wire       previous_clock;
+
+  vct_clock_gate u_current_clock_gate (
+    .clk         (core_clk),
+    .enable      (sequence_step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (current_clock)
+  );
+
+  vct_clock_gate u_previous_clock_gate (
+    .clk         (core_clk),
+    .enable      (sequence_step_valid & ~step_repeat),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clock)
+  );
+
+  always @(posedge current_clock or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid  <= 1'b0;
-      current_seq    <= 8'd0;
-      current_step   <= 8'd0;
-      previous_valid <= 1'b0;
-      previous_seq   <= 8'd0;
-      previous_step  <= 8'd0;
-    end else if (sequence_step_valid) begin
+      current_valid <= 1'b0;
+      current_seq   <= 8'd0;
+      current_step  <= 8'd0;
+    end else begin
       current_valid <= 1'b1;
       current_seq   <= sequence_step_seq;
       current_step  <= sequence_step;
-      if (!step_repeat) begin
-        previous_valid <= current_valid;
-        previous_seq   <= current_seq;
-        previous_step  <= current_step;
-      end
+    end
+  end
+
+  always @(posedge previous_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_seq   <= 8'd0;
+      previous_step  <= 8'd0;
+    end else begin
+      previous_valid <= current_valid;
+      previous_seq   <= current_seq;
+      previous_step  <= current_step;
     end
   end
 
@@ -106,19 +128,31 @@ module vct_merge (
   reg  [9:0]  own_hold_address;
   reg  [7:0]  own_hold_seq;
 
+  wire        own_clock;
+
+  vct_clock_gate u_own_clock_gate (
+    .clk         (core_clk),
+    .enable      (own_valid),
+    .test_enable (scan_en),
+    .gated_clk   (own_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      own_hold_valid <= 1'b0;
+    else
+      own_hold_valid <= own_valid;
+  end
+
+  always @(posedge own_clock or negedge rst_n) begin
     if (!rst_n) begin
-      own_hold_valid   <= 1'b0;
       own_hold_word    <= 64'd0;
       own_hold_address <= 10'd0;
       own_hold_seq     <= 8'd0;
     end else begin
-      own_hold_valid <= own_valid;
-      if (own_valid) begin
-        own_hold_word    <= own_word;
-        own_hold_address <= {own_victim, own_column, own_tone_group};
-        own_hold_seq     <= own_seq;
-      end
+      own_hold_word    <= own_word;
+      own_hold_address <= {own_victim, own_column, own_tone_group};
+      own_hold_seq     <= own_seq;
     end
   end
 
@@ -202,20 +236,35 @@ module vct_merge (
   wire        repeated_packet   = entry_valid & (entry_seq == incoming_seq) & (incoming_index <= entry_index);
   wire        incoming_apply    = (incoming_current | incoming_previous) & ~older_sequence & ~repeated_packet;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  wire header_clock;
+
+  vct_clock_gate u_header_clock_gate (
+    .clk         (core_clk),
+    .enable      (header_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_clock)
+  );
+
+  always @(posedge header_clock or negedge rst_n) begin
     if (!rst_n) begin
-      in_packet     <= 1'b0;
       header_known  <= 1'b0;
       header_step   <= 8'd0;
       header_victim <= 6'd0;
       header_column <= 4'd0;
-      payload_index <= 3'd0;
-    end else if (header_take) begin
-      in_packet     <= ~packet_word[HEADER_TYPE];
+    end else begin
       header_known  <= incoming_apply;
       header_step   <= incoming_current ? current_step : previous_step;
       header_victim <= {packet_word[SOURCE_HIGH:SOURCE_LOW], packet_word[VICTIM_HIGH:VICTIM_LOW]};
       header_column <= packet_word[COLUMN_HIGH:COLUMN_LOW];
+    end
+  end
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet     <= 1'b0;
+      payload_index <= 3'd0;
+    end else if (header_take) begin
+      in_packet     <= ~packet_word[HEADER_TYPE];
       payload_index <= 3'd0;
     end else if (payload_take) begin
       in_packet     <= (payload_index != 3'd7);
@@ -228,12 +277,21 @@ module vct_merge (
   genvar distance;
   generate
     for (distance = 1; distance < 4; distance = distance + 1) begin : source_entry
-      always @(posedge core_clk or negedge rst_n) begin
+      wire entry_clock;
+
+      vct_clock_gate u_clock_gate (
+        .clk         (core_clk),
+        .enable      (record_packet & (incoming_distance == distance)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock or negedge rst_n) begin
         if (!rst_n) begin
           last_valid[distance]          <= 1'b0;
           last_seq[8*distance-1 -: 8]   <= 8'd0;
           last_index[8*distance-1 -: 8] <= 8'd0;
-        end else if (record_packet & (incoming_distance == distance)) begin
+        end else begin
           last_valid[distance]          <= 1'b1;
           last_seq[8*distance-1 -: 8]   <= incoming_seq;
           last_index[8*distance-1 -: 8] <= incoming_index;
@@ -249,21 +307,33 @@ module vct_merge (
       pair_low <= packet_word;
   end
 
+  wire pair_clock;
+
+  vct_clock_gate u_pair_clock_gate (
+    .clk         (core_clk),
+    .enable      (pair_complete),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      pair_full <= 1'b0;
+    else if (pair_complete)
+      pair_full <= header_known;
+    else if (pair_leaves)
+      pair_full <= 1'b0;
+  end
+
+  always @(posedge pair_clock or negedge rst_n) begin
     if (!rst_n) begin
-      pair_full    <= 1'b0;
       pair_word    <= 64'd0;
       pair_address <= 12'd0;
       pair_step    <= 8'd0;
     end else begin
-      if (pair_complete) begin
-        pair_full    <= header_known;
-        pair_word    <= {packet_word, pair_low};
-        pair_address <= {header_victim, header_column, payload_index[2:1]};
-        pair_step    <= header_step;
-      end else if (pair_leaves) begin
-        pair_full <= 1'b0;
-      end
+      pair_word    <= {packet_word, pair_low};
+      pair_address <= {header_victim, header_column, payload_index[2:1]};
+      pair_step    <= header_step;
     end
   end
 
@@ -284,23 +354,40 @@ module vct_merge (
   reg  [11:0] slot_address;
   reg  [7:0]  slot_step;
 
+  reg  slot_loaded;
+  wire slot_load = own_hold_valid | pair_leaves;
+  wire slot_clock;
+
+  vct_clock_gate u_slot_clock_gate (
+    .clk         (core_clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid   <= 1'b0;
+      slot_valid  <= 1'b0;
+      slot_loaded <= 1'b0;
+    end else begin
+      slot_valid  <= (own_hold_valid & own_known) | pair_leaves;
+      slot_loaded <= slot_load;
+    end
+  end
+
+  always @(posedge slot_clock or negedge rst_n) begin
+    if (!rst_n) begin
       slot_word    <= 64'd0;
       slot_address <= 12'd0;
       slot_step    <= 8'd0;
+    end else if (own_hold_valid) begin
+      slot_word    <= own_hold_word;
+      slot_address <= {chip_id, own_hold_address};
+      slot_step    <= own_current ? current_step : previous_step;
     end else begin
-      slot_valid <= (own_hold_valid & own_known) | pair_leaves;
-      if (own_hold_valid) begin
-        slot_word    <= own_hold_word;
-        slot_address <= {chip_id, own_hold_address};
-        slot_step    <= own_current ? current_step : previous_step;
-      end else if (pair_leaves) begin
-        slot_word    <= pair_word;
-        slot_address <= pair_address;
-        slot_step    <= pair_step;
-      end
+      slot_word    <= pair_word;
+      slot_address <= pair_address;
+      slot_step    <= pair_step;
     end
   end
 
@@ -309,18 +396,36 @@ module vct_merge (
   // --------------------------------------------------------------------------
 
   // Byte i of a word is re (even i) or im (odd i) of tone i/2
+  // The stage copies the slot every cycle, so its value can change only in
+  // the cycle after a slot load
   reg          partial_valid;
+  reg          partial_loaded;
   reg  [11:0]  partial_address;
   wire [127:0] product;
+  wire         partial_clock;
+
+  vct_clock_gate u_partial_clock_gate (
+    .clk         (core_clk),
+    .enable      (slot_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid   <= 1'b0;
-      partial_address <= 12'd0;
+      partial_valid  <= 1'b0;
+      partial_loaded <= 1'b0;
     end else begin
-      partial_valid   <= slot_valid;
-      partial_address <= slot_address;
+      partial_valid  <= slot_valid;
+      partial_loaded <= slot_loaded;
     end
+  end
+
+  always @(posedge partial_clock or negedge rst_n) begin
+    if (!rst_n)
+      partial_address <= 12'd0;
+    else
+      partial_address <= slot_address;
   end
 
   genvar component;
@@ -333,7 +438,7 @@ module vct_merge (
       reg  [11:0] partial_low;
       reg  [11:0] partial_high;
 
-      always @(posedge core_clk or negedge rst_n) begin
+      always @(posedge partial_clock or negedge rst_n) begin
         if (!rst_n) begin
           partial_low  <= 12'd0;
           partial_high <= 12'd0;
@@ -355,15 +460,29 @@ module vct_merge (
   // Write-back control
   // --------------------------------------------------------------------------
 
+  wire write_back_clock;
+
+  vct_clock_gate u_write_back_clock_gate (
+    .clk         (core_clk),
+    .enable      (partial_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (write_back_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       wb_valid <= 1'b0;
-      wb_addr  <= 12'd0;
-      wb_data  <= 128'd0;
-    end else begin
+    else
       wb_valid <= partial_valid;
-      wb_addr  <= partial_address;
-      wb_data  <= product;
+  end
+
+  always @(posedge write_back_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_addr <= 12'd0;
+      wb_data <= 128'd0;
+    end else begin
+      wb_addr <= partial_address;
+      wb_data <= product;
     end
   end
 

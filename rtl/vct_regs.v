@@ -29,6 +29,7 @@ module vct_regs (
   // Walsh set toward the error receiver
   output wire [383:0] walsh_active,
   output reg          active_set_valid,
+  output wire         active_set_load,
   input  wire         symbol_zero_valid,
   input  wire [7:0]   symbol_zero_seq,
 
@@ -297,19 +298,53 @@ module vct_regs (
 
   wire       set_switch = symbol_zero_valid & commit_pending;
 
-  always @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      step_shadow            <= 8'd0;
-      hold_limit             <= HOLD_LIMIT_RESET;
+  wire       step_write    = write_access & (request_address == ADDRESS_STEP);
+  wire       hold_write    = write_access & (request_address == ADDRESS_HOLD_LIMIT);
+  wire       timeout_write = write_access & (request_address == ADDRESS_XCHG_TIMEOUT);
+  wire       step_clock;
+  wire       hold_clock;
+  wire       timeout_clock;
+
+  vct_clock_gate u_step_clock_gate (
+    .clk         (core_clk),
+    .enable      (step_write),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  vct_clock_gate u_hold_clock_gate (
+    .clk         (core_clk),
+    .enable      (hold_write),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  vct_clock_gate u_timeout_clock_gate (
+    .clk         (core_clk),
+    .enable      (timeout_write),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clock)
+  );
+
+  always @(posedge step_clock or negedge core_reset_n) begin
+    if (!core_reset_n)
+      step_shadow <= 8'd0;
+    else
+      step_shadow <= request_wdata[7:0];
+  end
+
+  always @(posedge hold_clock or negedge core_reset_n) begin
+    if (!core_reset_n)
+      hold_limit <= HOLD_LIMIT_RESET;
+    else
+      hold_limit <= request_wdata[15:0];
+  end
+
+  always @(posedge timeout_clock or negedge core_reset_n) begin
+    if (!core_reset_n)
       exchange_timeout_limit <= TIMEOUT_LIMIT_RESET;
-    end else if (write_access) begin
-      if (request_address == ADDRESS_STEP)
-        step_shadow <= request_wdata[7:0];
-      if (request_address == ADDRESS_HOLD_LIMIT)
-        hold_limit <= request_wdata[15:0];
-      if (request_address == ADDRESS_XCHG_TIMEOUT)
-        exchange_timeout_limit <= request_wdata[15:0];
-    end
+    else
+      exchange_timeout_limit <= request_wdata[15:0];
   end
 
   // A commit written in the cycle of a switch stays pending for the next symbol 0
@@ -332,15 +367,27 @@ module vct_regs (
   end
 
   // Step report, one cycle after the switch
+  wire step_seq_clock;
+
+  vct_clock_gate u_step_seq_clock_gate (
+    .clk         (core_clk),
+    .enable      (symbol_zero_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_seq_clock)
+  );
+
   always @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n)
       sequence_step_valid <= 1'b0;
-      sequence_step_seq   <= 8'd0;
-    end else begin
+    else
       sequence_step_valid <= symbol_zero_valid;
-      if (symbol_zero_valid)
-        sequence_step_seq <= symbol_zero_seq;
-    end
+  end
+
+  always @(posedge step_seq_clock or negedge core_reset_n) begin
+    if (!core_reset_n)
+      sequence_step_seq <= 8'd0;
+    else
+      sequence_step_seq <= symbol_zero_seq;
   end
 
   assign sequence_step = step_active;
@@ -397,7 +444,8 @@ module vct_regs (
     end
   end
 
-  assign walsh_active = walsh_active_bank;
+  assign walsh_active    = walsh_active_bank;
+  assign active_set_load = set_switch;
 
   // --------------------------------------------------------------------------
   // Status
@@ -410,23 +458,33 @@ module vct_regs (
   reg        exchange_timeout_seen;
 
   wire [4:0] ring_event = ring_toggle_synced ^ ring_toggle_seen;
+  wire       ring_event_clock;
 
-  always @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n)
-      ring_toggle_seen <= 5'd0;
-    else
-      ring_toggle_seen <= ring_toggle_synced;
-  end
+  // A clear reloads ring_toggle_seen with its own value, so both banks share one gate
+  vct_clock_gate u_ring_event_clock_gate (
+    .clk         (core_clk),
+    .enable      ((|ring_event) | clear_status),
+    .test_enable (scan_en),
+    .gated_clk   (ring_event_clock)
+  );
 
   // A new event wins over a clear in the same cycle
+  always @(posedge ring_event_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ring_toggle_seen <= 5'd0;
+      ring_sticky      <= 5'd0;
+    end else begin
+      ring_toggle_seen <= ring_toggle_synced;
+      ring_sticky      <= ring_event | (ring_sticky & {5{~clear_status}});
+    end
+  end
+
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      ring_sticky           <= 5'd0;
       stale_token_sticky    <= 1'b0;
       merge_mismatch_sticky <= 1'b0;
       exchange_timeout_seen <= 1'b0;
     end else begin
-      ring_sticky           <= ring_event | (ring_sticky & {5{~clear_status}});
       stale_token_sticky    <= stale_token | (stale_token_sticky & ~clear_status);
       merge_mismatch_sticky <= merge_seq_mismatch | (merge_mismatch_sticky & ~clear_status);
       exchange_timeout_seen <= exchange_timeout | (exchange_timeout_seen & ~clear_status);
@@ -465,10 +523,20 @@ module vct_regs (
       read_value = {2'd0, active_word[23:18], 2'd0, active_word[17:12], 2'd0, active_word[11:6], 2'd0, active_word[5:0]};
   end
 
-  always @(posedge core_clk or negedge core_reset_n) begin
+  // Loads in the same cycles as before, so it is just as stable when cfg_clk samples it
+  wire read_clock;
+
+  vct_clock_gate u_read_clock_gate (
+    .clk         (core_clk),
+    .enable      (access & ~request_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always @(posedge read_clock or negedge core_reset_n) begin
     if (!core_reset_n)
       core_rdata <= 32'd0;
-    else if (access & ~request_write)
+    else
       core_rdata <= read_value;
   end
 

@@ -118,19 +118,38 @@ module vct_xchg (
   wire       commit_last     = commit_later & commit_same_seq & (commit_symbol == 6'd63);
   wire       block_finished  = commit_last & commit_in_order & servable;
 
+  wire       commit_clock;
+  wire       sequence_clock;
+
+  vct_clock_gate u_commit_clock_gate (
+    .clk         (core_clk),
+    .enable      (commit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clock)
+  );
+
+  vct_clock_gate u_sequence_clock_gate (
+    .clk         (core_clk),
+    .enable      (commit_zero),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clock)
+  );
+
+  always @(posedge sequence_clock or negedge rst_n) begin
+    if (!rst_n)
+      current_seq <= 8'd0;
+    else
+      current_seq <= commit_seq;
+  end
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_seq <= 8'd0;
-      running     <= 1'b0;
-      servable    <= 1'b0;
-      next_symbol <= 6'd0;
+      running  <= 1'b0;
+      servable <= 1'b0;
     end else if (commit_zero) begin
-      current_seq <= commit_seq;
-      running     <= 1'b1;
-      servable    <= commit_set_valid;
-      next_symbol <= 6'd1;
+      running  <= 1'b1;
+      servable <= commit_set_valid;
     end else if (commit_later) begin
-      next_symbol <= commit_symbol + 6'd1;
       if (!commit_in_order)
         servable <= 1'b0;
       if (commit_last)
@@ -138,12 +157,14 @@ module vct_xchg (
     end
   end
 
-  // Last accepted report
-  always @(posedge core_clk or negedge rst_n) begin
+  // Expected symbol and last accepted report
+  always @(posedge commit_clock or negedge rst_n) begin
     if (!rst_n) begin
+      next_symbol     <= 6'd0;
       seq_current     <= 8'd0;
       seq_last_symbol <= 6'd0;
-    end else if (commit_valid) begin
+    end else begin
+      next_symbol     <= commit_first ? 6'd1 : commit_symbol + 6'd1;
       seq_current     <= commit_seq;
       seq_last_symbol <= commit_symbol;
     end
@@ -195,35 +216,54 @@ module vct_xchg (
   wire       pass_done      = (token_state == TOKEN_PASS) & token_loaded & queue_accept;
   wire       master_pass    = pass_done & master;
 
-  always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      token_state <= TOKEN_IDLE;
-      held_seq    <= 8'd0;
-    end else begin
-      if (token_take | token_create)
-        token_state <= TOKEN_HOLD;
-      else if (start_send)
-        token_state <= TOKEN_SEND;
-      else if (start_pass | send_last)
-        token_state <= TOKEN_PASS;
-      else if (hold_discard | pass_done)
-        token_state <= TOKEN_IDLE;
+  wire       held_clock;
 
-      if (token_take)
-        held_seq <= master ? token_seq + 8'd1 : token_seq;
-      else if (token_create)
-        held_seq <= current_seq;
-    end
+  vct_clock_gate u_held_clock_gate (
+    .clk         (core_clk),
+    .enable      (token_take | token_create),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n)
+      token_state <= TOKEN_IDLE;
+    else if (token_take | token_create)
+      token_state <= TOKEN_HOLD;
+    else if (start_send)
+      token_state <= TOKEN_SEND;
+    else if (start_pass | send_last)
+      token_state <= TOKEN_PASS;
+    else if (hold_discard | pass_done)
+      token_state <= TOKEN_IDLE;
+  end
+
+  always @(posedge held_clock or negedge rst_n) begin
+    if (!rst_n)
+      held_seq <= 8'd0;
+    else if (token_take)
+      held_seq <= master ? token_seq + 8'd1 : token_seq;
+    else
+      held_seq <= current_seq;
   end
 
   assign token_held = token_busy;
 
   // Served sequence
-  always @(posedge core_clk or negedge rst_n) begin
+  wire       sent_clock;
+
+  vct_clock_gate u_sent_clock_gate (
+    .clk         (core_clk),
+    .enable      (send_last),
+    .test_enable (scan_en),
+    .gated_clk   (sent_clock)
+  );
+
+  always @(posedge sent_clock or negedge rst_n) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
       sent_seq   <= 8'd0;
-    end else if (send_last) begin
+    end else begin
       sent_valid <= 1'b1;
       sent_seq   <= held_seq;
     end
@@ -232,16 +272,30 @@ module vct_xchg (
   assign seq_last_served = sent_seq;
 
   // Master bookkeeping
+  wire       passed_clock;
+
+  vct_clock_gate u_passed_clock_gate (
+    .clk         (core_clk),
+    .enable      (master_pass),
+    .test_enable (scan_en),
+    .gated_clk   (passed_clock)
+  );
+
+  always @(posedge passed_clock or negedge rst_n) begin
+    if (!rst_n)
+      passed_seq <= 8'd0;
+    else
+      passed_seq <= held_seq;
+  end
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       passed_valid     <= 1'b0;
-      passed_seq       <= 8'd0;
       exchange_running <= 1'b1;
       exchange_timeout <= 1'b0;
     end else begin
       if (master_pass) begin
         passed_valid     <= 1'b1;
-        passed_seq       <= held_seq;
         exchange_running <= 1'b1;
         exchange_timeout <= 1'b0;
       end else if (master & (token_take | token_create)) begin
@@ -275,20 +329,42 @@ module vct_xchg (
   wire        timer_clear = (token_take & ~master) | master_pass;
   wire [15:0] timer_limit = master ? exchange_timeout_limit : hold_limit;
 
+  wire        timer_count = timer_run & ~timer_expired;
+  wire        prescale_clock;
+  wire        units_clock;
+
   assign timer_expired = (units >= timer_limit);
 
-  always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  vct_clock_gate u_prescale_clock_gate (
+    .clk         (core_clk),
+    .enable      (timer_clear | timer_count),
+    .test_enable (scan_en),
+    .gated_clk   (prescale_clock)
+  );
+
+  vct_clock_gate u_units_clock_gate (
+    .clk         (core_clk),
+    .enable      (timer_clear | (timer_count & (&prescale))),
+    .test_enable (scan_en),
+    .gated_clk   (units_clock)
+  );
+
+  always @(posedge prescale_clock or negedge rst_n) begin
+    if (!rst_n)
       prescale <= 10'd0;
-      units    <= 16'd0;
-    end else if (timer_clear) begin
+    else if (timer_clear)
       prescale <= 10'd0;
-      units    <= 16'd0;
-    end else if (timer_run & ~timer_expired) begin
+    else
       prescale <= prescale + 10'd1;
-      if (&prescale)
-        units <= units + 16'd1;
-    end
+  end
+
+  always @(posedge units_clock or negedge rst_n) begin
+    if (!rst_n)
+      units <= 16'd0;
+    else if (timer_clear)
+      units <= 16'd0;
+    else
+      units <= units + 16'd1;
   end
 
   // ==========================================================================
@@ -301,6 +377,7 @@ module vct_xchg (
 
   reg  [3:0] settle_count;
   reg        block_ready;
+  wire       settle_clock;
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n)
@@ -311,16 +388,26 @@ module vct_xchg (
       readout_pending <= 1'b0;
   end
 
+  vct_clock_gate u_settle_clock_gate (
+    .clk         (core_clk),
+    .enable      (block_finished | (settle_count != 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clock)
+  );
+
+  always @(posedge settle_clock or negedge rst_n) begin
+    if (!rst_n)
+      settle_count <= 4'd0;
+    else if (block_finished)
+      settle_count <= SETTLE_CYCLES;
+    else
+      settle_count <= settle_count - 4'd1;
+  end
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 4'd0;
       block_ready  <= 1'b0;
     end else begin
-      if (block_finished)
-        settle_count <= SETTLE_CYCLES;
-      else if (settle_count != 4'd0)
-        settle_count <= settle_count - 4'd1;
-
       if (!readout_pending)
         block_ready <= 1'b0;
       else if ((settle_count == 4'd0) & chain_part_idle)
@@ -356,41 +443,59 @@ module vct_xchg (
   wire        block_open   = (read_block == 2'd0) | (sending & credit_open);
   wire        read_launch   = readout_pending & block_ready & ~read_finished & gap_open & block_open;
 
-  always @(posedge core_clk or negedge rst_n) begin
+  wire        index_clock;
+  wire        launch_clock;
+
+  vct_clock_gate u_index_clock_gate (
+    .clk         (core_clk),
+    .enable      (block_finished | read_launch),
+    .test_enable (scan_en),
+    .gated_clk   (index_clock)
+  );
+
+  vct_clock_gate u_launch_clock_gate (
+    .clk         (core_clk),
+    .enable      (read_launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clock)
+  );
+
+  always @(posedge index_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_index    <= 12'd0;
       read_finished <= 1'b0;
-      last_part     <= 2'd0;
-      idle_cycles   <= 3'd0;
+    end else if (block_finished) begin
+      read_index    <= 12'd0;
+      read_finished <= 1'b0;
     end else begin
-      if (block_finished) begin
-        read_index    <= 12'd0;
-        read_finished <= 1'b0;
-      end else if (read_launch) begin
-        read_index    <= read_index + 12'd1;
-        read_finished <= (&read_index);
-      end
-
-      if (read_launch) begin
-        last_part   <= next_part;
-        idle_cycles <= 3'd0;
-      end else if (idle_cycles != 3'd7) begin
-        idle_cycles <= idle_cycles + 3'd1;
-      end
+      read_index    <= read_index + 12'd1;
+      read_finished <= (&read_index);
     end
   end
 
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
-      rd_part  <= 2'd0;
-      rd_addr  <= 10'd0;
+      idle_cycles <= 3'd0;
+      rd_valid    <= 1'b0;
     end else begin
+      if (read_launch)
+        idle_cycles <= 3'd0;
+      else if (idle_cycles != 3'd7)
+        idle_cycles <= idle_cycles + 3'd1;
+
       rd_valid <= read_launch;
-      if (read_launch) begin
-        rd_part <= next_part;
-        rd_addr <= {read_index[7:6], read_dest, read_index[5:0]};
-      end
+    end
+  end
+
+  always @(posedge launch_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_part <= 2'd0;
+      rd_part   <= 2'd0;
+      rd_addr   <= 10'd0;
+    end else begin
+      last_part <= next_part;
+      rd_part   <= next_part;
+      rd_addr   <= {read_index[7:6], read_dest, read_index[5:0]};
     end
   end
 
@@ -404,16 +509,28 @@ module vct_xchg (
   wire        return_own  = chain_rd_data_valid & (return_index[11:10] == 2'd0);
   wire        return_send = chain_rd_data_valid & (return_index[11:10] != 2'd0);
 
+  wire        return_clock;
+
+  vct_clock_gate u_return_clock_gate (
+    .clk         (core_clk),
+    .enable      (block_finished | chain_rd_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clock)
+  );
+
+  always @(posedge return_clock or negedge rst_n) begin
+    if (!rst_n)
+      return_index <= 12'd0;
+    else if (block_finished)
+      return_index <= 12'd0;
+    else
+      return_index <= return_index + 12'd1;
+  end
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_index <= 12'd0;
       outstanding  <= 4'd0;
     end else begin
-      if (block_finished)
-        return_index <= 12'd0;
-      else if (chain_rd_data_valid)
-        return_index <= return_index + 12'd1;
-
       if (read_launch & ~chain_rd_data_valid)
         outstanding <= outstanding + 4'd1;
       else if (~read_launch & chain_rd_data_valid)
@@ -513,27 +630,41 @@ module vct_xchg (
 
   assign buffer_pop = data_load & write_high;
 
+  wire        pair_clock;
+
+  vct_clock_gate u_pair_clock_gate (
+    .clk         (core_clk),
+    .enable      (start_send | packet_end),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_block <= 2'd1;
-      write_pair  <= 8'd0;
       write_word  <= 4'd0;
       send_last   <= 1'b0;
     end else begin
       if (start_send) begin
         write_block <= 2'd1;
-        write_pair  <= 8'd0;
         write_word  <= 4'd0;
       end else if (data_load) begin
         write_word <= packet_end ? 4'd0 : write_word + 4'd1;
-        if (packet_end)
-          write_pair <= write_pair + 8'd1;
         if (block_end)
           write_block <= write_block + 2'd1;
       end
 
       send_last <= block_end & (write_block == 2'd3);
     end
+  end
+
+  always @(posedge pair_clock or negedge rst_n) begin
+    if (!rst_n)
+      write_pair <= 8'd0;
+    else if (start_send)
+      write_pair <= 8'd0;
+    else
+      write_pair <= write_pair + 8'd1;
   end
 
   always @(posedge core_clk or negedge rst_n) begin
