@@ -18,6 +18,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/antenna.mk
 include mk/formal.mk
+include mk/ndr.mk
 
 # ----------------------------------------------------------------------------
 # CI: function checks, partition through global placement, early checks
@@ -111,7 +112,8 @@ signoff-top:
 # The supply checks read the currents and drops of both levels' sign-off.
 OWN_LAYOUT_CHECKS := xcheck scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
                      edge-area flat-timing top-floorplan-check abstract-check \
-                     abstract-check-selftest strict-antenna formal formal-selftest
+                     abstract-check-selftest strict-antenna formal formal-selftest \
+                     clock-ndr clock-ndr-fault
 
 .PHONY: own-checks-layout
 

@@ -156,6 +156,16 @@ needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/6_final.spef",
            "build/checks/flat/vct.v", "build/checks/flat/vct_part.v"]
 release = true
 
+# Tie cell placed after routing with its output wire 0.28 um from a clock
+# wire of the partition, inside the clock rule's 0.42 um
+[[fault]]
+name    = "clock_ndr_tie"
+build   = "env FAULT_ODB=build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb openroad -no_splash -no_init -exit -threads 1 tests/faults/clock_ndr_cell.tcl"
+command = "make clock-ndr-part"
+says    = "CLOCK NDR FAIL"
+needs   = ["build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb"]
+release = true
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
