@@ -19,6 +19,57 @@ proc new_clock_net {name} {
     return $net
 }
 
+# A gated clock net whose sinks fill a small square gets an H-tree from the
+# tree builder with no buffer between its root and its leaves, so the root
+# drove 16 leaves (u_merge/slot_clock, 84 sinks). Each clock buffer with
+# more than 8 loads hands them, in groups of up to 8 nearest to each other
+# along x, to new buffers at the groups' centres.
+proc split_clock_fanout {{limit 8}} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![regexp {_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] valid x y
+                lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load x y load_inst pin_name
+                lappend pins [get_pins [$load_inst getName]/$pin_name]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [um $x] [um $y]] \
+                -buffer_name clock_split_$index -net_name clock_split_$index
+            incr index
+        }
+        utl::info FLW 194 "[$inst getName] drove [llength $loads] loads, split into $groups"
+    }
+    return $index
+}
+
 # Parasitics after each delay cell: placement estimates during the tree
 # step, none in the ECO, where the routed nets keep their extraction
 set ::delay_parasitics {estimate_parasitics -placement}

@@ -20,6 +20,37 @@ proc net_pins {} {
     return $found
 }
 
+# Cells with their masters, to tell new and resized cells from the others
+proc placed_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $cells
+}
+
+# Only new and resized cells are legalised. Every other cell is locked while
+# the placer runs, because a free placer also shifted clock buffers of the
+# routed tree, after the tree had been balanced on its routed parasitics.
+proc place_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 193 "[llength $locked] cells held, [expr {[dict size [placed_cells]] - [llength $locked]}] placed"
+}
+
 set ::eco_wire_buffer sg13g2_buf_4
 
 # Drivers still over a slew or capacitance limit by the routed parasitics

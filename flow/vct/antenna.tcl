@@ -13,33 +13,55 @@ set block [ord::get_db_block]
 # pin's wire differently. Hold repair has put the final gate behind each
 # input by now, so every signal input without a diode gets one beside each
 # gate that its pin drives, and the router routes those nets again.
+#
+# The stricter deck also counts a partition's own wire behind each of its
+# outputs and gives the partition's driver no credit, since only a higher
+# metal joins it. Release 1.4's rebuild put five hold and wire buffers
+# behind partition outputs at 202 to 279, so the gates that a partition
+# drives get a diode each too.
+proc protect_gates {net prefix} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match *antenna* [$master getName]]} {
+            return {}
+        } elseif {[$iterm isInputSignal] && ![$master isBlock]} {
+            lappend gates $iterm
+        }
+    }
+    set added {}
+    foreach gate $gates {
+        set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
+            ${prefix}_[incr ::diode_index]]
+        $diode setLocation {*}[[$gate getInst] getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend added $diode
+    }
+    return $added
+}
+
 global_route -start_incremental
+set ::diode_index -1
 set diodes {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
     }
-    set gates {}
-    set protected 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[string match *antenna* [$master getName]]} {
-            set protected 1
-        } elseif {[$iterm isInputSignal] && ![$master isBlock]} {
-            lappend gates $iterm
-        }
-    }
-    if {$protected} {
+    lappend diodes {*}[protect_gates $net input_diode]
+}
+set input_count [llength $diodes]
+set ::diode_index -1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::partition_master} {
         continue
     }
-    foreach gate $gates {
-        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
-            input_diode_[llength $diodes]]
-        $diode setLocation {*}[[$gate getInst] getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        lappend diodes $diode
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend diodes {*}[protect_gates $net partition_diode]
+        }
     }
 }
 
@@ -57,7 +79,7 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental
-utl::info FLW 192 "[llength $diodes] input diodes"
+utl::info FLW 192 "$input_count input diodes, [expr {[llength $diodes] - $input_count}] behind partition outputs"
 
 # ----------------------------------------------------------------------------
 # Margin

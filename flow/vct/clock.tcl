@@ -96,6 +96,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source [file join $::project_root flow common clock_size.tcl]
+split_clock_fanout
 size_clock_buffers
 
 # ----------------------------------------------------------------------------

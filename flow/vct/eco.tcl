@@ -27,6 +27,7 @@ report_state before
 
 remove_fillers
 set before [net_pins]
+set cells_before [placed_cells]
 
 global_route -start_incremental
 
@@ -315,7 +316,7 @@ foreach inst [instances_of $::sram_master] {
     }
 }
 utl::info FLW 181 "$index SRAM outputs buffered"
-detailed_placement
+place_changed_cells $cells_before
 check_placement -verbose
 
 utl::info FLW 180 "[destroy_changed_wires $before] nets rerouted"
