@@ -72,10 +72,11 @@ PART_SIGNOFF_JOBS ?= 4
 # The partition's sign-off runs beside the top's flow, each as a serial make
 # of its own, because under make -j the jobs of both would share one job
 # server. The top's sign-off compares the hand-off views, so the hand-off
-# comes first, and it runs beside the own checks that do not read its
-# supply currents. Every check runs even when one before it fails, the
-# clock power analysis comes after each level's sign-off, and make fails if
-# any step failed.
+# comes first. The own checks then run beside it on the partition's cores:
+# the stricter antenna deck and the clock rule check each on cores of their
+# own, the rest one after another. Every check runs even when one before it
+# fails, the clock power analysis comes after each level's sign-off, and
+# make fails if any step failed.
 signoff:
 	$(MAKE) -f Makefile part-final
 	status=0; \
@@ -84,12 +85,16 @@ signoff:
 	wait $$part || status=1; \
 	exit $$status
 	status=0; \
-	taskset -c $(PART_CPUS) $(MAKE) -f Makefile own-checks-layout STRICT_CORE=$(PART_LAST_CPU) & own=$$!; \
+	taskset -c $(PART_FIRST_CPU) $(MAKE) -k -f Makefile $(OWN_QUICK_CHECKS) FORMAL_CPUS=$(PART_FIRST_CPU) & quick=$$!; \
+	$(MAKE) -f Makefile strict-antenna STRICT_CORE=$(PART_LAST_CPU) & antenna=$$!; \
+	$(MAKE) -k -f Makefile clock-ndr clock-ndr-fault NDR_CPUS=$(PART_MIDDLE_CPUS) & ndr=$$!; \
 	$(MAKE) -f Makefile signoff-top || status=1; \
 	$(MAKE) -k -f Makefile em-part em-top ir-sum clock-power || status=1; \
-	wait $$own || status=1; \
+	for job in $$quick $$antenna $$ndr; do wait $$job || status=1; done; \
 	exit $$status
 
+PART_FIRST_CPU   = $(firstword $(subst -, ,$(PART_CPUS)))
+PART_MIDDLE_CPUS = $(shell echo $$(( $(PART_FIRST_CPU) + 1 ))-$$(( $(PART_LAST_CPU) - 1 )))
 PART_LAST_CPU = $(lastword $(subst -, ,$(PART_CPUS)))
 
 signoff-part:
@@ -110,10 +115,10 @@ signoff-top:
 
 # Each check runs even when one before it fails, and make reports them all.
 # The supply checks read the currents and drops of both levels' sign-off.
-OWN_LAYOUT_CHECKS := xcheck scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
+OWN_QUICK_CHECKS  := xcheck scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
                      edge-area flat-timing top-floorplan-check abstract-check \
-                     abstract-check-selftest strict-antenna formal formal-selftest \
-                     clock-ndr clock-ndr-fault
+                     abstract-check-selftest formal formal-selftest
+OWN_LAYOUT_CHECKS := $(OWN_QUICK_CHECKS) strict-antenna clock-ndr clock-ndr-fault
 
 .PHONY: own-checks-layout
 
