@@ -970,3 +970,66 @@ TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are the
 same in both files. The change rerouted 25 nets: 15 whose pins changed, the
 seven emptied tie nets, which are gone, and three neighbours that the
 router moved (Picotee-VCT Runs, record eco-13, section 3.1).
+
+13 Release 1.4 revision
+=======================
+
+Release 1.4 is a base-layer revision of the top with the outline, pins,
+supply straps and register map of release 1.3. STATUS bit 14
+(``exchange_timeout_seen``) is now built in the base layers with the rest
+of the register file, and reads as section 12 gives it. The partition is
+release 1.2's. Where this section gives a figure, it replaces the one of
+the sections above, which are those of releases 1.2 and 1.3.
+
+13.1 Clock gates
+----------------
+
+47 clock gates (``sg13g2_slgcp_1`` through ``vct_clock_gate``) now serve
+register banks of the top that load seldom (Picotee-VCT Specification,
+section 3.5), for 86 gates in use at the top. Each gate's test enable is
+``scan_en``, so in shift every gated register shifts as before and the
+chains of section 9 keep their clocks; chain 1 holds 3,315 registers, with
+the three enable registers that the gates added. In capture the gates
+follow their functional enables. The gates sit below the trunk and branch
+buffers, and the clock step delays each gated group to the latest group's
+mean, so the insertion delays of the block move as given below.
+
+=================================  ================  ================  ==========
+Clock and sinks                    Slow corner (ns)  Fast corner (ns)  Run
+=================================  ================  ================  ==========
+``core_clk``, all registers and    3.997 to 4.619    1.764 to 2.130    TG3, flat
+SRAM clock pins
+``core_clk`` skew over the same    0.622             0.366             TG3, flat
+sinks (limit 0.7)
+=================================  ================  ================  ==========
+
+13.2 Power
+----------
+
+The block's power on the bench's workload at the typical corner is listed
+below, as the sign-off of TG3 (SO38) counts it.
+
+================================  ==========  ================  ===========
+Part                              Power (mW)  VDD current (mA)  Run
+================================  ==========  ================  ===========
+whole block                       43.47       36.22             SO38, SO37
+four partitions                   24.74       20.61             SO37
+top clock tree                    8.57        7.14              SO38
+top registers and logic           4.14        3.45              SO38
+two 256x32 SRAMs                  6.02        5.02              SO38
+================================  ==========  ================  ===========
+
+The static drop and the supply currents fall with the power, and the
+figures of sections 8.3 and 8.4 stand as upper bounds; the runs of this
+release are given in the README.
+
+13.3 Timing abstract
+--------------------
+
+The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG3.
+The LEF has the same 336 signal pins, and the SDC the same clocks, budgets
+and exceptions. The arcs of the abstract moved with the rebuilt tree and
+placement. The abstract check compares every arc
+with flat timing within 20 ps. The transmit bits' setup against the
+forwarded clock is +0.037 ns at the slow corner (release 1.3:
++0.019 ns), the thinnest margin of the ring ports.

@@ -609,6 +609,14 @@ mW under the goal. The 1,040 bits that are not idle save (1 - d) of their
 clock pin power in addition, which is not counted because their enables'
 duty is known only from the gated netlist's analysis.
 
+The gated layouts measured far less (record release-14, section 4.1). In
+TG3 the block took 43.47 mW and the top's clock network 8.6 mW, because
+the enables of the shared gates are high in only 0 to 2.7% of the cycles,
+so the 1,040 bits that are not idle lose almost all their clock-pin power
+as well. The tree builder's and the clock step's balance delays grew from
+151 cells and 1.40 mW to 251 cells and 2.42 mW, 1.02 mW more against the
+0.32 mW assumed above.
+
 3.5.5 Tree and enable timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

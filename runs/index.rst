@@ -821,6 +821,17 @@ made.
      - 0
      - 123,241
      - `power-12 <power-12.rst>`__
+   * - SO37
+     - vct_part
+     - release 1.2's PW3 database at 6a22eaa
+     - sign-off on release 1.4's sources (SIGNOFF PASS, 30 checks)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-14 <release-14.rst>`__
 
 2 Top level
 ===========
@@ -1738,6 +1749,94 @@ from the synthesis statistics or from the placed database.
      - 0
      - 453,800
      - `eco-13 <eco-13.rst>`__
+   * - TR1
+     - vct
+     - 60713e7
+     - GDS; ungated rebuild with STATUS bit 14 in the RTL
+     - -0.1715 (SO34)
+     - \-
+     - +0.0559 (SO34)
+     - \-
+     - 0
+     - \-
+     - `release-14 <release-14.rst>`__
+   * - SO34
+     - vct
+     - TR1 at 60713e7
+     - sign-off of timing, clocks and power only (SIGNOFF FAIL: setup on the drop buffer's read path; block 55.61 mW)
+     - -0.1715
+     - \-
+     - +0.0559
+     - \-
+     - \-
+     - \-
+     - `release-14 <release-14.rst>`__
+   * - TG1
+     - vct
+     - 771122d
+     - GDS; 47 new clock gates
+     - +0.0700 (SO35)
+     - 0
+     - +0.0355 (SO35)
+     - \-
+     - 0
+     - 446,600
+     - `release-14 <release-14.rst>`__
+   * - SO35
+     - vct
+     - TG1 at 771122d
+     - sign-off of timing, clocks and power only (slack, clocks and power pass; block 43.47 mW)
+     - +0.0700
+     - 0
+     - +0.0355
+     - \-
+     - \-
+     - 446,600
+     - `release-14 <release-14.rst>`__
+   * - SO36
+     - vct
+     - TG1 at 6a22eaa
+     - sign-off (SIGNOFF FAIL: fanout 16 at two gated roots; rebuilt, levels and record not yet written); strict antenna 5 gates, clock rule 2 markers
+     - +0.0700
+     - 0
+     - +0.0355
+     - \-
+     - 0
+     - 446,600
+     - `release-14 <release-14.rst>`__
+   * - TG2
+     - vct
+     - 6a22eaa (tree), before the antenna fix
+     - stopped in detailed routing once the partition output diodes were written
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release-14 <release-14.rst>`__
+   * - TG3
+     - vct
+     - 6a22eaa
+     - GDS; TG2's tree, diodes behind partition outputs, ECO placement of new cells only
+     - +0.003 (SO38)
+     - 0
+     - +0.051 (SO38)
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
+   * - SO38
+     - vct
+     - TG3 at 6a22eaa
+     - sign-off (SIGNOFF FAIL: rebuilt, views committed after 6a22eaa, and record, rows of release 1.3; 29 passed)
+     - +0.003
+     - 0
+     - +0.051
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the

@@ -1,20 +1,20 @@
 name,figure,value
 vct,bench_passthrough_clocks,5.2
 vct,bench_sync_cycles,504.38
-vct,cell_area_um2,453800
+vct,cell_area_um2,448400
 vct,core_area_um2,3678863
 vct,die_area_um2,3717277
-vct,excepted_endpoints,3507
+vct,excepted_endpoints,3531
 vct,exceptions,29
-vct,hold_slack_ns,0.058776
+vct,hold_slack_ns,0.051023
 vct,max_delays_ns,9
 vct,multicycles,-1
 vct,period_ns,7.0765
-vct,power_mw,55.7187
-vct,setup_slack_ns,0.018859
-vct,synth_cells,17396
-vct,timed_endpoints,23024
-vct,wire_length_um,2013779
+vct,power_mw,43.4653
+vct,setup_slack_ns,0.002974
+vct,synth_cells,15208
+vct,timed_endpoints,23132
+vct,wire_length_um,1942873
 vct_eco,bench_passthrough_clocks,5.2
 vct_eco,bench_sync_cycles,504.38
 vct_eco,cell_area_um2,453800

@@ -1,0 +1,342 @@
+=====================================================
+Release 1.4: STATUS bit 14 in the RTL and idle gates
+=====================================================
+
+Release 1.4 is the top's next base-layer revision. STATUS bit 14
+(``exchange_timeout_seen``), which release 1.3 added in metal, is now in
+the RTL, and 47 hand-written clock gates serve the idle register banks of
+the power analysis (specification, section 3.5). The top is rebuilt from
+synthesis on release 1.2's floorplan, outline, pins, power grid and spare
+plan. The partition keeps release 1.2's database, which its flow rebuilds
+byte for byte.
+
+1 Sources
+=========
+
+The RTL, reference model and bench of release 1.3's patches now stand in
+``rtl/``, ``model/`` and ``tb/``. The model writes every case again, and
+only the new run ``exchange_timeout_seen`` differs from the locked cases,
+which it equals. ``signoff lock`` passes. On the RTL before the gates (run
+F14A, commit 60713e7) and after them (F14B, commit 771122d) the command's
+function checks gave the figures below.
+
+=====================  ===========  ===========  ===========
+Check                  Release 1.3  F14A         F14B, gated
+=====================  ===========  ===========  ===========
+bench                  18 items     18 items     18 items
+lines / branches       99.44/99.01  99.44/99.01  99.46/99.01
+mutants, all           26 of 30     27 of 30     28 of 30
+mutants, control       19 of 20     19 of 20     19 of 20
+=====================  ===========  ===========  ===========
+
+The mutants are drawn from the RTL, so each column has its own draw. F14B
+left survivor 13, the clock of ``u_regs/u_timeout_clock_gate`` inverted,
+which loads ``exchange_timeout_limit`` half a cycle early where no port
+sequence of the locked bench can see it. ``make formal`` now proves, for
+every gated bank of ``vct_regs``, that the register changes only at a
+rising edge of core_clk and takes the value of its ungated rule there, and
+``make formal-selftest`` shows that proof failing on that mutant
+(``timeout_limit_between_edges``, step 6) and on the change in which a
+clear beats an exchange timeout of the same cycle (``next_state``, step
+7). The proof closes by k-induction at 8 steps in about 18 s.
+
+2 Plan and review
+=================
+
+Specification section 3.5 derives the banks, the enables, the energies of
+a register's clock pin, a gate and a leaf, the expected saving and the
+enable timing from release 1.2's analysis before any layout run. The review
+(design review, section 8) read each changed unit against its release 1.3
+form and co-simulated five of them against it over 200,000 random cycles
+with resets, and found no missed load. Its three rows were a derivation
+priced on another bank set (G1, redone), the bank-size rule (G2,
+``u_xchg/settle_count`` gated) and a register port reset during a write
+(G3, open). The plan expected a saving of 3.19 mW, so a block of 52.53 mW
+against the goal of 53.5 mW and a top clock network of 12.15 mW.
+
+3 Runs
+======
+
+3.1 TR1: the ungated rebuild
+----------------------------
+
+TR1 rebuilt the top from synthesis at commit 60713e7, with bit 14 in the
+RTL and no new gate, to see what a rebuild alone does. The command's
+timing, clocks and power (SO34) gave::
+
+    fail setup/func/slow_1p08V_125C: -0.1715 ns (at least 0),
+      u_drop/u_buffer/u_macro/B_DOUT[24] to u_drop/packet_word[24]$_DFF_PN0_/D;
+      8 of 7673 endpoints miss, by 0.5392 ns in all
+
+The drop buffer's read path was release 1.2's thinnest core path (TW8 was
+0.014 ns short on it). In TR1 the ECO's delay ahead of the SRAM's clock pin
+(0.30 ns) and four wire buffers between the SRAM and ``packet_word`` (0.66
+ns) together missed by 0.17 ns. Block power was 55.61 mW. TR1 was not
+carried further, because the gated top moves that path's capture clock.
+
+3.2 TG1: the gated top
+----------------------
+
+TG1 is the flow at commit 771122d on the gated RTL. Synthesis gave 15,208
+cells against release 1.2's 17,396, since 1,533 hold multiplexers are gone.
+The clock step put the 47 new gates in the tree and delayed 74 groups to
+the latest group's mean (``FLW-0177``), for example::
+
+    [INFO FLW-0177] u_merge/u_partial_clock_gate/u_cell 204 registers 0.776 ns early, delayed 0.822 ns
+    [INFO FLW-0177] u_stage0/u_chain_clock_gate/u_cell 64 registers 0.913 ns early, delayed 0.858 ns
+
+Its sign-off (SO35 for timing, clocks and power, SO36 whole) passed slack,
+clocks, power, DRC, LVS, antenna and every function check, with setup
++0.070 ns and hold +0.036 ns, and block power 43.47 mW. SO36 failed
+electrical, rebuilt, levels and record::
+
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_merge/slot_clock/X 16 (at most 8),
+      clkbuf_0_u_stage2/chain_clock/X 16 (at most 8)
+
+The tree builder made an H-tree over the small square of 84 and 64 sinks
+with no buffer between its root and its 16 leaves. The clock step now hands
+the loads of any clock buffer with more than 8 to new buffers in groups of
+up to 8 (``split_clock_fanout``). Rebuilt failed on the committed views,
+which were release 1.3's, levels on the partition's sign-off run of release
+1.2, which predates the RTL change, and record on the rows of release 1.3.
+
+The own checks on TG1 passed but for two. The stricter antenna deck found
+five gates over its limit, four of them hold or wire buffers on a
+partition's ``rd_data`` outputs::
+
+    STRICT ANTENNA FAIL top: 48 markers on 5 gates, largest ratio 278.9
+
+The deck counts the partition's own wire behind an output and gives the
+partition's driver no credit, since only a higher metal joins it, and the
+rebuilt routing put longer top wires on five such nets. The flow now puts a
+diode beside every gate that a partition output drives, as it did for the
+top's inputs (273 diodes). The floorplan check read the placed utilization
+at 46.8% against 50% +/- 2 (section 4.4).
+
+3.3 TG2 and TG3
+---------------
+
+TG2 took TG1's placement through the tree with the fanout split and was
+stopped in detailed routing once the antenna fix was written, since that
+fix acts at global routing. TG3 took TG2's tree database through global
+routing with the partition diodes, detailed routing, the ECO with its
+placement held to new cells (section 3.4), and the final steps, at commit
+6a22eaa.
+
+The flow logged::
+
+    [INFO FLW-0194] clkbuf_0_u_stage2\/chain_clock drove 16 loads, split into 2
+    [INFO FLW-0194] clkbuf_0_u_merge\/slot_clock drove 16 loads, split into 2
+    [INFO FLW-0192] 110 input diodes, 273 behind partition outputs
+    [INFO FLW-0193] 23146 cells held, 132 placed
+    [INFO FLW-0180] 250 nets rerouted
+
+Its sign-off SO38 is given in section 5, and its own checks passed but
+for the floorplan check's utilization (section 4.4) and the clock rule
+(section 3.4). The stricter antenna deck found no marker at either level.
+
+3.4 Clock rule
+--------------
+
+Release 1.3's record read about 460 breaks of the clock nets' non-default
+rules (twice the kit's spacing) in release 1.2's final top and took them
+for cells placed after the tree. ``make clock-ndr`` now counts them with the
+detailed router's own check: its first iteration on the final database, once
+with the rules and once with them at the kit's spacing, keeping the markers
+that only the rules make. Within a few pitches of each of a clock net's own
+pins the router keeps the kit's spacing by design, so that the pin can be
+reached, and the database does not record which shapes it tapered so. A
+later session flags them all. The check counts markers there apart, from
+the pin's box, and fails on any other. On release 1.2's stage databases it
+found the figures below.
+
+=========  ==========  ==========  ==============  ==========
+Level      Stage       With rules  In taper zones  Violations
+=========  ==========  ==========  ==============  ==========
+partition  5_2_route   346         343             3
+partition  6_final     133         133             0
+top        5_2_route   782         780             2
+top        6_final     466         465             1
+=========  ==========  ==========  ==============  ==========
+
+No marker at any stage names a hold buffer, an ECO buffer, a spare, a
+diode, a tie or a filler. The 466 markers of release 1.3's record are the
+router's tapered shapes, judged by the full rule. Two effects of the flow
+follow from them. The ECO's router reads them as violations and reroutes
+the clock nets near their pins, and the ECO's placement ran free on the
+routed database and moved 138 cells of release 1.2's top, a tree buffer
+among them. The remaining markers lie within 2.5 um of a pin of their own
+clock net, where the router's own zone may still reach, and come from the
+router itself. The ECO now holds every cell that is not new or resized
+while it legalizes. The partition passes on release 1.2's database, so it
+is not rebuilt for the rule.
+
+The planted fault places a tie cell after routing with a 2 um Metal2 stub
+0.28 um from a partition clock wire, between the kit's 0.21 and the rule's
+0.42::
+
+    CLOCK NDR markers: 134 with the rules, 0 at the kit's spacing, 61 nets with a rule
+    CLOCK NDR note: 133 markers lie in the taper zones of their own net's pins
+      Metal2    core_clk    net clock_ndr_fault_tie_net    (798.8200 10.3350) (799.1000 12.5800)
+    CLOCK NDR FAIL: 1 violations
+
+TG1, built with the ECO's free placement, gave 600 markers, 598 in the
+zones, and failed on two::
+
+    Metal2    delaynet_90_core_clk        net net3246                              (2196.1000 147.2750) (2196.3750 147.5650)
+    Metal2    clknet_0_u_merge\/header_clock  net clknet_1_1__leaf_u_xchg\/launch_clock  (2807.1400 188.4800) (2807.4200 188.6800)
+
+TG3, with the ECO's placement held, gave 647 markers, 645 in the zones,
+and two outside::
+
+    Metal2    clknet_0_u_merge\/header_clock  net clknet_1_1__leaf_u_xchg\/launch_clock  (2807.1400 188.4800) (2807.4200 188.6800)
+    Metal3    clknet_0_u_merge\/source_entry\[3\].entry_clock  net u_merge/last_valid\[3\]  (2214.3850 156.3400) (2214.6300 156.5600)
+    CLOCK NDR FAIL: 2 violations
+
+The first is the same marker as TG1's second, which the route step made,
+not the ECO. Both lie within 1.8 and 1.2 um of a buffer pin of their own
+clock net (``clkbuf_1_1_0_u_merge/header_clock/A`` and
+``clkbuf_0_u_merge/source_entry[3].entry_clock/X``), where the router
+tapers. The check draws its zones from the pin's box, which the router
+does not record, so these two are either tapered shapes beyond the check's
+zone or true breaks that the router made at the pin. They are not fixed,
+and the check fails on them (README, open items). The partition passes on
+release 1.2's database (133 markers, all in the zones).
+
+4 Plan against measurement
+==========================
+
+4.1 Power
+---------
+
+The plan counted only the 493 idle bits and expected the block at 52.53
+mW. TG1 measured 43.47 mW, 9.1 mW lower, because the 1,040 bits that share
+a gate with idle registers load in 0 to 2.7% of the cycles and so lose
+almost all their clock-pin power too. The power analysis of the command
+and ``make clock-power`` on TG1 give the figures below, in mW.
+
+===========================  ===========  ======  ======  =====
+Figure                       Release 1.3  TR1     TG1     TG3
+===========================  ===========  ======  ======  =====
+block                        55.74        55.61   43.47   43.47
+top clock network            12.57        12.46   8.58    8.57
+top sequential               11.55        11.55   3.38    3.38
+top internal                 24.05        23.85   14.25   14.24
+top switching                6.93         7.01    4.48    4.48
+===========================  ===========  ======  ======  =====
+
+The gates' enables were high for the fractions below on the workload, from
+``make clock-power`` on TG1.
+
+=====================================================  ================
+Gates                                                  Enabled
+=====================================================  ================
+``u_regs`` (six new gates), ``u_err_rx`` report,       0.00%
+pilot and commit, ``u_merge`` current and previous
+``u_merge`` source entries, header, own                0.2 to 0.7%
+``u_err_rx`` update, stage update gates                0.8%
+``u_drop`` start and sequence                          0.70%
+``u_stage*`` chain and read command gates              1.2 to 2.7%
+``u_merge`` pair, slot, partial and write-back         2.0 to 2.7%
+=====================================================  ================
+
+Of the registers clocked on every cycle, 133 stay idle (0.70 mW), against
+625 (3.46 mW) in release 1.2: the synchronizer stages, the crossing
+sources, the active banks and the banks under 4 bits of section 3.5.3.
+
+4.2 Tree
+--------
+
+The tree grew from 1,378 to 1,783 cells in TG3, with 47 gates, their
+branches and the balance delays. The builder's own balancing delays grew
+from 80 cells and 1.06 mW to 123 cells and 1.83 mW, and the clock step's
+from 71 cells and 0.33 mW to 128 cells and 0.59 mW, 1.02 mW more in all
+against the plan's 0.32 mW. The leaves' sink pins fell from 1.23 to 0.32
+mW and the leaves and branches from 10.27 to 5.17 mW, so the clock network
+still fell by 4.0 mW.
+
+4.3 Timing
+----------
+
+The gates' enables came out as the plan expected. No gating check was
+among the worst paths, and the worst slack of each clock is listed in
+section 5.
+
+4.4 Utilization
+---------------
+
+The top's placed utilization fell from 48.4% to 46.8%, 392,660 um2 of cells
+in 838,538 um2, because the gates removed 1,533 hold multiplexers. The
+release keeps release 1.2's outline, floorplan and pins, so the floorplan
+check fails its band of 50% +/- 2. Adding cells to reach the band is not
+wanted, and a smaller outline is not this release. The item stays open in
+the README. It cannot stand in ``signoff/pending``, because the command
+stops with "there are two lists of open items, tb/pending and
+signoff/pending; keep one" and ``tb/pending`` is locked.
+
+5 Before and after
+==================
+
+The table below gives release 1.3 (SE2, flat on TE11) against release 1.4.
+Slack is the command's, per clock group, in ns. Skew and insertion are flat
+(``make flat-timing``) at the slow corner, then the fast corner.
+
+=============================  ======================  ======================
+Figure                         Release 1.3             Release 1.4
+=============================  ======================  ======================
+block power                    55.74 mW                43.47 mW
+top clock network              12.57 mW, 1,378 cells   8.57 mW, 1,783 cells
+clock gates in use             39                      86
+balance delays                 151 cells, 1.40 mW      251 cells, 2.42 mW
+setup / hold, top              +0.019 / +0.059         +0.003 / +0.051
+setup / hold, flat, slow       +0.026 / +0.069         +0.042 / +0.123
+setup / hold, flat, fast       +0.073 / +0.058         +0.077 / +0.035
+skew, flat                     0.544 / 0.376           0.622 / 0.366
+insertion, flat, slow          3.768 to 4.312          3.997 to 4.619
+insertion, flat, fast          1.648 to 2.024          1.764 to 2.130
+clock pin slew, typical        138.61 ps               139.05 ps
+=============================  ======================  ======================
+
+The worst slack of each group of paths, setup at the slow corner and hold
+at the fast corner, is listed below from ``make clock-power`` (release 1.2's
+SO33, which release 1.3 moved by at most 0.002 ns, against SO38).
+
+============================  ================  ================
+Group                         Release 1.3       Release 1.4
+============================  ================  ================
+core_clk                      +0.056 / +0.067   +0.003 / +0.051
+core_clk to macros            +1.552 / +0.349   +0.312 / +0.177
+core_clk to outputs           +1.805 / +0.214   +2.147 / +0.105
+macro to macro                +1.063 / +0.986   +0.628 / +0.497
+ring_rx_clk                   +3.326 / +0.139   +3.324 / +0.155
+ring_rx_clk to macros         +6.018 / +0.111   +6.449 / +0.094
+ring_tx_clk                   +0.799 / +0.065   +0.784 / +0.103
+ring_tx_clk to macros         +1.921 / +0.158   +3.048 / +0.098
+ring_tx_clk to outputs        +0.019 / +0.059   +0.037 / +0.123
+cfg_clk                       +3.114 / +0.150   +3.258 / +0.149
+============================  ================  ================
+
+The thinnest margin is now core_clk's setup of +0.003 ns, on the read data
+path from ``u_regs/request_address[1]`` to ``core_rdata[15]`` against its
+7 ns crossing bound, which the command counts with core_clk. It had +0.160
+ns in release 1.2. The transmit window, release 1.3's thinnest margin,
+moved from +0.019 to +0.037 ns.
+
+6 Not checked
+=============
+
+- The partition was not rebuilt. Its sign-off SO37 ran on release 1.2's
+  database with release 1.4's sources, and its clock rule check passed on
+  that database.
+- The clock rule check draws its taper zones from the pins' boxes. The
+  router's own zones were read from its source, not measured, so the two
+  markers of TG3 are not shown to be either tapered shapes or breaks.
+- The four-state check's stimulus opens 15 of the new gates; the rest are
+  seen closed after reset only. The bench is locked and was not widened.
+- The proof covers ``vct_regs`` alone. The gates of the other units rest on
+  the bench, the review's co-simulation and the command's equivalence
+  check.
+- The power of the gated design was taken at the typical corner on the
+  workload only, without glitches.
+- TR1 was not carried beyond its partial sign-off, and TG2 was stopped in
+  detailed routing.

@@ -13,127 +13,116 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Release 1.3 is release 1.2 with one functional change made in the metal
-and via layers alone, as a chip team makes it once the base masks are
-ordered (record `runs/eco-13.rst`). `STATUS` bit 14,
-`exchange_timeout_seen`, keeps a timeout that a late token cleared between
-two reads of the host (interface, section 6.3). The frozen `rtl/`, `tb/`,
-`tests/cases/` and model stay as they are, so `make` still builds release
-1.2. The RTL, model and bench changes are patches in `eco/patches/` that
-make applies to a copy, and the change is a scripted stage (`make
-eco-layout`) on release 1.2's final top database. It takes seven spares of
-the `regs` group, moves, adds, removes and resizes no cell, and changes
-Metal1 to Metal5 and Via1 to Via4 only. The partition stays release 1.2's.
+Release 1.4 is the top's next base-layer revision (record
+`runs/release-14.rst`). `STATUS` bit 14, `exchange_timeout_seen`, which
+release 1.3 added in the metal layers, is now in the RTL, and 47 clock
+gates written in the RTL serve the register banks that release 1.2's
+power analysis found idle (specification, section 3.5). The top is rebuilt
+from synthesis on release 1.2's floorplan, outline, pins, power grid and
+spare plan. The partition keeps release 1.2's database, which its flow
+rebuilds byte for byte, and its sign-off is run again on the new sources.
 
-Release 1.3 is signed off on its layout TE11 (record `runs/eco-13.rst`):
-SE2 passed every check but the record, whose rows were then written from
-it, and the release run SE3 at commit `c5c0c6b` gave SIGNOFF PASS with
-34 checks and its three planted faults. The frozen check of SE2 and SE3
-found no change of ports, placement, base layers, pins, pin order or
-outline against release 1.2's final database, and the goals hold: no cell
-added, removed, moved or resized and 39 nets rerouted against the plan's
-52. Run M7, `make signoff` from a clean checkout of `c5c0c6b` with an
-empty build folder, built release 1.2 byte for byte as M6 did, signed off
-both its levels (SO32, SO33), built the change byte for byte as TE11 and
-signed it off (SE4): SIGNOFF PASS on all three configurations with every
-own check of both releases passing, in 120 minutes (exit 0). Release 1.2's
-own configuration with its new planted strict-antenna fault passed its
-release run SO31 (33 checks, 12 of 12 faults). The figures below come from
-SE2 and SE3 at `c5c0c6b` and from the own checks on TE11, which M7
-repeated, except where a row names a partition run, which is release 1.2's
-and unchanged. The records, README and the abstract check's rule changed
-after `c5c0c6b` (commits `537eecc` and later), and no built file with them.
+Release 1.4's layouts are TG3 (top, commit `6a22eaa`) and release 1.2's
+PW3 (partition). The top's sign-off SO38 passed 29 checks, DRC and LVS
+among them, and failed only `rebuilt` and `record`, because the hand-off
+views and the record rows were written from it afterwards (commits
+`6d90e34` and later). The partition's sign-off SO37 passed on release 1.4's
+sources (30 checks). Every own check passed on TG3 but two, which stay
+open: the top's placed utilization (46.8% against 50% +/- 2 with release
+1.2's outline kept) and the clock rule check (two markers at the top).
+The power goals hold: 43.47 mW for the block against 53.5 mW, and 8.57 mW
+for the top's clock network against 14.0 mW. The figures below come from
+SO37 and SO38 and from the own checks on TG3.
 
-RTL freeze: the RTL is frozen at commit `17dc7a6`, the last one that changed
-`rtl/`. Release 1.3's RTL is release 1.2's with `eco/patches/rtl.patch`
-applied, and the bench and its cases in the repository equal the locked
-ones (`signoff lock`).
+RTL: the bench and its cases in the repository equal the locked ones
+(`signoff lock`), and the bench is release 1.3's patched bench, which the
+gated RTL and netlists pass unchanged. The RTL last changed at commit
+`771122d`.
 
 The table below compares the targets of the requirements and of the
-releases with what has been measured on release 1.3. "Flat" figures come
-from `make flat-timing` on the change's layout, which reads both levels'
-final netlists and extracted SPEF into one session, one corner and mode at
-a time.
+releases with what has been measured on release 1.4. "Flat" figures come
+from `make flat-timing`, which reads both levels' final netlists and
+extracted SPEF into one session, one corner and mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells added, removed, moved, resized by the change | 0 (release 1.3) | 0, 0, 0, 0 | top SE2 |
-| Nets rerouted by the change | 52 (plan of release 1.3) | 39 by the command's count; 25 by shape (`eco/rerouted.py`) | top SE2, TE11 |
-| Masks changed by the change | metal and via only | Metal1 to Metal5, Via1 to Via4; no other layer | `make eco-mask-diff`, TE11 |
-| Top clock network power, typical corner, workload | 14.0 mW (release 1.2) | 12.57 mW (release 1.2: 12.56 mW) | top SE2 |
-| Block power, typical corner, workload | 63.5 mW (release 1.2) | 55.74 mW (release 1.2: 55.72 mW) | top SE2 |
-| Partition clock network power | - | 2.04 mW | partition SO26 |
-| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO26 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SE2 |
-| Utilization before the tree, partition | 53% | 53.2% placed (123,241 um2 final with tree and spares) | `make ci-floorplan` on PW3's placement, SO26 |
-| Utilization before the tree, top | 50% | 48.4% (453,800 um2 final) | `make top-floorplan-check`, TE11 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TE11 |
-| core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO26 |
-| core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO26 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.019 / +0.059 ns | top SE2 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.026 / +0.069 ns | `make flat-timing`, TE11 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.073 / +0.058 ns | `make flat-timing`, TE11 |
-| New register's paths, worst setup / hold | 0 ns slack | +1.327 ns (read data bit 14, slow) / +0.265 ns (read data bit 14, fast); shift into it +0.358 ns hold | `make eco-paths`, TE11 |
-| Core clock skew, flat | 0.7 ns | 0.544 ns slow, 0.376 ns fast | `make flat-timing`, TE11 |
-| Insertion delay, flat | 5.1 ns | 3.768 to 4.312 ns slow, 1.648 to 2.024 ns fast | `make flat-timing`, TE11 |
-| Clock pin slew, typical corner | 150 ps | 138.61 ps | top SE2 |
-| Receive lane skew | 0.25 ns | +0.031 to +0.173 ns slow, +0.011 to +0.061 ns fast | `make flat-timing`, TE11 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.147 to -0.033 ns slow, -0.060 to -0.018 ns fast | `make flat-timing`, TE11 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.056 ns slow, 0.027 ns fast | `make flat-timing`, TE11 |
-| Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, PW3 and TE11 |
-| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload`, patched copy |
-| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep`, patched copy |
-| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.15% | SO26, SE2 |
-| Static IR drop, levels added | 3% | 0.291% on VSS, the worse rail | `make ir-sum` on SO26 and SE2 |
-| DC current against the LEF | ratio 1 | 0.581 partition, 0.691 top | `make em-part` on SO26, `make em-top` on SE2 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TE11 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,312 + 30 + 239 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TE11 |
-| RTL line / branch coverage | 90% | 99.44% / 99.01% (patched bench on the patched RTL) | top SE2 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 (patched RTL) | top SE2 |
+| Block power, typical corner, workload | 53.5 mW (release 1.4) | 43.47 mW (release 1.3: 55.74 mW) | top SO38 |
+| Top clock network power, typical corner, workload | 14.0 mW | 8.57 mW (release 1.3: 12.57 mW) | top SO38 |
+| Registers clocked every cycle but idle on the workload | - | 133, 0.70 mW (release 1.2: 625, 3.46 mW) | `make clock-power` on SO38 |
+| Partition clock network power | - | 2.04 mW | partition SO37 |
+| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO37 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO38 |
+| Utilization before the tree, partition | 53% | 53.2% placed | `make ci-floorplan` |
+| Utilization before the tree, top | 50% | 46.8% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG3 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG3 |
+| core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO37 |
+| core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO37 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.003 / +0.051 ns | top SO38 |
+| Thinnest setup paths, top | 0 ns slack | +0.003 ns `request_address` to `core_rdata` (7 ns crossing bound); transmit bits +0.037 ns (release 1.3: +0.019 ns) | top SO38 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.042 / +0.123 ns | `make flat-timing`, TG3 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.077 / +0.035 ns | `make flat-timing`, TG3 |
+| Core clock skew, flat | 0.7 ns | 0.622 ns slow, 0.366 ns fast | `make flat-timing`, TG3 |
+| Insertion delay, flat | 5.1 ns | 3.997 to 4.619 ns slow, 1.764 to 2.130 ns fast | `make flat-timing`, TG3 |
+| Clock pin slew, typical corner | 150 ps | 139.05 ps | top SO38 |
+| Receive lane skew | 0.25 ns | +0.089 to +0.177 ns slow, +0.035 to +0.064 ns fast | `make flat-timing`, TG3 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.112 to -0.083 ns slow, -0.050 to -0.038 ns fast | `make flat-timing`, TG3 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.045 ns slow, 0.023 ns fast | `make flat-timing`, TG3 |
+| Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, TG3 |
+| Clock nets' non-default spacing, router's own check | 0 markers outside the pins' taper zones | partition 0; top 2, open (Metal2 and Metal3, 1.8 and 1.2 um from a pin of their own net) | `make clock-ndr`, TG3 |
+| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload`, SO38 |
+| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep`, SO38 |
+| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.12% | SO37, SO38 |
+| Static IR drop, levels added | 3% | 0.255% on VSS, the worse rail% | `make ir-sum` on SO37 and SO38 |
+| DC current against the LEF | ratio 1 | 0.581 partition, 0.329 top | `make em-part`, `make em-top` on SO37 and SO38 |
+| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TG3 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,315 + 30 + 239 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TG3 |
+| RTL line / branch coverage | 90% | 99.46% / 99.01% | top SO38 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | top SO38 |
 
-Closed: specification and interface, review tables (with the reviews of
-release 1.2's clock plan and release 1.3's change), ring protocol models,
-reference model, RTL of every unit (frozen), the self-checking bench
-(locked) and its patched copy for release 1.3, the four-state check,
-constraints for both modes and levels, both levels from synthesis to GDS
-with their sign-off, release 1.3's metal-only change as a scripted stage
-with its own sign-off configuration, `make signoff` end to end from a clean
-checkout, the hand-off sets of releases 1.2 and 1.3 with their committed
-views, the abstract check against flat timing, a planted fault for each of
-the project's own checks (for the strict antenna deck on the top's GDS
-only), and the clock power goals of release 1.2.
+Closed: specification and interface, review tables (with the review of
+release 1.4's gating plan), ring protocol models, reference model, RTL of
+every unit with STATUS bit 14 and the idle bank gates, the self-checking
+bench (locked), the proof of bit 14 and of the gated banks of `vct_regs`,
+the four-state check, constraints for both modes and levels, both levels
+from synthesis to GDS with their sign-off, `make signoff` end to end, the
+hand-off with its committed views, the abstract check against flat timing,
+the clock rule check, a planted fault for each of the project's own
+checks, and the power goals of release 1.4.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
-- the idle register banks of the analysis (625 top registers, 3.49 mW on
-  release 1.1) stay ungated, because the RTL is frozen (specification,
-  section 3.3);
+- the top's placed utilization is 46.8% against the floorplan target of
+  50% +/- 2, because the gates removed 1,533 hold multiplexers and the
+  release keeps release 1.2's outline; `make top-floorplan-check`, and so
+  `make signoff`, fail on it (record `runs/release-14.rst`, section 4.4).
+  The command takes one list of open items, and `tb/pending` is locked, so
+  the item cannot stand in `signoff/pending`;
+- the clock rule check finds two markers at the top outside its taper
+  zones, 1.8 and 1.2 um from a buffer pin of their own clock net, which the
+  router made in its route step; they are either tapered shapes beyond the
+  check's zone, which it draws from the pin's box, or true breaks, and they
+  are not fixed (record, section 3.4). The 645 markers inside the zones
+  are the router's tapered shapes;
+- the read data path from `request_address` to `core_rdata` keeps +0.003
+  ns against its 7 ns crossing bound at the slow corner;
+- a register port reset alone during a write in flight can cut a gated
+  bank's clock short, as it could cut the old hold multiplexer's select
+  (design review, row G3);
+- the four-state check's stimulus opens 15 of the 46 gates of the first
+  gated RTL; the others are seen only closed after reset;
+- the proof covers the gated banks of `vct_regs` only; the other units'
+  gates rest on the bench, the review's co-simulation and the command's
+  equivalence check, and an inverted clock on `u_ring_event_clock_gate`
+  cannot be judged by the proof (a logic loop in the tool's model);
 - a chip whose master bit is taken while its core runs keeps
   `exchange_timeout` and `exchange_timeout_seen` set until its next core
-  reset, as bit 2 did in release 1.2, so the interface asks for a core
-  reset then (design review, row E3);
-- the new run `exchange_timeout_seen` does not tell a flag that a clear
-  beats in the cycle of an event from one that the event beats, because
-  the ports cannot place a clear in the last cycle of a timeout; no drawn
-  mutant falls in the new logic, and seven changes made by hand to the
-  patched RTL were caught but that one;
-- the locked bench of release 1.2 passes a run whose case files are
-  missing; the patched copy fails such a run;
+  reset, so the interface asks for a core reset then (design review, row E3);
 - the unused spares are on no scan chain and are not tested;
 - the partition's own input diodes stand up to 105 um from their gates, so
   its LEF claims no diffusion for them and the top protects each partition
   input itself;
-- the four-state check of release 1.3 runs on the patched RTL, as release
-  1.2's did on its RTL, and not on a netlist;
-- the sign-off command counts 39 nets rerouted by the change, where the
-  project's comparison of shapes finds 25; the others are clock nets whose
-  written DEF differs only in `TAPER` marks (record `runs/eco-13.rst`,
-  section 4);
-- the tree step balances on placement parasitics, so the ECO aligns the
-  core clock, the drop buffer's core clock pin and the receive lanes on the
-  extracted arrivals;
-- the mutant survivors, which no port sequence can show (specification,
-  section 9.3);
+- the mutant survivors 22 and 106, which no port sequence can show
+  (specification, section 9.3);
 - the sign-off DRC treats each partition as a black box at the top, and
   its cut-down layout holds M4.d markers at the partitions' pin accesses
   that the flow's GDS does not have (`make edge-area`);
@@ -141,68 +130,91 @@ notes:
 - the platform's extraction rules hold one nominal model, so the corner
   SPEF of the hand-off scale its capacitance as the sign-off command does.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds the sticky flag `exchange_timeout_seen` to the routed top
-of release 1.2 in the metal and via layers. The plan (specification,
-section 6.4) derived the netlist change and its routing before the runs,
-and one review of it (design review, section 7, rows E1 to E5) moved the
-new register's scan link to its own clock leaf before the first routed
-run. The change is made as follows:
+Release 1.4 changes the RTL, the top's flow and the project's own checks
+as follows:
 
-- `eco/patches/` holds the RTL patch (one register beside
-  `stale_token_sticky` and one more bit of `status_value`), the reference
-  model's patch and the bench's: a new run `exchange_timeout_seen` and a
-  `+cases=` plusarg, so that the patched bench reads the patched cases. `make
-  eco-source` applies them to a copy in `build/eco/src`, and `make
-  eco-synth` resynthesizes the patched RTL with the top's flow settings;
-- `eco/query.py` finds the nets that the new logic joins in release 1.2's
-  database by their function, computed from the cells' Liberty functions
-  back to register outputs, and keeps every loaded net within the fanout
-  limit of 8;
-- `eco/eco.tcl` connects seven spares of the `regs` group (a NOR, both
-  inverters, the multiplexer, both NANDs and a register) and routes the 15
-  nets whose pins changed. The clock tree's non-default rules take the
-  kit's spacing while the router runs, and antennas would be repaired by
-  jumpers alone;
-- `eco/restore_wires.py` gives every net whose shapes the router left as
-  they were its release 1.2 wire again, and `eco/rerouted.py` and
-  `scripts/gds_mask_diff.py` list the nets and masks that changed.
+- `rtl/`, `model/` and `tb/` hold release 1.3's patched sources, and
+  `tests/cases/` the case folder of the run `exchange_timeout_seen`;
+- 47 gates through `vct_clock_gate`, with `scan_en` on each test enable,
+  replace the hold multiplexers of 1,533 register bits in `u_regs`,
+  `u_err_rx`, the four chain stages, `u_merge`, `u_xchg` and `u_drop`. The
+  plan and its review are specification section 3.5 and design review
+  section 8 (rows G1 to G3);
+- `make formal` proves with SBY on smtbmc z3 that bit 14 follows its rule
+  (an exchange timeout beats a clear of the same cycle) and that every
+  gated bank of `vct_regs` loads only at a rising core_clk edge, by its
+  ungated rule. `make formal-selftest` sees the proof fail on the clear
+  that beats the event, which the locked bench passes, and on the inverted
+  gate clock that survived the mutant run;
+- the clock step splits a clock buffer with more than 8 loads, which the
+  tree builder left at the root of two small gated trees;
+- every gate that a partition output drives gets a diode beside it after
+  global routing, as the top inputs' gates do, because the stricter
+  antenna deck found five such gates over its limit in TG1;
+- the ECO's placement moves only new and resized cells;
+- `make clock-ndr` reads the clock nets' non-default spacing rule on both
+  final layouts with the router's own check (record, section 3.4), and
+  `make clock-ndr-fault` sees it fail on a planted tie cell.
 
-![Release 1.3's new wires between x = 840 and 1,880 um, y = 30 and 190 um of the top, one colour a metal layer over the release's wiring in grey (`make eco-picture`)](doc/images/vct_eco_change.png)
-
-The new register is clocked by `clknet_leaf_0_core_clk_regs`, reset by the
-core reset tree and stitched into chain 1 between `u_xchg/units[10]` and
-`u_xchg/units[9]`, which now holds 3,312 registers. The change reroutes 25
-nets (15 with new pins, the seven emptied tie nets and three neighbours)
-with 2,650 um of new wire, and changes the masks Metal1 to Metal5 and
-Via1 to Via4. TopVia1 to TopMetal2 and every base layer are unchanged.
-
-The runs of release 1.3 are listed below (record `runs/eco-13.rst`).
+The runs of release 1.4 are listed below (record `runs/release-14.rst`).
 
 | Level | Run | Verdict | Checks | Planted faults caught |
 |---|---|---|---|---|
-| `vct` | SE1 on TE7 at `6b63585`, `signoff run signoff/vct_eco.toml` | SIGNOFF FAIL | 30 passed; failed: rebuilt, goals (7 ties counted removed, 162 nets rerouted), record | - |
-| `vct` | SE2 on TE11 at `c5c0c6b` | SIGNOFF FAIL | 32 passed; failed: record (rows of release 1.1's configuration of the same name) | - |
-| `vct` | SE3 on TE11 at `c5c0c6b`, with `--release` | SIGNOFF PASS | 34 passed | 3 of 3 (patched bench on release 1.2's netlist, strict antenna, mask comparison) |
-| `vct` | SO30 on TW9 at `c5c0c6b`, `signoff/vct.toml` with `--release` | SIGNOFF FAIL | 32 passed; failed: faults (the abstract check's planted view was written again by make) | 11 of 12 |
-| `vct` | SO31 on TW9 at `c5c0c6b`, hand-off written again, with `--release` | SIGNOFF PASS | 33 passed; N/A: frozen | 12 of 12 (with the strict antenna deck) |
-| `vct_part` | SO32 in M7, `make signoff` at `c5c0c6b` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO33 in M7, release 1.2 | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
-| `vct` | SE4 in M7, release 1.3 | SIGNOFF PASS | 33 passed; N/A: faults | - |
+| `vct` | SO34 on TR1 (ungated rebuild) at `60713e7`, timing, clocks and power only | SIGNOFF FAIL | setup -0.172 ns on the drop buffer's read path; block 55.61 mW | - |
+| `vct` | SO35 on TG1 at `771122d`, timing, clocks and power only | SIGNOFF PARTIAL | slack, clocks, power pass; block 43.47 mW | - |
+| `vct` | SO36 on TG1 at `6a22eaa` | SIGNOFF FAIL | 27 passed; failed: electrical (fanout 16 at two gated roots), rebuilt, levels, record | - |
+| `vct_part` | SO37 on PW3 at `6a22eaa` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO38 on TG3 at `6a22eaa` | SIGNOFF FAIL | 29 passed; failed: rebuilt (views committed after it), record (release 1.3's rows) | - |
 
-To rebuild release 1.3, check out its commit into a folder with an empty
-`build/` and run `make signoff`, which builds release 1.2 and then its
-change, then
+Power and the clock network before and after, at the typical corner on the
+workload:
 
-    signoff run signoff/vct_eco.toml --release --out build/release/vct_eco
+| Figure | Release 1.3 (SE2) | Release 1.4 (SO38) |
+|---|---|---|
+| Block power | 55.74 mW | 43.47 mW |
+| Top clock network | 12.57 mW, 1,378 cells, 39 gates | 8.57 mW, 1,783 cells, 86 gates |
+| Top sequential power | 11.55 mW | 3.38 mW |
+| Registers clocked every cycle but idle | 625, 3.46 mW | 133, 0.70 mW |
 
-Release 1.2 is built by the same `make signoff` and its configurations
-are unchanged. The first part of `make signoff` (up to the top's own
-checks) is release 1.2's, and its hand-off views stand in
-`handoff/release-1.2/`.
+The plan expected 52.53 mW. The gates' enables are high in 0 to 2.7% of the
+cycles, so the 1,040 bits that share a gate with idle registers lose their
+clock power too (record, section 4.1). The thinnest margins moved as
+follows: core_clk's setup from +0.056 to +0.003 ns (the read data path
+into `core_rdata` against its 7 ns crossing bound) and the transmit window
+from +0.019 to +0.037 ns (record, section 5).
 
-## Release 1.2
+## Earlier releases
+
+Each earlier release is rebuilt from its own commit, in a folder with an
+empty `build/`, by `make signoff` and the release runs given below. The
+locked bench is now release 1.3's patched bench, with the run
+`exchange_timeout_seen` and its case folder, so the `lock` check of such a
+rebuild compares that release's own `tb/` and cases with the newer bench
+and fails. Every other check is judged as it was at that release.
+
+| Release | Commit | Release runs after `make signoff` |
+|---|---|---|
+| 1.3 | `ec317ab` | `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` (its `make signoff` builds release 1.2 first, then the metal-only change) |
+| 1.2 | `5e6b60d` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
+| 1.1 | `290709f` | `signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco` and `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` |
+| 1.0 | `64c3579` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
+
+The hand-off views of releases 1.3 and 1.2 stand in `handoff/release-1.3/`
+and `handoff/release-1.2/`.
+
+### Release 1.3
+
+Release 1.3 added `STATUS` bit 14 to release 1.2's routed top in the metal
+and via layers alone, with seven spares of the `regs` group, as a scripted
+stage on release 1.2's final database (record `runs/eco-13.rst`). It was
+signed off by `signoff/vct_eco.toml` in SE3 (`--release`, SIGNOFF PASS, 34
+checks, 3 of 3 faults) at commit `c5c0c6b`, and `make signoff` in M7
+rebuilt it byte for byte in 120 minutes with SIGNOFF PASS on all three
+configurations. Its sources became release 1.4's RTL.
+
+### Release 1.2
 
 Release 1.2 recovers the clock power of the top. The analysis of release
 1.1 (record `runs/power-12.rst`, section 1) found the cause in the tree
@@ -266,14 +278,7 @@ to +0.056 ns (the drop buffer's read path, whose SRAM clock now
 comes later), and the transmit bits' setup against the forwarded clock
 from +0.046 to +0.019 ns.
 
-To rebuild release 1.2 as it was released, check out commit `5e6b60d`
-into a folder with an empty `build/` and run `make signoff`, then
-
-    signoff run signoff/vct_part.toml --release --out build/release/vct_part
-    signoff run signoff/vct.toml --release --out build/release/vct
-
-
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is release 1.0's layouts with one ECO on each level: antenna
 diodes on eight inputs of hardened blocks, spare cells at both levels, and
@@ -286,7 +291,7 @@ check out commit `290709f` into a folder with an empty `build/` and run
     signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco
     signoff run signoff/vct_eco.toml --release --out build/release/vct_eco
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is the design of commit `8be125f`, built by `make signoff`
 from a clean checkout in run M2 and signed off with `--release` in SO14
@@ -313,11 +318,11 @@ the chip's top owner are `doc/integration.rst`.
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT/ihp-sg13g2`. `make model` also needs rumur (Debian package),
-`make ir-sum` Tcl's tcllib (its json package), the TopMetal2, edge and
-mask checks the Python in `$PYTHON_EXE`, which has KLayout's module, and
-release 1.3's stage `patch` and OpenROAD's Python (`openroad -python`).
+Yosys, Verilator, Icarus Verilog, KLayout, SBY with Z3 and the IHP SG13G2
+kit in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs rumur (Debian
+package), `make ir-sum` Tcl's tcllib (its json package), the TopMetal2 and
+edge checks the Python in `$PYTHON_EXE`, which has KLayout's module, and
+the clock power analysis OpenROAD's Python (`openroad -python`).
 
 ## Test
 
@@ -326,11 +331,11 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs `signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants`,
-the patched copy of release 1.3 with `signoff run signoff/vct_eco.toml --only
-lock,design,bench`, the four-state check, the partition flow through global
-placement, the top's synthesis on the partition's views, `signoff run
---early` on both levels and the floorplan check. It took about five minutes
-on seven cores in a fresh clone of `537eecc` with an empty home folder.
+the four-state check, the proof of `vct_regs` and its self-test, the
+partition flow through global placement, the top's synthesis on the
+partition's views, `signoff run --early` on both levels and the floorplan
+check. It took about nine minutes on three cores in a fresh clone of
+`6a22eaa` with an empty home folder.
 
 ## Build
 
@@ -351,13 +356,9 @@ on seven cores in a fresh clone of `537eecc` with an empty home folder.
 | `make abstract-check`, `make abstract-check-selftest` | the top's Liberty abstract against flat timing, and its self-test on a damaged view |
 | `make clock-power` | clock network power, tree shape and gating of both levels from the sign-off runs' power inputs, and the worst slack of each clock, into `build/checks/clock_power` |
 | `make strict-antenna` | the kit's stricter antenna deck on both levels' GDS, generated into `build/checks/antenna` |
-| `make eco-source`, `make eco-synth` | release 1.3's patched copy of the RTL, model, bench and cases in `build/eco/src`, and its synthesis |
-| `make eco-layout` | release 1.3's change on release 1.2's final top database, to GDS, with the list of changed nets in `build/eco/rerouted.txt` |
-| `make eco-handoff`, `make eco-handoff-views` | the hand-off of release 1.3 in `build/handoff_eco`, and its small views into `handoff/` |
-| `make eco-own-checks`, `make eco-mask-diff`, `make eco-bench-gate`, `make eco-paths` | the own checks on the change's layout, the masks that changed, the patched bench at gate level and the new register's paths |
-| `make eco-signoff` | `signoff run signoff/vct_eco.toml` |
-| `make eco-picture` | picture of the change's new wires |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command on both configurations, the hand-off and every own check, then release 1.3's change with its hand-off, sign-off and own checks (outside CI; 120 minutes in M7 on the fifteen cores) |
+| `make formal`, `make formal-selftest` | the proof of STATUS bit 14 and of `vct_regs` gated banks (SBY, smtbmc z3), and the proof failing on two planted changes |
+| `make clock-ndr`, `make clock-ndr-fault` | the clock nets' non-default spacing on both final layouts by the router's own check, and the check failing on a planted tie cell |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command on both configurations, the hand-off and every own check (outside CI; about two hours on the fifteen cores) |
 | `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
@@ -373,7 +374,7 @@ Results go to `build/`, which is not part of the repository.
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | committed hand-off views of the top and their manifest, release 1.3's in `vct/` and release 1.2's in `release-1.2/` |
-| `eco/` | release 1.3's patches, query, edit, restore and comparison scripts |
+| `handoff/` | committed hand-off views of the top and their manifest, release 1.4's in `vct/`, earlier releases' in `release-1.3/` and `release-1.2/` |
+| `formal/` | SBY proof of `vct_regs` |
 | `tests/faults/` | planted faults of the project's own checks |
 | `runs/` | table of runs and their records |
