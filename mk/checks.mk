@@ -6,7 +6,7 @@ CHECKS_DIR         := $(BUILD)/checks
 CHECKS_JOBS        ?= 4
 TECH_LEF           ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check
+.PHONY: scan-flush-part scan-flush-top em-part em-top ir-sum tm2-spacing tm2-spacing-selftest edge-area flat-timing top-floorplan-check top-floorplan-channels
 
 # ----------------------------------------------------------------------------
 # Scan shift through every register of the final netlist
@@ -159,6 +159,14 @@ top-floorplan-check:
 	    -log $(CHECKS_DIR)/top_floorplan_placed.log scripts/check_top_floorplan.tcl
 	ODB=$(TOP_FLOORPLAN_ODB) STAGE=final openroad -no_init -exit -threads 1 \
 	    -log $(CHECKS_DIR)/top_floorplan.log scripts/check_top_floorplan.tcl
+
+# The channel items alone, for their planted faults while the placed
+# utilization of release 1.4 stays open
+top-floorplan-channels:
+	mkdir -p $(CHECKS_DIR)
+	ITEMS=channels,channels_empty,plain_channels ODB=$(TOP_FLOORPLAN_PLACED_ODB) STAGE=placed \
+	    openroad -no_init -exit -threads 1 -log $(CHECKS_DIR)/top_floorplan_channels.log \
+	    scripts/check_top_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Clock power analysis

@@ -193,9 +193,15 @@ and two outside::
     Metal3    clknet_0_u_merge\/source_entry\[3\].entry_clock  net u_merge/last_valid\[3\]  (2214.3850 156.3400) (2214.6300 156.5600)
     CLOCK NDR FAIL: 2 violations
 
-The first is the same marker as TG1's second, which the route step made,
-not the ECO. Both lie within 1.8 and 1.2 um of a buffer pin of their own
-clock net (``clkbuf_1_1_0_u_merge/header_clock/A`` and
+The same check on TG3's route step database (``5_2_route``, before the
+ECO) gave 1,344 markers, 1,332 in the zones, and 12 outside at six other
+places, beside pins of the gated trees' roots (``u_regs`` hold and timeout
+clocks, ``u_err_rx`` update clock, a ``u_txq`` entry clock and one split
+buffer's net). The ECO's router, which reads the tapered shapes back as
+violations and reroutes clock nets near their pins, cleared those six and
+left the two above, which the route step's database does not have; the
+first is also TG1's second. Both lie within 1.8 and 1.2 um of a buffer pin
+of their own clock net (``clkbuf_1_1_0_u_merge/header_clock/A`` and
 ``clkbuf_0_u_merge/source_entry[3].entry_clock/X``), where the router
 tapers. The check draws its zones from the pin's box, which the router
 does not record, so these two are either tapered shapes beyond the check's

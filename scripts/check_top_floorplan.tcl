@@ -29,8 +29,14 @@ set aspect_target       4.0
 set aspect_band         0.05
 
 set failures 0
+# ITEMS=a,b limits the verdict to those items, so that a planted fault of
+# one item is judged while another item is open. Every item is still printed.
+set ::selected [expr {[info exists ::env(ITEMS)] ? [split $::env(ITEMS) ,] : {}}]
+
 proc verdict {name ok detail} {
-    if {$ok} {
+    if {[llength $::selected] > 0 && $name ni $::selected} {
+        puts [format "NOTE  %-22s %s (not selected: %s)" $name $detail [expr {$ok ? "passes" : "fails"}]]
+    } elseif {$ok} {
         puts [format "PASS  %-22s %s" $name $detail]
     } else {
         puts [format "FAIL  %-22s %s" $name $detail]

@@ -78,7 +78,7 @@ release = true
 [[fault]]
 name    = "top_floorplan_channel"
 build   = "openroad -no_init -exit -threads 1 tests/faults/shift_partition.tcl"
-command = "make top-floorplan-check"
+command = "make top-floorplan-channels"
 says    = "FAIL  channels "
 needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/3_place.odb"]
 release = true
@@ -87,7 +87,7 @@ release = true
 [[fault]]
 name    = "top_floorplan_plain_channel"
 build   = "openroad -no_init -exit -threads 1 tests/faults/block_band.tcl"
-command = "make top-floorplan-check"
+command = "make top-floorplan-channels"
 says    = "FAIL  plain_channels "
 needs   = ["build/flow/vct/results/ihp-sg13g2/vct/base/3_place.odb"]
 release = true
@@ -162,7 +162,7 @@ release = true
 name    = "clock_ndr_tie"
 build   = "env FAULT_ODB=build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb openroad -no_splash -no_init -exit -threads 1 tests/faults/clock_ndr_cell.tcl"
 command = "make clock-ndr-part"
-says    = "CLOCK NDR FAIL"
+says    = "CLOCK NDR FAIL: 1 violations"
 needs   = ["build/flow/vct_part/results/ihp-sg13g2/vct_part/base/6_final.odb"]
 release = true
 

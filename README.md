@@ -99,10 +99,10 @@ notes:
   the item cannot stand in `signoff/pending`;
 - the clock rule check finds two markers at the top outside its taper
   zones, 1.8 and 1.2 um from a buffer pin of their own clock net, which the
-  router made in its route step; they are either tapered shapes beyond the
-  check's zone, which it draws from the pin's box, or true breaks, and they
-  are not fixed (record, section 3.4). The 645 markers inside the zones
-  are the router's tapered shapes;
+  ECO's router made when it rerouted clock nets near their pins; they are
+  either tapered shapes beyond the check's zone, which it draws from the
+  pin's box, or true breaks, and they are not fixed (record, section 3.4).
+  The 645 markers inside the zones are the router's tapered shapes;
 - the read data path from `request_address` to `core_rdata` keeps +0.003
   ns against its 7 ns crossing bound at the slow corner;
 - a register port reset alone during a write in flight can cut a gated
