@@ -832,6 +832,28 @@ made.
      - 0
      - 123,241
      - `release-14 <release-14.rst>`__
+   * - SO39
+     - vct_part
+     - PW3 at 6744be8
+     - release run on release 1.4's sources (SIGNOFF PASS, 30 checks, faults 2 of 2)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-14 <release-14.rst>`__
+   * - SO41
+     - vct_part
+     - 6744be8 (clean clone, M8)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 30 checks); layout byte for byte PW3
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-14 <release-14.rst>`__
 
 2 Top level
 ===========
@@ -1837,6 +1859,39 @@ from the synthesis statistics or from the placed database.
      - 0
      - 448,400
      - `release-14 <release-14.rst>`__
+   * - SO40
+     - vct
+     - TG3 at 6744be8
+     - release run (SIGNOFF FAIL: faults 10 of 13, the floorplan faults' clean runs failing on the open utilization and the clock rule fault's text echoed by make; 31 passed)
+     - +0.0030
+     - 0
+     - +0.0510
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
+   * - SO42
+     - vct
+     - 6744be8 (clean clone, M8)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 32 checks); layout byte for byte TG3
+     - +0.0030
+     - 0
+     - +0.0510
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
+   * - SO43
+     - vct
+     - TG3 at 02e6279
+     - release run (SIGNOFF PASS, 32 checks, faults 13 of 13)
+     - +0.0030
+     - 0
+     - +0.0510
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1852,8 +1907,8 @@ Each run below is ``make signoff`` in a fresh clone of the repository with
 an empty build folder: both levels from synthesis to GDS, the hand-off, the
 sign-off command on each level and every own check. M3 and M4 also ran
 release 1.1's ECO of both levels with its own sign-off configurations,
-from M5 on it builds release 1.2, and from M7 on release 1.3's change of
-it. Its sign-off runs have rows of their own
+from M5 on it builds release 1.2, and in M7 release 1.3's change of
+it. M8 builds release 1.4. Its sign-off runs have rows of their own
 in sections 1 and 2.
 
 .. list-table::
@@ -1909,3 +1964,8 @@ in sections 1 and 2.
        byte TE11
      - 120 min
      - `eco-13 <eco-13.rst>`__
+   * - M8
+     - 6744be8
+     - exit 2: SO41 and SO42 SIGNOFF PASS; every own check passes but the top floorplan check (placed utilization 46.8%) and the top's clock rule check (2 markers); the top's final DEF and netlist and the hand-off views byte for byte those of TG3, the partition's DEF byte for byte PW3's
+     - 79 min
+     - `release-14 <release-14.rst>`__

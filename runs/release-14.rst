@@ -135,6 +135,36 @@ Its sign-off SO38 is given in section 5, and its own checks passed but
 for the floorplan check's utilization (section 4.4) and the clock rule
 (section 3.4). The stricter antenna deck found no marker at either level.
 
+3.5 Sign-off, release runs and full run
+----------------------------------------
+
+SO37 signed off the partition on release 1.2's database with release
+1.4's sources (SIGNOFF PASS, 30 checks), and its release run SO39 passed
+with both planted faults caught. SO38, the top's sign-off on TG3, passed 29
+checks and failed ``rebuilt`` and ``record`` only, since the hand-off views
+(6d90e34) and the record rows (6744be8) were written from it afterwards.
+The release run SO40 on TG3 at 6744be8 then passed 31 checks and caught 10
+of 13 planted faults. The clean runs of both floorplan faults failed on the
+open utilization item, and the clock rule fault's text also stood in the
+make recipe that its clean run echoed::
+
+    error top_floorplan_channel: the command fails without the fault: make: *** [mk/checks.mk:158: top-floorplan-check] Error 1
+    error clock_ndr_tie: the command prints 'CLOCK NDR FAIL' without the fault too
+
+``make top-floorplan-channels`` now judges the channel items alone for
+their faults, and the clock rule fault looks for its own verdict line
+(02e6279). The release run SO43 on TG3 at 02e6279 then gave SIGNOFF PASS
+with 32 checks and all 13 planted faults caught, the clock rule's tie among
+them.
+
+M8, ``make signoff`` in a clean clone of 6744be8 with an empty build
+folder, took 79 minutes. It rebuilt the partition's DEF byte for byte as
+PW3 and the top's final DEF and netlist byte for byte as TG3, wrote the
+hand-off views equal to the committed ones, and gave SIGNOFF PASS on both
+levels (SO41, 30 checks, and SO42, 32 checks). Every own check passed but
+``top-floorplan-check`` (utilization) and ``clock-ndr-top`` (the two
+markers), so make ended with exit 2.
+
 3.4 Clock rule
 --------------
 

@@ -22,17 +22,21 @@ from synthesis on release 1.2's floorplan, outline, pins, power grid and
 spare plan. The partition keeps release 1.2's database, which its flow
 rebuilds byte for byte, and its sign-off is run again on the new sources.
 
-Release 1.4's layouts are TG3 (top, commit `6a22eaa`) and release 1.2's
-PW3 (partition). The top's sign-off SO38 passed 29 checks, DRC and LVS
-among them, and failed only `rebuilt` and `record`, because the hand-off
-views and the record rows were written from it afterwards (commits
-`6d90e34` and later). The partition's sign-off SO37 passed on release 1.4's
-sources (30 checks). Every own check passed on TG3 but two, which stay
-open: the top's placed utilization (46.8% against 50% +/- 2 with release
-1.2's outline kept) and the clock rule check (two markers at the top).
-The power goals hold: 43.47 mW for the block against 53.5 mW, and 8.57 mW
-for the top's clock network against 14.0 mW. The figures below come from
-SO37 and SO38 and from the own checks on TG3.
+Release 1.4's layouts are TG3 (top) and release 1.2's PW3 (partition). Run
+M8, `make signoff` in a clean clone of `6744be8` with an empty build
+folder, rebuilt both byte for byte (the top's final DEF, netlist and hand-
+off views equal TG3's) in 79 minutes, and gave SIGNOFF PASS on both
+levels: SO41 for the partition (30 checks) and SO42 for the top (32
+checks, DRC and LVS among them). Every own check passed in M8 but two,
+which stay open, so M8 ended with exit 2: the top's placed utilization
+(46.8% against 50% +/- 2, with release 1.2's outline kept) and the clock
+rule check (two markers at the top). The power goals hold: 43.47 mW for
+the block against 53.5 mW, and 8.57 mW for the top's clock network against
+14.0 mW. The release runs caught every planted fault: SO39 for the
+partition (SIGNOFF PASS, 2 of 2) and SO43 for the top at `02e6279`
+(SIGNOFF PASS, 32 checks, 13 of 13), after SO40 had shown that two faults'
+clean runs failed on the open utilization item. The figures below come
+from SO37, SO38 and the own checks on TG3 at `6a22eaa`, which M8 repeated.
 
 RTL: the bench and its cases in the repository equal the locked ones
 (`signoff lock`), and the bench is release 1.3's patched bench, which the
@@ -167,6 +171,11 @@ The runs of release 1.4 are listed below (record `runs/release-14.rst`).
 | `vct` | SO36 on TG1 at `6a22eaa` | SIGNOFF FAIL | 27 passed; failed: electrical (fanout 16 at two gated roots), rebuilt, levels, record | - |
 | `vct_part` | SO37 on PW3 at `6a22eaa` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
 | `vct` | SO38 on TG3 at `6a22eaa` | SIGNOFF FAIL | 29 passed; failed: rebuilt (views committed after it), record (release 1.3's rows) | - |
+| `vct_part` | SO39 on PW3 at `6744be8`, with `--release` | SIGNOFF PASS | 30 passed; N/A: lock, frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
+| `vct` | SO40 on TG3 at `6744be8`, with `--release` | SIGNOFF FAIL | 31 passed; failed: faults | 10 of 13 (both floorplan faults' clean runs failed on the open utilization; the clock rule fault's text stood in make's echo) |
+| `vct_part` | SO41 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO42 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
+| `vct` | SO43 on TG3 at `02e6279`, with `--release` | SIGNOFF PASS | 32 passed; N/A: lock, frozen | 13 of 13 (IR sum, TM2.bR, channels, plain channels, EM, scan flush, flat timing three ways, abstract, edge areas, strict antenna, clock rule) |
 
 Power and the clock network before and after, at the typical corner on the
 workload:
