@@ -24,8 +24,8 @@ rebuilds byte for byte, and its sign-off is run again on the new sources.
 
 Release 1.4's layouts are TG3 (top) and release 1.2's PW3 (partition). Run
 M8, `make signoff` in a clean clone of `6744be8` with an empty build
-folder, rebuilt both byte for byte (the top's final DEF, netlist and hand-
-off views equal TG3's) in 79 minutes, and gave SIGNOFF PASS on both
+folder, rebuilt both byte for byte (the top's final DEF, netlist and
+hand-off views equal TG3's) in 79 minutes, and gave SIGNOFF PASS on both
 levels: SO41 for the partition (30 checks) and SO42 for the top (32
 checks, DRC and LVS among them). Every own check passed in M8 but two,
 which stay open, so M8 ended with exit 2: the top's placed utilization
