@@ -179,50 +179,158 @@ proc on_rule_net {source} {
 }
 
 # ----------------------------------------------------------------------------
-# Taper zones
+# Tapered shapes
 # ----------------------------------------------------------------------------
 
-# The router routes a net with a rule at the kit's spacing within three
-# pitches of each of its cell pins (on Metal1 pins, on Metal2 too), so that
-# the pin can be reached at all. A marker touching such a zone of its own net
-# is the router's design, and is counted apart. The zone is taken from the
-# pin's box rather than from the router's access points, so it can be
-# slightly larger than the router's own.
-set dbu [$block getDbUnitsPerMicron]
-set bottom_layer ""
-foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$block findTrackGrid $layer] ne "NULL"} {
-        set bottom_layer [$layer getName]
-        break
-    }
-}
-set taper_zones [dict create]
-foreach name [dict keys $rule_nets] {
-    set zones {}
-    foreach iterm [[$block findNet $name] getITerms] {
-        set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-        set layer [$geometry getTechLayer]
-        set reach [expr {3 * [$layer getPitch]}]
-        set box [$iterm getBBox]
-        set layers [list [$layer getName]]
-        if {[$layer getName] eq $bottom_layer} {
-            lappend layers [[[$layer getUpperLayer] getUpperLayer] getName]
+# Near each pin the router draws a net with a rule at the kit's width and
+# spacing, so that the pin can be reached, and stores such a path without
+# the rule (TAPER in DEF). A later router session judges those shapes by the
+# full rule. A marker is counted apart when every shape of its rule net that
+# touches it is tapered, or when it touches only the net's own cell pins.
+# A marker on a shape drawn with the rule, or on nothing of the net, fails.
+# The shapes are read before the router runs.
+set opcode_names {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+set patch_opcode 14
+
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+
+    # Segments and vias, path by path
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        set tapered [expr {[$path cget -rule] eq "NULL"}]
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                set box [$shape getBox]
+                lappend shapes [list [[$shape getTechLayer] getName] $tapered \
+                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            set point [$path_shape cget -point]
+            set x [$point getX]
+            set y [$point getY]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach via_box [$via getBoxes] {
+                set layer [$via_box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                    continue
+                }
+                lappend shapes [list [$layer getName] $tapered \
+                                    [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                                    [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
         }
-        lappend zones [list $layers [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    dict set taper_zones $name $zones
+
+    # Patches: the path iterator skips them, and the decoder cannot return
+    # their offsets to Tcl, so those are read from the raw wire in order
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set tapered 1
+    set point {}
+    while {1} {
+        set opcode [lindex $::opcode_names [$decoder next]]
+        switch $opcode {
+            PATH - JUNCTION - SHORT - VWIRE {
+                set tapered 1
+            }
+            RULE {
+                set tapered 0
+            }
+            POINT {
+                set point [$decoder getPoint]
+            }
+            POINT_EXT {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+            }
+            RECT {
+                if {[llength $point] != 2} {
+                    fail "patch without a point in [$net getName]"
+                }
+                lappend patches [list [[$decoder getLayer] getName] $tapered {*}$point]
+            }
+            END_DECODE {
+                break
+            }
+        }
+    }
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == $::patch_opcode} {
+            lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        }
+    }
+    if {[llength $offsets] != [llength $patches]} {
+        fail "[$net getName]: [llength $patches] patches decoded, [llength $offsets] in the wire"
+    }
+    foreach patch $patches offset $offsets {
+        lassign $patch layer tapered x y
+        lassign $offset dx1 dy1 dx2 dy2
+        lappend shapes [list $layer $tapered [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                            [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+    return $shapes
 }
 
-proc in_taper_zone {net layer box} {
-    lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
-    foreach zone [dict get $::taper_zones $net] {
-        lassign $zone layers zx1 zy1 zx2 zy2
-        if {$layer in $layers && $x1 <= $zx2 && $x2 >= $zx1 && $y1 <= $zy2 && $y2 >= $zy1} {
-            return 1
+set dbu [$block getDbUnitsPerMicron]
+set rule_shapes [dict create]
+set tapered_count 0
+set rule_count 0
+foreach name [dict keys $rule_nets] {
+    set shapes [wire_shapes [$block findNet $name]]
+    dict set rule_shapes $name $shapes
+    foreach shape $shapes {
+        if {[lindex $shape 1]} {
+            incr tapered_count
+        } else {
+            incr rule_count
         }
     }
-    return 0
+}
+if {$rule_count == 0} {
+    fail "no shape of a net with a rule is drawn with its rule"
+}
+
+# rule, tapered, pin or none: what of the net touches the marker's box
+proc marker_class {net layer box} {
+    lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
+    set touches {}
+    foreach shape [dict get $::rule_shapes $net] {
+        lassign $shape shape_layer tapered sx1 sy1 sx2 sy2
+        if {$shape_layer eq $layer && $sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+            lappend touches $tapered
+        }
+    }
+    if {0 in $touches} {
+        return rule
+    }
+    if {[llength $touches] > 0} {
+        return tapered
+    }
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                set pin_box [$iterm getBBox]
+                if {[$pin_box xMin] <= $x2 && [$pin_box xMax] >= $x1
+                    && [$pin_box yMin] <= $y2 && [$pin_box yMax] >= $y1} {
+                    return pin
+                }
+            }
+        }
+    }
+    return none
 }
 
 # ----------------------------------------------------------------------------
@@ -264,7 +372,8 @@ foreach marker $without_rules {
 }
 set violations {}
 set other_new 0
-set in_taper 0
+set on_tapered 0
+set on_pins 0
 foreach marker $with_rules {
     if {[dict exists $relaxed_keys $marker]} {
         continue
@@ -276,18 +385,22 @@ foreach marker $with_rules {
         continue
     }
     set clock [lindex $rule_sources 0]
-    set tapered 0
+    set classes {}
     foreach source $rule_sources {
         lassign $source kind name
         if {$kind eq "iterm"} {
             set name [[[[ord::get_db_block] findITerm $name] getNet] getName]
-        }
-        if {[in_taper_zone $name $layer $box]} {
-            set tapered 1
+            lappend classes pin
+        } else {
+            lappend classes [marker_class $name $layer $box]
         }
     }
-    if {$tapered} {
-        incr in_taper
+    if {"rule" ni $classes && "none" ni $classes} {
+        if {"tapered" in $classes} {
+            incr on_tapered
+        } else {
+            incr on_pins
+        }
         continue
     }
     set others [lmap source $sources {expr {$source eq $clock ? [continue] : $source}}]
@@ -297,8 +410,9 @@ foreach marker $with_rules {
 
 puts [format "CLOCK NDR markers: %d with the rules, %d at the kit's spacing, %d nets with a rule" \
           [llength $with_rules] [llength $without_rules] [dict size $rule_nets]]
-if {$in_taper > 0} {
-    puts "CLOCK NDR note: $in_taper markers lie in the taper zones of their own net's pins"
+puts "CLOCK NDR shapes: $tapered_count tapered, $rule_count with the rule"
+if {$on_tapered + $on_pins > 0} {
+    puts "CLOCK NDR note: $on_tapered markers on tapered shapes and $on_pins on cell pins of their own net"
 }
 if {$other_new > 0} {
     puts "CLOCK NDR note: $other_new further markers differ between the runs without a rule's spacing"

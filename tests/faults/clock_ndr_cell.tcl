@@ -6,8 +6,8 @@
 # openroad on a copy of a final database:
 #   FAULT_ODB=copy.odb openroad -no_init -exit -threads 1 tests/faults/clock_ndr_cell.tcl
 # The kit's cells draw on Metal1 only, where a clock net has shapes only at
-# its own pins, inside the router's taper zones, so a cell breaks a clock
-# net's rule through the wire of its own pin. A tie cell is placed in fill
+# its own pins, all of them tapered, so a cell breaks a clock net's rule
+# through the wire of its own pin. A tie cell is placed in fill
 # after routing, as a spare's tie is, with its output pin under the Metal2
 # track next to a clock wire with a rule, far from the clock net's pins. Its
 # output gets a via and a Metal2 stub along that track, at the kit's track
