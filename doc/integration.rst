@@ -1033,3 +1033,17 @@ placement. The abstract check compares every arc
 with flat timing within 20 ps. The transmit bits' setup against the
 forwarded clock is +0.037 ns at the slow corner (release 1.3:
 +0.019 ns), the thinnest margin of the ring ports.
+
+Each corner's view is written in an analysis session that holds that
+corner alone, for the partition's views that the top reads as for the
+top's own, because a session with several corners loaded gives the fast
+view the slow corner's delays. The first clock-to-output table entry of
+each view shows the corners apart (files read at commit 663a141).
+
+===========================  ==========  ==========  ==========
+View                         Slow (ns)   Typ (ns)    Fast (ns)
+===========================  ==========  ==========  ==========
+``vct_part``, built by the   2.122       1.343       0.915
+flow from PW3
+``vct``, ``handoff/vct/``    1.779       1.146       0.776
+===========================  ==========  ==========  ==========

@@ -135,8 +135,122 @@ Its sign-off SO38 is given in section 5, and its own checks passed but
 for the floorplan check's utilization (section 4.4) and the clock rule
 (section 3.4). The stricter antenna deck found no marker at either level.
 
-3.5 Sign-off, release runs and full run
-----------------------------------------
+3.4 Clock rule
+--------------
+
+Release 1.3's record read about 460 breaks of the clock nets' non-default
+rules (twice the kit's spacing) in release 1.2's final top and took them
+for cells placed after the tree. ``make clock-ndr`` counts them with the
+detailed router's own check: its first iteration on the final database,
+once with the rules and once with them at the kit's spacing, keeping the
+markers that only the rules make. Near each of a clock net's own pins the
+router draws the net at the kit's width and spacing by design, so that the
+pin can be reached, and stores such a path without the rule (``TAPER`` in
+the DEF). A later router session judges those shapes by the full rule and
+flags them.
+
+The first version of the check did not read those marks. It drew a zone of
+three pitches around each pin's box and counted markers there apart. On
+release 1.2's stage databases it found the figures below.
+
+=========  ==========  ==========  ==============  ==========
+Level      Stage       With rules  In taper zones  Violations
+=========  ==========  ==========  ==============  ==========
+partition  5_2_route   346         343             3
+partition  6_final     133         133             0
+top        5_2_route   782         780             2
+top        6_final     466         465             1
+=========  ==========  ==========  ==============  ==========
+
+No marker at any stage names a hold buffer, an ECO buffer, a spare, a
+diode, a tie or a filler. The 466 markers of release 1.3's record are the
+router's tapered shapes, judged by the full rule. Two effects of the flow
+follow from them. The ECO's router reads them as violations and reroutes
+the clock nets near their pins, and the ECO's placement ran free on the
+routed database and moved 138 cells of release 1.2's top, a tree buffer
+among them. The ECO now holds every cell that is not new or resized while
+it legalizes.
+
+TG1, built with the ECO's free placement, left two markers outside the
+zones, and TG3, with the placement held, two others::
+
+    Metal2    clknet_0_u_merge\/header_clock  net clknet_1_1__leaf_u_xchg\/launch_clock  (2807.1400 188.4800) (2807.4200 188.6800)
+    Metal3    clknet_0_u_merge\/source_entry\[3\].entry_clock  net u_merge/last_valid\[3\]  (2214.3850 156.3400) (2214.6300 156.5600)
+    CLOCK NDR FAIL: 2 violations
+
+Both lie 1.8 and 1.2 um from a buffer pin of their own clock net. The
+ECO's router, whose own last iteration ended with 0 violations, made them.
+The router's source shows why the zone missed them. Its taper box is drawn
+around the pin's access points, three pitches wide, and a path that starts
+inside it stays tapered up to the next grid line beyond it. A via whose
+foot lies in the box is tapered whole, with its upper pad. The final top
+database records both shapes as tapered (DEF of TG3)::
+
+    NEW Metal2 TAPER ( 2806080 188580 ) ( 2807040 * )
+    NEW Metal2 TAPER ( 2807040 186900 ) ( * 188580 )
+    NEW Metal3 TAPER ( 2215200 156660 ) RECT ( -570 -100 0 100 )
+
+The first marker lies between the tapered Metal2 path and the leaf net's
+wire, and the second at the corner of the tapered Metal3 patch on the via
+stack down to the buffer's output.
+
+The check now reads the marks (841a5d1). For each net with a rule it
+decodes the wire path by path, with its vias and patches, and notes which
+shapes were drawn without the rule. A marker is counted apart when every
+shape of its rule net that touches it is tapered, or when it touches only
+that net's own cell pins. A marker on any shape drawn with the rule, or on
+nothing of the net, fails. Run on TG3's and PW3's final databases (build
+``tg3``)::
+
+    CLOCK NDR markers: 647 with the rules, 0 at the kit's spacing, 249 nets with a rule
+    CLOCK NDR shapes: 2529 tapered, 4221 with the rule
+    CLOCK NDR note: 546 markers on tapered shapes and 101 on cell pins of their own net
+    CLOCK NDR PASS: 0 violations
+
+    CLOCK NDR markers: 133 with the rules, 0 at the kit's spacing, 61 nets with a rule
+    CLOCK NDR shapes: 631 tapered, 1200 with the rule
+    CLOCK NDR note: 108 markers on tapered shapes and 25 on cell pins of their own net
+    CLOCK NDR PASS: 0 violations
+
+No marker touches a shape drawn with the rule at either level, so no
+clock wire with the rule comes closer than twice the kit's spacing to any
+other shape. The planted fault places a tie cell after routing with a 2 um
+Metal2 stub 0.28 um from a partition clock wire, between the kit's 0.21 and
+the rule's 0.42, and is still caught::
+
+    CLOCK NDR markers: 134 with the rules, 0 at the kit's spacing, 61 nets with a rule
+    CLOCK NDR note: 108 markers on tapered shapes and 25 on cell pins of their own net
+      Metal2    core_clk    net clock_ndr_fault_tie_net    (798.8200 10.3350) (799.1000 12.5800)
+    CLOCK NDR FAIL: 1 violations
+    CLOCK NDR FAULT CAUGHT: clock_ndr_fault_tie
+
+3.5 Four-state check of every gate
+----------------------------------
+
+The locked four-state check opens 15 of the 47 new gates. A second bench,
+``verif/vct_xcheck_gates_tb.v`` (``make xcheck-gates``, 663a141), starts
+from the same unknown data inputs, writes every register, runs one pilot
+sequence with ring traffic and one exchange, and checks all 150 gates of
+the design (47 new, 39 earlier top gates and 64 in the partitions). Each
+gate's enable and gated clock must be known on every edge of its clock once
+its reset is released, each gate must open at least once, and the locked
+check's control outputs must be known. The make target counts the gate
+instances in the elaborated design and the bench fails on a list that
+differs. All 150 gates open, in 41 s. ``make xcheck-gates-selftest`` plants
+an unknown enable on ``u_regs.u_step_clock_gate``, leaves out the ring
+packet of chip 2 so that ``u_merge.source_entry[2].u_clock_gate`` never
+opens, and passes a gate count one too high, and sees each fail::
+
+    XCHECK GATES FAIL 1 gates unknown, 0 never opened, 0 unknown control outputs, 0 list errors
+    XCHECK GATES FAIL 0 gates unknown, 1 never opened, 0 unknown control outputs, 0 list errors
+    XCHECK GATES FAIL gate list holds 150 gates, the design has 151
+    XCHECK GATES SELFTEST PASS
+
+Both targets are in ``make test`` and ``make signoff``. The bench runs on
+the RTL only, without a reset after the first release.
+
+3.6 Sign-off, release runs and full run
+---------------------------------------
 
 SO37 signed off the partition on release 1.2's database with release
 1.4's sources (SIGNOFF PASS, 30 checks), and its release run SO39 passed
@@ -164,80 +278,6 @@ hand-off views equal to the committed ones, and gave SIGNOFF PASS on both
 levels (SO41, 30 checks, and SO42, 32 checks). Every own check passed but
 ``top-floorplan-check`` (utilization) and ``clock-ndr-top`` (the two
 markers), so make ended with exit 2.
-
-3.4 Clock rule
---------------
-
-Release 1.3's record read about 460 breaks of the clock nets' non-default
-rules (twice the kit's spacing) in release 1.2's final top and took them
-for cells placed after the tree. ``make clock-ndr`` now counts them with the
-detailed router's own check: its first iteration on the final database, once
-with the rules and once with them at the kit's spacing, keeping the markers
-that only the rules make. Within a few pitches of each of a clock net's own
-pins the router keeps the kit's spacing by design, so that the pin can be
-reached, and the database does not record which shapes it tapered so. A
-later session flags them all. The check counts markers there apart, from
-the pin's box, and fails on any other. On release 1.2's stage databases it
-found the figures below.
-
-=========  ==========  ==========  ==============  ==========
-Level      Stage       With rules  In taper zones  Violations
-=========  ==========  ==========  ==============  ==========
-partition  5_2_route   346         343             3
-partition  6_final     133         133             0
-top        5_2_route   782         780             2
-top        6_final     466         465             1
-=========  ==========  ==========  ==============  ==========
-
-No marker at any stage names a hold buffer, an ECO buffer, a spare, a
-diode, a tie or a filler. The 466 markers of release 1.3's record are the
-router's tapered shapes, judged by the full rule. Two effects of the flow
-follow from them. The ECO's router reads them as violations and reroutes
-the clock nets near their pins, and the ECO's placement ran free on the
-routed database and moved 138 cells of release 1.2's top, a tree buffer
-among them. The remaining markers lie within 2.5 um of a pin of their own
-clock net, where the router's own zone may still reach, and come from the
-router itself. The ECO now holds every cell that is not new or resized
-while it legalizes. The partition passes on release 1.2's database, so it
-is not rebuilt for the rule.
-
-The planted fault places a tie cell after routing with a 2 um Metal2 stub
-0.28 um from a partition clock wire, between the kit's 0.21 and the rule's
-0.42::
-
-    CLOCK NDR markers: 134 with the rules, 0 at the kit's spacing, 61 nets with a rule
-    CLOCK NDR note: 133 markers lie in the taper zones of their own net's pins
-      Metal2    core_clk    net clock_ndr_fault_tie_net    (798.8200 10.3350) (799.1000 12.5800)
-    CLOCK NDR FAIL: 1 violations
-
-TG1, built with the ECO's free placement, gave 600 markers, 598 in the
-zones, and failed on two::
-
-    Metal2    delaynet_90_core_clk        net net3246                              (2196.1000 147.2750) (2196.3750 147.5650)
-    Metal2    clknet_0_u_merge\/header_clock  net clknet_1_1__leaf_u_xchg\/launch_clock  (2807.1400 188.4800) (2807.4200 188.6800)
-
-TG3, with the ECO's placement held, gave 647 markers, 645 in the zones,
-and two outside::
-
-    Metal2    clknet_0_u_merge\/header_clock  net clknet_1_1__leaf_u_xchg\/launch_clock  (2807.1400 188.4800) (2807.4200 188.6800)
-    Metal3    clknet_0_u_merge\/source_entry\[3\].entry_clock  net u_merge/last_valid\[3\]  (2214.3850 156.3400) (2214.6300 156.5600)
-    CLOCK NDR FAIL: 2 violations
-
-The same check on TG3's route step database (``5_2_route``, before the
-ECO) gave 1,344 markers, 1,332 in the zones, and 12 outside at six other
-places, beside pins of the gated trees' roots (``u_regs`` hold and timeout
-clocks, ``u_err_rx`` update clock, a ``u_txq`` entry clock and one split
-buffer's net). The ECO's router, which reads the tapered shapes back as
-violations and reroutes clock nets near their pins, cleared those six and
-left the two above, which the route step's database does not have; the
-first is also TG1's second. Both lie within 1.8 and 1.2 um of a buffer pin
-of their own clock net (``clkbuf_1_1_0_u_merge/header_clock/A`` and
-``clkbuf_0_u_merge/source_entry[3].entry_clock/X``), where the router
-tapers. The check draws its zones from the pin's box, which the router
-does not record, so these two are either tapered shapes beyond the check's
-zone or true breaks that the router made at the pin. They are not fixed,
-and the check fails on them (README, open items). The partition passes on
-release 1.2's database (133 markers, all in the zones).
 
 4 Plan against measurement
 ==========================
@@ -329,9 +369,10 @@ in 838,538 um2, because the gates removed 1,533 hold multiplexers. The
 release keeps release 1.2's outline, floorplan and pins, so the floorplan
 check fails its band of 50% +/- 2. Adding cells to reach the band is not
 wanted, and a smaller outline is not this release. The item stays open in
-the README. It cannot stand in ``signoff/pending``, because the command
-stops with "there are two lists of open items, tb/pending and
-signoff/pending; keep one" and ``tb/pending`` is locked.
+the README and as the project's own row in ``tb/pending``. The command
+takes one list of open items, and the locked ``tb/pending`` holds the
+single row ``*``, which the project may narrow, so the row replaces it
+(b978e0f).
 
 5 Before and after
 ==================
@@ -387,11 +428,12 @@ moved from +0.019 to +0.037 ns.
 - The partition was not rebuilt. Its sign-off SO37 ran on release 1.2's
   database with release 1.4's sources, and its clock rule check passed on
   that database.
-- The clock rule check draws its taper zones from the pins' boxes. The
-  router's own zones were read from its source, not measured, so the two
-  markers of TG3 are not shown to be either tapered shapes or breaks.
-- The four-state check's stimulus opens 15 of the new gates; the rest are
-  seen closed after reset only. The bench is locked and was not widened.
+- The clock rule check trusts the router's taper marks. Where the router
+  tapers is read from its source, and the shapes it marked were not
+  measured against its taper boxes.
+- The four-state check of every gate runs on the RTL only, with one reset
+  at the start, so design review row G3 (a register port reset during a
+  write in flight) is not exercised.
 - The proof covers ``vct_regs`` alone. The gates of the other units rest on
   the bench, the review's co-simulation and the command's equivalence
   check.
