@@ -310,7 +310,8 @@ module vct_xcheck_gates_tb;
     end
   endtask
 
-  always @(posedge core_clk) begin
+  // Both edges of each gate's clock
+  always @(core_clk) begin
     if (judging_core & ~finished)
       sweep(1'b0, "enable", gate_enable);
     #0.2;
@@ -318,23 +319,7 @@ module vct_xcheck_gates_tb;
       sweep(1'b0, "gated clock", gate_clock);
   end
 
-  always @(negedge core_clk) begin
-    if (judging_core & ~finished)
-      sweep(1'b0, "enable", gate_enable);
-    #0.2;
-    if (judging_core & ~finished)
-      sweep(1'b0, "gated clock", gate_clock);
-  end
-
-  always @(posedge ring_tx_clk) begin
-    if (judging_tx & ~finished)
-      sweep(1'b1, "enable", gate_enable);
-    #0.2;
-    if (judging_tx & ~finished)
-      sweep(1'b1, "gated clock", gate_clock);
-  end
-
-  always @(negedge ring_tx_clk) begin
+  always @(ring_tx_clk) begin
     if (judging_tx & ~finished)
       sweep(1'b1, "enable", gate_enable);
     #0.2;
