@@ -854,6 +854,28 @@ made.
      - 0
      - 123,241
      - `release-14 <release-14.rst>`__
+   * - SO44
+     - vct_part
+     - b978e0f (clean clone, M9)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 30 checks); layout byte for byte PW3
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-14 <release-14.rst>`__
+   * - SO46
+     - vct_part
+     - PW3 (M9's build) at 50f536c
+     - release run (SIGNOFF PASS, 31 checks, faults 2 of 2)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-14 <release-14.rst>`__
 
 2 Top level
 ===========
@@ -1892,6 +1914,28 @@ from the synthesis statistics or from the placed database.
      - 0
      - 448,400
      - `release-14 <release-14.rst>`__
+   * - SO45
+     - vct
+     - b978e0f (clean clone, M9)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 32 checks); layout byte for byte TG3
+     - +0.0030
+     - 0
+     - +0.0510
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
+   * - SO47
+     - vct
+     - TG3 (M9's build) at 50f536c
+     - release run (SIGNOFF PASS, 33 checks, faults 13 of 13, the clock rule's tie among them with the check on the router's taper marks)
+     - +0.0030
+     - 0
+     - +0.0510
+     - \-
+     - 0
+     - 448,400
+     - `release-14 <release-14.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1968,4 +2012,9 @@ in sections 1 and 2.
      - 6744be8
      - exit 2: SO41 and SO42 SIGNOFF PASS; every own check passes but the top floorplan check (placed utilization 46.8%) and the top's clock rule check (2 markers); the top's final DEF and netlist and the hand-off views byte for byte those of TG3, the partition's DEF byte for byte PW3's
      - 79 min
+     - `release-14 <release-14.rst>`__
+   * - M9
+     - b978e0f
+     - exit 2: SO44 and SO45 SIGNOFF PASS; every own check passes, the clock rule check on the router's taper marks and the four-state check of every gate among them, but the top floorplan check (placed utilization 46.8%); both layouts and the hand-off views byte for byte those of M8
+     - 78 min
      - `release-14 <release-14.rst>`__

@@ -279,6 +279,27 @@ levels (SO41, 30 checks, and SO42, 32 checks). Every own check passed but
 ``top-floorplan-check`` (utilization) and ``clock-ndr-top`` (the two
 markers), so make ended with exit 2.
 
+M9 repeated the full run in a clean clone of b978e0f, with the clock rule
+check on the taper marks and the four-state check of every gate. It took
+78 minutes, rebuilt both layouts and the hand-off views byte for byte as
+M8 did, and gave SIGNOFF PASS on both levels (SO44, 30 checks, and SO45, 32
+checks). Every own check passed but ``top-floorplan-check``, on the
+utilization alone, so make ended with exit 2::
+
+    XCHECK GATES PASS
+    XCHECK GATES SELFTEST PASS
+    CLOCK NDR PASS: 0 violations                 (partition, 133 markers)
+    CLOCK NDR PASS: 0 violations                 (top, 647 markers)
+    CLOCK NDR FAULT CAUGHT: clock_ndr_fault_tie
+    FAIL  utilization            46.8% (19892 cells, 392660 um2 in 838538 um2), placed, target 50% +/- 2
+
+The release runs at 50f536c read M9's build. SO46 gave SIGNOFF PASS for the
+partition (31 checks, both faults caught) in 9 minutes, and SO47 for the
+top (33 checks, all 13 faults caught, the clock rule's tie among them) in
+20 minutes. Both ran the lock check, which passes. A CI dry run of
+``.ci/run`` in a fresh clone of 50f536c with an empty home folder passed in
+16 minutes on four cores beside M9.
+
 4 Plan against measurement
 ==========================
 

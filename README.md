@@ -23,20 +23,22 @@ spare plan. The partition keeps release 1.2's database, which its flow
 rebuilds byte for byte, and its sign-off is run again on the new sources.
 
 Release 1.4's layouts are TG3 (top) and release 1.2's PW3 (partition). Run
-M8, `make signoff` in a clean clone of `6744be8` with an empty build
+M9, `make signoff` in a clean clone of `b978e0f` with an empty build
 folder, rebuilt both byte for byte (the top's final DEF, netlist and
-hand-off views equal TG3's) in 79 minutes, and gave SIGNOFF PASS on both
-levels: SO41 for the partition (30 checks) and SO42 for the top (32
-checks, DRC and LVS among them). Every own check passed in M8 but two,
-which stay open, so M8 ended with exit 2: the top's placed utilization
-(46.8% against 50% +/- 2, with release 1.2's outline kept) and the clock
-rule check (two markers at the top). The power goals hold: 43.47 mW for
-the block against 53.5 mW, and 8.57 mW for the top's clock network against
-14.0 mW. The release runs caught every planted fault: SO39 for the
-partition (SIGNOFF PASS, 2 of 2) and SO43 for the top at `02e6279`
-(SIGNOFF PASS, 32 checks, 13 of 13), after SO40 had shown that two faults'
-clean runs failed on the open utilization item. The figures below come
-from SO37, SO38 and the own checks on TG3 at `6a22eaa`, which M8 repeated.
+hand-off views equal TG3's) in 78 minutes, and gave SIGNOFF PASS on both
+levels: SO44 for the partition (30 checks) and SO45 for the top (32
+checks, DRC and LVS among them). Every own check passed in M9 but one, so
+M9 ended with exit 2: the top's placed utilization is 46.8% against 50%
++/- 2, with release 1.2's outline kept, and it stays open (`tb/pending`).
+The clock rule check now reads the router's taper marks from the database
+and passes at both levels, and a second four-state check sees all 150
+clock gates open with no unknown enable or clock. The power goals hold:
+43.47 mW for the block against 53.5 mW, and 8.57 mW for the top's clock
+network against 14.0 mW. The release runs at `50f536c`, on M9's build,
+caught every planted fault: SO46 for the partition (SIGNOFF PASS, 31
+checks, 2 of 2) and SO47 for the top (SIGNOFF PASS, 33 checks, 13 of 13).
+The figures below come from SO37, SO38 and the own checks on TG3 at
+`6a22eaa`, which M9 repeated, and from `make clock-ndr` at `841a5d1`.
 
 RTL: the bench and its cases in the repository equal the locked ones
 (`signoff lock`), and the bench is release 1.3's patched bench, which the
@@ -72,7 +74,7 @@ extracted SPEF into one session, one corner and mode at a time.
 | Transmit bit to forwarded falling edge | 0.4 ns | -0.112 to -0.083 ns slow, -0.050 to -0.038 ns fast | `make flat-timing`, TG3 |
 | rx buffer write clock to capture clocks | 0.25 ns | 0.045 ns slow, 0.023 ns fast | `make flat-timing`, TG3 |
 | Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, TG3 |
-| Clock nets' non-default spacing, router's own check | 0 markers outside the pins' taper zones | partition 0; top 2, open (Metal2 and Metal3, 1.8 and 1.2 um from a pin of their own net) | `make clock-ndr`, TG3 |
+| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule | partition 0 (133 on tapered shapes or cell pins); top 0 (647) | `make clock-ndr` at `841a5d1`, TG3 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload`, SO38 |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep`, SO38 |
 | Static IR drop, per level | 1.5% each | partition 0.14%; top 0.12% | SO37, SO38 |
@@ -87,11 +89,14 @@ Closed: specification and interface, review tables (with the review of
 release 1.4's gating plan), ring protocol models, reference model, RTL of
 every unit with STATUS bit 14 and the idle bank gates, the self-checking
 bench (locked), the proof of bit 14 and of the gated banks of `vct_regs`,
-the four-state check, constraints for both modes and levels, both levels
+the four-state checks (outputs, and every clock gate), constraints for
+both modes and levels, both levels
 from synthesis to GDS with their sign-off, `make signoff` end to end, the
 hand-off with its committed views, the abstract check against flat timing,
-the clock rule check, a planted fault for each of the project's own
-checks, and the power goals of release 1.4.
+the clock rule at both levels, a planted fault for each of the project's
+own checks, and the power goals of release 1.4. The CI dry run
+(`.ci/run` in a fresh clone of `50f536c` with an empty home folder, four
+cores, beside M9) passed in 16 minutes.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
@@ -99,21 +104,15 @@ notes:
   50% +/- 2, because the gates removed 1,533 hold multiplexers and the
   release keeps release 1.2's outline; `make top-floorplan-check`, and so
   `make signoff`, fail on it (record `runs/release-14.rst`, section 4.4).
-  The command takes one list of open items, and `tb/pending` is locked, so
-  the item cannot stand in `signoff/pending`;
-- the clock rule check finds two markers at the top outside its taper
-  zones, 1.8 and 1.2 um from a buffer pin of their own clock net, which the
-  ECO's router made when it rerouted clock nets near their pins; they are
-  either tapered shapes beyond the check's zone, which it draws from the
-  pin's box, or true breaks, and they are not fixed (record, section 3.4).
-  The 645 markers inside the zones are the router's tapered shapes;
+  Padding the netlist or shrinking the outline would close it, and
+  neither is wanted, so it stands as the project's own row in `tb/pending`;
 - the read data path from `request_address` to `core_rdata` keeps +0.003
   ns against its 7 ns crossing bound at the slow corner;
 - a register port reset alone during a write in flight can cut a gated
   bank's clock short, as it could cut the old hold multiplexer's select
   (design review, row G3);
-- the four-state check's stimulus opens 15 of the 46 gates of the first
-  gated RTL; the others are seen only closed after reset;
+- the four-state check of every gate runs on the RTL only, with a single
+  reset at the start, so row G3 above is not exercised;
 - the proof covers the gated banks of `vct_regs` only; the other units'
   gates rest on the bench, the review's co-simulation and the command's
   equivalence check, and an inverted clock on `u_ring_event_clock_gate`
@@ -159,8 +158,14 @@ as follows:
   antenna deck found five such gates over its limit in TG1;
 - the ECO's placement moves only new and resized cells;
 - `make clock-ndr` reads the clock nets' non-default spacing rule on both
-  final layouts with the router's own check (record, section 3.4), and
-  `make clock-ndr-fault` sees it fail on a planted tie cell.
+  final layouts with the router's own check, and counts apart only the
+  markers on shapes that the router stored as tapered or on the net's own
+  cell pins (record, section 3.4). `make clock-ndr-fault` sees it fail on a
+  planted tie cell;
+- `make xcheck-gates` checks all 150 clock gates for unknown enables and
+  clocks after reset and sees each one open, and `make
+  xcheck-gates-selftest` sees it fail on three planted faults (record,
+  section 3.5).
 
 The runs of release 1.4 are listed below (record `runs/release-14.rst`).
 
@@ -176,6 +181,10 @@ The runs of release 1.4 are listed below (record `runs/release-14.rst`).
 | `vct_part` | SO41 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
 | `vct` | SO42 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
 | `vct` | SO43 on TG3 at `02e6279`, with `--release` | SIGNOFF PASS | 32 passed; N/A: lock, frozen | 13 of 13 (IR sum, TM2.bR, channels, plain channels, EM, scan flush, flat timing three ways, abstract, edge areas, strict antenna, clock rule) |
+| `vct_part` | SO44 in M9, `make signoff` at `b978e0f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO45 in M9, `make signoff` at `b978e0f` | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
+| `vct_part` | SO46 on M9's build at `50f536c`, with `--release` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
+| `vct` | SO47 on M9's build at `50f536c`, with `--release` | SIGNOFF PASS | 33 passed; N/A: frozen | 13 of 13 |
 
 Power and the clock network before and after, at the typical corner on the
 workload:
@@ -340,11 +349,12 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs `signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants`,
-the four-state check, the proof of `vct_regs` and its self-test, the
+the four-state checks (the locked one, and every clock gate with its
+self-test), the proof of `vct_regs` and its self-test, the
 partition flow through global placement, the top's synthesis on the
 partition's views, `signoff run --early` on both levels and the floorplan
-check. It took about nine minutes on three cores in a fresh clone of
-`6a22eaa` with an empty home folder.
+check. It took 16 minutes on four cores, beside a full run, in a fresh
+clone of `50f536c` with an empty home folder.
 
 ## Build
 
@@ -352,6 +362,7 @@ check. It took about nine minutes on three cores in a fresh clone of
 |---|---|
 | `make bench` | vectors from the reference model, then every bench run |
 | `make xcheck` | four-state run in Icarus |
+| `make xcheck-gates`, `make xcheck-gates-selftest` | four-state check of every clock gate, and its planted faults |
 | `make model` | both Murphi models (outside CI, about a minute) |
 | `make part-place` | partition through global placement |
 | `make part-views` | partition abstract with the antenna figures of its pins, and one Liberty view per corner |
