@@ -82,6 +82,7 @@ extracted SPEF into one session, one corner and mode at a time.
 | DC current against the LEF | ratio 1 | 0.581 partition, 0.329 top | `make em-part`, `make em-top` on SO37 and SO38 |
 | TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TG3 |
 | Scan shift | every register | 981 in the partition; 3,924 + 3,315 + 30 + 239 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TG3 |
+| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates` at `50f536c` |
 | RTL line / branch coverage | 90% | 99.46% / 99.01% | top SO38 |
 | Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | top SO38 |
 
