@@ -23,7 +23,7 @@ smtbmc z3
 [script]
 # Internal nets of vct_regs become ports for the wrapper
 read_slang --top vct_regs vct_regs.v vct_reset_sync.v vct_sync.v vct_clock_gate.v sg13g2_slgcp_1.v
-expose vct_regs/w:exchange_timeout_seen vct_regs/w:clear_status vct_regs/w:access vct_regs/w:request_write vct_regs/w:request_address vct_regs/w:request_wdata vct_regs/w:core_rdata vct_regs/w:read_value vct_regs/w:step_shadow vct_regs/w:ring_toggle_synced vct_regs/w:ring_toggle_seen vct_regs/w:ring_sticky
+expose vct_regs/w:exchange_timeout_seen vct_regs/w:clear_status vct_regs/w:access vct_regs/w:request_write vct_regs/w:request_address vct_regs/w:request_wdata vct_regs/w:core_rdata vct_regs/w:read_value vct_regs/w:step_shadow vct_regs/w:ring_toggle_late vct_regs/w:ring_event_mask vct_regs/w:ring_toggle_seen vct_regs/w:ring_sticky
 read -formal status_seen.sv
 prep -top status_seen
 

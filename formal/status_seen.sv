@@ -81,7 +81,8 @@ module status_seen (
   wire [15:0] hold_limit;
   wire [15:0] timeout_limit;
   wire [7:0]  step_seq;
-  wire [4:0]  ring_toggle_synced;
+  wire [4:0]  ring_toggle_late;
+  wire        ring_event_mask;
   wire [4:0]  ring_toggle_seen;
   wire [4:0]  ring_sticky;
 
@@ -138,7 +139,8 @@ module status_seen (
     .core_rdata                (core_rdata),
     .read_value                (read_value),
     .step_shadow               (step_shadow),
-    .ring_toggle_synced        (ring_toggle_synced),
+    .ring_toggle_late          (ring_toggle_late),
+    .ring_event_mask           (ring_event_mask),
     .ring_toggle_seen          (ring_toggle_seen),
     .ring_sticky               (ring_sticky)
   );
@@ -170,7 +172,7 @@ module status_seen (
   wire hold_write    = write_access & (request_address == ADDRESS_HOLD_LIMIT);
   wire timeout_write = write_access & (request_address == ADDRESS_XCHG_TIMEOUT);
 
-  wire [4:0] ring_event = ring_toggle_synced ^ ring_toggle_seen;
+  wire [4:0] ring_event = ring_toggle_late ^ ring_toggle_seen;
 
   // Read data of the registers seen here, else the RTL's own read mux
   reg [31:0] read_expected;
@@ -190,8 +192,8 @@ module status_seen (
   wire [15:0] hold_limit_next    = hold_write ? request_wdata[15:0] : hold_limit;
   wire [15:0] timeout_limit_next = timeout_write ? request_wdata[15:0] : timeout_limit;
   wire [7:0]  step_seq_next      = symbol_zero_valid ? symbol_zero_seq : step_seq;
-  wire [4:0]  ring_seen_next     = ring_toggle_synced;
-  wire [4:0]  ring_sticky_next   = ring_event | (ring_sticky & {5{!clear_write}});
+  wire [4:0]  ring_seen_next     = ring_toggle_late;
+  wire [4:0]  ring_sticky_next   = (ring_event & {5{!ring_event_mask}}) | (ring_sticky & {5{!clear_write}});
   wire [31:0] read_data_next     = read_access ? read_expected : core_rdata;
 
   wire banks_at_reset = (step_shadow == 8'd0) & (hold_limit == HOLD_LIMIT_RESET) & (timeout_limit == TIMEOUT_LIMIT_RESET) &

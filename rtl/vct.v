@@ -123,6 +123,7 @@ module vct (
   wire [7:0]   rx_write_address;
   wire [9:0]   rx_write_data;
   wire [7:0]   rx_write_gray;
+  wire [7:0]   rx_forward_marks;
   wire         rx_read_enable;
   wire [7:0]   rx_read_address;
   // verilator lint_off UNUSEDSIGNAL
@@ -633,7 +634,8 @@ module vct (
     .buffer_write_enable  (rx_write_enable),
     .buffer_write_address (rx_write_address),
     .buffer_write_data    (rx_write_data),
-    .write_gray           (rx_write_gray)
+    .write_gray           (rx_write_gray),
+    .forward_marks        (rx_forward_marks)
   );
 
   // Entries are {drop, frame, data}; bits 31:10 stay zero
@@ -658,6 +660,7 @@ module vct (
     .buffer_read_enable        (rx_read_enable),
     .buffer_read_address       (rx_read_address),
     .buffer_read_data          (rx_read_data[9:0]),
+    .forward_marks             (rx_forward_marks),
     .send_valid                (send_valid),
     .send_ready                (send_ready),
     .send_first                (send_first),

@@ -90,7 +90,10 @@ module vct_drop (
   // Resets
   // --------------------------------------------------------------------------
 
-  // Either reset clears both sides, so the buffer always restarts empty
+  // Either reset clears both sides, so the buffer always restarts empty. The
+  // core side is cleared at a core_clk edge when ring_tx_rst_n is the cause,
+  // so the merge and the exchange never sample a register that falls inside
+  // their cycle.
   wire both_rst_n = ring_tx_rst_n & core_rst_n;
   wire ring_reset_n;
   wire core_reset_n;
@@ -112,7 +115,7 @@ module vct_drop (
 
   vct_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
@@ -366,6 +369,8 @@ module vct_drop (
   // --------------------------------------------------------------------------
 
   wire [8:0] write_gray_synced;
+  wire       ring_running;
+  reg  [8:0] write_gray_late;
 
   vct_sync #(.WIDTH(9)) u_write_sync (
     .clk      (core_clk),
@@ -374,7 +379,23 @@ module vct_drop (
     .data_out (write_gray_synced)
   );
 
-  wire [8:0] write_synced = gray_to_binary(write_gray_synced);
+  vct_sync #(.WIDTH(1)) u_ring_running_sync (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .data_in  (ring_tx_rst_n),
+    .data_out (ring_running)
+  );
+
+  // A third stage, so the pointer that a ring reset clears is seen no
+  // earlier than the reset itself
+  always @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      write_gray_late <= 9'd0;
+    else
+      write_gray_late <= write_gray_synced;
+  end
+
+  wire [8:0] write_synced = gray_to_binary(write_gray_late);
 
   // --------------------------------------------------------------------------
   // Buffer reads
@@ -386,7 +407,7 @@ module vct_drop (
   reg        word_valid;
   wire       word_taken;
 
-  wire available = write_synced != read_pointer;
+  wire available = ring_running & (write_synced != read_pointer);
   wire fetch     = available & ~fetch_valid & (~word_valid | word_taken);
 
   assign read_enable  = fetch;
@@ -394,6 +415,10 @@ module vct_drop (
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      read_pointer <= 9'd0;
+      read_gray    <= 9'd0;
+      fetch_valid  <= 1'b0;
+    end else if (!ring_running) begin
       read_pointer <= 9'd0;
       read_gray    <= 9'd0;
       fetch_valid  <= 1'b0;
@@ -442,6 +467,9 @@ module vct_drop (
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      word_valid        <= 1'b0;
+      payload_remaining <= 4'd0;
+    end else if (!ring_running) begin
       word_valid        <= 1'b0;
       payload_remaining <= 4'd0;
     end else begin

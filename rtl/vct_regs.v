@@ -451,14 +451,35 @@ module vct_regs (
   // Status
   // --------------------------------------------------------------------------
 
+  reg  [4:0] ring_toggle_late;
   reg  [4:0] ring_toggle_seen;
   reg  [4:0] ring_sticky;
+  reg  [2:0] event_settle;
   reg        stale_token_sticky;
   reg        merge_mismatch_sticky;
   reg        exchange_timeout_seen;
 
-  wire [4:0] ring_event = ring_toggle_synced ^ ring_toggle_seen;
+  wire ring_in_reset = ~(&ring_running_core);
+
+  // A ring reset clears its toggles and a core reset clears only the copy
+  // here, so neither is an event. While a ring reset is seen, and for the
+  // first four cycles after a core reset, the copy follows the toggles
+  // without raising a flag. The third stage makes the toggles arrive no
+  // earlier than the ring reset that cleared them.
+  wire       ring_event_mask = ring_in_reset | (event_settle != 3'd0);
+  wire [4:0] ring_event      = ring_toggle_late ^ ring_toggle_seen;
   wire       ring_event_clock;
+
+  always @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ring_toggle_late <= 5'd0;
+      event_settle     <= 3'd4;
+    end else begin
+      ring_toggle_late <= ring_toggle_synced;
+      if (event_settle != 3'd0)
+        event_settle <= event_settle - 3'd1;
+    end
+  end
 
   // A clear reloads ring_toggle_seen with its own value, so both banks share one gate
   vct_clock_gate u_ring_event_clock_gate (
@@ -474,8 +495,8 @@ module vct_regs (
       ring_toggle_seen <= 5'd0;
       ring_sticky      <= 5'd0;
     end else begin
-      ring_toggle_seen <= ring_toggle_synced;
-      ring_sticky      <= ring_event | (ring_sticky & {5{~clear_status}});
+      ring_toggle_seen <= ring_toggle_late;
+      ring_sticky      <= (ring_event & {5{~ring_event_mask}}) | (ring_sticky & {5{~clear_status}});
     end
   end
 
@@ -490,8 +511,6 @@ module vct_regs (
       exchange_timeout_seen <= exchange_timeout | (exchange_timeout_seen & ~clear_status);
     end
   end
-
-  wire ring_in_reset = ~(&ring_running_core);
 
   assign ring_tx_in_reset = ~ring_running_core[1];
 

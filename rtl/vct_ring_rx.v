@@ -21,7 +21,8 @@ module vct_ring_rx (
   output wire [9:0]   buffer_write_data,
 
   // Write pointer toward the reader, Gray coded
-  output reg  [7:0]   write_gray
+  output reg  [7:0]   write_gray,
+  output reg  [7:0]   forward_marks
 );
 
   // --------------------------------------------------------------------------
@@ -141,6 +142,20 @@ module vct_ring_rx (
       write_pointer <= write_pointer + 8'd1;
       write_gray    <= binary_to_gray(write_pointer + 8'd1);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Forward marks
+  // --------------------------------------------------------------------------
+
+  // One bit per entry for the last eight entries, set on a forwarded beat.
+  // The transmitter reads the mark of the entry after the one it outputs, so
+  // it can end an own packet before a forwarded frame starts.
+  always @(posedge ring_rx_clk or negedge rst_n) begin
+    if (!rst_n)
+      forward_marks <= 8'd0;
+    else if (writing)
+      forward_marks[write_pointer[2:0]] <= beat_frame & ~beat_drop;
   end
 
 endmodule

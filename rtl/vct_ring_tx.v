@@ -17,6 +17,9 @@ module vct_ring_tx (
   output wire [7:0]   buffer_read_address,
   input  wire [9:0]   buffer_read_data,
 
+  // Forwarded-beat mark of each of the last eight rx buffer entries
+  input  wire [7:0]   forward_marks,
+
   // Own packet words from the queue
   input  wire         send_valid,
   output wire         send_ready,
@@ -218,6 +221,10 @@ module vct_ring_tx (
   // the output multiplexer
   wire forward_now = read_valid & buffer_read_data[8] & ~buffer_read_data[9];
 
+  // The mark of the next entry, which is always written by now: the reader
+  // runs at least two entries behind the writer once it has started
+  wire forward_next = read_valid & forward_marks[read_pointer[2:0]];
+
   // --------------------------------------------------------------------------
   // Beat selection
   // --------------------------------------------------------------------------
@@ -226,7 +233,6 @@ module vct_ring_tx (
   reg  [5:0] own_beat;
   reg        own_token;
   reg  [7:0] own_parity;
-  reg        output_own;
   reg  [7:0] output_data;
   reg        output_frame;
 
@@ -251,6 +257,10 @@ module vct_ring_tx (
 
   wire own_ready = start_ready | continue_ok;
 
+  // No own beat goes out just ahead of a forwarded frame, so the frame bit
+  // falls between the two
+  wire own_go = own_ready & ~forward_next;
+
   reg  [7:0] own_byte;
 
   always @(*) begin
@@ -271,9 +281,9 @@ module vct_ring_tx (
       endcase
   end
 
-  wire [7:0] own_data = own_ready ? own_byte : 8'd0;
-  wire       own_send = own_ready & ~forward_now;
-  wire       own_cut  = own_active & forward_now;
+  wire [7:0] own_data = own_go ? own_byte : 8'd0;
+  wire       own_send = own_go & ~forward_now;
+  wire       own_cut  = own_active & (forward_now | forward_next);
 
   // --------------------------------------------------------------------------
   // Word handshake
@@ -314,8 +324,7 @@ module vct_ring_tx (
         own_parity <= own_active ? (own_parity ^ own_byte) : own_byte;
       header_discard <= own_cut & header_held & ~word_last;
 
-      // Forwarded beat right behind an own beat, the two join downstream
-      if (forward_now & output_own)
+      if (own_cut)
         collision_toggle <= ~collision_toggle;
     end
   end
@@ -329,11 +338,9 @@ module vct_ring_tx (
     if (!rst_n) begin
       output_data  <= 8'd0;
       output_frame <= 1'b0;
-      output_own   <= 1'b0;
     end else begin
       output_data  <= forward_now ? buffer_read_data[7:0] : own_data;
-      output_frame <= forward_now | own_ready;
-      output_own   <= own_send;
+      output_frame <= forward_now | own_go;
     end
   end
 

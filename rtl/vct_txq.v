@@ -62,23 +62,41 @@ module vct_txq (
   // Resets
   // --------------------------------------------------------------------------
 
-  // Either reset clears both sides, so the queue always restarts empty
-  wire both_rst_n = ring_tx_rst_n & core_rst_n;
+  // Either reset clears both sides, so the queue always restarts empty. Each
+  // side is cleared asynchronously by its own reset only, and at an edge of
+  // its own clock by the other one, so the exchange and the serializer never
+  // sample a register that falls inside their cycle.
   wire core_reset_n;
   wire ring_reset_n;
+  wire ring_running;
+  wire core_running;
 
   vct_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
 
   vct_reset_sync u_ring_reset_sync (
     .clk       (ring_tx_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (ring_tx_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_reset_n)
+  );
+
+  vct_sync #(.WIDTH(1)) u_ring_running_sync (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .data_in  (ring_tx_rst_n),
+    .data_out (ring_running)
+  );
+
+  vct_sync #(.WIDTH(1)) u_core_running_sync (
+    .clk      (ring_tx_clk),
+    .rst_n    (ring_reset_n),
+    .data_in  (core_rst_n),
+    .data_out (core_running)
   );
 
   // ==========================================================================
@@ -91,6 +109,7 @@ module vct_txq (
 
   reg  [4:0] read_gray;
   wire [4:0] read_gray_synced;
+  reg  [4:0] read_gray_late;
 
   vct_sync #(.WIDTH(5)) u_read_sync (
     .clk      (core_clk),
@@ -99,7 +118,16 @@ module vct_txq (
     .data_out (read_gray_synced)
   );
 
-  wire [4:0] read_synced = gray_to_binary(read_gray_synced);
+  // A third stage, so the pointer that a ring reset clears is seen no
+  // earlier than the reset itself
+  always @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      read_gray_late <= 5'd0;
+    else
+      read_gray_late <= read_gray_synced;
+  end
+
+  wire [4:0] read_synced = gray_to_binary(read_gray_late);
 
   // --------------------------------------------------------------------------
   // Write control
@@ -125,6 +153,12 @@ module vct_txq (
 
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      write_running     <= 1'b0;
+      write_pointer     <= 5'd0;
+      commit_pointer    <= 5'd0;
+      in_packet         <= 1'b0;
+      payload_remaining <= 4'd0;
+    end else if (!ring_running) begin
       write_running     <= 1'b0;
       write_pointer     <= 5'd0;
       commit_pointer    <= 5'd0;
@@ -159,6 +193,8 @@ module vct_txq (
   always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n)
       publish_gray <= 5'd0;
+    else if (!ring_running)
+      publish_gray <= 5'd0;
     else if (publish_pointer != commit_pointer)
       publish_gray <= binary_to_gray(publish_pointer + 5'd1);
   end
@@ -166,6 +202,9 @@ module vct_txq (
   // --------------------------------------------------------------------------
   // Queue entries
   // --------------------------------------------------------------------------
+
+  // No reset, because the ring side may be loading an entry when the core
+  // reset falls. An entry is read only after the pointer has shown it written.
 
   wire [32:0] entry_data [0:15];
 
@@ -182,12 +221,8 @@ module vct_txq (
         .gated_clk   (entry_clk)
       );
 
-      always @(posedge entry_clk or negedge core_reset_n) begin
-        if (!core_reset_n)
-          entry_word <= 33'd0;
-        else
-          entry_word <= {queue_first, queue_word};
-      end
+      always @(posedge entry_clk)
+        entry_word <= {queue_first, queue_word};
 
       assign entry_data[entry] = entry_word;
     end
@@ -202,6 +237,7 @@ module vct_txq (
   // --------------------------------------------------------------------------
 
   wire [4:0] write_gray_synced;
+  reg  [4:0] write_gray_late;
 
   vct_sync #(.WIDTH(5)) u_write_sync (
     .clk      (ring_tx_clk),
@@ -210,7 +246,15 @@ module vct_txq (
     .data_out (write_gray_synced)
   );
 
-  wire [4:0] write_synced = gray_to_binary(write_gray_synced);
+  // Third stage, as on the core side
+  always @(posedge ring_tx_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n)
+      write_gray_late <= 5'd0;
+    else
+      write_gray_late <= write_gray_synced;
+  end
+
+  wire [4:0] write_synced = gray_to_binary(write_gray_late);
 
   // --------------------------------------------------------------------------
   // Read control
@@ -218,11 +262,15 @@ module vct_txq (
 
   reg  [4:0] read_pointer;
 
-  wire available = write_synced != read_pointer;
+  wire available = core_running & (write_synced != read_pointer);
   wire load      = available & (~send_valid | send_ready);
 
   always @(posedge ring_tx_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      read_pointer <= 5'd0;
+      read_gray    <= 5'd0;
+      send_valid   <= 1'b0;
+    end else if (!core_running) begin
       read_pointer <= 5'd0;
       read_gray    <= 5'd0;
       send_valid   <= 1'b0;

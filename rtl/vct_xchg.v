@@ -185,6 +185,7 @@ module vct_xchg (
   reg        exchange_running;
   reg        token_loaded;
   reg        send_last;
+  reg        abandoned;
   wire       timer_expired;
   wire       queue_accept;
 
@@ -196,14 +197,19 @@ module vct_xchg (
 
   // Decision while holding
   wire       holding       = (token_state == TOKEN_HOLD);
-  wire       serve_ready   = token_current & readout_pending & ~token_served;
+  wire       block_pending = readout_pending & ~abandoned;
+  wire       serve_ready   = token_current & block_pending & ~token_served;
   wire       wait_master   = token_newer | (token_current & running);
   wire       wait_chip     = token_current & running & servable;
   wire       wait_token    = master ? wait_master : wait_chip;
   wire       start_send    = holding & serve_ready;
   wire       start_pass    = holding & ~serve_ready & ~wait_token;
   wire       hold_discard  = holding & ~serve_ready & wait_token & ~master & timer_expired;
-  wire       abandon       = start_pass & ~master & readout_pending & token_newer;
+  wire       abandon       = start_pass & ~master & block_pending & token_newer;
+
+  // A pending block can end only by a token of its own number, so the master
+  // takes a newer token as token(c)
+  wire       token_rebase  = holding & master & token_newer & block_pending;
 
   // Arrival and creation
   wire       token_busy     = (token_state != TOKEN_IDLE);
@@ -220,7 +226,7 @@ module vct_xchg (
 
   vct_clock_gate u_held_clock_gate (
     .clk         (core_clk),
-    .enable      (token_take | token_create),
+    .enable      (token_take | token_create | token_rebase),
     .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
@@ -375,17 +381,31 @@ module vct_xchg (
   // Pending block and partition idle
   // --------------------------------------------------------------------------
 
-  reg  [3:0] settle_count;
-  reg        block_ready;
-  wire       settle_clock;
+  reg  [3:0]  settle_count;
+  reg         block_ready;
+  reg  [11:0] read_index;
+  reg  [3:0]  outstanding;
+  wire        settle_clock;
+
+  // An abandoned block is no longer served, but its own part is still read
+  // for the merge, and reports wait until the last of those words is back
+  wire own_block_done = abandoned & (read_index[11:10] != 2'd0) & (outstanding == 4'd0);
 
   always @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       readout_pending <= 1'b0;
-    else if (block_finished)
-      readout_pending <= 1'b1;
-    else if (abandon | send_last)
-      readout_pending <= 1'b0;
+      abandoned       <= 1'b0;
+    end else begin
+      if (block_finished)
+        readout_pending <= 1'b1;
+      else if (own_block_done | send_last)
+        readout_pending <= 1'b0;
+
+      if (block_finished | own_block_done)
+        abandoned <= 1'b0;
+      else if (abandon)
+        abandoned <= 1'b1;
+    end
   end
 
   vct_clock_gate u_settle_clock_gate (
@@ -421,9 +441,7 @@ module vct_xchg (
 
   // Index order {block, victim, column, tone_group}. Block 0 is the own
   // block, blocks 1 to 3 go to chip_id + 1 to chip_id + 3.
-  reg  [11:0] read_index;
   reg         read_finished;
-  reg  [3:0]  outstanding;
   reg  [1:0]  last_part;
   reg  [2:0]  idle_cycles;
   reg  [1:0]  buffer_count;
