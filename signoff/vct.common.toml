@@ -68,6 +68,11 @@ reason = "own-packet queue words, read only once the synchronized write pointer 
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_ring_rx.forward_marks"]
+reason = "forwarded-beat mark of the rx buffer entry after the one being output, selected by the reader that the synchronized write pointer starts; the reader runs two entries behind the writer, so the mark is written at least one ring clock before it is used"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_regs.core_rdata"]
 to     = ["u_regs.cfg_rdata"]
 reason = "read data held stable from the core side while the synchronized acknowledge is high"
