@@ -311,7 +311,9 @@ power-up too.
 
 The fields are listed below. Live bits follow the state. Sticky bits are set by
 their event and cleared by ``clear_status``, and an event in the same cycle as
-the clear leaves the bit set.
+the clear leaves the bit set. A reset is not an event. Bits 7 to 11 are not
+set while a ring reset is seen in the core domain or in the first four core
+cycles after a core reset.
 
 =====  ======================  ======  ===================================================
 Bit    Field                   Kind    Set when
@@ -330,7 +332,7 @@ Bit    Field                   Kind    Set when
                                        bit, length or parity check
 8      ``rx_occupancy_error``  sticky  the rx buffer occupancy moved by more than one
 9      ``drop_overflow``       sticky  a received packet did not fit the drop buffer
-10     ``collision``           sticky  a forwarded beat cut an own packet short
+10     ``collision``           sticky  a forwarded frame cut an own packet short
 11     ``returned_packet``     sticky  an own packet came back around the ring
 12     ``stale_token``         sticky  a token was discarded because one was held or
                                        being served, or by the master because it was
@@ -472,11 +474,12 @@ token against an own block not ready           non-master holds it up to ``HOLD_
                                                discards it (Specification section 5.3)
 second token while a token is held or served   the second token is discarded,
                                                ``stale_token`` is set
-token for a newer sequence while a block       non-master abandons the block,
-waits for readout                              ``readout_pending`` falls, reports are taken
-                                               again and the token is passed at once. The
-                                               master applies its own arrival rules
-                                               (Specification section 5.3)
+token for a newer sequence while a block       non-master abandons the block and passes the
+waits for readout                              token at once. The own part of the block is
+                                               still written back, and ``readout_pending``
+                                               falls once it has been read, within 7.5 us.
+                                               The master takes the token as one for its
+                                               current sequence (Specification section 5.3)
 token older than the current sequence while    passed at once, the block stays pending
 a block waits for readout
 duplicated data packet                         the repeat is discarded by the filter of its
@@ -493,8 +496,9 @@ two ring packets for one drop buffer           stored whole in arrival order. A 
                                                ``drop_overflow``. Packets joined without an idle
                                                beat fail the length check and are discarded
                                                with ``rx_packet_error``
-own packet against a forwarded beat            the forwarded beat wins, the own packet is cut
-                                               short, ``collision`` is set
+own packet against a forwarded frame           the own packet is cut short one beat ahead of
+                                               the forwarded header, which passes whole,
+                                               ``collision`` is set
 ``RING_CTRL`` write while a ring domain runs   ignored, ``id_write_refused`` is set
 ``clear_status`` against a flag event          the flag stays set
 ``STATUS`` read against a flag event           order free, the read shows the old or new value

@@ -200,7 +200,13 @@ to the old value can therefore neither open a gap inside a packet nor close
 the gap between two packets.
 
 The output register takes the forwarded beat when it is framed and not
-dropped, else a beat of the chip's own packet, else an idle beat. Dropped
+dropped, else a beat of the chip's own packet, else an idle beat. The receiver
+also keeps a forwarded-beat mark for each of the last eight entries in flops,
+and the transmitter reads the mark of the entry after the one it outputs.
+That entry is written by then, because the reader runs at least two entries
+behind the writer. When it starts a forwarded frame, no own beat goes out in
+the current slot, so the frame bit is low for at least one beat ahead of the
+forwarded header. Dropped
 beats go to ``vct_drop``. The path from pin to pin has six register edges, as
 shown below.
 
@@ -676,9 +682,15 @@ event at its select.
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer in its own clock. In ``test_mode`` the
 synchronizers are bypassed and each reset comes straight from its pin. A
-two-clock structure is cleared when either of its domains is reset, because
-each side's reset is the asynchronous AND of both reset pins, released in that
-side's clock. The surviving side then sees the structure empty and drops any
+two-clock structure is cleared when either of its domains is reset. Both
+sides of the rx buffer and the ring side of the drop buffer take the
+asynchronous AND of both domains' reset pins, released in the side's clock.
+The core side of the drop buffer and both sides of the own packet FIFO feed
+logic that their other domain does not reset, so each is cleared
+asynchronously only by its own domain's reset, and by the other one at an edge
+of its own clock after a two-stage synchronizer. Their pointer synchronizers
+have a third stage, so that the reset is seen no later than the pointer it
+cleared. The surviving side then sees the structure empty and drops any
 partial packet. The register handshake is the exception. Its core side is
 reset by the core domain alone, and its host side by either the cfg or the
 core reset, released in ``cfg_clk``. A core reset therefore also clears
@@ -792,9 +804,11 @@ to it and drops a packet that returns to its source, with a status flag.
 
 Only the chip that holds the token sends its own packets, so a forwarded beat
 never waits and the pass-through limit holds in every state. An own packet
-starts only after an idle forwarded beat. If a forwarded beat arrives while
-an own packet is being sent, the forwarded beat wins, the own packet is cut
-short (receivers discard it as too short) and a collision flag is set.
+starts only after an idle output beat and never in the beat just ahead of a
+forwarded frame. If a forwarded frame starts while an own packet is being
+sent, the own packet is cut short one beat ahead of it, so the frame bit is
+low between the two. The forwarded packet passes whole, receivers discard the
+cut packet as too short, and a collision flag is set.
 
 5.3 Token protocol
 ------------------
@@ -807,7 +821,8 @@ used, equality and "a is newer than b", which holds when (a - b) mod 256 lies
 between 1 and 127.
 
 A chip serves token(X) when X equals c, sequence c has ended with its readout
-pending, and X is not the sequence that the chip served last. Serving sends
+pending and not abandoned, and X is not the sequence that the chip served
+last. Serving sends
 the three foreign blocks, records X in ``last_served_seq``, clears the pending
 readout and then passes token(X). The rules below are the ones checked by the
 ring protocol model (section 5.5).
@@ -827,10 +842,12 @@ arrives.
      Waiting ends early when c ends, and the chip then serves, or when c
      becomes unservable, and the chip then passes.
    * In every other case it passes token(X) at once. If a readout is pending
-     and X is newer than c, the chip first abandons that block, so
-     ``readout_pending`` falls and reports are taken again. The ring has moved
-     past c and no token will ask for that block again. A token older than c
-     is passed and the pending block is kept.
+     and X is newer than c, the chip first abandons that block. The ring has
+     moved past c and no token will ask for it again, so it is no longer
+     served. Its own part still goes to the merge, and ``readout_pending``
+     falls once that part has been read, within 7.5 us, so that reports are
+     then taken again. A token older than c is passed and the pending block is
+     kept.
 
 The master applies the following rules when token(X) arrives.
 
@@ -842,8 +859,10 @@ The master applies the following rules when token(X) arrives.
 3. It discards any other token and sets ``stale_token``.
 
 While the master holds token(X), it waits without a limit as long as X is
-newer than c, or X equals c and c is still running. It serves when the serve
-condition holds and otherwise passes token(X) at once. Every pass records X as
+newer than c, or X equals c and c is still running. If X is newer than c
+while the readout of c is pending, c can never end, so the master takes the
+token as token(c). It serves when the serve condition holds and otherwise
+passes token(X) at once. Every pass records X as
 the outstanding token, restarts the exchange timer from 0 and clears
 ``exchange_timeout``. When the timer reaches ``XCHG_TIMEOUT``,
 ``exchange_timeout`` is set and the timer stops.
