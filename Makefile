@@ -7,13 +7,14 @@ PYTHON     ?= python3
 JOBS       ?= 8
 BUILD      := build
 
-.PHONY: all test ci-function ci-xcheck ci-formal ci-flow ci-early ci-floorplan pictures clean
+.PHONY: all test ci-function ci-xcheck ci-reset-crossings ci-formal ci-flow ci-early ci-floorplan pictures clean
 
 all: test
 
 include mk/model.mk
 include mk/bench.mk
 include mk/xcheck_gates.mk
+include mk/reset_crossings.mk
 include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
@@ -25,12 +26,14 @@ include mk/ndr.mk
 # CI: function checks, partition through global placement, early checks
 # ----------------------------------------------------------------------------
 
-test: ci-function ci-xcheck ci-formal ci-flow ci-early ci-floorplan
+test: ci-function ci-xcheck ci-reset-crossings ci-formal ci-flow ci-early ci-floorplan
 
 ci-function:
 	signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci-function
 
 ci-xcheck: xcheck xcheck-gates xcheck-gates-selftest
+
+ci-reset-crossings: reset-crossings reset-crossings-selftest
 
 ci-formal: formal formal-selftest
 
@@ -116,7 +119,8 @@ signoff-top:
 
 # Each check runs even when one before it fails, and make reports them all.
 # The supply checks read the currents and drops of both levels' sign-off.
-OWN_QUICK_CHECKS  := xcheck xcheck-gates xcheck-gates-selftest scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
+OWN_QUICK_CHECKS  := xcheck xcheck-gates xcheck-gates-selftest reset-crossings reset-crossings-selftest \
+                     scan-flush-part scan-flush-top tm2-spacing tm2-spacing-selftest \
                      edge-area flat-timing top-floorplan-check abstract-check \
                      abstract-check-selftest formal formal-selftest
 OWN_LAYOUT_CHECKS := $(OWN_QUICK_CHECKS) strict-antenna clock-ndr clock-ndr-fault
