@@ -35,20 +35,22 @@ reset-crossings:
 # Self-test on the planted design
 # ----------------------------------------------------------------------------
 
-# Three runs: the planted crossing with an allowance that matches nothing
-# must fail and name both, the same crossing allowed must pass, and a
-# missing source file must fail.
+# Four runs on the planted design: with an allowance that matches nothing
+# it must fail and name the planted group and the stale line, with the group
+# allowed it must pass, with the gated sampler left out of the allowance it
+# must fail and name that register, and with a missing source file it must
+# fail.
 reset-crossings-selftest:
 	@mkdir -p $(RDC_DIR)
 	@failed=0; \
-	$(RDC_PLANT_CHECK) -allow verif/vct_rdc_plant_stale.allow -out $(RDC_DIR)/plant_stale \
-	    > $(RDC_DIR)/plant_stale.log 2>&1; \
-	$(RDC_PLANT_CHECK) -allow verif/vct_rdc_plant_accepted.allow -out $(RDC_DIR)/plant_accepted \
-	    > $(RDC_DIR)/plant_accepted.log 2>&1; \
+	for run in stale accepted partial; do \
+	  $(RDC_PLANT_CHECK) -allow verif/vct_rdc_plant_$$run.allow -out $(RDC_DIR)/plant_$$run \
+	      > $(RDC_DIR)/plant_$$run.log 2>&1; \
+	done; \
 	$(RDC_CHECK) -top vct_rdc_plant -files $(RDC_PLANT_FILES) verif/vct_rdc_missing.v \
 	    -resets core_rst_n ring_tx_rst_n -allow verif/vct_rdc_plant_accepted.allow \
 	    -out $(RDC_DIR)/plant_missing > $(RDC_DIR)/plant_missing.log 2>&1; \
-	for run in stale accepted missing; do \
+	for run in stale accepted partial missing; do \
 	  log=$(RDC_DIR)/plant_$$run.log; \
 	  last="$$(tail -n 1 $$log)"; \
 	  caught=1; \
@@ -62,6 +64,10 @@ reset-crossings-selftest:
 	    accepted) \
 	      test "$$last" = "RESET CROSSINGS PASS" || caught=0; \
 	      grep -qxF 'CROSSING allowed     $(RDC_PLANT_GROUP)' $$log || caught=0 ;; \
+	    partial) \
+	      test "$$last" = "RESET CROSSINGS FAIL" || caught=0; \
+	      grep -qxF 'CROSSING NOT ALLOWED $(RDC_PLANT_GROUP)' $$log || caught=0; \
+	      grep -q '^RESET CROSSINGS ERROR .* registers core_count not listed, none listed but not found' $$log || caught=0 ;; \
 	    missing) \
 	      test "$$last" = "RESET CROSSINGS FAIL" || caught=0; \
 	      grep -q '^RESET CROSSINGS ERROR missing file verif/vct_rdc_missing.v' $$log || caught=0 ;; \

@@ -11,7 +11,8 @@
 # clears while the flop itself stays out of that reset, so the value it
 # samples can fall at any point of its cycle. Crossings are grouped by source
 # register, sampler instance and the resets involved, and a group passes only
-# with a line in the allowance file that gives the reason.
+# with a line in the allowance file that lists its sampler registers and
+# gives the reason.
 
 import json
 import os
@@ -366,18 +367,21 @@ for sampler, cell in flops.items():
 # Allowance
 # ----------------------------------------------------------------------------
 
-# One group a line: source register, sampler instance, resets, reason
+# One group a line: source register, sampler instance, sampler registers,
+# resets and the reason. The registers are listed, so that a register that
+# joins an allowed group fails until its line is renewed.
 allowed = {}
 with open(options["allow"]) as handle:
     for number, line in enumerate(handle, 1):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
-        fields = text.split(None, 3)
-        if len(fields) < 4 or len(fields[3].split()) < 4:
-            error(f"{options['allow']}:{number}: needs source, sampler, resets and a reason")
+        fields = text.split(None, 4)
+        if len(fields) < 5 or len(fields[4].split()) < 4:
+            error(f"{options['allow']}:{number}: needs source, sampler, registers, resets and a reason")
             continue
-        allowed[(fields[0], fields[1], reset_list(fields[2].split(",")))] = number
+        key = (fields[0], fields[1], reset_list(fields[3].split(",")))
+        allowed[key] = (number, set(fields[2].split(",")))
 
 # ----------------------------------------------------------------------------
 # Report
@@ -387,16 +391,23 @@ print(f"RESET CROSSINGS {len(flops)} flops, {len(groups)} crossing groups, {len(
 for key in sorted(groups):
     source, sampler, involved = key
     source_module, sampler_module = group_modules[key]
-    state = "allowed" if key in allowed else "NOT ALLOWED"
-    print(f"CROSSING {state:11} {source} ({source_module}) -> {sampler} ({sampler_module}) [{involved}]")
     members = groups[key]
+    registers = {member[0] for member in members}
+    accepted = key in allowed and allowed[key][1] == registers
+    state = "allowed" if accepted else "NOT ALLOWED"
+    print(f"CROSSING {state:11} {source} ({source_module}) -> {sampler} ({sampler_module}) [{involved}]")
     for source_resets, sampler_resets in sorted({member[1:] for member in members}):
-        registers = sorted(member[0] for member in members if member[1:] == (source_resets, sampler_resets))
-        print(f"    source reset {source_resets}, sampler reset {sampler_resets}: {' '.join(registers)}")
+        names = sorted(member[0] for member in members if member[1:] == (source_resets, sampler_resets))
+        print(f"    source reset {source_resets}, sampler reset {sampler_resets}: {' '.join(names)}")
     if key not in allowed:
         error(f"crossing not allowed: {source} -> {sampler} [{involved}]")
+    elif not accepted:
+        number, listed = allowed[key]
+        error(f"crossing {source} -> {sampler} [{involved}] differs from {options['allow']}:{number}:"
+              f" registers {','.join(sorted(registers - listed)) or 'none'} not listed,"
+              f" {','.join(sorted(listed - registers)) or 'none'} listed but not found")
 
-for key, number in sorted(allowed.items(), key=lambda item: item[1]):
+for key, (number, _) in sorted(allowed.items(), key=lambda item: item[1][0]):
     if key not in groups:
         error(f"stale allowance {options['allow']}:{number}: {' '.join(key)}")
 
