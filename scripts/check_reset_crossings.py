@@ -369,8 +369,11 @@ for sampler, cell in flops.items():
 
 # One group a line: source register, sampler instance, sampler registers,
 # resets and the reason. The registers are listed, so that a register that
-# joins an allowed group fails until its line is renewed.
+# joins an allowed group fails until its line is renewed. A reason that
+# starts with "open:" marks a known fault that is not mended, which is
+# reported as open on every run.
 allowed = {}
+open_lines = set()
 with open(options["allow"]) as handle:
     for number, line in enumerate(handle, 1):
         text = line.strip()
@@ -382,6 +385,8 @@ with open(options["allow"]) as handle:
             continue
         key = (fields[0], fields[1], reset_list(fields[3].split(",")))
         allowed[key] = (number, set(fields[2].split(",")))
+        if fields[4].startswith("open:"):
+            open_lines.add(key)
 
 # ----------------------------------------------------------------------------
 # Report
@@ -394,7 +399,7 @@ for key in sorted(groups):
     members = groups[key]
     registers = {member[0] for member in members}
     accepted = key in allowed and allowed[key][1] == registers
-    state = "allowed" if accepted else "NOT ALLOWED"
+    state = ("OPEN" if key in open_lines else "allowed") if accepted else "NOT ALLOWED"
     print(f"CROSSING {state:11} {source} ({source_module}) -> {sampler} ({sampler_module}) [{involved}]")
     for source_resets, sampler_resets in sorted({member[1:] for member in members}):
         names = sorted(member[0] for member in members if member[1:] == (source_resets, sampler_resets))
@@ -410,5 +415,8 @@ for key in sorted(groups):
 for key, (number, _) in sorted(allowed.items(), key=lambda item: item[1][0]):
     if key not in groups:
         error(f"stale allowance {options['allow']}:{number}: {' '.join(key)}")
+
+if open_lines:
+    print(f"RESET CROSSINGS OPEN {len(open_lines)} groups, not mended, listed in {options['allow']}")
 
 finish()
