@@ -275,7 +275,7 @@ set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to [get_clocks rin
 # mark of the entry after the one it outputs, which was written at least one
 # ring clock before the edge that uses it (two without a lost rx edge), so
 # these paths take the longest crossing bound instead of the pointer's.
-set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_ring_rx/forward_marks*] -to [get_clocks ring_tx_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_ring_rx/marks*] -to [get_clocks ring_tx_clk]
 
 # Own-packet queue and drop buffer, core side to ring_tx side: Gray pointers
 # and flop FIFO words held while the pointer settles

@@ -22,7 +22,7 @@ module vct_ring_rx (
 
   // Write pointer toward the reader, Gray coded
   output reg  [7:0]   write_gray,
-  output reg  [7:0]   forward_marks
+  output wire [7:0]   forward_marks
 );
 
   // --------------------------------------------------------------------------
@@ -151,11 +151,20 @@ module vct_ring_rx (
   // One bit per entry for the last eight entries, set on a forwarded beat.
   // The transmitter reads the mark of the entry after the one it outputs, so
   // it can end an own packet before a forwarded frame starts.
-  always @(posedge ring_rx_clk or negedge rst_n) begin
-    if (!rst_n)
-      forward_marks <= 8'd0;
-    else if (writing)
-      forward_marks[write_pointer[2:0]] <= beat_frame & ~beat_drop;
-  end
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : marks
+      reg mark;
+
+      always @(posedge ring_rx_clk or negedge rst_n) begin
+        if (!rst_n)
+          mark <= 1'b0;
+        else if (writing & (write_pointer[2:0] == entry))
+          mark <= beat_frame & ~beat_drop;
+      end
+
+      assign forward_marks[entry] = mark;
+    end
+  endgenerate
 
 endmodule
