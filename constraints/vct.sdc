@@ -266,16 +266,11 @@ proc crossing_from {mode clock} {
 }
 
 # rx buffer write pointer, Gray coded into the two-stage synchronizer of the
-# reader. 2 ns keeps the first read of a packet inside the seven-clock
-# pass-through budget.
+# reader, and the forwarded-beat marks that the reader takes one entry ahead.
+# 2 ns keeps the first read of a packet inside the seven-clock pass-through
+# budget.
 set_max_delay 2.0 -ignore_clock_latency -from [crossing_from $mode ring_rx_clk] -to [get_clocks ring_tx_clk]
 set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to [get_clocks ring_tx_clk]
-
-# Forwarded-beat marks of the rx buffer entries. The transmitter reads the
-# mark of the entry after the one it outputs, which was written at least one
-# ring clock before the edge that uses it (two without a lost rx edge), so
-# these paths take the longest crossing bound instead of the pointer's.
-set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_ring_rx/marks*] -to [get_clocks ring_tx_clk]
 
 # Own-packet queue and drop buffer, core side to ring_tx side: Gray pointers
 # and flop FIFO words held while the pointer settles

@@ -140,17 +140,25 @@ module vct_ring_tx (
   assign buffer_read_enable  = read_now;
   assign buffer_read_address = read_pointer;
 
+  // With each read the mark of the entry after it is taken, so that the
+  // serializer knows one beat ahead that a forwarded frame starts. That
+  // entry is written a ring clock before, because the reader runs at least
+  // two entries behind the writer.
+  reg forward_next;
+
   always @(posedge ring_tx_clk or negedge reader_rst_n) begin
     if (!reader_rst_n) begin
       read_pointer <= 8'd0;
       reading      <= 1'b0;
       read_valid   <= 1'b0;
+      forward_next <= 1'b0;
     end else begin
       if (read_now) begin
         read_pointer <= read_pointer + 8'd1;
         reading      <= 1'b1;
       end
-      read_valid <= read_now;
+      read_valid   <= read_now;
+      forward_next <= read_now & forward_marks[read_pointer[2:0] + 3'd1];
     end
   end
 
@@ -221,9 +229,6 @@ module vct_ring_tx (
   // the output multiplexer
   wire forward_now = read_valid & buffer_read_data[8] & ~buffer_read_data[9];
 
-  // The mark of the next entry, which is always written by now: the reader
-  // runs at least two entries behind the writer once it has started
-  wire forward_next = read_valid & forward_marks[read_pointer[2:0]];
 
   // --------------------------------------------------------------------------
   // Beat selection

@@ -69,7 +69,7 @@ reason = "own-packet queue words, read only once the synchronized write pointer 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_rx.marks[*].mark"]
-reason = "forwarded-beat mark of the rx buffer entry after the one being output, selected by the reader that the synchronized write pointer starts; the reader runs two entries behind the writer, so the mark is written at least one ring clock before it is used"
+reason = "forwarded-beat mark of the rx buffer entry after the one being read, taken with each read of the reader that the synchronized write pointer starts; the reader runs two entries behind the writer, so the mark is written a ring clock before it is taken"
 
 [[crossing]]
 scheme = "qualified"
