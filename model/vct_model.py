@@ -21,6 +21,7 @@ BEATS_PER_REPORT = 8
 ACCUMULATOR_LIMIT = 127
 DATA_PACKET_BEATS = 36
 TOKEN_BEATS = 3
+OWN_PERIOD = DATA_PACKET_BEATS + 1
 PACKETS_PER_BLOCK = LOCAL_LINES * LOCAL_LINES
 
 # ----------------------------------------------------------------------------
@@ -104,6 +105,8 @@ OP_WATCHDOG = 0x1F
 OP_SET_ALTERNATE = 0x20
 OP_CFG_READ_CLEAN = 0x21
 OP_TEST_MODE = 0x22
+OP_CHECK_COLLISION = 0x23
+OP_CHECK_PHASES = 0x24
 
 # clock domains and reset bits
 DOMAIN_CORE = 0
@@ -134,6 +137,7 @@ RING_WAIT_OWN = 0x09
 RING_LOSE = 0x0A
 RING_COLLIDE = 0x0B
 RING_WAIT_MATCHED = 0x0C
+RING_WAIT_NEXT_OWN = 0x0D
 
 # own packet expectation flags
 TX_FIRST = 1 << 0
@@ -484,6 +488,9 @@ class Scenario:
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
+        # Collision packets draw from their own generator, so the rest of a
+        # run keeps the stimulus it had without them.
+        self.collision_rng = random.Random(seed + 100)
         self.control = []
         self.reports = []
         self.report_total = 0
@@ -670,19 +677,21 @@ class Scenario:
         return self.foreign_packet(source, seq, index // 16, index % 16, self.random_gradients(),
                                    group, expect, optional)
 
-    def random_gradients(self, wide=True):
+    def random_gradients(self, wide=True, rng=None):
+        rng = rng or self.rng
         limit = 127 if wide else 64
-        return [(self.rng.randint(-limit, limit), self.rng.randint(-limit, limit)) for _ in range(TONES)]
+        return [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(TONES)]
 
-    def through_packet(self, source=None, dest=None):
+    def through_packet(self, source=None, dest=None, rng=None):
         """A data packet between two other chips, forwarded by this one."""
+        rng = rng or self.rng
         others = [c for c in range(CHIPS) if c != self.chip.chip_id]
         if source is None:
-            source = self.rng.choice(others)
+            source = rng.choice(others)
         if dest is None:
-            dest = self.rng.choice([c for c in others if c != source])
-        return data_packet(source, dest, self.rng.randrange(256), self.rng.randrange(16),
-                           self.rng.randrange(16), self.random_gradients())
+            dest = rng.choice([c for c in others if c != source])
+        return data_packet(source, dest, rng.randrange(256), rng.randrange(16),
+                           rng.randrange(16), self.random_gradients(rng=rng))
 
     # files
 
@@ -838,6 +847,31 @@ def finish(run, own_packets=None):
     run.op(OP_CHECK_TX, 0, run.own_total if own_packets is None else own_packets)
     run.op(OP_CHECK_FORWARD)
     run.op(OP_END)
+
+
+def collision_sweep(run, status):
+    """A forwarded packet against the own packet stream at every beat phase.
+
+    Packet k enters ring_rx k beats after the end of an own packet, so the
+    sweep meets each beat of the 37-beat stream once. STATUS must show
+    collision exactly when the bench saw an own packet cut, and the host
+    clears it before the next packet comes."""
+    source = (run.chip.chip_id + 2) % CHIPS
+    dest = (run.chip.chip_id + 1) % CHIPS
+    for offset in range(OWN_PERIOD):
+        run.ring_op(RING_WAIT_NEXT_OWN, 1)
+        run.ring_idle(offset)
+        run.ring_op(RING_COLLIDE)
+        run.ring_packet(run.through_packet(source, dest, run.collision_rng), gap=8)
+        passed = run.ring_mark()
+        run.wait_ring(passed)
+        run.wait_clocks(DOMAIN_CORE, 20)
+        run.set_mask(0xFFFFFFFF)
+        run.op(OP_CHECK_COLLISION, REG_STATUS, status)
+        run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+        cleared = run.signal()
+        run.ring_wait_main(cleared)
+    run.op(OP_CHECK_PHASES, 0, OWN_PERIOD)
 
 
 # ----------------------------------------------------------------------------
@@ -1159,12 +1193,16 @@ def run_register_writes_mid_sequence():
     run.expect_own_token(seq)
     run.chip.last_served = seq
 
-    # exchange; writes while the blocks leave
+    # exchange; a forwarded packet at every phase of the first own packets
     run.wait_reports(total)
     run.op(OP_WAIT_WB, 0, 1)
     own_merge = run.signal()
     run.ring_wait_main(own_merge)
     run.ring_packet(token_to_us(run, seq))
+    collision_sweep(run, STATUS_ACTIVE_SET_VALID | STATUS_COMMIT_PENDING | STATUS_TOKEN_HELD |
+                    STATUS_READOUT_PENDING)
+
+    # writes while the blocks leave
     run.ring_op(RING_WAIT_OWN, 300)
     during = run.ring_mark()
     run.ring_op(RING_WAIT_OWN, 500)

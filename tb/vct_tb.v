@@ -41,6 +41,8 @@ module vct_tb;
   localparam [7:0] OP_SET_ALTERNATE  = 8'h20;
   localparam [7:0] OP_CFG_READ_CLEAN = 8'h21;
   localparam [7:0] OP_TEST_MODE      = 8'h22;
+  localparam [7:0] OP_CHECK_COLLISION = 8'h23;
+  localparam [7:0] OP_CHECK_PHASES   = 8'h24;
 
   localparam CONTROL_DEPTH = 16384;
 
@@ -231,6 +233,7 @@ module vct_tb;
   wire [31:0] own_packets;
   wire [31:0] forwarded_packets;
   wire [31:0] own_matched;
+  wire [31:0] own_cuts;
   wire [31:0] ring_errors;
   wire [31:0] host_errors;
   wire [31:0] passthrough_max_ps;
@@ -290,6 +293,7 @@ module vct_tb;
     .own_packets        (own_packets),
     .forwarded_packets  (forwarded_packets),
     .own_matched        (own_matched),
+    .own_cuts           (own_cuts),
     .passthrough_max_ps (passthrough_max_ps),
     .passthrough_count  (passthrough_count),
     .error_count        (ring_errors)
@@ -351,6 +355,7 @@ module vct_tb;
   reg  [31:0]    read_data      = 32'd0;
   reg  [31:0]    expected       = 32'd0;
   reg            ack_before     = 1'b0;
+  reg  [31:0]    cuts_checked   = 32'd0;
   integer        word_index     = 0;
   integer        wait_limit_ns  = 2000000;
   integer        watchdog_us    = 20000;
@@ -467,6 +472,24 @@ module vct_tb;
                      $time, argument_a[7:0], read_data, expected, read_mask, word_index - 1);
             script_errors = script_errors + 1;
           end
+        end
+
+        // collision is expected exactly when an own packet was cut since the last check
+        OP_CHECK_COLLISION: begin
+          expected = argument_b & ~32'h0000_0400;
+          if (own_cuts != cuts_checked)
+            expected = expected | 32'h0000_0400;
+          host.access(1'b0, argument_a[7:0], 32'd0, read_data, ack_before);
+          if ((read_data & read_mask) !== (expected & read_mask)) begin
+            $display("ERROR %0d ns: register 0x%02h reads %08h, expected %08h under mask %08h after %0d cut own packets (control word %0d)",
+                     $time, argument_a[7:0], read_data, expected, read_mask, own_cuts - cuts_checked, word_index - 1);
+            script_errors = script_errors + 1;
+          end
+          cuts_checked = own_cuts;
+        end
+
+        OP_CHECK_PHASES: begin
+          ring.check_phases(argument_b);
         end
 
         OP_SET_MASK: begin

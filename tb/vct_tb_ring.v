@@ -25,6 +25,7 @@ module vct_tb_ring (
   output reg  [31:0]  own_packets,
   output reg  [31:0]  forwarded_packets,
   output wire [31:0]  own_matched,
+  output reg  [31:0]  own_cuts,
   output reg  [31:0]  passthrough_max_ps,
   output reg  [31:0]  passthrough_count,
   output reg  [31:0]  error_count
@@ -47,21 +48,30 @@ module vct_tb_ring (
   localparam [7:0] RING_LOSE         = 8'h0A;
   localparam [7:0] RING_COLLIDE      = 8'h0B;
   localparam [7:0] RING_WAIT_MATCHED = 8'h0C;
+  localparam [7:0] RING_WAIT_NEXT_OWN = 8'h0D;
 
   localparam [7:0] OWN_FIRST    = 8'h01;
   localparam [7:0] OWN_OPTIONAL = 8'h02;
   localparam [7:0] OWN_LAST     = 8'h04;
 
+  localparam DATA_BEATS     = 36;
+  localparam TOKEN_BEATS    = 3;
   localparam SCRIPT_DEPTH   = 262144;
   localparam OWN_DEPTH      = 131072;
   localparam OWN_PACKETS    = 8192;
   localparam FORWARD_BEATS  = 65536;
   localparam FORWARD_DEPTH  = 2048;
+  localparam OWN_PERIOD     = DATA_BEATS + 1;
 
   // A packet that starts this soon after a ring reset may be lost whole.
   localparam real SETTLE_NS     = 60.0;
   // An own packet this close to a reset may be cut short.
   localparam real OWN_MARGIN_NS = 400.0;
+  // A forwarded header not seen by then is lost, since it leaves within
+  // 7 ring clocks and is seen at the next rising edge.
+  localparam real OVERDUE_NS    = 85.0;
+  // Jitter of the receive clock moves the arrival by up to 0.4 ns each way.
+  localparam real LATENCY_SPREAD_PS = 2000.0;
 
   // --------------------------------------------------------------------------
   // Storage
@@ -87,6 +97,13 @@ module vct_tb_ring (
   integer       forward_tail = 0;
   integer       forward_write = 0;
 
+  // Transmit beats are counted on ring_tx_fwd_clk. The phase of a scripted
+  // collision is the beat of the own packet stream at which its header
+  // enters ring_rx, so a fixed pass-through maps it onto one phase at ring_tx.
+  integer       tx_beat = 0;
+  integer       own_start_beat = -1000;
+  reg           phase_seen [0:OWN_PERIOD-1];
+
   reg  [8*48:1] test_name;
   reg  [8*64:1] case_folder;
   reg  [8*96:1] path;
@@ -101,6 +118,7 @@ module vct_tb_ring (
     ring_marker        = 32'd0;
     own_tokens         = 32'd0;
     own_packets        = 32'd0;
+    own_cuts           = 32'd0;
     forwarded_packets  = 32'd0;
     passthrough_max_ps = 32'd0;
     passthrough_count  = 32'd0;
@@ -113,6 +131,8 @@ module vct_tb_ring (
     $readmemh(path, script);
     $sformat(path, "%0s/%0s/own.hex", case_folder, test_name);
     $readmemh(path, own_expect);
+    for (beat = 0; beat < OWN_PERIOD; beat = beat + 1)
+      phase_seen[beat] = 1'b0;
 
     // own packet table
     own_total = 0;
@@ -151,9 +171,14 @@ module vct_tb_ring (
   real tx_reset_start    = 0.0;
   integer tx_reset_edges = 0;
 
+  // The pass-through is fixed from the first read after a ring reset, so
+  // each undisturbed packet is held to the first one after the release.
+  real latency_reference_ps = -1.0;
+
   always @(posedge ring_reset_low) begin
     for (entry = forward_head; entry != forward_tail; entry = (entry + 1) % FORWARD_DEPTH)
       forward_disturbed[entry] = 1'b1;
+    latency_reference_ps = -1.0;
   end
 
   always @(negedge ring_reset_low)
@@ -193,6 +218,8 @@ module vct_tb_ring (
   real      token_out_time = 0.0;
   reg       collide_next  = 1'b0;
   integer   collisions_allowed = 0;
+  integer   own_target    = 0;
+  reg       own_target_set = 1'b0;
   reg       emitted       = 1'b0;
   reg [31:0] word         = 32'd0;
   reg [7:0]  op           = 8'd0;
@@ -222,9 +249,11 @@ module vct_tb_ring (
             forward_start[current]     = forward_write;
             forward_length[current]    = 0;
             forward_time[current]      = $realtime;
-            forward_disturbed[current] = ring_reset_low || ($realtime < ring_release_time + SETTLE_NS) || collide_next;
+            forward_disturbed[current] = ring_reset_low || ($realtime < ring_release_time + SETTLE_NS);
             forward_lose[current]      = lose_next;
             forward_tail = (forward_tail + 1) % FORWARD_DEPTH;
+            if (collide_next && tx_beat - own_start_beat < OWN_PERIOD)
+              phase_seen[tx_beat - own_start_beat] = 1'b1;
           end
           lose_next    = 1'b0;
           collide_next = 1'b0;
@@ -296,6 +325,19 @@ module vct_tb_ring (
             if (own_pointer >= argument) script_index = script_index + 1;
             else begin send(1'b0, 8'd0); emitted = 1'b1; end
           end
+          RING_WAIT_NEXT_OWN: begin
+            if (!own_target_set) begin
+              own_target     = own_packets + argument;
+              own_target_set = 1'b1;
+            end
+            if (own_packets >= own_target) begin
+              own_target_set = 1'b0;
+              script_index   = script_index + 1;
+            end else begin
+              send(1'b0, 8'd0);
+              emitted = 1'b1;
+            end
+          end
           RING_WAIT_MAIN: begin
             if (main_marker >= argument) script_index = script_index + 1;
             else begin send(1'b0, 8'd0); emitted = 1'b1; end
@@ -323,9 +365,10 @@ module vct_tb_ring (
             lose_next = 1'b1;
             script_index = script_index + 1;
           end
+          // the next forwarded packet may cut one own packet
           RING_COLLIDE: begin
             collide_next = 1'b1;
-            collisions_allowed = collisions_allowed + 1;
+            collisions_allowed = 1;
             script_index = script_index + 1;
           end
           default: begin
@@ -350,6 +393,8 @@ module vct_tb_ring (
   integer     packet_length = 0;
   real        launch_time   = 0.0;
   real        packet_time   = 0.0;
+  reg         cut_open      = 1'b0;
+  integer     cut_gap_beat  = 0;
 
   always @(negedge ring_tx_fwd_clk)
     launch_time = $realtime;
@@ -357,6 +402,7 @@ module vct_tb_ring (
   // A reset asserted in the same time step as the edge is judged from the
   // next edge on.
   always @(posedge ring_tx_fwd_clk) begin
+    tx_beat = tx_beat + 1;
     if (!ring_tx_rst_n) begin
       tx_reset_edges = tx_reset_edges + 1;
       if (judge && $realtime > vct_tb.tx_assert_time && $realtime > tx_request_time &&
@@ -368,10 +414,12 @@ module vct_tb_ring (
 
     if (!judge) begin
       monitor_state = WAIT_GAP;
+      cut_open      = 1'b0;
     end else if (ring_tx_frame !== 1'b0 && ring_tx_frame !== 1'b1) begin
       $display("ERROR %0d ns: ring_tx_frame is %b", $time, ring_tx_frame);
       report_error;
       monitor_state = WAIT_GAP;
+      cut_open      = 1'b0;
     end else if (monitor_state == WAIT_GAP) begin
       if (ring_tx_frame == 1'b0)
         monitor_state = GAP;
@@ -380,6 +428,10 @@ module vct_tb_ring (
         packet_length = 0;
         packet_time   = launch_time;
         monitor_state = PACKET;
+        if (ring_tx_data[6] || ring_tx_data[3:2] == chip_id)
+          own_start_beat = tx_beat;
+        if (cut_open)
+          check_after_cut;
       end
       if (packet_length < 64)
         packet[packet_length] = ring_tx_data;
@@ -389,14 +441,42 @@ module vct_tb_ring (
         analyse_packet;
       monitor_state = GAP;
     end
+
+    if (judge && monitor_state != PACKET && forward_head != forward_tail &&
+        !forward_disturbed[forward_head] && !forward_lose[forward_head] &&
+        $realtime > forward_time[forward_head] + OVERDUE_NS) begin
+      $display("ERROR %0d ns: packet %02h %02h %02h of %0d beats never left whole", $time,
+               forward_beat[forward_start[forward_head]], forward_beat[(forward_start[forward_head] + 1) % FORWARD_BEATS],
+               forward_beat[(forward_start[forward_head] + 2) % FORWARD_BEATS], forward_length[forward_head]);
+      report_error;
+      forward_head = (forward_head + 1) % FORWARD_DEPTH;
+    end
   end
 
   task analyse_packet;
     begin
+      if (packet_length > (packet[0][6] ? TOKEN_BEATS : DATA_BEATS)) begin
+        $display("ERROR %0d ns: frame of %0d beats with header %02h is longer than its type", $time,
+                 packet_length, packet[0]);
+        report_error;
+      end
       if (packet[0][6] || packet[0][3:2] == chip_id)
         own_packet;
       else
         forwarded_packet;
+    end
+  endtask
+
+  // A forwarded header cuts an own packet one beat early, so exactly one idle
+  // beat stands between them.
+  task check_after_cut;
+    begin
+      if (tx_beat - cut_gap_beat != 1 || ring_tx_data[6] || ring_tx_data[3:2] == chip_id) begin
+        $display("ERROR %0d ns: cut own packet followed by header %02h after %0d idle beats, expected a forwarded header after 1",
+                 $time, ring_tx_data, tx_beat - cut_gap_beat);
+        report_error;
+      end
+      cut_open = 1'b0;
     end
   endtask
 
@@ -467,12 +547,26 @@ module vct_tb_ring (
         end
       end
 
-      // An own packet cut by a forwarded beat arrives joined to it.
+      // An own packet cut by a forwarded packet is the leading part of the
+      // next expected one and takes its place.
       if (!matched && !disturbed && collisions_allowed > 0) begin
-        $display("vct_tb: %0d ns own packet of %0d beats cut by a forwarded packet", $time, packet_length);
-        collisions_allowed = collisions_allowed - 1;
-        disturbed = 1'b1;
-        matched   = 1'b1;
+        search = own_pointer;
+        while (!matched && search < own_total) begin
+          if (compare_own(search) == 1)
+            matched = 1'b1;
+          else if (own_optional[search])
+            search = search + 1;
+          else
+            search = own_total;
+        end
+        if (matched) begin
+          $display("vct_tb: %0d ns own packet %0d cut to %0d beats by a forwarded packet", $time, search, packet_length);
+          collisions_allowed = collisions_allowed - 1;
+          own_cuts     = own_cuts + 1;
+          own_pointer  = search + 1;
+          cut_open     = 1'b1;
+          cut_gap_beat = tx_beat;
+        end
       end
 
       if (!matched && disturbed) begin
@@ -580,6 +674,14 @@ module vct_tb_ring (
               $display("ERROR %0d ns: pass-through of %0.2f ring clocks", $time, delay_ps / 10000.0);
               report_error;
             end
+            if (latency_reference_ps < 0.0) begin
+              latency_reference_ps = delay_ps;
+            end else if (delay_ps > latency_reference_ps + LATENCY_SPREAD_PS ||
+                         delay_ps < latency_reference_ps - LATENCY_SPREAD_PS) begin
+              $display("ERROR %0d ns: pass-through of %0.2f ring clocks, %0.2f before since the last ring reset", $time,
+                       delay_ps / 10000.0, latency_reference_ps / 10000.0);
+              report_error;
+            end
           end
           forwarded_packets = forwarded_packets + 1;
           forward_head = (forward_head + 1) % FORWARD_DEPTH;
@@ -625,6 +727,28 @@ module vct_tb_ring (
       end
       if (missing != 0)
         report_error;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Collision phases
+  // --------------------------------------------------------------------------
+
+  task check_phases;
+    input [31:0] count;
+    integer seen;
+    begin
+      seen = 0;
+      for (entry = 0; entry < OWN_PERIOD; entry = entry + 1)
+        if (phase_seen[entry])
+          seen = seen + 1;
+      if (seen < count) begin
+        $display("ERROR %0d ns: scripted collisions met %0d of the %0d beat phases of the own packet stream, expected %0d",
+                 $time, seen, OWN_PERIOD, count);
+        report_error;
+      end else begin
+        $display("vct_tb: scripted collisions met %0d of the %0d beat phases of the own packet stream", seen, OWN_PERIOD);
+      end
     end
   endtask
 
