@@ -874,6 +874,17 @@ def collision_sweep(run, status):
     run.op(OP_CHECK_PHASES, 0, OWN_PERIOD)
 
 
+def flags_across_reset(run, domains, length_ns, status):
+    """Sticky flags cleared, then one reset with the line idle."""
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    run.read(REG_STATUS, status)
+    run.op(OP_RESET_ASSERT, domains)
+    run.wait_ns(length_ns)
+    run.op(OP_RESET_RELEASE, domains)
+    run.wait_ns(4000)
+    run.read(REG_STATUS, status)
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -1079,31 +1090,45 @@ def run_core_reset_mid_sequence():
     run.read(REG_STEP_ACTIVE, new_step)
     run.read(REG_WALSH_ACTIVE + 9, walsh_word(walsh, 9))
 
+    # one own packet cut in the middle by a forwarded packet
     run.op(OP_WAIT_WB, 0, 1)
     own_merge = run.signal()
     run.ring_wait_main(own_merge)
     for source in (c for c in range(CHIPS) if c != chip_id):
         send_block_to_us(run, source, next_seq, random_block(run.rng, wide=True), count=32)
     run.ring_packet(token_to_us(run, next_seq))
+    run.ring_op(RING_WAIT_OWN, 400)
+    run.ring_idle(12)
+    run.ring_op(RING_COLLIDE)
+    run.ring_packet(run.through_packet((chip_id + 2) % CHIPS, (chip_id + 1) % CHIPS, run.collision_rng))
     run.ring_op(RING_WAIT_TOKENS, 3)
 
     run.op(OP_WAIT_OWN, OWN_TOKENS, 3)
     run.op(OP_WAIT_WB, 0, 1024 + 3 * 32 * 4)
     run.wait_clocks(DOMAIN_CORE, 200)
     run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.set_mask(0xFFFFFFFF)
+    run.op(OP_CHECK_COLLISION, REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
 
-    # core reset of a chip that has passed the token: a repeat passes at once
+    # Core reset of a chip that has passed the token, with the ring idle. No
+    # flag comes up, and a repeat passes at once.
     run.op(OP_RESET_ASSERT, RESET_CORE)
     run.wait_ns(100)
     run.op(OP_RESET_RELEASE, RESET_CORE)
     run.chip.core_reset()
+    run.wait_ns(4000)
+    run.read(REG_STATUS, 0)
     repeat = run.signal()
     run.ring_wait_main(repeat)
     run.ring_packet(token_to_us(run, next_seq))
     run.expect_own_token(next_seq)
     run.op(OP_WAIT_OWN, OWN_TOKENS, 4)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 2000)
+
+    # transmit reset alone after the collision, with the ring idle
+    flags_across_reset(run, RESET_TX, 120, 0)
 
     # core reset of the master: token_new waits for the exchange timeout (C3)
     run.op(OP_RESET_ASSERT, RESET_RX | RESET_TX | RESET_CORE)
@@ -1242,6 +1267,9 @@ def run_register_writes_mid_sequence():
     run.wait_clocks(DOMAIN_CORE, 300)
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_ID_WRITE_REFUSED | STATUS_MERGE_SEQ_MISMATCH |
              STATUS_COLLISION)
+
+    # transmit reset alone after the collisions, with the ring idle
+    flags_across_reset(run, RESET_TX, 100, STATUS_ACTIVE_SET_VALID)
     finish(run)
     return run
 
@@ -1406,6 +1434,29 @@ def run_resets_alone():
     run.wait_ring(done)
     run.wait_clocks(DOMAIN_CORE, 200)
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+
+    # flags raised by ring events, cleared, then each ring reset alone
+    others = [c for c in range(CHIPS) if c != run.chip.chip_id]
+    for domains in (RESET_TX, RESET_RX):
+        for length_ns, returned, parity_errors in ((80, True, 2), (120, True, 0), (100, False, 1)):
+            run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+            events = run.signal()
+            run.ring_wait_main(events)
+            status = STATUS_ACTIVE_SET_VALID
+            if returned:
+                run.ring_packet(data_packet(run.chip.chip_id, others[1], seq, 5, 9, run.random_gradients()), gap=3)
+                status |= STATUS_RETURNED_PACKET
+            for _ in range(parity_errors):
+                bad = run.packet_to_us(run.rng.choice(others), seq, expect=False)
+                bad[-1] ^= 0x21
+                run.ring_packet(bad, gap=3)
+                status |= STATUS_RX_PACKET_ERROR
+            run.ring_idle(20)
+            arrived = run.ring_mark()
+            run.wait_ring(arrived)
+            run.wait_clocks(DOMAIN_CORE, 60)
+            run.read(REG_STATUS, status)
+            flags_across_reset(run, domains, length_ns, STATUS_ACTIVE_SET_VALID)
     finish(run)
     return run
 
