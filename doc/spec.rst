@@ -201,12 +201,14 @@ the gap between two packets.
 
 The output register takes the forwarded beat when it is framed and not
 dropped, else a beat of the chip's own packet, else an idle beat. The receiver
-also keeps a forwarded-beat mark for each of the last eight entries in flops,
-and the transmitter reads the mark of the entry after the one it outputs.
-That entry is written by then, because the reader runs at least two entries
-behind the writer. When it starts a forwarded frame, no own beat goes out in
-the current slot, so the frame bit is low for at least one beat ahead of the
-forwarded header. Dropped
+also keeps a forwarded-beat mark for each of the last eight entries in flops.
+With each read the transmitter registers the mark of the entry after the one
+it reads, which was written a ring clock earlier, because the reader runs at
+least two entries behind the writer. When that entry starts a forwarded
+frame, no own beat goes out in the slot ahead of it, so the frame bit is low
+for at least one beat ahead of the forwarded header. After a lost
+``ring_rx_clk`` edge the mark can be sampled as it is written, and one own
+packet can then be cut without need or run into the forwarded header. Dropped
 beats go to ``vct_drop``. The path from pin to pin has six register edges, as
 shown below.
 
