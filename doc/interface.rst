@@ -108,6 +108,11 @@ Bit        Content
   of a servable sequence until all four blocks have been read out of the
   partitions.
 
+A pending readout waits for its token or for the block to be abandoned
+(Specification section 5.3), and ``err_ready`` stays low meanwhile. The
+backchannel may hold its report, or replace it with a newer one before it
+raises ``err_valid``.
+
 The outcome of irregular reports is given below.
 
 =========================================  ==================================
@@ -203,13 +208,15 @@ The register port is a four-phase request and acknowledge handshake in
 
 1. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
    ``cfg_req``. It holds all four stable until it sees ``cfg_ack`` high.
-2. The block raises ``cfg_ack`` 1 to 5 ``cfg_clk`` cycles after the first edge
-   that samples ``cfg_req`` high. For a read, ``cfg_rdata`` is valid in every
-   cycle in which ``cfg_ack`` is high.
+2. The block takes the request at the first edge that samples ``cfg_req``
+   high and raises ``cfg_ack`` at the third or fourth ``cfg_clk`` edge after
+   it. A request first sampled less than four edges after the previous rise
+   of ``cfg_ack`` is taken at the third or fourth edge after that rise. For a
+   read, ``cfg_rdata`` is valid in every cycle in which ``cfg_ack`` is high.
 3. The host drops ``cfg_req``.
-4. The block drops ``cfg_ack`` 1 to 5 cycles after the first edge that samples
-   ``cfg_req`` low. The host raises ``cfg_req`` again only after it has seen
-   ``cfg_ack`` low.
+4. The block drops ``cfg_ack`` at the first edge that samples ``cfg_req``
+   low. The host raises ``cfg_req`` again only after it has seen ``cfg_ack``
+   low.
 
 The host side of the handshake, in ``cfg_clk``, is cleared by ``cfg_rst_n``
 and also by ``core_rst_n``, and the core side by ``core_rst_n`` alone. Either
@@ -290,7 +297,8 @@ Bit     Command             Effect
 ======  ==================  ======================================================
 
 A commit takes effect at the first report with ``err_symbol`` 0 whose first
-beat is transferred at least one core cycle after the commit. A commit that
+beat is transferred at least one core cycle after the commit, also when that
+report is then cut short by ``err_first``. A commit that
 meets that beat in the same cycle stays pending for the next symbol 0. The copy
 takes the shadow values as they were when the beat was transferred. ``active_set_valid`` is then
 set, and the new step applies to the sequence that this symbol 0 starts. A
@@ -352,12 +360,18 @@ The fields are listed below.
 ======  ======================  ===================================================
 Bits    Field                   Content
 ======  ======================  ===================================================
-7:0     ``current_seq``         ``err_seq`` of the last accepted report
-13:8    ``last_symbol``         ``err_symbol`` of the last accepted report
-16      ``servable``            the current sequence can still be served
+7:0     ``current_seq``         ``err_seq`` of the last report whose eight beats
+                                have been transferred
+13:8    ``last_symbol``         ``err_symbol`` of that report
+16      ``servable``            the current sequence has so far been received
+                                as Specification section 2.1 requires. Serving
+                                or abandoning its block does not clear it
 31:24   ``last_served_seq``     last sequence whose blocks this chip sent,
                                 0 until the first one
 ======  ======================  ===================================================
+
+A report updates ``current_seq``, ``last_symbol`` and ``servable`` at the
+sixth ``core_clk`` edge after the transfer of its eighth beat.
 
 6.5 WALSH and WALSH_ACTIVE
 --------------------------
@@ -431,7 +445,8 @@ ignored.
 -----------------
 
 A read is taken when ``rd_valid`` is high, ``rd_part`` equals ``part_id`` and
-``part_idle`` is high. ``rd_data_valid`` is then high exactly 4 cycles later,
+``part_idle`` is high in the following cycle. ``rd_data_valid`` is then high
+exactly 4 cycles after ``rd_valid``,
 with the word on ``rd_data``. A read while the partition is not idle is
 ignored, and ``rd_data_valid`` stays low. The address and word formats are
 given below.

@@ -694,7 +694,8 @@ The effect of each reset alone is given below.
    to 14). It also clears the own packet FIFO, the
    drop buffer and the host side of the register handshake, so ``cfg_ack``
    falls and a register transfer waits for the release. An own packet in
-   transmission is cut short and discarded downstream as too short, and a
+   transmission is cut short and discarded downstream as too short, unless
+   only its parity beat is left, and a
    held token is lost.
    ``err_ready`` and ``cfg_ack`` stay low during the reset. Afterwards the
    intake discards beats until one with ``err_first``, the running sequence is
@@ -708,7 +709,9 @@ The effect of each reset alone is given below.
    buffer, and with it the read side in the ring_tx domain. A packet being
    forwarded is cut short at the output. Afterwards the receiver writes idle
    beats until it has seen the frame bit low once, and the reader waits for
-   the first entry again.
+   the first entry again. The receiver looks for that low frame bit from the
+   beat captured at the third rising edge of ``ring_rx_clk`` after the
+   release, or the fourth when the synchronizer settles late.
 
 ``ring_tx_rst_n``
    Clears the output registers, the serializer, the read side of the rx
