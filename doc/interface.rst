@@ -297,10 +297,10 @@ Bit     Command             Effect
 ======  ==================  ======================================================
 
 A commit takes effect at the first report with ``err_symbol`` 0 whose first
-beat is transferred at least one core cycle after the commit, also when that
-report is then cut short by ``err_first``. A commit that
-meets that beat in the same cycle stays pending for the next symbol 0. The copy
-takes the shadow values as they were when the beat was transferred. ``active_set_valid`` is then
+beat is transferred at the same core edge as the commit or later, also when
+that report is then cut short by ``err_first``. A commit one cycle after that
+beat stays pending for the next symbol 0. The copy takes the shadow values as
+they were when the beat was transferred. ``active_set_valid`` is then
 set, and the new step applies to the sequence that this symbol 0 starts. A
 second commit before that symbol 0 has no further effect.
 
@@ -475,7 +475,7 @@ Requests                                       Outcome
 =============================================  =================================================
 ``WALSH`` or ``STEP`` write against a          order free, the pass uses only the active set
 running pass
-commit against the first beat of symbol 0      applies when at least one cycle earlier,
+commit against the first beat of symbol 0      applies when at the same edge or earlier,
                                                else waits for the next symbol 0
                                                (section 6.2)
 shadow write between commit and symbol 0       included in the copy
