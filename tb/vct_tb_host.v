@@ -100,9 +100,12 @@ module vct_tb_host (
   // Handshake
   // --------------------------------------------------------------------------
 
+  // The request is driven at a falling edge from the acknowledge sampled at
+  // the falling edge before, so the block takes it at the same rising edge
+  // as a drive just after the rising edge between. A drive in a time step of
+  // its own would cost every run a few percent of its time.
   initial begin
     forever begin
-      @(negedge cfg_clk);
       ack_seen = cfg_ack;
       ack_data = cfg_rdata;
       if (!cfg_rst_n || !core_rst_n) begin
@@ -127,8 +130,7 @@ module vct_tb_host (
       // the block starts from random state.
       ack_judged = judge && settled;
 
-      @(posedge cfg_clk);
-      #2.0;
+      @(negedge cfg_clk);
 
       case (state)
 

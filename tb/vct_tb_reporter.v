@@ -73,21 +73,12 @@ module vct_tb_reporter (
   // Driver
   // --------------------------------------------------------------------------
 
-  // Ready is sampled in the middle of the cycle, and the inputs change
-  // 1 ns after the edge that takes the beat.
+  // Inputs change and ready is sampled at the falling edge, half a cycle
+  // after the edge that takes the beat. A separate time step after the
+  // rising edge would cost every run about a tenth of its time.
   initial begin
     forever begin
       @(negedge core_clk);
-      take = err_valid & err_ready;
-      if (judge && after_take && err_ready) begin
-        $display("ERROR %0d ns: err_ready high in the cycle after a transfer (report %0d beat %0d)", $time,
-                 report_index, beat_index);
-        error_count = error_count + 1;
-      end
-      after_take = take;
-
-      @(posedge core_clk);
-      #1.0;
 
       // transfer book-keeping
       if (take) begin
@@ -150,6 +141,15 @@ module vct_tb_reporter (
         err_valid  = 1'b0;
         err_first  = 1'b0;
       end
+
+      // ready for the next rising edge
+      take = err_valid & err_ready;
+      if (judge && after_take && err_ready) begin
+        $display("ERROR %0d ns: err_ready high in the cycle after a transfer (report %0d beat %0d)", $time,
+                 report_index, beat_index);
+        error_count = error_count + 1;
+      end
+      after_take = take;
     end
   end
 
