@@ -86,6 +86,7 @@ OP_SET_PHASE = 0x0D
 OP_CHECK_WB = 0x0E
 OP_CHECK_TX = 0x0F
 OP_POLL = 0x10
+OP_READY_AFTER_WB = 0x11
 OP_CHECK_QUIET = 0x13
 QUIET_WRITEBACK = 0
 QUIET_OWN = 1
@@ -900,8 +901,52 @@ def run_workload():
     return run
 
 
+def abandon_in_own_block(run, seq, released):
+    """A newer token while the own block of seq is written back (C5).
+
+    The block is abandoned and the token passed at once, but the own block
+    still goes to the merge whole. Reports wait until it has been read, at
+    most 7.5 us (1060 cycles) after the token, and the three other blocks are
+    never sent."""
+    assert all(flags == 0 for flags, _, _, _ in run.wb)
+    base = len(run.wb)
+    total, ended = sequence_reports(run, seq, range(run.chip.next_symbol, SYMBOLS))
+    assert ended
+    run.expect_own_block_writeback(seq)
+    next_total, _ = run.new_report(0, seq + 1)
+    run.release_reports(next_total - released)
+    run.wait_reports(total)
+
+    # token(seq + 1), abandoning the block after about 96 own beats
+    run.op(OP_WAIT_WB, 0, base + 76)
+    newer = run.signal()
+    run.ring_wait_main(newer)
+    run.ring_packet(token_to_us(run, seq + 1))
+    run.expect_own_token(seq + 1)
+    arrived = run.ring_mark()
+    run.wait_ring(arrived)
+
+    # The last own words are written a few cycles after the last read, so
+    # err_ready may rise up to 32 beats before the end.
+    run.op(OP_CHECK_QUIET, QUIET_READY, 100)
+    run.op(OP_CFG_START, REG_STATUS, 0)
+    run.op(OP_READY_AFTER_WB, 1060 - 100, base + 1024 - 32)
+    run.set_mask(~STATUS_TOKEN_HELD & 0xFFFFFFFF)
+    run.op(OP_CFG_FINISH, 0, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING | STATUS_MERGE_SEQ_MISMATCH)
+
+    # own block whole, token passed, reports taken, no block sent
+    run.op(OP_SET_TIMEOUT, 0, 10000)
+    run.op(OP_WAIT_WB, 0, base + 1024)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.op(OP_SET_TIMEOUT, 0, 3000000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_MERGE_SEQ_MISMATCH)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 1500)
+
+
 def run_seq_boundary_late_token():
-    """Symbol 0 of the next sequence offered at once, token late (R2, S5)."""
+    """Symbol 0 of the next sequence offered at once, token late (R2, S5), newer token in the own block (C5)."""
     run = Scenario("seq_boundary_late_token", 1006)
     chip_id = 1
     step = 0x21
@@ -972,6 +1017,9 @@ def run_seq_boundary_late_token():
     run.read(REG_STEP_ACTIVE, new_step)
     run.read(REG_SEQ_STATE, run.chip.seq_state())
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_MERGE_SEQ_MISMATCH)
+
+    # rest of the next sequence, abandoned in its own block
+    abandon_in_own_block(run, seq + 1, early_total)
     finish(run)
     return run
 

@@ -26,6 +26,7 @@ module vct_tb;
   localparam [7:0] OP_CHECK_WB       = 8'h0E;
   localparam [7:0] OP_CHECK_TX       = 8'h0F;
   localparam [7:0] OP_POLL           = 8'h10;
+  localparam [7:0] OP_READY_AFTER_WB = 8'h11;
   localparam [7:0] OP_CHECK_QUIET    = 8'h13;
   localparam [7:0] OP_CFG_START      = 8'h14;
   localparam [7:0] OP_CFG_FINISH     = 8'h15;
@@ -586,6 +587,10 @@ module vct_tb;
           quiet(argument_a[1:0], argument_b);
         end
 
+        OP_READY_AFTER_WB: begin
+          ready_after_wb(argument_a, argument_b);
+        end
+
         OP_CFG_START: begin
           host.start(argument_a[8], argument_a[7:0], argument_b);
         end
@@ -694,6 +699,33 @@ module vct_tb;
         script_error("write-back beats in a quiet window");
       if (kind == 2'd1 && own_tokens + own_packets != own_start)
         script_error("own packets sent in a quiet window");
+    end
+  endtask
+
+  // err_ready low until a write-back count, then high within a deadline
+  task ready_after_wb;
+    input [23:0] deadline;
+    input [31:0] beats;
+    integer      cycle;
+    reg          risen;
+    begin
+      risen = 1'b0;
+      for (cycle = 0; cycle < deadline && !risen; cycle = cycle + 1) begin
+        @(negedge core_clk);
+        if (err_ready === 1'b1) begin
+          risen = 1'b1;
+          if (wb_beats < beats) begin
+            $display("ERROR %0d ns: err_ready rose after %0d write-back beats, expected %0d first (control word %0d)",
+                     $time, wb_beats, beats, word_index - 1);
+            script_errors = script_errors + 1;
+          end
+        end
+      end
+      if (!risen) begin
+        $display("ERROR %0d ns: err_ready still low %0d cycles after the write-back check began (control word %0d)",
+                 $time, deadline, word_index - 1);
+        script_errors = script_errors + 1;
+      end
     end
   endtask
 
