@@ -1798,8 +1798,88 @@ def run_ring_reset_mid_packet():
     return run
 
 
+def master_token_ahead(run, chip_id, watchdog_us):
+    """Master holding token(1) when sequence 0 ends with its readout pending (S3).
+
+    After power-up the host makes token(0) before any symbol-0 report, and
+    token(0) returns as token(1). Sequence 0 can then end only if the master
+    takes the token as token(0): it sends the three blocks of sequence 0 and
+    passes token(0), which returns as token(1) again for sequence 1."""
+    step = 0x2D
+    run.chip.core_reset()
+
+    # XCHG_TIMEOUT is 2 units up to the first timeout, which saves the 870 us
+    # of 120 units, and 120 from token_new on, with HOLD_LIMIT 0
+    power_up(run, chip_id, 1, step, hold_limit=0, xchg_timeout=2, watchdog_us=watchdog_us)
+    run.poll(REG_STATUS, STATUS_EXCHANGE_TIMEOUT, mask=STATUS_EXCHANGE_TIMEOUT)
+    run.chip.exchange_timer_expired()
+    run.write(REG_XCHG_TIMEOUT, 120)
+    run.read(REG_STATUS, run.chip.status(STATUS_COMMIT_PENDING))
+
+    # token_new before any symbol-0 report, token(0) passes at once
+    run.write(REG_CTRL, CTRL_TOKEN_NEW)
+    run.expect_own_token(0)
+    run.wait_own_expected()
+    run.chip.token_returned_or_passed()
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    run.read(REG_STATUS, run.chip.status(STATUS_COMMIT_PENDING))
+
+    # returned, held as token(1)
+    run.ring_wait_own_expected()
+    run.ring_idle(10)
+    run.ring_packet(token_to_us(run, 0))
+    returned = run.ring_mark()
+    run.wait_ring(returned)
+    run.wait_ns(500)
+    run.read(REG_STATUS, STATUS_COMMIT_PENDING | STATUS_TOKEN_HELD)
+
+    # Sequence 0 ends with its readout pending and is served as token(0).
+    # Write-back beats of this phase are group 1, so that the check of group
+    # 0 earlier in the run leaves them out.
+    released = sum(word & 0xFFFFFFFF for word in run.control if word >> 56 == OP_REPORTS)
+    assert released == run.report_total
+    total, ended = sequence_reports(run, 0, range(SYMBOLS))
+    assert ended
+    run.expect_own_block_writeback(0, group=1)
+    run.expect_own_blocks(0)
+    run.expect_own_token(0)
+    run.chip.last_served = 0
+    next_total, _ = run.new_report(0, 1)
+    run.release_reports(next_total - released)
+    run.wait_reports(total)
+    run.op(OP_SET_TIMEOUT, 0, 400000)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.op(OP_SET_TIMEOUT, 0, 3000000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # returned again, token(1) for sequence 1
+    run.ring_wait_own_expected()
+    run.ring_idle(10)
+    run.ring_packet(token_to_us(run, 0))
+    returned = run.ring_mark()
+    run.wait_ring(returned)
+    run.wait_ns(500)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+
+    # Sequence 1 is served as usual. The run ends after its own block and
+    # the first 16 packets.
+    total, ended = sequence_reports(run, 1, range(1, SYMBOLS))
+    assert ended
+    run.release_reports(total - next_total)
+    run.expect_own_block_writeback(1, group=1)
+    first = run.own_total
+    run.expect_own_blocks(1, optional_ranges=[(16, 3 * PACKETS_PER_BLOCK)])
+    run.expect_own_token(1, optional=True)
+    run.chip.last_served = 1
+    run.wait_reports(total)
+    run.op(OP_WAIT_OWN, OWN_MATCHED, first + 16)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD | STATUS_READOUT_PENDING)
+
+
 def run_token_recovery():
-    """Held, discarded, stale, abandoned and lost tokens, timeout and token_new (R3, S3, S6)."""
+    """Held, discarded, stale, abandoned and lost tokens, timeout and token_new, master ahead (R3, S3, S6)."""
     run = Scenario("token_recovery", 1010)
     chip_id = 1
     step = 0x6B
@@ -1907,7 +1987,7 @@ def run_token_recovery():
     run.wait_own_expected()
     run.read(REG_STATUS, 0, mask=held_mask)
     run.op(OP_CHECK_TX, 0, run.own_total)
-    run.op(OP_CHECK_WB, 0, 255)
+    run.op(OP_CHECK_WB, 0, 0)
     run.op(OP_CHECK_FORWARD)
 
     # master: chip id and master bit written while both ring domains are in reset
@@ -2008,6 +2088,8 @@ def run_token_recovery():
     run.write(REG_CTRL, CTRL_TOKEN_NEW)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 3000)
     run.read(REG_STATUS, 0)
+
+    master_token_ahead(run, chip_id, 2500)
     finish(run)
     return run
 
