@@ -1497,7 +1497,9 @@ domain, as release 1.3 does with ``spare_regs_dff0`` on chain 1 (section
 ==============
 
 The top testbench is self-checking against the reference model and runs the
-cases below. Each is started with ``+test=NAME``. The ring model of the
+cases below. Its ring model also checks that every frame on ``ring_tx`` is
+no longer than its type, and that every forwarded packet leaves whole at the
+pass-through of the first one after a ring reset. Each is started with ``+test=NAME``. The ring model of the
 testbench plays the three other chips and flags an own packet of the chip
 while another chip holds the token. Every run starts with 100 ns in which
 all resets are released and the clocks run, so that its first reset asserts
@@ -1511,7 +1513,9 @@ Run                                 Checks
                                     ``FIGURE sync_cycles`` (at most 520) and
                                     ``FIGURE passthrough_clocks`` (at most 7)
 ``resets_alone``                    each reset alone in mid-traffic, and an access
-                                    on every port in the first cycle after it
+                                    on every port in the first cycle after it;
+                                    ring resets with the line idle after
+                                    returned and bad packets set no flag
 ``resets_min_length``               every reset at 80 ns, alone and together,
                                     from a random state
 ``reset_in_transfer``               each reset in each cycle of a transfer
@@ -1519,16 +1523,24 @@ Run                                 Checks
 ``phase_sweep``                     rx to tx phase swept across the sampling edge
 ``seq_boundary_late_token``         early symbol-0 report with a late token,
                                     repeated data packets on both sides of the
-                                    sequence boundary
+                                    sequence boundary; a newer token during the
+                                    own block's write-back, which is still
+                                    written whole before reports are taken
 ``core_reset_mid_sequence``         next sequence's gradients against the model,
                                     core reset of the master and of a chip that
-                                    has passed the token
+                                    has passed the token; after a collision,
+                                    core and ring_tx resets set no flag
 ``ring_reset_mid_packet``           each ring reset at every beat of a packet
 ``register_writes_mid_sequence``    Walsh, step, commit and chip id writes in
-                                    mid-sequence and mid-exchange
+                                    mid-sequence and mid-exchange; a forwarded
+                                    packet at each of the 37 beat phases of the
+                                    own packet stream, which passes whole after
+                                    an idle beat while the own packet is cut
 ``token_recovery``                  lost, held, repeated and stale tokens, a
                                     newer token against a pending block, timeout
-                                    and ``token_new``
+                                    and ``token_new``; a master at power-up whose
+                                    returned token is newer than its first
+                                    pending sequence serves that sequence
 ``core_reset_pulse_test_mode``      core reset pulse of 2 ns between two
                                     ``core_clk`` edges in ``test_mode``, in the
                                     middle of the own block's readout from
@@ -1633,46 +1645,38 @@ Module              Item                        Reason
 
 Sign-off draws 30 mutants from all modules and 20 from the control logic.
 The draw follows the text of each expression, so it moves as the RTL
-changes. On the RTL of this release the first ten runs catch 25 of 30 of the
-draw over all modules, one below the bar of 26. Mutant 11 shows only in
-``test_mode``, and the run ``core_reset_pulse_test_mode`` was added for it.
-With that run the draw over all modules catches 26 of 30 and the control
-draw 19 of 20. Each other survivor was worked through the RTL and this
-specification to decide whether a sequence at the ports of ``vct`` in
-functional mode (``test_mode`` and ``scan_en`` at 0) can show it. None can
-within the bench. Mutant 11 and the survivors are listed below.
+changes. On the RTL of this release the bench catches 28 of 30 of the draw
+over all modules and 19 of 20 of the control draw. Each survivor was worked
+through the RTL and this specification to decide whether a sequence at the
+ports of ``vct`` in functional mode (``test_mode`` and ``scan_en`` at 0) can
+show it. The survivors are listed below, with mutant 11 of an earlier draw,
+for which the run ``core_reset_pulse_test_mode`` was added.
 
 =========  =======  ===========================================================
 Mutant     Draw     Change and reason
 =========  =======  ===========================================================
-11         all      ``readout_fetch`` of ``u_part3.u_ctrl`` is never reset. It
-                    loads ``request_bank`` on every edge, and ``request_bank``
-                    is 0 while the partition is in reset. In functional mode
-                    the partition's reset synchronizer holds the reset for at
-                    least two ``core_clk`` edges after ``core_rst_n`` rises,
-                    so the register is 0 at every release. ``test_mode``
-                    bypasses the synchronizer. A pulse between two edges in
-                    the middle of the readout of ``u_part3`` then leaves the
-                    register set, and the partition returns a word that was
-                    not requested. The merge unit discards it and sets
-                    ``merge_seq_mismatch``. The exchange unit's count of
-                    outstanding words wraps to 15, and blocks 1 to 3 of the
-                    next exchange are never read. Caught by
+11         all      earlier draw: ``readout_fetch`` of ``u_part3.u_ctrl`` is
+                    never reset. It loads ``request_bank`` on every edge, and
+                    ``request_bank`` is 0 while the partition is in reset. In
+                    functional mode the partition's reset synchronizer holds
+                    the reset for at least two ``core_clk`` edges after
+                    ``core_rst_n`` rises, so the register is 0 at every
+                    release. ``test_mode`` bypasses the synchronizer. A pulse
+                    between two edges in the middle of the readout of
+                    ``u_part3`` then leaves the register set, and the
+                    partition returns a word that was not requested. Caught by
                     ``core_reset_pulse_test_mode``.
-19, 29,    all      One bit of a saturation constant of a lane is inverted or
-30                  forced. The constant is chosen only when an add starts
-                    from +127 or a subtract from -127 or -128. A block is read
-                    out only for a servable sequence, whose symbol 0
-                    overwrites every accumulator with plus or minus one and
-                    whose symbols 1 to 63 each add one step. No accumulator
-                    that is read out passes 64 (section 1).
-25         all      Bit 14 of the exchange unit counter is stuck at 0. The bit
-                    is first set after 16,384 units of 1024 cycles, or
-                    118.7 ms, and matters only for a ``HOLD_LIMIT`` or
-                    ``XCHG_TIMEOUT`` of 0x4000 or more. The RTL bench
-                    simulates 230 to 415 us per second, so one such run would
-                    take five to eight minutes against 40 s for all runs
-                    together.
+13         all      The clock of ``u_regs.u_timeout_clock_gate`` is inverted,
+                    which loads ``exchange_timeout_limit`` half a cycle early.
+                    No port sequence shows it, and ``make formal-selftest``
+                    sees the proof of the gated banks fail on it.
+23         all      One bit of a saturation constant of a lane is inverted.
+                    The constant is chosen only when an add starts from +127
+                    or a subtract from -127 or -128. A block is read out only
+                    for a servable sequence, whose symbol 0 overwrites every
+                    accumulator with plus or minus one and whose symbols 1 to
+                    63 each add one step. No accumulator that is read out
+                    passes 64 (section 1).
 107        control  ``queue_loaded`` of ``u_xchg`` is never reset. During a
                     core reset the transmit side reads as in reset for the
                     core logic, so the queue accepts and clears a stale word
