@@ -5,6 +5,11 @@
 -- One tick is one packet time. Links deliver within the tick, so a tick is
 -- taken only when every link is empty and every chip has done its urgent work.
 
+-- Sequence numbers wrap as the 8-bit ones do, on a smaller circle. A chip's c
+-- reads 0 until it accepts a symbol 0. The host's first sequence is 7, older
+-- than the token that a token_new before any report returns with, and its
+-- second is 0, the reset value of c.
+
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
@@ -13,7 +18,9 @@ const
   CHIPS            : 3;
   MASTER           : 0;
   BLOCK_PACKETS    : 1;
-  MAX_SEQUENCE     : 1;
+  SEQUENCE_NUMBERS : 8;
+  FIRST_SEQUENCE   : SEQUENCE_NUMBERS - 1;
+  LAST_SEQUENCE    : (FIRST_SEQUENCE + 1) % SEQUENCE_NUMBERS;
   LINK_DEPTH       : 4;
   HOLD_LIMIT       : 1;
   SEND_TIME        : (CHIPS - 1) * BLOCK_PACKETS;
@@ -22,7 +29,7 @@ const
 
 type
   chip_t     : 0..CHIPS-1;
-  sequence_t : 0..MAX_SEQUENCE+1;
+  sequence_t : 0..SEQUENCE_NUMBERS-1;
   index_t    : 0..BLOCK_PACKETS-1;
   step_t     : 0..1;
   kind_t     : enum { DATA, TOKEN, CORRUPT };
@@ -54,7 +61,8 @@ type
   end;
 
   chip_state_t : record
-    seq          : 0..MAX_SEQUENCE;
+    report_seq   : sequence_t;
+    accepted     : boolean;
     fresh        : boolean;
     ended        : boolean;
     servable     : boolean;
@@ -92,6 +100,33 @@ var
 function step_of(s: sequence_t): step_t;
 begin
   return s % 2;
+end;
+
+-- ahead by less than half the circle
+function newer(a: sequence_t; b: sequence_t): boolean;
+var ahead: sequence_t;
+begin
+  ahead := (a + SEQUENCE_NUMBERS - b) % SEQUENCE_NUMBERS;
+  return ahead != 0 & ahead < SEQUENCE_NUMBERS / 2;
+end;
+
+function following(s: sequence_t): sequence_t;
+begin
+  return (s + 1) % SEQUENCE_NUMBERS;
+end;
+
+-- c of chip i, reset value 0
+function current(i: chip_t): sequence_t;
+begin
+  if chips[i].accepted then
+    return chips[i].report_seq;
+  end;
+  return 0;
+end;
+
+function running(i: chip_t): boolean;
+begin
+  return chips[i].accepted & !chips[i].ended;
 end;
 
 function next_chip(i: chip_t): chip_t;
@@ -163,22 +198,27 @@ end;
 
 function may_serve(i: chip_t): boolean;
 begin
-  return chips[i].seq = chips[i].token_seq
+  return current(i) = chips[i].token_seq
        & chips[i].ended
        & chips[i].pending
        & !(chips[i].sent_valid & chips[i].sent_seq = chips[i].token_seq);
 end;
 
+-- No sequence follows the last modelled one, so the master then passes a
+-- newer token at once instead of waiting for it.
+function reports_done(i: chip_t): boolean;
+begin
+  return chips[i].report_seq = LAST_SEQUENCE & chips[i].ended & !chips[i].pending;
+end;
+
 function must_wait(i: chip_t): boolean;
 begin
-  -- past the last modelled sequence the master passes at once
   if i = MASTER then
-    return chips[i].token_seq <= MAX_SEQUENCE
-         & (chips[i].seq < chips[i].token_seq
-            | (chips[i].seq = chips[i].token_seq & !chips[i].ended));
+    return (newer(chips[i].token_seq, current(i)) & !reports_done(i))
+         | (chips[i].token_seq = current(i) & running(i));
   else
-    return chips[i].seq = chips[i].token_seq
-         & !chips[i].ended
+    return chips[i].token_seq = current(i)
+         & running(i)
          & chips[i].servable;
   end;
 end;
@@ -196,7 +236,7 @@ begin
   alias c: chips[i] do
 
     -- abandon a block the ring has moved past
-    if i != MASTER & c.pending & c.token_seq > c.seq then
+    if i != MASTER & c.pending & newer(c.token_seq, current(i)) then
       c.pending := false;
     end;
 
@@ -225,13 +265,14 @@ begin
     end;
 
     if r = MASTER then
+      -- numbers stop one past the last sequence
       if c.passed_valid & c.passed_seq = s then
         c.holding := true;
         c.returned := true;
-        if s < MAX_SEQUENCE + 1 then
-          c.token_seq := s + 1;
-        else
+        if s = following(LAST_SEQUENCE) then
           c.token_seq := s;
+        else
+          c.token_seq := following(s);
         end;
         c.passed_valid := false;
         undefine c.passed_seq;
@@ -285,7 +326,7 @@ begin
     assert !applied[r][m.source][m.seq][m.index] "block applied twice";
     assert step = step_of(m.seq) "wrong step for sequence";
     if order[r][m.source].valid then
-      assert order[r][m.source].seq < m.seq
+      assert newer(m.seq, order[r][m.source].seq)
            | (order[r][m.source].seq = m.seq & order[r][m.source].index < m.index)
            "packets applied out of order";
     end;
@@ -343,6 +384,7 @@ end;
 procedure core_reset(i: chip_t);
 begin
   alias c: chips[i] do
+    c.accepted := false;
     c.fresh := true;
     c.servable := false;
     c.pending := false;
@@ -381,6 +423,7 @@ end;
 -- Start state
 -- ----------------------------------------------------------------------------
 
+-- power-up, no report yet
 startstate
 begin
   undefine chips;
@@ -388,17 +431,13 @@ begin
   undefine order;
   faults := 0;
   for i: chip_t do
-    chips[i].seq := 0;
-    chips[i].fresh := false;
-    chips[i].ended := false;
+    chips[i].report_seq := (FIRST_SEQUENCE + SEQUENCE_NUMBERS - 1) % SEQUENCE_NUMBERS;
+    chips[i].ended := true;
     core_reset(i);
     clear_link(i);
 
-    -- sequence 0 running with an active set
+    -- set committed for the first symbol 0
     chips[i].servable := true;
-    chips[i].current.valid := true;
-    chips[i].current.seq := 0;
-    chips[i].current.step := step_of(0);
     for s: chip_t do
       order[i][s].valid := false;
       for q: sequence_t do
@@ -430,22 +469,44 @@ ruleset i: chip_t do
   ruleset servable: boolean do
     rule "sequence start"
       chips[i].ended & !chips[i].pending & !chips[i].fresh
-      & chips[i].seq < MAX_SEQUENCE
+      & chips[i].report_seq = FIRST_SEQUENCE
     ==>
     begin
       alias c: chips[i] do
-        c.seq := c.seq + 1;
+        c.report_seq := following(c.report_seq);
+        c.accepted := true;
         c.fresh := true;
         c.ended := false;
         c.servable := servable;
         c.previous := c.current;
         c.current.valid := true;
-        c.current.seq := c.seq;
-        c.current.step := step_of(c.seq);
+        c.current.seq := c.report_seq;
+        c.current.step := step_of(c.report_seq);
       end;
     end;
   end;
 
+end;
+
+-- No readout is pending before the first sequence, so every chip accepts its
+-- symbol 0 at once. A chip reset since power-up has lost its committed set.
+rule "first sequence start"
+  forall i: chip_t do
+    following(chips[i].report_seq) = FIRST_SEQUENCE & !chips[i].fresh
+  end
+==>
+begin
+  for i: chip_t do
+    alias c: chips[i] do
+      c.report_seq := following(c.report_seq);
+      c.accepted := true;
+      c.fresh := true;
+      c.ended := false;
+      c.current.valid := true;
+      c.current.seq := c.report_seq;
+      c.current.step := step_of(c.report_seq);
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -535,7 +596,7 @@ begin
   alias c: chips[MASTER] do
     c.holding := true;
     c.returned := false;
-    c.token_seq := c.seq;
+    c.token_seq := current(MASTER);
     c.timeout := false;
     c.passed_valid := false;
     undefine c.passed_seq;
@@ -664,5 +725,5 @@ liveness "token returns to the master"
 
 liveness "every chip reaches the last sequence"
   forall i: chip_t do
-    chips[i].seq = MAX_SEQUENCE & chips[i].ended & !chips[i].pending
+    chips[i].report_seq = LAST_SEQUENCE & chips[i].ended & !chips[i].pending
   end;
