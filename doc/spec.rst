@@ -927,23 +927,23 @@ the host keeps it when it writes either register.
 
 The token protocol and the transmit pipeline were model-checked in Murphi
 before their RTL was written. The message model ``ring_message`` covers the
-token, the data packets and their receivers on the ring, with lost,
-duplicated and corrupted packets and tokens and resets of one domain. A
-message that a state does not expect is an error. The cycle model
+token, the data packets and their receivers on the ring from power-up on,
+with lost, duplicated and corrupted packets and tokens and resets of one
+domain. A message that a state does not expect is an error. The cycle model
 ``tx_router`` covers the path from the capture flops through the rx buffer and
 its pointer synchronizer to the output register, with a synchronizer sample
-that may settle to the old pointer. The checks, state counts and run times are
-listed below.
+that may settle to the old pointer. The checks, state counts and run times with
+8 verifier threads are listed below.
 
 ================  ======================================  =========  ========
 Model             Checks                                  States     Time
 ================  ======================================  =========  ========
-``ring_message``  one sender at a time, no forwarded      4,812,481  51-66 s
+``ring_message``  one sender at a time, no forwarded      6,038,271  89-94 s
                   packet into a sending chip, each
                   packet applied once with its own step,
                   the token returns to the master, every
                   chip reaches the last sequence
-``tx_router``     no entry read before it is written,     1,445,998  2-3 s
+``tx_router``     no entry read before it is written,     1,445,998  2-4 s
                   none skipped or repeated, no gap once
                   reading started, no forwarded packet
                   split or merged, no overrun, occupancy
@@ -952,25 +952,38 @@ Model             Checks                                  States     Time
 ================  ======================================  =========  ========
 
 The message model has three chips with chip 0 as master, one packet per block,
-sequences 0 and 1, a hold limit of one tick, a timeout of 7 ticks, links four
-messages deep and at most two faults per run. The cycle model has an rx
-buffer of 8 entries, packets of 2 beats and serial numbers modulo 16. Times
-are for 8 verifier threads. Deadlock detection is off, because a bounded run
-ends in a quiet state, and progress is checked by the two liveness properties
-instead.
+a hold limit of one tick, a timeout of 7 ticks, links four messages deep and at
+most two faults per run. Sequence numbers are taken modulo 8, and a is newer
+than b when (a - b) mod 8 lies between 1 and 3, which orders every pair of
+numbers that occurs in a run as the 8-bit rule of section 5.3 does. A run
+starts at power-up with no report taken, so the host may write ``token_new``
+before the first symbol 0. A chip's c reads 0 until it accepts a symbol 0,
+after power-up as after a core reset. The host sends two sequences, numbered 7
+and 0. A ``token_new`` before any report makes token(0), which comes back as
+token(1). The first sequence is older than token(1), and the second has the
+number that c reads after a core reset of the master during the first. No
+readout is pending before the first sequence, so every chip accepts its symbol
+0 in the same step, and a chip reset before that step runs the first sequence
+unservable. With ``FIRST_SEQUENCE`` set to 0 or 1 the message model also
+reports no error, in 11,218,820 states (178 s) and 6,039,620 states (89 s).
 
-Both models were cut down to stay under five minutes. The message model
-leaves out the fourth chip, blocks of more than one packet (order within a
-block is checked only through the duplicate filter), the 8-bit wrap of
-sequence numbers (a token would have to outlive 128 sequences, which the
-exchange timeout rules out), more than two faults per run, more than one duplicate in
-flight, duplicated tokens that are not back to back, corrupted packets whose
-parity still checks, the capacities of the own packet FIFO and the drop
-buffer, register writes during operation and the length of a core reset. Its
-time is abstract, one tick per packet, with a sequence lasting at least one
-tick. The cycle model leaves out the Gray code itself (a sample returns the
-old or the new pointer), ring resets in mid-packet, the drop path, frequency
-offsets beyond a single lost rx edge and the full depth of 256 entries.
+The cycle model has an rx buffer of 8 entries, packets of 2 beats and serial
+numbers modulo 16. Deadlock detection is off, because a bounded run ends in a
+quiet state, and progress is checked by the two liveness properties instead.
+
+Both models were cut down to stay under five minutes. The message model leaves
+out the fourth chip, blocks of more than one packet (order within a block is
+checked only through the duplicate filter), more than two sequences, sequence
+numbers more than three apart (as after a core reset of the master far from
+sequence 0), chips that accept the first symbol 0 at different times, more than
+two faults per run, more than one duplicate in flight, duplicated tokens that
+are not back to back, corrupted packets whose parity still checks, the
+capacities of the own packet FIFO and the drop buffer, register writes during
+operation and the length of a core reset. Its time is abstract, one tick per
+packet, with a sequence lasting at least one tick. The cycle model leaves out
+the Gray code itself (a sample returns the old or the new pointer), ring resets
+in mid-packet, the drop path, frequency offsets beyond a single lost rx edge
+and the full depth of 256 entries.
 
 ``make model`` builds and runs both models outside CI. A run fails on any
 error, on a run time over 300 s, or when rumur does not report "No error

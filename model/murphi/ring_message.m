@@ -211,10 +211,18 @@ begin
   return chips[i].report_seq = LAST_SEQUENCE & chips[i].ended & !chips[i].pending;
 end;
 
+-- The master renumbers a token newer than c to c when c's readout is
+-- pending, because c cannot move until that readout is sent.
+function must_renumber(i: chip_t): boolean;
+begin
+  return i = MASTER & chips[i].pending & newer(chips[i].token_seq, current(i));
+end;
+
 function must_wait(i: chip_t): boolean;
 begin
   if i = MASTER then
-    return (newer(chips[i].token_seq, current(i)) & !reports_done(i))
+    return (newer(chips[i].token_seq, current(i))
+            & !chips[i].pending & !reports_done(i))
          | (chips[i].token_seq = current(i) & running(i));
   else
     return chips[i].token_seq = current(i)
@@ -519,6 +527,10 @@ ruleset i: chip_t do
     must_act(i)
   ==>
   begin
+    if must_renumber(i) then
+      chips[i].token_seq := current(i);
+    end;
+
     if may_serve(i) then
       chips[i].sending := true;
       chips[i].send_count := 0;
