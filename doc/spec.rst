@@ -1578,7 +1578,8 @@ from the folder given by ``+cases=``.
 Each counterexample of the protocol models (section 5.5) is checked by the
 bench runs listed below. C3, C4, C5, C7 and C8 come from rules that were
 weakened on purpose to see each model fail, and ``make model`` was also seen
-to fail on such copies.
+to fail on such copies. C9 comes from the master rule of release 1.4, which
+the model failed on once its first sequence could differ from the token.
 
 ====  ===========================================  ================================
 Id    Failing case                                 Run
@@ -1610,6 +1611,10 @@ C7    a reader that compares the pointer every     ``phase_sweep``. No idle beat
 C8    an occupancy check on any change fires in    ``phase_sweep``.
       the sampling window without a fault          ``rx_occupancy_error`` stays
                                                    clear at every phase
+C9    a master whose returned token is newer than  ``token_recovery``, from
+      its pending sequence waits for good, after   power-up. The reset of the
+      ``token_new`` at power-up or after a core    master in mid-sequence is not
+      reset of the master                          run
 ====  ===========================================  ================================
 
 The C3 case with register values that break the relation of section 5.4 is a
