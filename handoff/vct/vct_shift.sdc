@@ -9,10 +9,10 @@
 # Port budgets count from the clock pin of the register nearest the mean
 # arrival of each clock. The mean arrival, in ns:
 #
-#   cfg_clk      slow  0.813  fast  0.354  u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK
-#   core_clk     slow  4.196  fast  1.826  u_merge/own_hold_word[41]$_DFF_PN0_/CLK
-#   ring_rx_clk  slow  0.713  fast  0.301  u_ring_rx/previous_frame$_DFF_PN0_/CLK
-#   ring_tx_clk  slow  2.314  fast  1.021  u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK
+#   cfg_clk      slow  0.907  fast  0.397  u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK
+#   core_clk     slow  4.284  fast  1.862  u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK
+#   ring_rx_clk  slow  0.593  fast  0.249  u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK
+#   ring_tx_clk  slow  2.309  fast  1.020  u_drop/_1118_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:
 #
@@ -34,102 +34,104 @@
 #           and lose their hold and removal checks, which would compare the
 #           tester's edge with another domain's clock tree.
 #
-#    271  set_max_delay 2.0 -ignore_clock_latency -from [crossing_from $mode
+#    272  set_max_delay 2.0 -ignore_clock_latency -from [crossing_from $mode
 #           ring_rx_clk] -to [get_clocks ring_tx_clk]
 #           rx buffer write pointer, Gray coded into the two-stage
-#           synchronizer of the reader. 2 ns keeps the first read of a packet
-#           inside the seven-clock pass-through budget.
+#           synchronizer of the reader, and the forwarded-beat marks that the
+#           reader takes one entry ahead. 2 ns keeps the first read of a
+#           packet inside the seven-clock pass-through budget.
 #
-#    272  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
+#    273  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
 #           [get_clocks ring_tx_clk]
 #           rx buffer write pointer, Gray coded into the two-stage
-#           synchronizer of the reader. 2 ns keeps the first read of a packet
-#           inside the seven-clock pass-through budget.
+#           synchronizer of the reader, and the forwarded-beat marks that the
+#           reader takes one entry ahead. 2 ns keeps the first read of a
+#           packet inside the seven-clock pass-through budget.
 #
-#    276  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    277  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           core_clk] -to [get_clocks ring_tx_clk]
 #           Own-packet queue and drop buffer, core side to ring_tx side: Gray
 #           pointers and flop FIFO words held while the pointer settles
 #
-#    277  set_false_path -hold -from [crossing_from $mode core_clk] -to
+#    278  set_false_path -hold -from [crossing_from $mode core_clk] -to
 #           [get_clocks ring_tx_clk]
 #           Own-packet queue and drop buffer, core side to ring_tx side: Gray
 #           pointers and flop FIFO words held while the pointer settles
 #
-#    281  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    282  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           ring_tx_clk] -to [get_clocks core_clk]
 #           Own-packet queue and drop buffer, ring_tx side to core side: Gray
 #           pointers and sticky status flags through synchronizers
 #
-#    282  set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to
+#    283  set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to
 #           [get_clocks core_clk]
 #           Own-packet queue and drop buffer, ring_tx side to core side: Gray
 #           pointers and sticky status flags through synchronizers
 #
-#    285  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    286  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           ring_rx_clk] -to [get_clocks core_clk]
 #           Receiver status to the register file through synchronizers
 #
-#    286  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
+#    287  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
 #           [get_clocks core_clk]
 #           Receiver status to the register file through synchronizers
 #
-#    290  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    291  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           cfg_clk] -to [get_clocks core_clk]
 #           Register handshake, host to core: request through a synchronizer,
 #           address and data held stable until the acknowledge
 #
-#    291  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
+#    292  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
 #           [get_clocks core_clk]
 #           Register handshake, host to core: request through a synchronizer,
 #           address and data held stable until the acknowledge
 #
-#    295  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    296  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           core_clk] -to [get_clocks cfg_clk]
 #           Register handshake, core to host: acknowledge through a
 #           synchronizer, read data held stable while it is high
 #
-#    296  set_false_path -hold -from [crossing_from $mode core_clk] -to
+#    297  set_false_path -hold -from [crossing_from $mode core_clk] -to
 #           [get_clocks cfg_clk]
 #           Register handshake, core to host: acknowledge through a
 #           synchronizer, read data held stable while it is high
 #
-#    299  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    300  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           cfg_clk] -to [get_clocks ring_rx_clk]
 #           Chip id and master bit, written only while both ring domains are
 #           in reset
 #
-#    300  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
+#    301  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
 #           [get_clocks ring_rx_clk]
 #           Chip id and master bit, written only while both ring domains are
 #           in reset
 #
-#    301  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    302  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           cfg_clk] -to [get_clocks ring_tx_clk]
 #           Chip id and master bit, written only while both ring domains are
 #           in reset
 #
-#    302  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
+#    303  set_false_path -hold -from [crossing_from $mode cfg_clk] -to
 #           [get_clocks ring_tx_clk]
 #           Chip id and master bit, written only while both ring domains are
 #           in reset
 #
-#    305  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    306  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           ring_rx_clk] -to [get_clocks cfg_clk]
 #           Ring reset state to the host side, which refuses id writes outside
 #           reset
 #
-#    306  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
+#    307  set_false_path -hold -from [crossing_from $mode ring_rx_clk] -to
 #           [get_clocks cfg_clk]
 #           Ring reset state to the host side, which refuses id writes outside
 #           reset
 #
-#    307  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
+#    308  set_max_delay 7.0 -ignore_clock_latency -from [crossing_from $mode
 #           ring_tx_clk] -to [get_clocks cfg_clk]
 #           Ring reset state to the host side, which refuses id writes outside
 #           reset
 #
-#    308  set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to
+#    309  set_false_path -hold -from [crossing_from $mode ring_tx_clk] -to
 #           [get_clocks cfg_clk]
 #           Ring reset state to the host side, which refuses id writes outside
 #           reset
@@ -161,668 +163,668 @@ create_clock -name cfg_clk -period 40.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 0.6000 cfg_clk
 set_clock_uncertainty -hold 0.0500 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_first}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_first}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[0]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[1]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[2]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[3]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[4]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[5]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[6]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[7]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_frame}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_frame}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {ring_rx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_frame}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_frame}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/previous_frame$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_merge/own_hold_word[41]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_first}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_first}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[4].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[5]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[2].indices[4]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_ring_rx/capture_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_rx/capture_data[1]$_DFF_PN0_}]\
@@ -835,6 +837,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -867,6 +877,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -899,6 +917,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -1178,11 +1204,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[1]$_DFF_PN0_}]]\
     -to [get_clocks {ring_tx_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/_1031_}]\
-           [get_cells {u_drop/_1032_}]\
-           [get_cells {u_drop/_1033_}]\
-           [get_cells {u_drop/_1034_}]\
-           [get_cells {u_drop/_1035_}]\
+    -from [list [get_cells {u_drop/_1117_}]\
+           [get_cells {u_drop/_1118_}]\
+           [get_cells {u_drop/_1119_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -1247,6 +1271,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -1295,6 +1321,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/beat_drop$_DFF_PN0_}]\
            [get_cells {u_ring_tx/beat_frame$_DFF_PN0_}]\
            [get_cells {u_ring_tx/collision_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/forward_next$_DFF_PN0_}]\
            [get_cells {u_ring_tx/header_discard$_DFF_PN0_}]\
            [get_cells {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[1]$_DFFE_PN0P_}]\
@@ -1313,7 +1340,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/output_data[6]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[7]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_frame$_DFF_PN0_}]\
-           [get_cells {u_ring_tx/output_own$_DFF_PN0_}]\
            [get_cells {u_ring_tx/own_active$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[1]$_DFFE_PN0P_}]\
@@ -1405,6 +1431,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/send_word[7]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[8]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -1416,14 +1444,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/u_write_sync/stage2[1]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]]\
+           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[4]$_DFF_PN0_}]]\
     -to [get_clocks {core_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/_1031_}]\
-           [get_cells {u_drop/_1032_}]\
-           [get_cells {u_drop/_1033_}]\
-           [get_cells {u_drop/_1034_}]\
-           [get_cells {u_drop/_1035_}]\
+    -from [list [get_cells {u_drop/_1117_}]\
+           [get_cells {u_drop/_1118_}]\
+           [get_cells {u_drop/_1119_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -1488,6 +1519,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -1536,6 +1569,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/beat_drop$_DFF_PN0_}]\
            [get_cells {u_ring_tx/beat_frame$_DFF_PN0_}]\
            [get_cells {u_ring_tx/collision_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/forward_next$_DFF_PN0_}]\
            [get_cells {u_ring_tx/header_discard$_DFF_PN0_}]\
            [get_cells {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[1]$_DFFE_PN0P_}]\
@@ -1554,7 +1588,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/output_data[6]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[7]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_frame$_DFF_PN0_}]\
-           [get_cells {u_ring_tx/output_own$_DFF_PN0_}]\
            [get_cells {u_ring_tx/own_active$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[1]$_DFFE_PN0P_}]\
@@ -1646,6 +1679,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/send_word[7]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[8]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -1657,7 +1692,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/u_write_sync/stage2[1]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]]\
+           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[4]$_DFF_PN0_}]]\
     -to [get_clocks {cfg_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
@@ -1717,6 +1757,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/read_pointer[8]$_DFFE_PN0P_}]\
            [get_cells {u_drop/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_drop/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[2]$_DFF_PN0_}]\
@@ -1736,6 +1778,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/u_write_sync/stage2[7]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage2[8]$_DFF_PN0_}]\
            [get_cells {u_drop/word_valid$_DFFE_PN0P_}]\
+           [get_cells {u_drop/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[4]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[5]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[6]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[7]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[8]$_DFF_PN0_}]\
            [get_cells {u_err_rx/_2051_}]\
            [get_cells {u_err_rx/beat_index[0]$_DFFE_PN0P_}]\
            [get_cells {u_err_rx/beat_index[1]$_DFFE_PN0P_}]\
@@ -2737,6 +2788,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[10]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[11]$_DFF_PN0_}]\
@@ -2776,6 +2830,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/ring_sticky[2]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[3]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[4]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[0]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[1]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[2]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[3]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[4]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[0]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[1]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[2]$_DFF_PN0_}]\
@@ -4090,8 +4149,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stage3/upd_word_out[2]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[3]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/_1642_}]\
-           [get_cells {u_txq/_1643_}]\
            [get_cells {u_txq/commit_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[2]$_DFFE_PN0P_}]\
@@ -4103,536 +4160,543 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/payload_remaining[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[1]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/read_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[4]$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[0]$_DFF_PN0_}]\
@@ -4645,12 +4709,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/u_read_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[3]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/write_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[4]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_running$_DFF_PN0_}]\
+           [get_cells {u_xchg/abandoned$_DFFE_PN0P_}]\
            [get_cells {u_xchg/block_ready$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[0]$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[1]$_DFFE_PN0P_}]\
@@ -5038,6 +5105,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/read_pointer[8]$_DFFE_PN0P_}]\
            [get_cells {u_drop/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_drop/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[2]$_DFF_PN0_}]\
@@ -5057,6 +5126,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/u_write_sync/stage2[7]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage2[8]$_DFF_PN0_}]\
            [get_cells {u_drop/word_valid$_DFFE_PN0P_}]\
+           [get_cells {u_drop/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[4]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[5]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[6]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[7]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[8]$_DFF_PN0_}]\
            [get_cells {u_err_rx/_2051_}]\
            [get_cells {u_err_rx/beat_index[0]$_DFFE_PN0P_}]\
            [get_cells {u_err_rx/beat_index[1]$_DFFE_PN0P_}]\
@@ -6058,6 +6136,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[10]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[11]$_DFF_PN0_}]\
@@ -6097,6 +6178,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/ring_sticky[2]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[3]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[4]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[0]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[1]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[2]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[3]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[4]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[0]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[1]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[2]$_DFF_PN0_}]\
@@ -7411,8 +7497,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_stage3/upd_word_out[2]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[3]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/_1642_}]\
-           [get_cells {u_txq/_1643_}]\
            [get_cells {u_txq/commit_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[2]$_DFFE_PN0P_}]\
@@ -7424,536 +7508,543 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/payload_remaining[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[1]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/read_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[4]$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[0]$_DFF_PN0_}]\
@@ -7966,12 +8057,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/u_read_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[3]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/write_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[4]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_running$_DFF_PN0_}]\
+           [get_cells {u_xchg/abandoned$_DFFE_PN0P_}]\
            [get_cells {u_xchg/block_ready$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[0]$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[1]$_DFFE_PN0P_}]\
@@ -8388,11 +8482,9 @@ set_false_path -hold\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[1]$_DFF_PN0_}]]\
     -to [get_clocks {ring_rx_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/_1031_}]\
-           [get_cells {u_drop/_1032_}]\
-           [get_cells {u_drop/_1033_}]\
-           [get_cells {u_drop/_1034_}]\
-           [get_cells {u_drop/_1035_}]\
+    -from [list [get_cells {u_drop/_1117_}]\
+           [get_cells {u_drop/_1118_}]\
+           [get_cells {u_drop/_1119_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -8457,6 +8549,8 @@ set_false_path -hold\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -8589,6 +8683,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -8619,6 +8721,7 @@ set_false_path -hold\
            [get_cells {u_ring_tx/beat_drop$_DFF_PN0_}]\
            [get_cells {u_ring_tx/beat_frame$_DFF_PN0_}]\
            [get_cells {u_ring_tx/collision_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/forward_next$_DFF_PN0_}]\
            [get_cells {u_ring_tx/header_discard$_DFF_PN0_}]\
            [get_cells {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[1]$_DFFE_PN0P_}]\
@@ -8637,7 +8740,6 @@ set_false_path -hold\
            [get_cells {u_ring_tx/output_data[6]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[7]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_frame$_DFF_PN0_}]\
-           [get_cells {u_ring_tx/output_own$_DFF_PN0_}]\
            [get_cells {u_ring_tx/own_active$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[1]$_DFFE_PN0P_}]\
@@ -8729,6 +8831,8 @@ set_false_path -hold\
            [get_cells {u_txq/send_word[7]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[8]$_DFF_PN0_}]\
            [get_cells {u_txq/send_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -8740,7 +8844,12 @@ set_false_path -hold\
            [get_cells {u_txq/u_write_sync/stage2[1]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]]\
+           [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[4]$_DFF_PN0_}]]\
     -to [get_clocks {core_clk}]
 set_false_path -hold\
     -from [list [get_cells {u_drop/fetch_valid$_DFF_PN0_}]\
@@ -8800,6 +8909,8 @@ set_false_path -hold\
            [get_cells {u_drop/read_pointer[8]$_DFFE_PN0P_}]\
            [get_cells {u_drop/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_drop/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[2]$_DFF_PN0_}]\
@@ -8819,6 +8930,15 @@ set_false_path -hold\
            [get_cells {u_drop/u_write_sync/stage2[7]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage2[8]$_DFF_PN0_}]\
            [get_cells {u_drop/word_valid$_DFFE_PN0P_}]\
+           [get_cells {u_drop/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[4]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[5]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[6]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[7]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[8]$_DFF_PN0_}]\
            [get_cells {u_err_rx/_2051_}]\
            [get_cells {u_err_rx/beat_index[0]$_DFFE_PN0P_}]\
            [get_cells {u_err_rx/beat_index[1]$_DFFE_PN0P_}]\
@@ -9855,6 +9975,9 @@ set_false_path -hold\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[10]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[11]$_DFF_PN0_}]\
@@ -9933,6 +10056,11 @@ set_false_path -hold\
            [get_cells {u_regs/ring_sticky[2]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[3]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[4]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[0]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[1]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[2]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[3]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[4]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[0]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[1]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[2]$_DFF_PN0_}]\
@@ -10780,6 +10908,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -11287,8 +11423,6 @@ set_false_path -hold\
            [get_cells {u_stage3/upd_word_out[2]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[3]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/_1642_}]\
-           [get_cells {u_txq/_1643_}]\
            [get_cells {u_txq/commit_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[2]$_DFFE_PN0P_}]\
@@ -11300,536 +11434,543 @@ set_false_path -hold\
            [get_cells {u_txq/payload_remaining[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[1]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/read_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[4]$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[0]$_DFF_PN0_}]\
@@ -11842,12 +11983,15 @@ set_false_path -hold\
            [get_cells {u_txq/u_read_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[3]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/write_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[4]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_running$_DFF_PN0_}]\
+           [get_cells {u_xchg/abandoned$_DFFE_PN0P_}]\
            [get_cells {u_xchg/block_ready$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[0]$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[1]$_DFFE_PN0P_}]\
@@ -12178,11 +12322,9 @@ set_false_path -hold\
            [get_cells {u_xchg/write_word[3]$_DFFE_PN0P_}]]\
     -to [get_clocks {ring_tx_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/_1031_}]\
-           [get_cells {u_drop/_1032_}]\
-           [get_cells {u_drop/_1033_}]\
-           [get_cells {u_drop/_1034_}]\
-           [get_cells {u_drop/_1035_}]\
+    -from [list [get_cells {u_drop/_1117_}]\
+           [get_cells {u_drop/_1118_}]\
+           [get_cells {u_drop/_1119_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -12284,6 +12426,8 @@ set_false_path -hold\
            [get_cells {u_drop/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
+           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -12332,6 +12476,8 @@ set_false_path -hold\
            [get_cells {u_drop/u_read_sync/stage2[8]$_DFF_PN0_}]\
            [get_cells {u_drop/u_ring_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_drop/u_ring_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_drop/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage1[2]$_DFF_PN0_}]\
@@ -12351,6 +12497,15 @@ set_false_path -hold\
            [get_cells {u_drop/u_write_sync/stage2[7]$_DFF_PN0_}]\
            [get_cells {u_drop/u_write_sync/stage2[8]$_DFF_PN0_}]\
            [get_cells {u_drop/word_valid$_DFFE_PN0P_}]\
+           [get_cells {u_drop/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[4]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[5]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[6]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[7]$_DFF_PN0_}]\
+           [get_cells {u_drop/write_gray_late[8]$_DFF_PN0_}]\
            [get_cells {u_drop/write_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_drop/write_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_drop/write_pointer[2]$_DFFE_PN0P_}]\
@@ -13361,6 +13516,9 @@ set_false_path -hold\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[10]$_DFF_PN0_}]\
            [get_cells {u_regs/exchange_timeout_limit[11]$_DFF_PN0_}]\
@@ -13400,6 +13558,11 @@ set_false_path -hold\
            [get_cells {u_regs/ring_sticky[2]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[3]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[4]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[0]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[1]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[2]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[3]$_DFF_PN0_}]\
+           [get_cells {u_regs/ring_toggle_late[4]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[0]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[1]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_toggle_seen[2]$_DFF_PN0_}]\
@@ -14237,6 +14400,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -14267,6 +14438,7 @@ set_false_path -hold\
            [get_cells {u_ring_tx/beat_drop$_DFF_PN0_}]\
            [get_cells {u_ring_tx/beat_frame$_DFF_PN0_}]\
            [get_cells {u_ring_tx/collision_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/forward_next$_DFF_PN0_}]\
            [get_cells {u_ring_tx/header_discard$_DFF_PN0_}]\
            [get_cells {u_ring_tx/occupancy_previous[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[1]$_DFFE_PN0P_}]\
@@ -14285,7 +14457,6 @@ set_false_path -hold\
            [get_cells {u_ring_tx/output_data[6]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[7]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_frame$_DFF_PN0_}]\
-           [get_cells {u_ring_tx/output_own$_DFF_PN0_}]\
            [get_cells {u_ring_tx/own_active$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[0]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/own_beat[1]$_DFFE_PN0P_}]\
@@ -14821,8 +14992,6 @@ set_false_path -hold\
            [get_cells {u_stage3/upd_word_out[2]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[3]$_DFF_PN0_}]\
            [get_cells {u_stage3/upd_word_out[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/_1642_}]\
-           [get_cells {u_txq/_1643_}]\
            [get_cells {u_txq/commit_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/commit_pointer[2]$_DFFE_PN0P_}]\
@@ -14834,541 +15003,548 @@ set_false_path -hold\
            [get_cells {u_txq/payload_remaining[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[0]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[1]$_DFFE_PN0P_}]\
+           [get_cells {u_txq/publish_gray[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_PN0_}]\
-           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_PN0_}]\
+           [get_cells {u_txq/queue[0].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[0].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[10].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[11].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[12].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[13].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[14].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[15].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[1].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[2].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[3].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[4].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[5].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[6].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[7].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[8].entry_word[9]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[0]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[10]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[11]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[12]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[13]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[14]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[15]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[16]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[17]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[18]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[19]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[1]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[20]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[21]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[22]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[23]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[24]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[25]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[26]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[27]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[28]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[29]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[2]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[30]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[31]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[32]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[3]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[4]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[5]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[6]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[7]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[8]$_DFF_P_}]\
+           [get_cells {u_txq/queue[9].entry_word[9]$_DFF_P_}]\
            [get_cells {u_txq/read_gray[0]$_DFF_PN0_}]\
            [get_cells {u_txq/read_gray[1]$_DFF_PN0_}]\
            [get_cells {u_txq/read_gray[2]$_DFF_PN0_}]\
            [get_cells {u_txq/read_gray[3]$_DFF_PN0_}]\
            [get_cells {u_txq/read_gray[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/read_gray_late[4]$_DFF_PN0_}]\
            [get_cells {u_txq/read_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/read_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/read_pointer[2]$_DFFE_PN0P_}]\
@@ -15410,6 +15586,8 @@ set_false_path -hold\
            [get_cells {u_txq/send_word[9]$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_txq/u_read_sync/stage1[2]$_DFF_PN0_}]\
@@ -15422,6 +15600,8 @@ set_false_path -hold\
            [get_cells {u_txq/u_read_sync/stage2[4]$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_txq/u_ring_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_txq/u_ring_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage1[2]$_DFF_PN0_}]\
@@ -15432,12 +15612,18 @@ set_false_path -hold\
            [get_cells {u_txq/u_write_sync/stage2[2]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[3]$_DFF_PN0_}]\
            [get_cells {u_txq/u_write_sync/stage2[4]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[0]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[1]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[2]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[3]$_DFF_PN0_}]\
+           [get_cells {u_txq/write_gray_late[4]$_DFF_PN0_}]\
            [get_cells {u_txq/write_pointer[0]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[1]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[2]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[3]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_pointer[4]$_DFFE_PN0P_}]\
            [get_cells {u_txq/write_running$_DFF_PN0_}]\
+           [get_cells {u_xchg/abandoned$_DFFE_PN0P_}]\
            [get_cells {u_xchg/block_ready$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[0]$_DFFE_PN0P_}]\
            [get_cells {u_xchg/buffer_count[1]$_DFFE_PN0P_}]\
