@@ -13,8 +13,21 @@ estimate_parasitics -placement
 # Forwarded clock
 # ----------------------------------------------------------------------------
 
-# The inverter joins the tree leaf that clocks most output registers, so
-# that the forwarded edge and the bits start from one clock arrival.
+# The bits and the forwarded edge must start from one clock arrival, but
+# the tree builder may spread the nine registers over leaves whose arrivals
+# differ by tenths of a nanosecond. Two sibling leaves, each a copy of the
+# leaf that clocks most transmit registers and fed from that leaf's input,
+# take the nine registers and the inverter, five and five, and sit beside
+# the register column.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
 set leaf_loads {}
 foreach name $::transmit_registers {
     set net [[[$block findInst $name] findITerm CLK] getNet]
@@ -22,29 +35,68 @@ foreach name $::transmit_registers {
 }
 set leaf ""
 dict for {net_name count} $leaf_loads {
-    set loads [llength [[$block findNet $net_name] getITerms]]
-    if {$loads <= 8 && ($leaf eq "" || $count > [lindex $leaf 1])} {
+    if {$leaf eq "" || $count > [lindex $leaf 1]} {
         set leaf [list $net_name $count]
     }
 }
+set leaf_driver [net_driver [$block findNet [lindex $leaf 0]]]
+set parent_net [[$leaf_driver findITerm A] getNet]
+set leaf_master [[$leaf_driver getMaster] getName]
+
+set column_x 0.0
+set column_y 0.0
+foreach name $::transmit_registers {
+    lassign [[$block findInst $name] getLocation] x y
+    set column_x [expr {$column_x + [um $x]}]
+    set column_y [expr {$column_y + [um $y]}]
+}
+set column_x [expr {$column_x / [llength $::transmit_registers] - 8.0}]
+set column_y [expr {$column_y / [llength $::transmit_registers]}]
+
 set inverter [$block findInst $::forward_inverter]
-set leaf_net [$block findNet [lindex $leaf 0]]
-if {[llength [$leaf_net getITerms]] >= 9} {
-    # A full leaf hands one register that is not a transmit bit to its parent
-    foreach iterm [$leaf_net getITerms] {
+set sinks [lmap name $::transmit_registers {[$block findInst $name] findITerm CLK}]
+lappend sinks [$inverter findITerm A]
+set emptied {}
+set half [expr {([llength $sinks] + 1) / 2}]
+foreach index {0 1} {
+    set buffer [new_cell $leaf_master transmit_leaf_$index $column_x \
+        [expr {$column_y + ($index - 0.5) * 7.56}]]
+    set net [new_clock_net transmit_leaf_net_$index]
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm X] connect $net
+    foreach iterm [lrange $sinks [expr {$index * $half}] [expr {$index * $half + $half - 1}]] {
+        set old [$iterm getNet]
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [$inst getName] ni $::transmit_registers} {
-            set parent [[[output_iterm $leaf_net] getInst] findITerm A]
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        if {$old ne "NULL"} {
             $iterm disconnect
-            $iterm connect [$parent getNet]
-            break
+        }
+        $iterm connect $net
+        $inst setDoNotTouch $touch
+        if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+            lappend emptied $old
         }
     }
 }
-$inverter setDoNotTouch 0
-[$inverter findITerm A] connect $leaf_net
-$inverter setDoNotTouch 1
-utl::info FLW 170 "$::forward_inverter on [lindex $leaf 0] with [lindex $leaf 1] transmit registers"
+
+# A leaf left without sinks is removed, with any buffer chain above it that
+# then drives nothing
+set removed 0
+set queue [lsort -unique $emptied]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [net_driver $net]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+        lappend queue $input
+    }
+}
+utl::info FLW 170 "$::forward_inverter and [llength $::transmit_registers] transmit registers on transmit_leaf_0 and transmit_leaf_1 under [$parent_net getName], $removed buffers removed"
 
 # Delay gate chosen by hand at each corner alone
 set match_delay [$block findInst ${::forward_port}_match]
