@@ -242,10 +242,13 @@ foreach port [ports_matching {ring_rx_data* ring_rx_frame}] {
 # cover the nets that a new buffer would make. The margin covers sign-off's
 # maximum RC, which read the long exchange paths 0.5 ns worse than the
 # nominal extraction here. Hold buffers sit on short nets beside their
-# loads. The forwarded clock's cells are dont_touch and keep their match.
+# loads, with 0.1 ns of margin, because flat timing of both levels reads
+# the input ports' hold up to 0.06 ns worse than the top with the
+# partition's views (the partitions' earliest leaves set the port budget).
+# The forwarded clock's cells are dont_touch and keep their match.
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.55 -match_cell_footprint \
     -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 
 # In shift, test_mode takes core_rst_n straight to every reset pin, and the
 # port's budget counts from the mean clock arrival. The east region's branch
