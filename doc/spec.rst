@@ -962,7 +962,7 @@ that may settle to the old pointer. The checks, state counts and run times with
 ================  ======================================  =========  ========
 Model             Checks                                  States     Time
 ================  ======================================  =========  ========
-``ring_message``  one sender at a time, no forwarded      6,038,271  89-94 s
+``ring_message``  one sender at a time, no forwarded      6,038,271  81-94 s
                   packet into a sending chip, each
                   packet applied once with its own step,
                   the token returns to the master, every

@@ -364,7 +364,7 @@ clone of `50f536c` with an empty home folder.
 | `make bench` | vectors from the reference model, then every bench run |
 | `make xcheck` | four-state run in Icarus |
 | `make xcheck-gates`, `make xcheck-gates-selftest` | four-state check of every clock gate, and its planted faults |
-| `make model` | both Murphi models (outside CI, about a minute) |
+| `make model` | both Murphi models (outside CI, about two minutes) |
 | `make part-place` | partition through global placement |
 | `make part-views` | partition abstract with the antenna figures of its pins, and one Liberty view per corner |
 | `make top-place` | top through global placement |
