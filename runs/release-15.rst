@@ -1,0 +1,137 @@
+===========================================================
+Release 1.5: five RTL faults mended and the top laid out again
+===========================================================
+
+Release 1.5 mends five faults of release 1.4's RTL at their causes: a
+forwarded packet joined to a cut own packet, the master's endless wait on a
+token newer than its pending sequence, sticky flags set by resets, a
+ring_tx reset that cleared the core side of the drop buffer and of the own
+packet FIFO inside a core cycle, and an abandon that cut the own block's
+write-back short. All five units lie at the top, so the partition keeps its
+database (PW3), which its flow rebuilds byte for byte, and the top is laid
+out again from synthesis on release 1.2's floorplan, outline, pins, power
+grid and spare plan.
+
+1 Faults and mends
+==================
+
+Each fault is given with the rule it broke and the mend, in the order of
+the issue that reported them.
+
+==  =======================================  ==============================================
+#   Fault                                    Mend
+==  =======================================  ==============================================
+1   The output register decided own or       ``vct_ring_rx`` keeps a forwarded-beat mark for
+    forwarded beat by beat, so an own beat   each of the last eight rx buffer entries. With
+    took the idle slot ahead of a forwarded  each read, ``vct_ring_tx`` registers the mark of
+    header and the two left as one frame     the entry after the one it reads, sends no own
+    (specification 5.1, 5.2)                 beat in the slot ahead of a forwarded frame and
+                                             cuts an active own packet there
+2   The master held token(X) with X newer    The master takes such a token as token(c) and
+    than c while c's readout was pending,    serves c (specification 5.3). The ring model was
+    and waited without end                   first made to reach the case and seen to fail
+3   Ring and core resets cleared one side    The toggles pass a third stage, and the copy in
+    of the event toggles only, and the       ``vct_regs`` follows them without a flag while a
+    mismatch set STATUS bits 7 to 11         ring reset is seen and for four cycles after a
+                                             core reset
+4   The core side of ``vct_drop`` and        Each side is cleared asynchronously by its own
+    ``vct_txq`` was cleared asynchronously   domain's reset only, and by the other at an edge
+    by ``ring_tx_rst_n``, while registers    of its own clock after a synchronizer. Pointer
+    that only ``core_rst_n`` resets sampled  synchronizers get a third stage, and the FIFO
+    it                                       entries lose their reset
+5   An abandon cleared ``readout_pending``,  The block is marked abandoned and never served,
+    which stopped the reads of the own       its own part is still read, and
+    block                                    ``readout_pending`` falls when the last own
+                                             word is back
+==  =======================================  ==============================================
+
+The mark of mend 1 was first taken combinationally, with a timing bound of
+its own. The flow's written SDC could not read back the cell names of that
+bound (bracketed generate names), so the mark is registered with the read
+and stays inside the rx buffer pointer's 2 ns bound (3816d56). The mark of
+the next entry is written a ring clock before it is taken, because the
+reader runs at least two entries behind the writer. After a lost
+``ring_rx_clk`` edge it can be taken as it changes, which can cut one own
+packet without need or let it run into the forwarded header.
+
+2 Tests
+=======
+
+Each fault has a test in the function bench that fails on release 1.4's
+RTL and passes on the mended RTL. The sign-off command runs at most twelve
+runs, so the tests are phases of existing runs, and the reference model
+writes their cases again. The cases of five runs changed, and every earlier
+phase of each keeps its stimulus.
+
+==  ================================  ==================================================
+#   Run                               Failure on release 1.4's RTL
+==  ================================  ==================================================
+1   ``register_writes_mid_sequence``  36 of 37 phases: ``frame of 41 beats with header
+                                      90 is longer than its type``, ``packet 98 c6 2f of
+                                      36 beats never left whole``
+2   ``token_recovery``                ``transmitted packets missing``, ``register 0x03
+                                      reads 0000001a, expected 00000002``, watchdog
+3   ``resets_alone``,                 ``00000802`` and ``00000082`` after ring_tx resets,
+    ``core_reset_mid_sequence``,      ``00000400`` after a core reset, ``00000402`` after
+    ``register_writes_mid_sequence``  a ring_tx reset
+4   ``make reset-crossings``          29 crossing groups, the core side of ``vct_drop``
+                                      and ``vct_txq`` into ``u_merge`` and ``u_xchg``
+                                      among them
+5   ``seq_boundary_late_token``       ``err_ready rose after 1312 write-back beats``,
+                                      ``910 expected write-back beats missing``
+==  ================================  ==================================================
+
+The ring monitor of the bench now also fails on a frame longer than its
+type and on a forwarded packet that does not leave whole at the
+pass-through of the first one after a ring reset. The reporter and the
+register host drive at falling clock edges instead of 1 and 2 ns after the
+rising edge, which changes no sampled value and saves about 6 s of the 40 s
+that all runs may take together. The three ``ring_rx_rst_n`` cases of
+``resets_alone`` pass on release 1.4's RTL as well and are kept as checks of
+the rule.
+
+The bench does not run the second input of fault 2 (a core reset of the
+master in mid-sequence), which needs two more sequences than the time
+allows. ``rx_occupancy_error`` and ``drop_overflow`` are never raised ahead
+of a reset, so for them the bench checks only that no reset sets them.
+
+Fault 4 cannot be shown by a zero-delay simulation. The new check
+``make reset-crossings`` elaborates the RTL with Yosys, traces the reset
+pins into every register's asynchronous reset, and lists each register
+whose source another reset can clear inside its cycle, with the first
+stages of synchronizers left out. On release 1.4's RTL it finds the issue's
+crossings. On the mended RTL it finds 28 groups: 18 with a written reason,
+and 10 marked open, which every run reports. The open groups are the
+register handshake's request word against ``cfg_rst_n`` and ``core_rst_n``
+(design review G3), and the rx buffer reader (``read_valid``,
+``read_pointer`` and the new ``forward_next``) into the ``ring_tx``
+serializer against ``ring_rx_rst_n``. They are not mended in this release.
+``make reset-crossings-selftest`` sees the check fail on a planted
+crossing, on a stale allowance, on an incomplete one and on a missing file.
+
+The command's function checks on the mended RTL gave the figures below.
+
+=====================  ===========  ===========
+Check                  Release 1.4  Release 1.5
+=====================  ===========  ===========
+bench                  18 items     18 items
+lines / branches       99.46/99.01  99.48/99.05
+mutants, all           28 of 30     28 of 30
+mutants, control       19 of 20     19 of 20
+=====================  ===========  ===========
+
+The survivors are 13, 23 and 107 of this draw (specification, section 9.3).
+
+3 Ring model
+============
+
+``ring_message`` now starts at power-up with no report taken, so the host
+may create the first token before any symbol 0, and a chip's current
+sequence reads 0 after power-up and after a core reset. Sequence numbers
+wrap modulo 8 and the host sends two sequences, 7 and 0. With release
+1.4's master rule the model failed "every chip reaches the last sequence"
+and "the token returns to the master" (5,634,235 states, 102 s, commit
+1df91c3). With the new rule it passes with 6,038,271 states in 89 to 94 s
+on 8 threads, and ``tx_router`` is unchanged (counterexample C9,
+specification 9.1).
+
