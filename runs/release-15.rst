@@ -1,6 +1,6 @@
-===========================================================
+==============================================================
 Release 1.5: five RTL faults mended and the top laid out again
-===========================================================
+==============================================================
 
 Release 1.5 mends five faults of release 1.4's RTL at their causes: a
 forwarded packet joined to a cut own packet, the master's endless wait on a
@@ -134,4 +134,69 @@ and "the token returns to the master" (5,634,235 states, 102 s, commit
 1df91c3). With the new rule it passes with 6,038,271 states in 89 to 94 s
 on 8 threads, and ``tx_router`` is unchanged (counterexample C9,
 specification 9.1).
+
+4 Layout
+========
+
+4.1 TG4: the mended top
+-----------------------
+
+TG4 rebuilt the top from synthesis on release 1.4's flow, in 57 minutes on
+eight threads. Global routing had no overflow and detailed routing ended
+with no violation. The new registers raise the placed utilization from
+46.8% to 47.6%. The partition was rebuilt from its committed flow in this
+session, and its DEF equals PW3's.
+
+The top's sign-off SO49 on TG4 failed ``slack`` on one item, which the
+flow's own reports had not shown::
+
+    fail output_hold/func/slow_1p08V_125C: -0.021866 ns (at least 0),
+      u_ring_tx/output_data[7]$_DFF_PN0_/Q to ring_tx_data[7]
+
+The tree builder had spread the nine transmit registers over several
+leaves, and the forwarded clock's inverter had joined the leaf with three
+of them. Bit 7's register was clocked 0.31 ns before the inverter at the
+slow corner, so its data left early against the forwarded falling edge,
+while the window's setup side kept 0.129 ns. ``make flat-timing`` on TG4
+also found one hold miss of 0.008 ns at the slow corner, from
+``err_data[18]`` to ``u_err_rx/hold_data[18]``, a path that the ECO had
+repaired to +0.05 ns with the partition as its Liberty view. In flat
+timing the partitions' earliest leaves set the input port budget, which
+moves the input ports' hold by up to 0.06 ns. SO49 was stopped during its
+DRC once both causes were known.
+
+4.2 TG5
+-------
+
+Two flow changes went into TG5, which restarted from TG4's placement:
+
+* the clock step builds two copies of the leaf that clocks most transmit
+  registers, fed from that leaf's input beside the register column, and
+  hangs the nine registers and the inverter on them, five and five
+  (8acb8ba);
+* the ECO repairs hold with a margin of 0.1 ns instead of 0.05 ns, which
+  added 86 hold buffers (12fedb9).
+
+The changes moved the figures as follows.
+
+======================================  ==================  ==================
+Figure                                  TG4                 TG5
+======================================  ==================  ==================
+transmit window hold, slow corner       -0.022 ns           +0.162 ns
+transmit window setup, slow corner      +0.129 ns           +0.092 ns
+transmit bits to forwarded edge, slow   -0.219 to -0.094    -0.126 to -0.070
+flat hold, slow / fast corner           -0.008 / +0.030     +0.165 / +0.063
+top worst setup (partition as view)     +0.110 ns           +0.087 ns
+block power, typical corner             -                   44.03 mW
+top clock network power                 -                   8.90 mW
+placed utilization                      47.6%               47.6%
+======================================  ==================  ==================
+
+The setup and hold figures of TG5 come from the command's partial runs of
+slack, clocks, electrical, power, size, placement and routing on TG5 (all
+passed), and the flat figures from ``make flat-timing`` in ``make
+handoff``. The read path from ``request_address`` to ``core_rdata``, which
+kept +0.003 ns in release 1.4, is no longer among the thinnest paths. The
+block's power rose by 0.56 mW and the clock network's by 0.33 mW, with the
+86 hold buffers and the new registers.
 
