@@ -409,7 +409,8 @@ to the clock.
 The transmit bits are launched by the rising edge of ``ring_tx_clk``.
 ``ring_tx_fwd_clk`` is the same clock inverted inside the block, followed
 by a delay cell and two buffers that match its falling edge to the bits at
-the pins. The downstream chip captures each bit on the rising edge of the
+the pins. The nine transmit registers and the inverter hang on two sibling
+leaves of the tree, so that both start from one clock arrival. The downstream chip captures each bit on the rising edge of the
 forwarded clock, in the middle of the bit. The relations are given in the
 Picotee-VCT Specification, section 3.2, and measured in the lane tables.
 Their figures are summarized below, and the bench gives the pass-through
@@ -418,12 +419,12 @@ from receive pin to transmit pin.
 ===================================  ===========  ================  ================  ==========
 Figure                               Limit        Slow corner       Fast corner       Run
 ===================================  ===========  ================  ================  ==========
-receive lane, data less clock        0.25 ns      +0.031 to         +0.011 to         TW9, flat
-delay from the pins                  either way   +0.173 ns         +0.061 ns
-rx buffer write clock to farthest    0.25 ns      0.056 ns          0.027 ns          TW9, flat
+receive lane, data less clock        0.25 ns      +0.004 to         -0.004 to         TG5, flat
+delay from the pins                  either way   +0.114 ns         +0.038 ns
+rx buffer write clock to farthest    0.25 ns      0.069 ns          0.031 ns          TG5, flat
 capture clock
-transmit bit less forwarded          0.4 ns       -0.147 to         -0.060 to         TW9, flat
-falling edge at the pins             either way   -0.033 ns         -0.018 ns
+transmit bit less forwarded          0.4 ns       -0.126 to         -0.054 to         TG5, flat
+falling edge at the pins             either way   -0.070 ns         -0.032 ns
 pass-through, pin to pin, mean       7 ring       5.20 ring clocks                    SO26, bench
 and worst over the bench runs        clocks       and 5.54
 ===================================  ===========  ================  ================  ==========
@@ -1026,24 +1027,24 @@ release are given in the README.
 13.3 Timing abstract
 --------------------
 
-The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG3.
+The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG5.
 The LEF has the same 336 signal pins, and the SDC the same clocks, budgets
 and exceptions. The arcs of the abstract moved with the rebuilt tree and
-placement. The abstract check compares every arc
-with flat timing within 20 ps. The transmit bits' setup against the
-forwarded clock is +0.037 ns at the slow corner (release 1.3:
-+0.019 ns), the thinnest margin of the ring ports.
+placement. The abstract check compares every arc with flat timing within
+20 ps. The transmit bits' setup against the forwarded clock is +0.092 ns
+and their hold +0.162 ns at the slow corner, the thinnest margins of the
+ring ports.
 
 Each corner's view is written in an analysis session that holds that
 corner alone, for the partition's views that the top reads as for the
 top's own, because a session with several corners loaded gives the fast
 view the slow corner's delays. The first clock-to-output table entry of
-each view shows the corners apart (files read at commit 663a141).
+each view shows the corners apart (files read at commit 2a9629d).
 
 ===========================  ==========  ==========  ==========
 View                         Slow (ns)   Typ (ns)    Fast (ns)
 ===========================  ==========  ==========  ==========
 ``vct_part``, built by the   2.122       1.343       0.915
 flow from PW3
-``vct``, ``handoff/vct/``    1.779       1.146       0.776
+``vct``, ``handoff/vct/``    1.895       1.221       0.829
 ===========================  ==========  ==========  ==========
