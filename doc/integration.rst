@@ -924,6 +924,14 @@ Item  Case                                               Effect on integration  
       change. On release 1.1, 625 registers clocked on
       every cycle changed less than once in 2,800
       cycles of the workload and took 3.49 mW.
+9     Ten reset crossing groups are open in release      the board asserts ``cfg_rst_n``
+      1.5: the register handshake's request word, which  and ``core_rst_n`` only between
+      a ``cfg_rst_n`` or ``core_rst_n`` during a         register transfers, and
+      transfer can clear inside the other domain's       ``ring_rx_rst_n`` while the chip
+      cycle, and the rx buffer reader, which a           sends no own packet, where it can
+      ``ring_rx_rst_n`` clears inside the cycle of the
+      ``ring_tx`` serializer (``make
+      reset-crossings``).
 ====  =================================================  ===================================  ===========
 
 12 Release 1.3 change
@@ -972,7 +980,7 @@ same in both files. The change rerouted 25 nets: 15 whose pins changed, the
 seven emptied tie nets, which are gone, and three neighbours that the
 router moved (Picotee-VCT Runs, record eco-13, section 3.1).
 
-13 Release 1.4 revision
+13 Releases 1.4 and 1.5
 =======================
 
 Release 1.4 is a base-layer revision of the top with the outline, pins,
@@ -982,6 +990,21 @@ of the register file, and reads as section 12 gives it. The partition is
 release 1.2's. Where this section gives a figure, it replaces the one of
 the sections above, which are those of releases 1.2 and 1.3.
 
+Release 1.5 is the next base-layer revision, with the same outline, pins,
+straps, register map and partition. Its RTL mends five faults, and at the
+ports it differs from release 1.4 as follows:
+
+* an own packet that a forwarded frame cuts ends one beat ahead of the
+  forwarded header, so the frame bit is low between the two and the
+  forwarded packet arrives whole;
+* a master whose returned token is newer than its pending sequence serves
+  that sequence instead of waiting;
+* after an abandon, ``err_ready`` stays low until the block's own part has
+  been read, up to 7.5 us;
+* resets set none of ``STATUS`` bits 7 to 11.
+
+The figures below are those of release 1.5's layout, TG5.
+
 13.1 Clock gates
 ----------------
 
@@ -989,8 +1012,8 @@ the sections above, which are those of releases 1.2 and 1.3.
 register banks of the top that load seldom (Picotee-VCT Specification,
 section 3.5), for 86 gates in use at the top. Each gate's test enable is
 ``scan_en``, so in shift every gated register shifts as before and the
-chains of section 9 keep their clocks; chain 1 holds 3,315 registers, with
-the three enable registers that the gates added. In capture the gates
+chains of section 9 keep their clocks; chain 1 holds 3,342 registers in
+release 1.5. In capture the gates
 follow their functional enables. The gates sit below the trunk and branch
 buffers, and the clock step delays each gated group to the latest group's
 mean, so the insertion delays of the block move as given below.
@@ -998,9 +1021,9 @@ mean, so the insertion delays of the block move as given below.
 =================================  ================  ================  ==========
 Clock and sinks                    Slow corner (ns)  Fast corner (ns)  Run
 =================================  ================  ================  ==========
-``core_clk``, all registers and    3.997 to 4.619    1.764 to 2.130    TG3, flat
+``core_clk``, all registers and    4.082 to 4.704    1.798 to 2.206    TG5, flat
 SRAM clock pins
-``core_clk`` skew over the same    0.622             0.366             TG3, flat
+``core_clk`` skew over the same    0.622             0.408             TG5, flat
 sinks (limit 0.7)
 =================================  ================  ================  ==========
 
@@ -1008,16 +1031,17 @@ sinks (limit 0.7)
 ----------
 
 The block's power on the bench's workload at the typical corner is listed
-below, as the sign-off of TG3 (SO38) counts it.
+below, as the command's power check on TG5 and the partition's sign-off
+(SO48) count it.
 
 ================================  ==========  ================  ===========
 Part                              Power (mW)  VDD current (mA)  Run
 ================================  ==========  ================  ===========
-whole block                       43.47       36.22             SO38, SO37
-four partitions                   24.74       20.61             SO37
-top clock tree                    8.57        7.14              SO38
-top registers and logic           4.14        3.45              SO38
-two 256x32 SRAMs                  6.02        5.02              SO38
+whole block                       44.03       36.69             TG5, SO48
+four partitions                   24.74       20.61             SO48
+top clock tree                    8.90        7.42              TG5
+top registers and logic           4.37        3.64              TG5
+two 256x32 SRAMs                  6.02        5.02              TG5
 ================================  ==========  ================  ===========
 
 The static drop and the supply currents fall with the power, and the
