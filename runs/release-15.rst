@@ -100,12 +100,12 @@ Fault 4 cannot be shown by a zero-delay simulation. The new check
 pins into every register's asynchronous reset, and lists each register
 whose source another reset can clear inside its cycle, with the first
 stages of synchronizers left out. On release 1.4's RTL it finds the issue's
-crossings. On the mended RTL it finds 28 groups: 18 with a written reason,
-and 10 marked open, which every run reports. The open groups are the
+crossings. On the mended RTL it finds 27 groups: 18 with a written reason,
+and 9 marked open, which every run reports. The open groups are the
 register handshake's request word against ``cfg_rst_n`` and ``core_rst_n``
-(design review G3), and the rx buffer reader (``read_valid``,
-``read_pointer`` and the new ``forward_next``) into the ``ring_tx``
-serializer against ``ring_rx_rst_n``. They are not mended in this release.
+(design review G3), and the rx buffer reader (``read_valid`` and the new
+``forward_next``) into the ``ring_tx`` serializer against
+``ring_rx_rst_n``. They are not mended in this release.
 ``make reset-crossings-selftest`` sees the check fail on a planted
 crossing, on a stale allowance, on an incomplete one and on a missing file.
 
