@@ -876,6 +876,39 @@ made.
      - 0
      - 123,241
      - `release-14 <release-14.rst>`__
+   * - SO48
+     - vct_part
+     - PW3 (rebuilt) at dd2481d
+     - sign-off on release 1.5's sources (SIGNOFF PASS, 29 checks; lock not applicable in a working copy)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
+   * - SO50
+     - vct_part
+     - e48c74c (clean clone, M10)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 30 checks); layout byte for byte PW3
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
+   * - SO52
+     - vct_part
+     - PW3 (M10's build) at f767aca
+     - SO52_RESULT
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
 
 2 Top level
 ===========
@@ -1936,6 +1969,61 @@ from the synthesis statistics or from the placed database.
      - 0
      - 448,400
      - `release-14 <release-14.rst>`__
+   * - TG4
+     - vct
+     - 3816d56
+     - GDS; release 1.5's RTL from synthesis on release 1.4's flow, 57 min on eight threads, no overflow, 0 routing violations
+     - +0.110 (SO49)
+     - 0
+     - -0.022 (SO49, transmit hold)
+     - 0
+     - 0
+     - \-
+     - `release-15 <release-15.rst>`__
+   * - TG5
+     - vct
+     - 12fedb9
+     - GDS; TG4's placement, transmit registers and forwarded clock inverter on two sibling leaves, ECO hold margin 0.1 ns
+     - +0.087 (SO51)
+     - 0
+     - +0.089 (SO51)
+     - 0
+     - 0
+     - 457,664
+     - `release-15 <release-15.rst>`__
+   * - SO49
+     - vct
+     - TG4 at 33995ac
+     - sign-off, stopped in DRC (SIGNOFF FAIL on slack: transmit window hold -0.022 ns on ``ring_tx_data[7]``)
+     - +0.1100
+     - 0
+     - -0.0219
+     - 0
+     - \-
+     - \-
+     - `release-15 <release-15.rst>`__
+   * - SO51
+     - vct
+     - e48c74c (clean clone, M10)
+     - sign-off in ``make signoff`` (SIGNOFF FAIL on rebuilt and record alone, 30 passed: TG4's views and release 1.4's rows at that commit); layout byte for byte TG5
+     - +0.0869
+     - 0
+     - +0.0894
+     - 0
+     - 0
+     - 457,664
+     - `release-15 <release-15.rst>`__
+   * - SO53
+     - vct
+     - TG5 (M10's build) at f767aca
+     - SO53_RESULT
+     - +0.0869
+     - 0
+     - +0.0894
+     - 0
+     - 0
+     - 457,664
+     - `release-15 <release-15.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -1952,8 +2040,8 @@ an empty build folder: both levels from synthesis to GDS, the hand-off, the
 sign-off command on each level and every own check. M3 and M4 also ran
 release 1.1's ECO of both levels with its own sign-off configurations,
 from M5 on it builds release 1.2, and in M7 release 1.3's change of
-it. M8 builds release 1.4. Its sign-off runs have rows of their own
-in sections 1 and 2.
+it. M8 and M9 build release 1.4, and M10 release 1.5. Their sign-off runs
+have rows of their own in sections 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -2018,3 +2106,8 @@ in sections 1 and 2.
      - exit 2: SO44 and SO45 SIGNOFF PASS; every own check passes, the clock rule check on the router's taper marks and the four-state check of every gate among them, but the top floorplan check (placed utilization 46.8%); both layouts and the hand-off views byte for byte those of M8
      - 78 min
      - `release-14 <release-14.rst>`__
+   * - M10
+     - e48c74c
+     - exit 2: SO50 SIGNOFF PASS, SO51 SIGNOFF FAIL on rebuilt and record alone (TG4's views and release 1.4's rows at that commit); own checks pass but the top floorplan check (placed utilization 47.6%), the stricter antenna deck (two gates at 200.2 and 200.4), the clock rule check (one marker against its own net) and the reset crossing check (a stale allowance line, mended at 1fc0043); both layouts byte for byte PW3 and TG5, hand-off views equal TG5's
+     - 134 min
+     - `release-15 <release-15.rst>`__

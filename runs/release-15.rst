@@ -198,5 +198,63 @@ passed), and the flat figures from ``make flat-timing`` in ``make
 handoff``. The read path from ``request_address`` to ``core_rdata``, which
 kept +0.003 ns in release 1.4, is no longer among the thinnest paths. The
 block's power rose by 0.56 mW and the clock network's by 0.33 mW, with the
-86 hold buffers and the new registers.
+86 hold buffers and the new registers in the layout; the power was not
+split further.
 
+5 Sign-off and full run
+=======================
+
+SO48 signed off the partition on its database as rebuilt in this session,
+which equals PW3, at dd2481d (SIGNOFF PASS, 29 checks; the lock check was
+not applicable in the working copy it ran from).
+
+M10, ``make signoff`` in a clean clone of e48c74c with an empty build
+folder, took 134 minutes beside other runs. It rebuilt the partition's DEF
+as PW3's and the top's final DEF and netlist byte for byte as TG5's, and
+wrote hand-off views equal to those committed from TG5 at 2a9629d. SO50
+gave SIGNOFF PASS for the partition (30 checks). SO51, the top, passed 30
+checks and failed two, since e48c74c still held TG4's views and release
+1.4's run table rows::
+
+    FAIL  rebuilt      0 of 8 items passed
+    FAIL  record       15 of 18 items passed
+            fail cell_area_um2: 4.5766e+05, recorded as 4.484e+05 (within 8.97e+03)
+
+The rows written from TG5 at f767aca equal SO51's figures. The own checks
+of M10 passed but four, so make ended with exit 2::
+
+    FAIL  utilization            47.6% (20469 cells, 399451 um2 in 838538 um2), placed, target 50% +/- 2
+    STRICT ANTENNA FAIL top: 25 markers on 2 gates, largest ratio 200.4
+    CLOCK NDR FAIL: 1 violations      (top; partition PASS, 133 markers)
+    RESET CROSSINGS ERROR stale allowance scripts/reset_crossings.allow:64: u_ring_tx.read_pointer u_ring_tx ring_rx_rst_n
+
+The reset crossing allowance at e48c74c still named the marks and the read
+pointer, which the registered mark no longer lets reach the serializer. It
+lists ``forward_next`` from 1fc0043 on, and ``make reset-crossings``
+passes at f767aca. The two antenna gates lie at (1353.7, 115.2) and
+(1461.6, 236.4) um in the south strip, at ratios of 200.2 and 200.4. The
+command's antenna check and the router's pass them, and they are left
+open in this release. The clock rule marker lies on a Metal2 wire of
+``clknet_0_u_err_rx/upd_clock`` drawn with the rule, against a wire of the
+same net, at (2241.7, 201.5) um, and is left open too. Scan flush, EM, IR
+sum, flat timing, the abstract check, the four-state checks, the proof
+and every self-test passed.
+
+A CI dry run of ``.ci/run`` in a fresh clone of 60d533d with an empty home
+folder failed in ``make reset-crossings`` on the same stale allowance after
+9 minutes. At 1fc0043 it passed in 12 minutes on four cores beside M10.
+
+RELEASE_SECTION
+
+6 Not checked
+=============
+
+* The bench does not run a core reset of the master in mid-sequence
+  followed by a sequence newer than the returned token, the second input of
+  fault 2. The ring model covers it.
+* The forwarded-beat mark after a lost ``ring_rx_clk`` edge is not
+  simulated. The cycle model of the transmit pipeline does not model the
+  marks.
+* The nine open reset crossing groups are not mended, and no simulation
+  puts a reset edge on a sampling edge.
+* The density of the layout is not checked, as in earlier releases.

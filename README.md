@@ -13,119 +13,135 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Release 1.4 is the top's next base-layer revision (record
-`runs/release-14.rst`). `STATUS` bit 14, `exchange_timeout_seen`, which
-release 1.3 added in the metal layers, is now in the RTL, and 47 clock
-gates written in the RTL serve the register banks that release 1.2's
-power analysis found idle (specification, section 3.5). The top is rebuilt
-from synthesis on release 1.2's floorplan, outline, pins, power grid and
-spare plan. The partition keeps release 1.2's database, which its flow
-rebuilds byte for byte, and its sign-off is run again on the new sources.
+Release 1.5 is the top's next base-layer revision (record
+`runs/release-15.rst`). It mends five faults of release 1.4's RTL at their
+causes: a forwarded packet joined to a cut own packet, the master's endless
+wait on a token newer than its pending sequence, sticky flags set by
+resets, a ring_tx reset that cleared the core side of the drop buffer and
+of the own packet FIFO inside a core cycle, and an abandon that cut the own
+block's write-back short. Each fault has a test that fails on release 1.4's
+RTL, and the ring model was first made to fail on the master's wait. The
+partition keeps release 1.2's database (PW3), which its flow rebuilds byte
+for byte. The top is laid out again as TG5 on release 1.2's floorplan,
+outline, pins, power grid and spare plan, with the transmit registers and
+the forwarded clock's inverter on two sibling leaves and the ECO's hold
+margin at 0.1 ns.
 
-Release 1.4's layouts are TG3 (top) and release 1.2's PW3 (partition). Run
-M9, `make signoff` in a clean clone of `b978e0f` with an empty build
-folder, rebuilt both byte for byte (the top's final DEF, netlist and
-hand-off views equal TG3's) in 78 minutes, and gave SIGNOFF PASS on both
-levels: SO44 for the partition (30 checks) and SO45 for the top (32
-checks, DRC and LVS among them). Every own check passed in M9 but one, so
-M9 ended with exit 2: the top's placed utilization is 46.8% against 50%
-+/- 2, with release 1.2's outline kept, and it stays open (`tb/pending`).
-The clock rule check now reads the router's taper marks from the database
-and passes at both levels, and a second four-state check sees all 150
-clock gates open with no unknown enable or clock. The power goals hold:
-43.47 mW for the block against 53.5 mW, and 8.57 mW for the top's clock
-network against 14.0 mW. The release runs at `50f536c`, on M9's build,
-caught every planted fault: SO46 for the partition (SIGNOFF PASS, 31
-checks, 2 of 2) and SO47 for the top (SIGNOFF PASS, 33 checks, 13 of 13).
-The figures below come from SO37, SO38 and the own checks on TG3 at
-`6a22eaa`, which M9 repeated, and from `make clock-ndr` at `841a5d1`.
+Run M10, `make signoff` in a clean clone of `e48c74c` with an empty build
+folder, rebuilt both levels in 134 minutes: the partition's DEF equals
+PW3's, and the top's final DEF, netlist and hand-off views equal TG5's. Its
+sign-off gave SIGNOFF PASS for the partition (SO50, 30 checks) and SIGNOFF
+FAIL for the top (SO51) on `rebuilt` and `record` alone, with the other 30
+checks passed, because that commit still held TG4's hand-off views and
+release 1.4's run table rows; TG5's views (`2a9629d`) and rows (`f767aca`)
+equal what M10 built. RELEASE_RESULT The figures below come from M10
+(SO50, SO51 and its own checks) and from TG5, which M10 rebuilt.
 
-RTL: the bench and its cases in the repository equal the locked ones
-(`signoff lock`), and the bench is release 1.3's patched bench, which the
-gated RTL and netlists pass unchanged. The RTL last changed at commit
-`771122d`.
+The top's placed utilization is 47.6% against 50% +/- 2 on the kept
+outline, the one item that stays open from release 1.4 (`tb/pending`).
+Two more own checks fail on TG5 and stand open (below): the kit's stricter
+antenna deck on two gates at ratios of 200.2 and 200.4, and the clock rule
+check on one marker against a wire of its own net. The new reset crossing
+check passes and lists nine groups as known and not mended. M10 ended with
+exit 2 on these two, on the utilization, and on the reset crossing check's
+allowance, which at `e48c74c` still named the marks of an earlier RTL
+(mended at `1fc0043`; the check passes at `f767aca`).
+
+RTL: the bench and its cases are no longer locked. The five runs that
+carry the new tests have new cases, which `make bench-vectors` writes from
+the reference model. The RTL last changed at commit `3816d56`.
 
 The table below compares the targets of the requirements and of the
-releases with what has been measured on release 1.4. "Flat" figures come
+releases with what has been measured on release 1.5. "Flat" figures come
 from `make flat-timing`, which reads both levels' final netlists and
 extracted SPEF into one session, one corner and mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Block power, typical corner, workload | 53.5 mW (release 1.4) | 43.47 mW (release 1.3: 55.74 mW) | top SO38 |
-| Top clock network power, typical corner, workload | 14.0 mW | 8.57 mW (release 1.3: 12.57 mW) | top SO38 |
-| Registers clocked every cycle but idle on the workload | - | 133, 0.70 mW (release 1.2: 625, 3.46 mW) | `make clock-power` on SO38 |
-| Partition clock network power | - | 2.04 mW | partition SO37 |
-| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO37 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | top SO38 |
+| Block power, typical corner, workload | 53.5 mW (release 1.4) | 44.03 mW (release 1.4: 43.47 mW) | SO51 |
+| Top clock network power, typical corner, workload | 14.0 mW | 8.90 mW (release 1.4: 8.57 mW) | SO51 |
+| Partition clock network power | - | 2.04 mW | partition SO48 |
+| Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO48 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | SO51 |
 | Utilization before the tree, partition | 53% | 53.2% placed | `make ci-floorplan` |
-| Utilization before the tree, top | 50% | 46.8% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG3 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG3 |
-| core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO37 |
-| core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO37 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.003 / +0.051 ns | top SO38 |
-| Thinnest setup paths, top | 0 ns slack | +0.003 ns `request_address` to `core_rdata` (7 ns crossing bound); transmit bits +0.037 ns (release 1.3: +0.019 ns) | top SO38 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.042 / +0.123 ns | `make flat-timing`, TG3 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.077 / +0.035 ns | `make flat-timing`, TG3 |
-| Core clock skew, flat | 0.7 ns | 0.622 ns slow, 0.366 ns fast | `make flat-timing`, TG3 |
-| Insertion delay, flat | 5.1 ns | 3.997 to 4.619 ns slow, 1.764 to 2.130 ns fast | `make flat-timing`, TG3 |
-| Clock pin slew, typical corner | 150 ps | 139.05 ps | top SO38 |
-| Receive lane skew | 0.25 ns | +0.089 to +0.177 ns slow, +0.035 to +0.064 ns fast | `make flat-timing`, TG3 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.112 to -0.083 ns slow, -0.050 to -0.038 ns fast | `make flat-timing`, TG3 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.045 ns slow, 0.023 ns fast | `make flat-timing`, TG3 |
-| Antenna ratio, kit's stricter deck | 200 | 0 markers at either level | `make strict-antenna`, TG3 |
-| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule | partition 0 (133 on tapered shapes or cell pins); top 0 (647) | `make clock-ndr` at `841a5d1`, TG3 |
-| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload`, SO38 |
-| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep`, SO38 |
-| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.12% | SO37, SO38 |
-| Static IR drop, levels added | 3% | 0.255% on VSS, the worse rail% | `make ir-sum` on SO37 and SO38 |
-| DC current against the LEF | ratio 1 | 0.581 partition, 0.329 top | `make em-part`, `make em-top` on SO37 and SO38 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 35.36 um closest, 20 pairs | `make tm2-spacing`, TG3 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,315 + 30 + 239 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TG3 |
-| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates` at `50f536c` |
-| RTL line / branch coverage | 90% | 99.46% / 99.01% | top SO38 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | top SO38 |
+| Utilization before the tree, top | 50% | 47.6% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG5 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG5 |
+| core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO48 |
+| core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO48 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.087 / +0.089 ns (release 1.4: +0.003 / +0.051 ns) | SO51 |
+| Thinnest setup paths, top | 0 ns slack | +0.087 ns `u_xchg/write_word` to `queue_word`; transmit bits +0.092 ns | SO51 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.092 / +0.165 ns | `make flat-timing`, TG5 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.098 / +0.063 ns | `make flat-timing`, TG5 |
+| Core clock skew, flat | 0.7 ns | 0.622 ns slow, 0.408 ns fast | `make flat-timing`, TG5 |
+| Insertion delay, flat | 5.1 ns | 4.082 to 4.704 ns slow, 1.798 to 2.206 ns fast | `make flat-timing`, TG5 |
+| Clock pin slew, typical corner | 150 ps | 141.46 ps | SO51 |
+| Receive lane skew | 0.25 ns | +0.004 to +0.114 ns slow, -0.004 to +0.038 ns fast | `make flat-timing`, TG5 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.126 to -0.070 ns slow, -0.054 to -0.032 ns fast | `make flat-timing`, TG5 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.069 ns slow, 0.031 ns fast | `make flat-timing`, TG5 |
+| Antenna ratio, kit's stricter deck | 200 | partition 0 markers; top 2 gates at 200.2 and 200.4 (25 markers), open | `make strict-antenna`, M10 |
+| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule | partition 0 (133 markers on tapered shapes or cell pins); top 1 of 743, open | `make clock-ndr`, M10 |
+| Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
+| Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
+| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.11% | SO50, SO51 |
+| Static IR drop, levels added | 3% | 0.249% on VSS, the worse rail | `make ir-sum`, M10 |
+| DC current against the LEF | ratio 1 | 0.581 partition, 0.335 top | `make em-part`, `make em-top`, M10 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,342 + 38 + 246 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, TG5 |
+| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, M10 |
+| Reset crossings not listed | 0 | 0 of 27 groups; 9 listed as open | `make reset-crossings` at `f767aca` |
+| RTL line / branch coverage | 90% | 99.48% / 99.05% | SO51 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | SO51 |
 
-Closed: specification and interface, review tables (with the review of
-release 1.4's gating plan), ring protocol models, reference model, RTL of
-every unit with STATUS bit 14 and the idle bank gates, the self-checking
-bench (locked), the proof of bit 14 and of the gated banks of `vct_regs`,
-the four-state checks (outputs, and every clock gate), constraints for
-both modes and levels, both levels
-from synthesis to GDS with their sign-off, `make signoff` end to end, the
-hand-off with its committed views, the abstract check against flat timing,
-the clock rule at both levels, a planted fault for each of the project's
-own checks, and the power goals of release 1.4. The CI dry run
-(`.ci/run` in a fresh clone of `50f536c` with an empty home folder, four
-cores, beside M9) passed in 16 minutes.
+Closed: the five faults of release 1.4's RTL with a test each, the ring
+model's new master rule, the eight interface statements made exact, the
+reset crossing check with its self-test, specification and interface,
+review tables, reference model, the self-checking bench, the proof of the
+gated banks of `vct_regs`, the four-state checks, constraints for both
+modes and levels, both levels from synthesis to GDS, `make signoff` end to
+end, the hand-off with its committed views, the abstract check against
+flat timing, a planted fault for each of the project's own checks, and the
+power goals.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
-- the top's placed utilization is 46.8% against the floorplan target of
-  50% +/- 2, because the gates removed 1,533 hold multiplexers and the
-  release keeps release 1.2's outline; `make top-floorplan-check`, and so
-  `make signoff`, fail on it (record `runs/release-14.rst`, section 4.4).
-  Padding the netlist or shrinking the outline would close it, and
-  neither is wanted, so it stands as the project's own row in `tb/pending`;
-- the read data path from `request_address` to `core_rdata` keeps +0.003
-  ns against its 7 ns crossing bound at the slow corner;
-- a register port reset alone during a write in flight can cut a gated
-  bank's clock short, as it could cut the old hold multiplexer's select
-  (design review, row G3);
+- the top's placed utilization is 47.6% against the floorplan target of
+  50% +/- 2, because the gates of release 1.4 removed 1,533 hold
+  multiplexers and the outline of release 1.2 is kept; `make
+  top-floorplan-check`, and so `make signoff`, fail on it. Padding the
+  netlist or shrinking the outline would close it, and neither is wanted,
+  so it stands as the project's own row in `tb/pending`;
+- `make reset-crossings` lists nine crossing groups as open, not mended in
+  this release: the register handshake's request word, which a `cfg_rst_n`
+  or `core_rst_n` during a transfer can clear inside the other domain's
+  cycle (design review, row G3), and the rx buffer reader's `read_valid`
+  and `forward_next`, which a `ring_rx_rst_n` clears inside the cycle of
+  the `ring_tx` serializer;
+- the kit's stricter antenna deck finds two gates of the top at ratios of
+  200.2 and 200.4 against its limit of 200, at (1353.7, 115.2) and (1461.6,
+  236.4) um in the south strip, which the command's antenna check and the
+  router's pass. `make strict-antenna` fails on them, and the tool notes of
+  the sign-off command allow such ratios up to 220;
+- `make clock-ndr` finds one marker of the top on a Metal2 wire of
+  `clknet_0_u_err_rx/upd_clock` that is drawn with the clock rule, against
+  a wire of the same net, at (2241.7, 201.5) um; the check fails on it, and
+  the other 742 markers lie on tapered shapes or on the nets' own cell pins;
+- after a lost `ring_rx_clk` edge the forwarded-beat mark can be taken as
+  it changes, which can cut one own packet without need or let it run into
+  the forwarded header (specification, section 2.5);
+- the bench does not run a core reset of the master in mid-sequence
+  followed by a sequence whose number is newer than the returned token,
+  the second input of the master's wait; the ring model covers it;
 - the four-state check of every gate runs on the RTL only, with a single
   reset at the start, so row G3 above is not exercised;
-- the proof covers the gated banks of `vct_regs` only; the other units'
-  gates rest on the bench, the review's co-simulation and the command's
-  equivalence check, and an inverted clock on `u_ring_event_clock_gate`
-  cannot be judged by the proof (a logic loop in the tool's model);
+- the proof covers the gated banks of `vct_regs` only, and an inverted
+  clock on `u_ring_event_clock_gate` cannot be judged by it;
 - a chip whose master bit is taken while its core runs keeps
   `exchange_timeout` and `exchange_timeout_seen` set until its next core
-  reset, so the interface asks for a core reset then (design review, row E3);
+  reset (design review, row E3);
 - the unused spares are on no scan chain and are not tested;
 - the partition's own input diodes stand up to 105 um from their gates, so
   its LEF claims no diffusion for them and the top protects each partition
   input itself;
-- the mutant survivors 22 and 106, which no port sequence can show
+- the mutant survivors 23 and 107, which no port sequence can show
   (specification, section 9.3);
 - the sign-off DRC treats each partition as a black box at the top, and
   its cut-down layout holds M4.d markers at the partitions' pin accesses
@@ -134,94 +150,91 @@ notes:
 - the platform's extraction rules hold one nominal model, so the corner
   SPEF of the hand-off scale its capacitance as the sign-off command does.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 changes the RTL, the top's flow and the project's own checks
-as follows:
+Release 1.5 changes the RTL, the bench, the ring model, the top's flow and
+the project's own checks as follows:
 
-- `rtl/`, `model/` and `tb/` hold release 1.3's patched sources, and
-  `tests/cases/` the case folder of the run `exchange_timeout_seen`;
-- 47 gates through `vct_clock_gate`, with `scan_en` on each test enable,
-  replace the hold multiplexers of 1,533 register bits in `u_regs`,
-  `u_err_rx`, the four chain stages, `u_merge`, `u_xchg` and `u_drop`. The
-  plan and its review are specification section 3.5 and design review
-  section 8 (rows G1 to G3);
-- `make formal` proves with SBY on smtbmc z3 that bit 14 follows its rule
-  (an exchange timeout beats a clear of the same cycle) and that every
-  gated bank of `vct_regs` loads only at a rising core_clk edge, by its
-  ungated rule. `make formal-selftest` sees the proof fail on the clear
-  that beats the event, which the locked bench passes, and on the inverted
-  gate clock that survived the mutant run;
-- the clock step splits a clock buffer with more than 8 loads, which the
-  tree builder left at the root of two small gated trees;
-- every gate that a partition output drives gets a diode beside it after
-  global routing, as the top inputs' gates do, because the stricter
-  antenna deck found five such gates over its limit in TG1;
-- the ECO's placement moves only new and resized cells;
-- `make clock-ndr` reads the clock nets' non-default spacing rule on both
-  final layouts with the router's own check, and counts apart only the
-  markers on shapes that the router stored as tapered or on the net's own
-  cell pins (record, section 3.4). `make clock-ndr-fault` sees it fail on a
-  planted tie cell;
-- `make xcheck-gates` checks all 150 clock gates for unknown enables and
-  clocks after reset and sees each one open, and `make
-  xcheck-gates-selftest` sees it fail on three planted faults (record,
-  section 3.5).
+- `vct_ring_rx` keeps a forwarded-beat mark for each of the last eight rx
+  buffer entries, and `vct_ring_tx` sends no own beat in the slot ahead of
+  a forwarded frame, so the frame bit falls between a cut own packet and
+  the forwarded header (specification, sections 2.5 and 5.2);
+- `vct_xchg`: the master takes a token newer than its pending sequence c
+  as token(c) and serves c, and an abandoned block's own part is still
+  read before `readout_pending` falls (specification, section 5.3);
+- `vct_regs`: ring and core resets set no sticky flag (interface, section
+  6.3);
+- `vct_drop` and `vct_txq`: each side is cleared asynchronously by its own
+  domain's reset only, and by the other at an edge of its own clock
+  (specification, section 4);
+- the bench checks every frame's length and every forwarded packet's
+  pass-through, and five runs carry the new tests;
+- the ring model starts at power-up and wraps sequence numbers modulo 8,
+  and failed on the old master rule (counterexample C9);
+- `make reset-crossings` lists every register that a reset other than its
+  own can clear inside its cycle, against `scripts/reset_crossings.allow`,
+  and `make reset-crossings-selftest` sees it fail on planted faults. Both
+  run in `make test` and `make signoff`;
+- the clock step hangs the nine transmit registers and the forwarded
+  clock's inverter on two sibling leaves, and the ECO repairs hold with a
+  margin of 0.1 ns.
 
-The runs of release 1.4 are listed below (record `runs/release-14.rst`).
+The runs of release 1.5 are listed below (record `runs/release-15.rst`).
 
 | Level | Run | Verdict | Checks | Planted faults caught |
 |---|---|---|---|---|
-| `vct` | SO34 on TR1 (ungated rebuild) at `60713e7`, timing, clocks and power only | SIGNOFF FAIL | setup -0.172 ns on the drop buffer's read path; block 55.61 mW | - |
-| `vct` | SO35 on TG1 at `771122d`, timing, clocks and power only | SIGNOFF PARTIAL | slack, clocks, power pass; block 43.47 mW | - |
-| `vct` | SO36 on TG1 at `6a22eaa` | SIGNOFF FAIL | 27 passed; failed: electrical (fanout 16 at two gated roots), rebuilt, levels, record | - |
-| `vct_part` | SO37 on PW3 at `6a22eaa` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO38 on TG3 at `6a22eaa` | SIGNOFF FAIL | 29 passed; failed: rebuilt (views committed after it), record (release 1.3's rows) | - |
-| `vct_part` | SO39 on PW3 at `6744be8`, with `--release` | SIGNOFF PASS | 30 passed; N/A: lock, frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct` | SO40 on TG3 at `6744be8`, with `--release` | SIGNOFF FAIL | 31 passed; failed: faults | 10 of 13 (both floorplan faults' clean runs failed on the open utilization; the clock rule fault's text stood in make's echo) |
-| `vct_part` | SO41 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO42 in M8, `make signoff` at `6744be8` | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
-| `vct` | SO43 on TG3 at `02e6279`, with `--release` | SIGNOFF PASS | 32 passed; N/A: lock, frozen | 13 of 13 (IR sum, TM2.bR, channels, plain channels, EM, scan flush, flat timing three ways, abstract, edge areas, strict antenna, clock rule) |
-| `vct_part` | SO44 in M9, `make signoff` at `b978e0f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO45 in M9, `make signoff` at `b978e0f` | SIGNOFF PASS | 32 passed; N/A: frozen, faults | - |
-| `vct_part` | SO46 on M9's build at `50f536c`, with `--release` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct` | SO47 on M9's build at `50f536c`, with `--release` | SIGNOFF PASS | 33 passed; N/A: frozen | 13 of 13 |
+| `vct_part` | SO48 on PW3 (rebuilt) at `dd2481d` | SIGNOFF PASS | 29 passed; N/A: lock (working copy), frozen, rebuilt, levels, faults | - |
+| `vct` | SO49 on TG4 at `33995ac`, stopped in DRC | SIGNOFF FAIL | slack: transmit window hold -0.022 ns on `ring_tx_data[7]` | - |
+| `vct_part` | SO50 in M10, `make signoff` at `e48c74c` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO51 in M10, `make signoff` at `e48c74c` | SIGNOFF FAIL | 30 passed; failed: rebuilt, record (TG4's views and release 1.4's rows at that commit) | - |
+SO52_ROW
+SO53_ROW
 
-Power and the clock network before and after, at the typical corner on the
-workload:
+Power, timing and the transmit window before and after, at the typical
+corner on the workload for power and at the slow corner for timing:
 
-| Figure | Release 1.3 (SE2) | Release 1.4 (SO38) |
+| Figure | Release 1.4 (SO38, TG3) | Release 1.5 (SO51, TG5) |
 |---|---|---|
-| Block power | 55.74 mW | 43.47 mW |
-| Top clock network | 12.57 mW, 1,378 cells, 39 gates | 8.57 mW, 1,783 cells, 86 gates |
-| Top sequential power | 11.55 mW | 3.38 mW |
-| Registers clocked every cycle but idle | 625, 3.46 mW | 133, 0.70 mW |
+| Block power | 43.47 mW | 44.03 mW |
+| Top clock network | 8.57 mW | 8.90 mW |
+| Top setup / hold slack | +0.003 / +0.051 ns | +0.087 / +0.089 ns |
+| Transmit window setup / hold | +0.037 ns / - | +0.092 / +0.162 ns |
+| Placed utilization | 46.8% | 47.6% |
 
-The plan expected 52.53 mW. The gates' enables are high in 0 to 2.7% of the
-cycles, so the 1,040 bits that share a gate with idle registers lose their
-clock power too (record, section 4.1). The thinnest margins moved as
-follows: core_clk's setup from +0.056 to +0.003 ns (the read data path
-into `core_rdata` against its 7 ns crossing bound) and the transmit window
-from +0.019 to +0.037 ns (record, section 5).
+The block's power rose by 0.56 mW and the clock network's by 0.33 mW. TG5
+holds the 86 hold buffers of the ECO's new margin and the registers of the
+mends (record, section 4.2); the power was not split further.
 
 ## Earlier releases
 
 Each earlier release is rebuilt from its own commit, in a folder with an
 empty `build/`, by `make signoff` and the release runs given below. The
-locked bench is now release 1.3's patched bench, with the run
-`exchange_timeout_seen` and its case folder, so the `lock` check of such a
-rebuild compares that release's own `tb/` and cases with the newer bench
-and fails. Every other check is judged as it was at that release.
+`lock` check of such a rebuild compares that release's copies of the
+locked files (the scan and four-state benches and `tb/pending`; the
+function bench and its cases were locked up to release 1.4) with the
+current lock, and can fail where they differ. Every other check is judged
+as it was at that release.
 
 | Release | Commit | Release runs after `make signoff` |
 |---|---|---|
+| 1.4 | `9b173d0` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.3 | `ec317ab` | `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` (its `make signoff` builds release 1.2 first, then the metal-only change) |
 | 1.2 | `5e6b60d` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.1 | `290709f` | `signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco` and `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` |
 | 1.0 | `64c3579` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 
-The hand-off views of releases 1.3 and 1.2 stand in `handoff/release-1.3/`
-and `handoff/release-1.2/`.
+The hand-off views of releases 1.4, 1.3 and 1.2 stand in
+`handoff/release-1.4/`, `handoff/release-1.3/` and `handoff/release-1.2/`.
+
+### Release 1.4
+
+Release 1.4 built `STATUS` bit 14 into the RTL and served the idle register
+banks with 47 clock gates (specification, section 3.5), on the top's layout
+TG3 (record `runs/release-14.rst`). It was signed off by SO44 and SO45 in
+M9 (`make signoff` at `b978e0f`, 78 minutes) and by the release runs SO46
+and SO47 at `50f536c` (SIGNOFF PASS, 2 of 2 and 13 of 13 faults). Its
+block power was 43.47 mW and its top clock network 8.57 mW. Its faults are
+those that release 1.5 mends.
 
 ### Release 1.3
 
@@ -351,11 +364,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/vct.toml --only lock,design,bench,coverage,mutants`,
 the four-state checks (the locked one, and every clock gate with its
-self-test), the proof of `vct_regs` and its self-test, the
-partition flow through global placement, the top's synthesis on the
-partition's views, `signoff run --early` on both levels and the floorplan
-check. It took 16 minutes on four cores, beside a full run, in a fresh
-clone of `50f536c` with an empty home folder.
+self-test), the reset crossing check and its self-test, the proof of
+`vct_regs` and its self-test, the partition flow through global
+placement, the top's synthesis on the partition's views, `signoff run
+--early` on both levels and the floorplan check. It took 12 minutes on four
+cores, beside a full run, in a fresh clone of `1fc0043` with an empty home
+folder.
 
 ## Build
 
@@ -364,6 +378,7 @@ clone of `50f536c` with an empty home folder.
 | `make bench` | vectors from the reference model, then every bench run |
 | `make xcheck` | four-state run in Icarus |
 | `make xcheck-gates`, `make xcheck-gates-selftest` | four-state check of every clock gate, and its planted faults |
+| `make reset-crossings`, `make reset-crossings-selftest` | registers that a reset other than their own can clear inside their cycle, against `scripts/reset_crossings.allow`, and the check failing on planted faults |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make part-place` | partition through global placement |
 | `make part-views` | partition abstract with the antenna figures of its pins, and one Liberty view per corner |
@@ -395,7 +410,7 @@ Results go to `build/`, which is not part of the repository.
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | committed hand-off views of the top and their manifest, release 1.4's in `vct/`, earlier releases' in `release-1.3/` and `release-1.2/` |
+| `handoff/` | committed hand-off views of the top and their manifest, release 1.5's in `vct/`, earlier releases' in `release-1.4/`, `release-1.3/` and `release-1.2/` |
 | `formal/` | SBY proof of `vct_regs` |
 | `tests/faults/` | planted faults of the project's own checks |
 | `runs/` | table of runs and their records |
