@@ -901,7 +901,7 @@ made.
    * - SO52
      - vct_part
      - PW3 (M10's build) at f767aca
-     - SO52_RESULT
+     - release run (SIGNOFF PASS, 31 checks, faults 2 of 2)
      - +0.2733
      - 0
      - +0.0800
@@ -2016,7 +2016,18 @@ from the synthesis statistics or from the placed database.
    * - SO53
      - vct
      - TG5 (M10's build) at f767aca
-     - SO53_RESULT
+     - release run (SIGNOFF FAIL on faults alone, 11 of 13: the stricter antenna deck's clean run fails on the open gates, and make wrote the planted stale view again before the abstract check; 32 checks passed)
+     - +0.0869
+     - 0
+     - +0.0894
+     - 0
+     - 0
+     - 457,664
+     - `release-15 <release-15.rst>`__
+   * - SO54
+     - vct
+     - TG5 (M10's build) at f767aca
+     - sign-off, stopped in its DRC at the end of the session with 28 checks passed, lock and rebuilt among them (SO53 passed DRC, levels, goals and record on the same build and commit)
      - +0.0869
      - 0
      - +0.0894

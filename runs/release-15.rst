@@ -244,7 +244,25 @@ A CI dry run of ``.ci/run`` in a fresh clone of 60d533d with an empty home
 folder failed in ``make reset-crossings`` on the same stale allowance after
 9 minutes. At 1fc0043 it passed in 12 minutes on four cores beside M10.
 
-RELEASE_SECTION
+The release runs read M10's build from a clone checked out at f767aca.
+SO52 gave SIGNOFF PASS for the partition (31 checks, both planted faults
+caught). SO53, the top, passed 32 checks, the lock, ``rebuilt`` and
+``record`` among them, and failed ``faults`` with 11 of 13 caught::
+
+    fail abstract_check_stale_view: the command exited with 0 and did not print 'ABSTRACT CHECK FAIL'
+    error strict_antenna_gate: the command fails without the fault: make: *** [mk/antenna.mk:55: strict-antenna-top] Error 1
+
+The stricter antenna deck fails without its fault on the two open gates.
+The stale view of the abstract check's fault was written again by make
+before the check ran, since the clone's sources were newer than M10's
+build, so the planted arc never reached the check (its log shows
+``write_liberty.tcl`` and then ``ABSTRACT CHECK PASS``). The same fault was
+caught in SO47, where the sources were older than the build. SO54, the
+top's sign-off without ``--release`` on the same build at f767aca, was
+stopped in its DRC at the end of the session with 28 checks passed, lock
+and rebuilt among them. SO53 had passed DRC, levels, goals and record on
+the same build and commit. The top of release 1.5 is therefore not signed
+off in this session.
 
 6 Not checked
 =============

@@ -34,7 +34,13 @@ sign-off gave SIGNOFF PASS for the partition (SO50, 30 checks) and SIGNOFF
 FAIL for the top (SO51) on `rebuilt` and `record` alone, with the other 30
 checks passed, because that commit still held TG4's hand-off views and
 release 1.4's run table rows; TG5's views (`2a9629d`) and rows (`f767aca`)
-equal what M10 built. RELEASE_RESULT The figures below come from M10
+equal what M10 built. On M10's build at `f767aca` the release runs gave
+SIGNOFF PASS for the partition (SO52, both planted faults caught) and
+SIGNOFF FAIL for the top (SO53) on `faults` alone, 11 of 13. The top's
+sign-off run at that commit without `--release` (SO54) was stopped in its
+DRC at the end of the session with 28 checks passed, so the top of release
+1.5 is not signed off; SO53 passed every check but `faults`. The figures
+below come from M10
 (SO50, SO51 and its own checks) and from TG5, which M10 rebuilt.
 
 The top's placed utilization is 47.6% against 50% +/- 2 on the kept
@@ -98,8 +104,8 @@ review tables, reference model, the self-checking bench, the proof of the
 gated banks of `vct_regs`, the four-state checks, constraints for both
 modes and levels, both levels from synthesis to GDS, `make signoff` end to
 end, the hand-off with its committed views, the abstract check against
-flat timing, a planted fault for each of the project's own checks, and the
-power goals.
+flat timing, a planted fault for each of the project's own checks (two of
+them not shown in SO53, below), and the power goals.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
@@ -124,6 +130,11 @@ notes:
   `clknet_0_u_err_rx/upd_clock` that is drawn with the clock rule, against
   a wire of the same net, at (2241.7, 201.5) um; the check fails on it, and
   the other 742 markers lie on tapered shapes or on the nets' own cell pins;
+- the top's release run SO53 fails `faults` with 11 of 13 caught: the
+  stricter antenna deck's clean run fails on the two open gates, and make
+  wrote the abstract check's planted stale view again before the check,
+  because the release clone's sources were newer than M10's build (record,
+  section 5);
 - after a lost `ring_rx_clk` edge the forwarded-beat mark can be taken as
   it changes, which can cut one own packet without need or let it run into
   the forwarded header (specification, section 2.5);
@@ -187,8 +198,9 @@ The runs of release 1.5 are listed below (record `runs/release-15.rst`).
 | `vct` | SO49 on TG4 at `33995ac`, stopped in DRC | SIGNOFF FAIL | slack: transmit window hold -0.022 ns on `ring_tx_data[7]` | - |
 | `vct_part` | SO50 in M10, `make signoff` at `e48c74c` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
 | `vct` | SO51 in M10, `make signoff` at `e48c74c` | SIGNOFF FAIL | 30 passed; failed: rebuilt, record (TG4's views and release 1.4's rows at that commit) | - |
-SO52_ROW
-SO53_ROW
+| `vct_part` | SO52 on M10's build at `f767aca`, with `--release` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
+| `vct` | SO53 on M10's build at `f767aca`, with `--release` | SIGNOFF FAIL | 32 passed, lock, rebuilt and record among them; failed: faults | 11 of 13 (the stricter antenna deck's clean run fails on the two open gates; the stale abstract view was written again by make before the check, in a clone checked out after its build) |
+| `vct` | SO54 on M10's build at `f767aca` | stopped in DRC | 28 passed before the stop, lock and rebuilt among them; DRC, levels, goals and record not reached (SO53 passed them on the same build) | - |
 
 Power, timing and the transmit window before and after, at the typical
 corner on the workload for power and at the slow corner for timing:
