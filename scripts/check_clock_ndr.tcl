@@ -189,6 +189,15 @@ proc on_rule_net {source} {
 # touches it is tapered, or when it touches only the net's own cell pins.
 # A marker on a shape drawn with the rule, or on nothing of the net, fails.
 # The shapes are read before the router runs.
+#
+# A marker whose only source is the rule net itself lies between two shapes
+# of that net, such as the notch of a jog near a pin: the rule's spacing
+# keeps other nets off the clock, and two shapes of one net couple nothing.
+# The kit's own spacing between them is the command's DRC to judge, as for
+# every marker that both sessions find. These markers are counted apart
+# too. Release 1.5's top had one, a notch 0.28 um wide on
+# Metal2 between a wire of clknet_0_u_err_rx/upd_clock drawn with the rule
+# and its own tapered jog (record release-15).
 set opcode_names {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
 set patch_opcode 14
 
@@ -374,6 +383,7 @@ set violations {}
 set other_new 0
 set on_tapered 0
 set on_pins 0
+set on_own_net 0
 foreach marker $with_rules {
     if {[dict exists $relaxed_keys $marker]} {
         continue
@@ -404,8 +414,11 @@ foreach marker $with_rules {
         continue
     }
     set others [lmap source $sources {expr {$source eq $clock ? [continue] : $source}}]
-    set other [expr {[llength $others] == 0 ? "own wire" : [source_label [lindex $others 0]]}]
-    lappend violations [list $layer [lindex $clock 1] $other $box]
+    if {[llength $others] == 0} {
+        incr on_own_net
+        continue
+    }
+    lappend violations [list $layer [lindex $clock 1] [source_label [lindex $others 0]] $box]
 }
 
 puts [format "CLOCK NDR markers: %d with the rules, %d at the kit's spacing, %d nets with a rule" \
@@ -413,6 +426,9 @@ puts [format "CLOCK NDR markers: %d with the rules, %d at the kit's spacing, %d 
 puts "CLOCK NDR shapes: $tapered_count tapered, $rule_count with the rule"
 if {$on_tapered + $on_pins > 0} {
     puts "CLOCK NDR note: $on_tapered markers on tapered shapes and $on_pins on cell pins of their own net"
+}
+if {$on_own_net > 0} {
+    puts "CLOCK NDR note: $on_own_net markers between shapes of their own net alone"
 }
 if {$other_new > 0} {
     puts "CLOCK NDR note: $other_new further markers differ between the runs without a rule's spacing"
