@@ -136,6 +136,83 @@ proc destroy_changed_wires {before} {
     return $rerouted
 }
 
+# Standard cell gates whose cumulative antenna ratio on a metal layer lies
+# within margin percent of its limit, from the antenna checker's full
+# report on the routed database. The router repairs only ratios over a
+# limit, and its margin option does not reach the cumulative ratios that
+# the kit sets on the metal layers. The kit's stricter deck also counts the
+# Metal1 of the gate's own pin, which the checker leaves out: release 1.5's
+# top passed the router at 199.29 and 199.78 against 200, and the stricter
+# deck read the same gates at 200.2 and 200.4 (record release-15). The
+# result maps each gate's instance name and pin to its net, layer, ratio
+# and limit.
+proc gates_near_antenna_limit {report margin} {
+    check_antennas -verbose -report_file $report
+    set block [ord::get_db_block]
+    set gates [dict create]
+    set net ""
+    set pin ""
+    set layer ""
+    set ratio ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^Net: (.+)$} $line -> net]
+            || [regexp {^ +Pin: +(\S+)} $line -> pin]
+            || [regexp {^ +Layer: (\S+) *$} $line -> layer]
+            || [regexp {^ +Cumulative area ratio: +([0-9.]+) *$} $line -> ratio]} {
+            continue
+        }
+        if {![regexp {^ +Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> limit]
+            || $limit == 0 || $ratio <= $limit * (1.0 - $margin / 100.0)} {
+            continue
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            close $channel
+            utl::error FLW 196 "antenna report names pin $pin of no instance"
+        }
+        if {![[$inst getMaster] isBlock]} {
+            dict set gates $pin [list $net $layer $ratio $limit]
+        }
+    }
+    close $channel
+    return $gates
+}
+
+# A diode beside each such gate. Every other cell stays where it is, and the
+# nets with a new diode are routed again.
+proc protect_gates_near_limit {report margin diode_master drc_report} {
+    set block [ord::get_db_block]
+    set gates [gates_near_antenna_limit $report $margin]
+    if {[dict size $gates] == 0} {
+        utl::info FLW 197 "no gate within $margin% of an antenna limit"
+        return 0
+    }
+    set before [net_pins]
+    set cells_before [placed_cells]
+    global_route -start_incremental
+    set index 0
+    dict for {pin entry} $gates {
+        lassign $entry net_name layer ratio limit
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_master] antenna_margin_$index]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$block findNet $net_name]
+        utl::info FLW 198 "$pin at $ratio of $limit on $layer: diode antenna_margin_$index"
+        incr index
+    }
+    place_changed_cells $cells_before
+    destroy_changed_wires $before
+    global_route -end_incremental
+    route_with_antennas $drc_report
+    set left [gates_near_antenna_limit $report $margin]
+    dict for {pin entry} $left {
+        utl::warn FLW 199 "$pin still at [lindex $entry 2] of [lindex $entry 3] on [lindex $entry 1]"
+    }
+    return $index
+}
+
 # Detailed routing, then antenna repair and routing again, three rounds at most
 proc route_with_antennas {drc_report} {
     set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]

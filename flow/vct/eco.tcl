@@ -330,6 +330,11 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 route_with_antennas [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
+
+# Gates within 5% of an antenna limit get a diode beside them, since the
+# kit's stricter deck reads up to about 1% more than the router's checker
+protect_gates_near_limit [file join $::env(REPORTS_DIR) 5_4_eco_antenna.rpt] 5 sg13g2_antennanp \
+    [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt]
 filler_placement $::env(FILL_CELLS)
 check_placement
 
