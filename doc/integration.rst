@@ -1003,7 +1003,10 @@ ports it differs from release 1.4 as follows:
   been read, up to 7.5 us;
 * resets set none of ``STATUS`` bits 7 to 11.
 
-The figures below are those of release 1.5's layout, TG5.
+The figures below are those of release 1.5's layout, TG6, or of TG5 where
+the run column names it. TG6 is TG5 with five antenna diodes that the
+ECO adds beside gates within 5% of an antenna limit, and five nets routed
+again.
 
 13.1 Clock gates
 ----------------
@@ -1051,7 +1054,7 @@ release are given in the README.
 13.3 Timing abstract
 --------------------
 
-The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG5.
+The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG6.
 The LEF has the same 336 signal pins, and the SDC the same clocks, budgets
 and exceptions. The arcs of the abstract moved with the rebuilt tree and
 placement. The abstract check compares every arc with flat timing within
@@ -1063,7 +1066,8 @@ Each corner's view is written in an analysis session that holds that
 corner alone, for the partition's views that the top reads as for the
 top's own, because a session with several corners loaded gives the fast
 view the slow corner's delays. The first clock-to-output table entry of
-each view shows the corners apart (files read at commit 2a9629d).
+each view shows the corners apart (files read at commit 2a9629d, TG5; the
+views of TG6 at d6837ff give the same entries).
 
 ===========================  ==========  ==========  ==========
 View                         Slow (ns)   Typ (ns)    Fast (ns)

@@ -909,6 +909,39 @@ made.
      - 0
      - 123,241
      - `release-15 <release-15.rst>`__
+   * - SO55
+     - vct_part
+     - PW3 (TG6's build) at eaa12df
+     - release run (SIGNOFF FAIL on faults alone, 1 of 2: the EM fault's clean run found no supply currents, since no sign-off run of the level had filled the build folder before)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
+   * - SO57
+     - vct_part
+     - PW3 (TG6's build) at eb926bf
+     - release run after ``make em-part`` (SIGNOFF PASS, 31 checks, faults 2 of 2)
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
+   * - SO59
+     - vct_part
+     - eb926bf (clean clone, M11)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 30 checks); layout byte for byte PW3
+     - +0.2733
+     - 0
+     - +0.0800
+     - \-
+     - 0
+     - 123,241
+     - `release-15 <release-15.rst>`__
 
 2 Top level
 ===========
@@ -1991,6 +2024,17 @@ from the synthesis statistics or from the placed database.
      - 0
      - 457,664
      - `release-15 <release-15.rst>`__
+   * - TG6
+     - vct
+     - eaa12df
+     - GDS; TG5's routed database, ECO with a diode beside each gate within 5% of an antenna limit (five), 0 routing violations
+     - +0.087 (SO56)
+     - 0
+     - +0.089 (SO56)
+     - 0
+     - 0
+     - 457,691
+     - `release-15 <release-15.rst>`__
    * - SO49
      - vct
      - TG4 at 33995ac
@@ -2035,6 +2079,50 @@ from the synthesis statistics or from the placed database.
      - 0
      - 457,664
      - `release-15 <release-15.rst>`__
+   * - SO56
+     - vct
+     - TG6 at d6837ff
+     - partial runs: bench, size, placement, routing, power, slack, constrained, exceptions, clocks, electrical (all passed); figures of the run table's rows
+     - +0.0869
+     - 0
+     - +0.0895
+     - 0
+     - 0
+     - 457,691
+     - `release-15 <release-15.rst>`__
+   * - SO58
+     - vct
+     - TG6 at eb926bf
+     - release run into build/signoff/vct (SIGNOFF FAIL on faults alone, 11 of 13: the clean runs of the IR sum and EM faults found no report and no supply currents, since no sign-off run had filled the build before and the run had emptied its own folder; 32 checks passed, DRC, LVS, levels, goals and record among them)
+     - +0.0869
+     - 0
+     - +0.0895
+     - 0
+     - 0
+     - 457,691
+     - `release-15 <release-15.rst>`__
+   * - SO60
+     - vct
+     - TG6 at eb926bf
+     - release run into build/release/vct after ``make em-top ir-sum`` (SIGNOFF PASS, 33 checks, faults 13 of 13)
+     - +0.0869
+     - 0
+     - +0.0895
+     - 0
+     - 0
+     - 457,691
+     - `release-15 <release-15.rst>`__
+   * - SO61
+     - vct
+     - eb926bf (clean clone, M11)
+     - sign-off in ``make signoff`` (SIGNOFF PASS, 32 checks); layout and hand-off views byte for byte TG6
+     - +0.0869
+     - 0
+     - +0.0895
+     - 0
+     - 0
+     - 457,691
+     - `release-15 <release-15.rst>`__
 
 From P10 on, the partition's views come from its signed-off ``6_final``
 database, one corner a session, and timing after routing is read on the
@@ -2051,7 +2139,7 @@ an empty build folder: both levels from synthesis to GDS, the hand-off, the
 sign-off command on each level and every own check. M3 and M4 also ran
 release 1.1's ECO of both levels with its own sign-off configurations,
 from M5 on it builds release 1.2, and in M7 release 1.3's change of
-it. M8 and M9 build release 1.4, and M10 release 1.5. Their sign-off runs
+it. M8 and M9 build release 1.4, and M10 and M11 release 1.5. Their sign-off runs
 have rows of their own in sections 1 and 2.
 
 .. list-table::
@@ -2121,4 +2209,9 @@ have rows of their own in sections 1 and 2.
      - e48c74c
      - exit 2: SO50 SIGNOFF PASS, SO51 SIGNOFF FAIL on rebuilt and record alone (TG4's views and release 1.4's rows at that commit); own checks pass but the top floorplan check (placed utilization 47.6%), the stricter antenna deck (two gates at 200.2 and 200.4), the clock rule check (one marker against its own net) and the reset crossing check (a stale allowance line, mended at 1fc0043); both layouts byte for byte PW3 and TG5, hand-off views equal TG5's
      - 134 min
+     - `release-15 <release-15.rst>`__
+   * - M11
+     - eb926bf
+     - exit 2: SO59 and SO61 SIGNOFF PASS; every own check passes, the stricter antenna deck and the clock rule check at both levels among them, but the top floorplan check (placed utilization 47.6%); the partition's DEF byte for byte PW3's, the top's final DEF, netlist and hand-off views byte for byte TG6's
+     - 129 min
      - `release-15 <release-15.rst>`__

@@ -261,10 +261,169 @@ caught in SO47, where the sources were older than the build. SO54, the
 top's sign-off without ``--release`` on the same build at f767aca, was
 stopped in its DRC at the end of the session with 28 checks passed, lock
 and rebuilt among them. SO53 had passed DRC, levels, goals and record on
-the same build and commit. The top of release 1.5 is therefore not signed
-off in this session.
+the same build and commit. The top of release 1.5 was therefore not signed
+off in that session; section 6 gives the runs that signed it off.
 
-6 Not checked
+6 TG6: antenna margin and the clock rule check
+==============================================
+
+6.1 Antenna margin
+------------------
+
+The router's antenna checker gave the two gates of section 5
+cumulative ratios of 199.78 (``u_stage0/wire5031/A``, net ``net5031``)
+and 199.29 (``u_regs/shadow[3].u_clock_gate/u_cell/SCE``, net
+``u_regs/net3531``) on Metal3, against 200. The stricter deck read them at
+200.37 and 200.20. Its lines show the difference: it counts the Metal1 of
+the gate's own pin (ratios 0.59 and 1.03), which the checker leaves out.
+The router repairs only ratios over a limit. Its margin option
+(``repair_antennas -ratio_margin``) scales the partial ratios alone, and
+the kit sets only cumulative ratios on the metal layers, so the margin of
+20% in the route step never reached these gates. On TG5, five standard
+cell gates and three partition input pins lay between 190 and 200 by the
+checker. Behind each partition input stands the partition's own diode,
+which the stricter deck sees in the top's GDS, and it found no marker
+there.
+
+The top's ECO now reads the checker's full report of the routed database
+after its own routing and antenna repair, puts a diode beside every
+standard cell gate whose cumulative ratio on a metal layer lies within 5%
+of its limit, legalises the diodes alone, and routes those nets again
+(eaa12df). A margin of 5% is about ten times the Metal1 that the checker
+leaves out. The partition's ECO is unchanged.
+
+TG6 reran the top's ECO and finishing from TG5's routed database. The
+ECO's first routing gave the same 6 router violations and 10 diodes as
+TG5's. The new step then found five gates and gave each a diode::
+
+    [INFO FLW-0198] u_err_rx/wire5540/A at 195.82 of 200.00 on Metal3: diode antenna_margin_0
+    [INFO FLW-0198] hold7144/A at 193.79 of 200.00 on Metal3: diode antenna_margin_1
+    [INFO FLW-0198] u_regs/shadow\[3\].u_clock_gate/u_cell/SCE at 199.29 of 200.00 on Metal3: diode antenna_margin_2
+    [INFO FLW-0198] u_stage0/wire5031/A at 199.78 of 200.00 on Metal3: diode antenna_margin_3
+    [INFO FLW-0198] u_ring_tx/_596_/A at 190.33 of 200.00 on Metal3: diode antenna_margin_4
+
+The router rerouted the five nets with 0 violations, and no gate was left
+within 5% of a limit. ``make strict-antenna-top`` on TG6's GDS then found
+0 markers (STRICT ANTENNA PASS top), against 25 markers on two gates on
+TG5.
+
+6.2 Clock rule check
+--------------------
+
+The one marker of section 5 lies in a notch of
+``clknet_0_u_err_rx/upd_clock`` at (2241.7, 201.5) um: a Metal2 wire drawn
+with the rule
+(x 2241.50 to 2241.70 um) turns into a tapered jog and a tapered wire 0.28
+um to its east (x 2241.98 to 2242.18 um), and the router's spacing with the
+rule applied finds the two too close. The marker names that net alone. The
+rule's spacing keeps other nets off the clock, and two shapes of one net
+couple nothing. The kit's spacing between them is the command's DRC to
+judge, and it is met (0.28 um against 0.21 um). ``make clock-ndr`` now
+counts a marker whose only source is the rule net itself apart, with a
+note line (0220117). The planted tie cell beside a clock wire is still
+caught (``CLOCK NDR FAULT CAUGHT: clock_ndr_fault_tie``), and the
+partition passes as before with 108 markers on tapered shapes and 25 on
+cell pins. On TG6 the top passes::
+
+    CLOCK NDR markers: 747 with the rules, 0 at the kit's spacing, 273 nets with a rule
+    CLOCK NDR note: 619 markers on tapered shapes and 127 on cell pins of their own net
+    CLOCK NDR note: 1 markers between shapes of their own net alone
+    CLOCK NDR PASS: 0 violations
+
+6.3 Figures
+-----------
+
+TG6 differs from TG5 by the five diodes and the five rerouted nets. The
+command's partial run SO56 on TG6 (bench, size, placement, routing, power,
+slack, constrained, exceptions, clocks, electrical) passed every check it
+ran, and its figures are the run table's rows from eb926bf.
+
+=============================  ==============  ==============
+Figure                         TG5 (SO51)      TG6 (SO56)
+=============================  ==============  ==============
+setup / hold slack, top        +0.0869 /       +0.0869 /
+                               +0.0894 ns      +0.0895 ns
+block power, typical corner    44.0253 mW      44.0254 mW
+standard cell area             457,664 um2     457,691 um2
+wire length                    1,969,567 um    1,969,526 um
+timed endpoints                22,330          22,331
+=============================  ==============  ==============
+
+Flat timing in ``make handoff`` on TG6 gives the same summary as on TG5
+(setup and hold +0.092 / +0.165 ns slow and +0.098 / +0.063 ns fast, skew
+0.622 and 0.408 ns); two path slacks moved by 0.001 ns. The hand-off views
+were written again from TG6 (d6837ff). The first clock-to-output entries
+of the top's views are unchanged.
+
+6.4 Release runs on TG6
+-----------------------
+
+The release runs on TG6 read the build that the ECO and ``make handoff``
+wrote in the working copy, without a full ``make signoff`` before them,
+and the first two failed on that:
+
+* SO55, the partition with ``--release`` at eaa12df, passed 30 checks and
+  failed ``faults`` with 1 of 2: the EM fault's clean run stopped with
+  ``EM FAIL no supply currents ... run the level's sign-off first``. The
+  planted faults run in a copy of the project that holds only the
+  reports of the sign-off runs, and the EM check reads the supply currents
+  that ``make em-part`` copies out of a run's folder into the checks'
+  own. ``make signoff`` does this before any release run; here no run had.
+  After ``make em-part`` on SO55's currents, SO57 at eb926bf gave SIGNOFF
+  PASS with 31 checks and both faults caught.
+* SO58, the top with ``--release`` at eb926bf into ``build/signoff/vct``,
+  passed 32 checks, lock, rebuilt, DRC, LVS, levels, goals and record
+  among them, and failed ``faults`` with 11 of 13. Both the stricter
+  antenna deck's fault and the abstract check's stale view were caught
+  this time. The clean runs of the IR sum and EM faults failed, for the
+  same cause as SO55 and because the run had emptied
+  ``build/signoff/vct``, whose report the IR sum reads::
+
+      error ir_sum_vdd: the command fails without the fault: make: *** [mk/checks.mk:73: ir-sum] Error 1
+      error em_top_rail: the command fails without the fault: make: *** [mk/checks.mk:49: build/checks/em/vct/VDD.current.csv] Error 1
+
+  The README names ``build/release/NAME`` as the release runs' folder for
+  this reason. ``make em-top ir-sum`` on SO58's report then passed (EM
+  worst ratio 0.335, IR sum 0.2485% on VSS), and SO60 ran the top's
+  release run again into ``build/release/vct``.
+
+SO60 gave SIGNOFF PASS for the top: 33 checks passed, lock, rebuilt, DRC,
+LVS, levels, goals and record among them, ``frozen`` not applicable, and
+all 13 planted faults caught, the stricter antenna deck's gate and the
+abstract check's stale view among them. Its figures equal SO56's: setup
++0.0869 ns, hold +0.0895 ns, transmit window setup +0.092 ns and hold
++0.162 ns at the slow corner, block power 44.03 mW with 8.90 mW in the top's
+clock network, static drop 0.111%, clock pin slew 141.46 ps, coverage
+99.48% / 99.05%, mutants 28 of 30 and 19 of 20.
+
+6.5 Full run M11
+----------------
+
+M11, ``make signoff`` in a clean clone of eb926bf with an empty build
+folder, took 129 minutes beside the release runs on other cores. It rebuilt
+the partition's DEF byte for byte as PW3's, and the top's final DEF and
+netlist and the hand-off's Liberty views, LEF, SDC and flat timing reports
+byte for byte as TG6's. The GDS and SPEF of the hand-off differ in their
+digests and not in their sizes. SO59 gave SIGNOFF PASS for the partition
+(30 checks) and SO61 for the top (32 checks, lock, rebuilt and record among
+them; faults are for the release runs). Every own check passed but the top
+floorplan check on the placed utilization of 47.6%, so make ended with
+exit 2::
+
+    STRICT ANTENNA PASS part: 0 markers
+    STRICT ANTENNA PASS top: 0 markers
+    CLOCK NDR PASS: 0 violations      (partition and top)
+    CLOCK NDR FAULT CAUGHT: clock_ndr_fault_tie
+    RESET CROSSINGS OPEN 9 groups, not mended, listed in scripts/reset_crossings.allow
+    EM PASS worst ratio 0.581 (partition), 0.335 (top)
+    IR SUM PASS worst rail VSS, 0.2485 % over the levels, limit 3 %
+    FAIL  utilization            47.6% (20469 cells, 399451 um2 in 838538 um2), placed, target 50% +/- 2
+
+The clock power analysis of M11 gives the top's clock network 8.898 mW in
+1,792 cells (TG5: 8.90 mW). A dry run of ``.ci/run`` in a fresh clone of
+eb926bf with an empty home folder passed in 11 minutes on four cores.
+
+7 Not checked
 =============
 
 * The bench does not run a core reset of the master in mid-sequence
@@ -274,5 +433,8 @@ off in this session.
   simulated. The cycle model of the transmit pipeline does not model the
   marks.
 * The nine open reset crossing groups are not mended, and no simulation
-  puts a reset edge on a sampling edge.
+  puts a reset edge on a sampling edge. Two of them, ``read_valid`` and
+  ``forward_next`` into the ``ring_tx`` serializer against
+  ``ring_rx_rst_n``, have the cause of fault 4, and ``forward_next`` came
+  with the mend of fault 1.
 * The density of the layout is not checked, as in earlier releases.
