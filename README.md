@@ -381,8 +381,8 @@ the four-state checks (the locked one, and every clock gate with its
 self-test), the reset crossing check and its self-test, the proof of
 `vct_regs` and its self-test, the partition flow through global
 placement, the top's synthesis on the partition's views, `signoff run
---early` on both levels and the floorplan check. It took 12 minutes on four
-cores, beside a full run, in a fresh clone of `1fc0043` with an empty home
+--early` on both levels and the floorplan check. It took 11 minutes on four
+cores, beside a full run, in a fresh clone of `eb926bf` with an empty home
 folder.
 
 ## Build
@@ -412,6 +412,17 @@ folder.
 | `make pictures` | layout pictures of the levels |
 
 Results go to `build/`, which is not part of the repository.
+
+The release runs follow `make signoff` in the same folder:
+
+    signoff run signoff/vct_part.toml --release --out build/release/vct_part
+    signoff run signoff/vct.toml --release --out build/release/vct
+
+The planted faults of the supply checks read the currents that `make
+signoff` copies into `build/checks/em` and the report that it leaves in
+`build/signoff/vct`, so a release run without a full run before it fails
+`faults` (record `runs/release-15.rst`, section 6.4). The top's release
+run needs the partition's SIGNOFF PASS in `build/signoff/vct_part`.
 
 ## Layout
 
