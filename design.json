@@ -93,7 +93,10 @@
       "+test=register_writes_mid_sequence",
       "+test=token_recovery",
       "+test=core_reset_pulse_test_mode",
-      "+test=exchange_timeout_seen"
+      "+test=exchange_timeout_seen",
+      "+test=master_repeat_sequence",
+      "+test=core_reset_pulse_after_serve",
+      "+test=ring_tx_reset_pulse_after_serve"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,7 @@ OP_CHECK_QUIET = 0x13
 QUIET_WRITEBACK = 0
 QUIET_OWN = 1
 QUIET_READY = 2
+QUIET_FRAME = 3
 OP_CFG_START = 0x14
 OP_CFG_FINISH = 0x15
 OP_SET_JITTER = 0x16
@@ -108,6 +109,7 @@ OP_CFG_READ_CLEAN = 0x21
 OP_TEST_MODE = 0x22
 OP_CHECK_COLLISION = 0x23
 OP_CHECK_PHASES = 0x24
+OP_RESET_PULSE = 0x25
 
 # clock domains and reset bits
 DOMAIN_CORE = 0
@@ -139,6 +141,7 @@ RING_LOSE = 0x0A
 RING_COLLIDE = 0x0B
 RING_WAIT_MATCHED = 0x0C
 RING_WAIT_NEXT_OWN = 0x0D
+RING_RETURN_TOKENS = 0x0E
 
 # own packet expectation flags
 TX_FIRST = 1 << 0
@@ -176,6 +179,10 @@ def to_byte(value):
 def to_signed8(value):
     value &= 0xFF
     return value - 256 if value & 0x80 else value
+
+
+def newer(a, b):
+    return 1 <= (a - b) % 256 <= 127
 
 
 def scale(gradient, step):
@@ -399,6 +406,7 @@ class ChipModel:
         self.next_symbol = 0
         self.window = []
         self.last_served = 0
+        self.served_valid = False
         self.hold_limit = 0x400
         self.xchg_timeout = 0x1000
         self.exchange_timeout = False
@@ -446,6 +454,28 @@ class ChipModel:
     def seq_state(self):
         return (self.current_seq | (self.last_symbol << 8) | (int(self.servable) << 16)
                 | (self.last_served << 24))
+
+    def served(self, seq):
+        self.last_served = seq
+        self.served_valid = True
+
+    def master_decision(self, held, pending, running):
+        """The master's move with token(held), specification section 5.3.
+
+        Returns serve, wait, pass or give_up, and the number of the token
+        that it serves or passes. give_up ends the pending readout of the
+        sequence served last: the own part goes to the merge and the token
+        is passed."""
+        c = self.current_seq
+        if newer(held, c) and pending:
+            held = c
+        if held == c and pending and not (self.served_valid and self.last_served == c):
+            return "serve", held
+        if newer(held, c) or (held == c and running):
+            return "wait", held
+        if held == c and pending:
+            return "give_up", held
+        return "pass", held
 
     def step_of(self, seq):
         for window_seq, step in reversed(self.window):
@@ -2421,6 +2451,176 @@ def run_exchange_timeout_seen():
     return run
 
 
+def run_master_repeat_sequence():
+    """Master whose pending sequence has the number that it served last."""
+    run = Scenario("master_repeat_sequence", 1013)
+    chip_id = 2
+    step = 0x37
+    seq = 0x3C
+
+    # XCHG_TIMEOUT is 2 units up to the first timeout and 120 from there on.
+    # The other chips pass every token on, so each one comes back.
+    power_up(run, chip_id, 1, step, hold_limit=0, xchg_timeout=2, watchdog_us=2500)
+    run.ring_op(RING_RETURN_TOKENS, 0xFFFFFF)
+    run.poll(REG_STATUS, STATUS_EXCHANGE_TIMEOUT, mask=STATUS_EXCHANGE_TIMEOUT)
+    run.chip.exchange_timer_expired()
+    run.write(REG_XCHG_TIMEOUT, 120)
+
+    # sequence S ends with its readout pending
+    total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    run.release_reports(total)
+    run.wait_reports(total)
+    run.poll(REG_STATUS, STATUS_READOUT_PENDING, mask=STATUS_READOUT_PENDING)
+    run.read(REG_STATUS, run.chip.status(STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING))
+
+    # token_new makes token(S), which is served
+    assert run.chip.master_decision(seq, True, False) == ("serve", seq)
+    run.write(REG_CTRL, CTRL_TOKEN_NEW)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    run.expect_own_block_writeback(seq)
+    run.expect_own_blocks(seq)
+    run.expect_own_token(seq)
+    run.chip.served(seq)
+    base = len(run.wb)
+
+    # The backchannel starts again at S. The master holds token(S + 1) when
+    # S ends, gives the block up and passes token(S).
+    repeat_total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    assert run.chip.master_decision(seq + 1, True, False) == ("give_up", seq)
+    run.expect_own_block_writeback(seq)
+    run.expect_own_token(seq)
+    next_total, _ = run.new_report(0, seq + 1)
+    run.release_reports(next_total - total)
+    run.wait_reports(repeat_total)
+
+    # own part written back first, then reports are taken again
+    run.op(OP_READY_AFTER_WB, 2500, base + PACKETS_PER_BLOCK * 4 - 32)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID, mask=~STATUS_TOKEN_HELD & 0xFFFFFFFF)
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # token(S) back as token(S + 1), held while S + 1 runs
+    assert run.chip.master_decision(seq + 1, False, True) == ("wait", seq + 1)
+    run.wait_ns(2000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
+
+    # S + 1 served as usual, and its token comes back
+    total, ended = sequence_reports(run, seq + 1, range(1, SYMBOLS))
+    assert ended
+    assert run.chip.master_decision(seq + 1, True, False) == ("serve", seq + 1)
+    run.release_reports(total - next_total)
+    run.expect_own_block_writeback(seq + 1)
+    run.expect_own_blocks(seq + 1)
+    run.expect_own_token(seq + 1)
+    run.chip.served(seq + 1)
+    run.wait_reports(total)
+    run.wait_own_expected()
+    run.op(OP_WAIT_WB, 0, len(run.wb))
+    assert run.chip.master_decision(seq + 2, False, False) == ("wait", seq + 2)
+    run.wait_ns(2000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    finish(run)
+    return run
+
+
+def reset_pulse_after_serve(name, seed, domains):
+    """A reset pulse in test mode some microseconds after a serve.
+
+    The pulse lies between the edges of every clock. The own packet FIFO
+    and the drop buffer must then both read empty, so nothing leaves
+    ring_tx and nothing is merged again, and the next sequence is served
+    whole."""
+    run = Scenario(name, seed)
+    chip_id = 1
+    step = 0x4B
+    seq = 0x6B
+    others = [c for c in range(CHIPS) if c != chip_id]
+    run.op(OP_TEST_MODE, 0, 1)
+    walsh = power_up(run, chip_id, 0, step, watchdog_us=2000)
+
+    # sequence S, a few packets for this chip, then its token
+    total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    run.release_reports(total)
+    run.expect_own_block_writeback(seq)
+    run.expect_own_blocks(seq)
+    run.expect_own_token(seq)
+    run.chip.served(seq)
+    run.wait_reports(total)
+    ended_marker = run.signal()
+    run.ring_wait_main(ended_marker)
+    for source in others:
+        for _ in range(2):
+            run.ring_packet(run.packet_to_us(source, seq))
+    run.ring_packet(token_to_us(run, seq))
+    run.ring_op(RING_WAIT_TOKENS, 1)
+    run.wait_own_expected()
+    run.op(OP_WAIT_WB, 0, len(run.wb))
+
+    # pulse, then not a single frame
+    run.wait_ns(8000)
+    run.op(OP_RESET_PULSE, domains, 1500)
+    live = STATUS_ACTIVE_SET_VALID
+    if domains & RESET_CORE:
+        run.chip.core_reset()
+        live = 0
+    run.op(OP_CHECK_QUIET, QUIET_FRAME, 600)
+    run.read(REG_STATUS, live)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # a new set, and the old token passes at once
+    new_step = 0xC5
+    configure(run, walsh, new_step)
+    pulsed = run.signal()
+    run.ring_wait_main(pulsed)
+    run.ring_packet(run.through_packet())
+    run.ring_packet(token_to_us(run, seq))
+    run.expect_own_token(seq)
+    run.wait_own_expected()
+
+    # next sequence served whole, with packets for this chip
+    next_seq = seq + 1
+    next_total, ended = sequence_reports(run, next_seq, range(SYMBOLS))
+    assert ended
+    run.release_reports(next_total - total)
+    run.expect_own_block_writeback(next_seq)
+    run.expect_own_blocks(next_seq)
+    run.expect_own_token(next_seq)
+    run.chip.served(next_seq)
+    run.wait_reports(next_total)
+    ready = run.signal()
+    run.ring_wait_main(ready)
+    for source in others:
+        for _ in range(2):
+            run.ring_packet(run.packet_to_us(source, next_seq))
+    run.ring_packet(token_to_us(run, next_seq))
+    run.ring_op(RING_WAIT_TOKENS, 3)
+    run.wait_own_expected()
+    run.op(OP_WAIT_WB, 0, len(run.wb))
+    run.wait_clocks(DOMAIN_CORE, 200)
+    run.read(REG_STEP_ACTIVE, new_step)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    finish(run)
+    return run
+
+
+def run_core_reset_pulse_after_serve():
+    """Core reset pulse in test mode after a serve."""
+    return reset_pulse_after_serve("core_reset_pulse_after_serve", 1014, RESET_CORE)
+
+
+def run_ring_tx_reset_pulse_after_serve():
+    """Transmit reset pulse in test mode after a serve."""
+    return reset_pulse_after_serve("ring_tx_reset_pulse_after_serve", 1015, RESET_TX)
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -2438,6 +2638,9 @@ RUNS = (
     run_token_recovery,
     run_core_reset_pulse_test_mode,
     run_exchange_timeout_seen,
+    run_master_repeat_sequence,
+    run_core_reset_pulse_after_serve,
+    run_ring_tx_reset_pulse_after_serve,
 )
 
 

@@ -44,6 +44,7 @@ module vct_tb;
   localparam [7:0] OP_TEST_MODE      = 8'h22;
   localparam [7:0] OP_CHECK_COLLISION = 8'h23;
   localparam [7:0] OP_CHECK_PHASES   = 8'h24;
+  localparam [7:0] OP_RESET_PULSE    = 8'h25;
 
   localparam CONTROL_DEPTH = 16384;
 
@@ -111,6 +112,15 @@ module vct_tb;
       tx_rise = tx_rise + 10.0;
     end
   end
+
+  real tx_last_rise  = -100.0;
+  real cfg_last_rise = -100.0;
+
+  always @(posedge ring_tx_clk)
+    tx_last_rise = $realtime;
+
+  always @(posedge cfg_clk)
+    cfg_last_rise = $realtime;
 
   function real jitter_offset(input real amplitude);
     integer step;
@@ -368,6 +378,9 @@ module vct_tb;
   real           sync_mean      = 0.0;
   real           passthrough    = 0.0;
   real           wait_start     = 0.0;
+  real           pulse_start    = 0.0;
+  real           pulse_end      = 0.0;
+  reg            pulse_placed   = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -451,8 +464,11 @@ module vct_tb;
           running = 1'b0;
         end
 
+        // token_new gives the master a token without one arriving
         OP_CFG_WRITE: begin
           host.access(1'b1, argument_a[7:0], argument_b, read_data, ack_before);
+          if (master_view && argument_a[7:0] == 8'h02 && argument_b[1])
+            ring.token_in_time = $realtime;
         end
 
         OP_CFG_READ: begin
@@ -524,6 +540,33 @@ module vct_tb;
           if (argument_a[1]) rx_reset_n_script   = 1'b0;
           if (argument_a[2]) tx_reset_n_script   = 1'b0;
           if (argument_a[3]) cfg_reset_n_script  = 1'b0;
+        end
+
+        // A pulse shorter than every clock period, placed 1 ns after a
+        // core_clk edge at the first edge whose window holds no rising edge
+        // of another clock, so that no register samples it as a level.
+        OP_RESET_PULSE: begin
+          pulse_placed = 1'b0;
+          while (!pulse_placed) begin
+            @(posedge core_clk);
+            pulse_start  = $realtime + 1.0;
+            pulse_end    = pulse_start + argument_b / 1000.0;
+            pulse_placed = pulse_end + 0.5 < $realtime + 2.0 * core_half_ns &&
+                           edge_clear(tx_last_rise + 10.0) &&
+                           edge_clear(rx_last_rise + 10.0) &&
+                           edge_clear(cfg_last_rise + 20.0);
+          end
+          #1.0;
+          if (argument_a[0]) core_assert_time = $realtime;
+          if (argument_a[2]) tx_assert_time   = $realtime;
+          if (argument_a[0]) core_reset_n_script = 1'b0;
+          if (argument_a[1]) rx_reset_n_script   = 1'b0;
+          if (argument_a[2]) tx_reset_n_script   = 1'b0;
+          #(argument_b / 1000.0);
+          if (argument_a[0]) core_reset_n_script = 1'b1;
+          if (argument_a[1]) rx_reset_n_script   = 1'b1;
+          if (argument_a[2]) tx_reset_n_script   = 1'b1;
+          $display("vct_tb: %0d ns reset pulse of %0d ps on domains %0h", $time, argument_b, argument_a[3:0]);
         end
 
         OP_RESET_RELEASE: begin
@@ -701,6 +744,12 @@ module vct_tb;
     end
   endfunction
 
+  function edge_clear(input real edge_time);
+    begin
+      edge_clear = edge_time < pulse_start - 0.5 || edge_time > pulse_end + 0.5;
+    end
+  endfunction
+
   // nothing of the named kind for a number of core cycles
   task quiet;
     input [1:0]  kind;
@@ -717,10 +766,14 @@ module vct_tb;
           script_error("err_ready rose in a quiet window");
           cycle = cycles;
         end
+        if (kind == 2'd3 && ring_tx_frame !== 1'b0) begin
+          script_error("ring_tx frame in a quiet window");
+          cycle = cycles;
+        end
       end
       if (kind == 2'd0 && wb_beats != wb_start)
         script_error("write-back beats in a quiet window");
-      if (kind == 2'd1 && own_tokens + own_packets != own_start)
+      if (kind[0] && own_tokens + own_packets != own_start)
         script_error("own packets sent in a quiet window");
     end
   endtask
