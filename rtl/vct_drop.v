@@ -95,9 +95,14 @@ module vct_drop (
   // so the merge and the exchange never sample a register that falls inside
   // their cycle.
   wire both_rst_n = ring_tx_rst_n & core_rst_n;
+  wire core_rst_n_in;
   wire ring_reset_n;
   wire core_reset_n;
   wire framing_reset_n;
+
+  // The synchronizer never sees a pulse shorter than a clock, so in
+  // test_mode the ring reset also clears the core side directly
+  assign core_rst_n_in = core_rst_n & (ring_tx_rst_n | ~test_mode);
 
   vct_reset_sync u_framing_reset_sync (
     .clk       (ring_tx_clk),
@@ -115,7 +120,7 @@ module vct_drop (
 
   vct_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n_in),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );

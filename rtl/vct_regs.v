@@ -89,14 +89,20 @@ module vct_regs (
 
   wire cfg_reset_n;
   wire core_reset_n;
+  wire host_reset_n;
   wire handshake_reset_n;
+  wire event_reset_n;
+  wire host_rst_n_in;
   wire handshake_rst_n_in;
+  wire event_rst_n_in;
 
-  // The host side of the handshake also clears on a core reset, so that
-  // cfg_ack stays low while the register file is in reset and a request
-  // still held by the host is served again afterwards.
+  // The synchronizers of the other domains' reset pins never see a pulse
+  // shorter than a clock, so in test_mode those pins also clear directly
+  assign host_rst_n_in      = cfg_rst_n & (core_rst_n | ~test_mode);
   assign handshake_rst_n_in = cfg_rst_n & core_rst_n;
+  assign event_rst_n_in     = core_rst_n & ((ring_tx_rst_n & ring_rx_rst_n) | ~test_mode);
 
+  // cfg_ack and cfg_rdata only, which nothing inside samples
   vct_reset_sync u_handshake_reset_sync (
     .clk       (cfg_clk),
     .rst_n_in  (handshake_rst_n_in),
@@ -111,6 +117,13 @@ module vct_regs (
     .rst_n_out (cfg_reset_n)
   );
 
+  vct_reset_sync u_host_reset_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (host_rst_n_in),
+    .test_mode (test_mode),
+    .rst_n_out (host_reset_n)
+  );
+
   vct_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -118,11 +131,19 @@ module vct_regs (
     .rst_n_out (core_reset_n)
   );
 
+  vct_reset_sync u_event_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (event_rst_n_in),
+    .test_mode (test_mode),
+    .rst_n_out (event_reset_n)
+  );
+
   // ==========================================================================
   // cfg domain
   // ==========================================================================
 
   reg         cross_request;
+  reg         request_acknowledged;
   reg         request_write;
   reg  [7:0]  request_address;
   // Bits 31:30 and 23:22 are spare in every register
@@ -133,6 +154,8 @@ module vct_regs (
   reg         cross_acknowledge;
   reg  [31:0] core_rdata;
   wire        acknowledge_synced;
+  wire        request_locked;
+  wire        core_running_cfg;
   wire [1:0]  ring_running_cfg;
 
   vct_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -142,6 +165,13 @@ module vct_regs (
     .data_out (acknowledge_synced)
   );
 
+  vct_sync #(.WIDTH(1)) u_core_running_sync (
+    .clk      (cfg_clk),
+    .rst_n    (cfg_reset_n),
+    .data_in  (core_rst_n),
+    .data_out (core_running_cfg)
+  );
+
   vct_sync #(.WIDTH(2)) u_ring_reset_cfg_sync (
     .clk      (cfg_clk),
     .rst_n    (cfg_reset_n),
@@ -149,7 +179,15 @@ module vct_regs (
     .data_out (ring_running_cfg)
   );
 
-  wire crossing_idle    = ~cross_request & ~cfg_ack & ~acknowledge_synced;
+  // View of cross_request for the request word, which has no reset either
+  vct_sync #(.WIDTH(1)) u_request_lock_sync (
+    .clk      (cfg_clk),
+    .rst_n    (1'b1),
+    .data_in  (cross_request),
+    .data_out (request_locked)
+  );
+
+  wire crossing_idle    = ~cross_request & ~request_acknowledged & ~acknowledge_synced & ~request_locked;
   wire request_start    = cfg_req & crossing_idle;
   wire request_done     = cross_request & acknowledge_synced;
   wire rings_in_reset   = (ring_running_cfg == 2'b00);
@@ -157,43 +195,55 @@ module vct_regs (
   wire ring_ctrl_write  = request_done & request_write & ring_ctrl_access;
   wire clear_refused    = request_done & request_write & (request_address == ADDRESS_CTRL) & request_wdata[2];
 
-  // Request capture, held for the core side
-  always @(posedge cfg_clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
-      request_write   <= 1'b0;
-      request_address <= 8'd0;
-      request_wdata   <= 32'd0;
-    end else if (request_start) begin
+  // Request word, without a reset. It follows the pins up to the second edge
+  // after cross_request rises and holds until cross_request has been low for
+  // two edges, also when a reset clears it, so the core never samples it
+  // while it changes.
+  always @(posedge cfg_clk) begin
+    if (cfg_req & ~request_locked) begin
       request_write   <= cfg_write;
       request_address <= cfg_addr;
       request_wdata   <= cfg_wdata;
     end
   end
 
-  // Four-phase handshake, host side
-  always @(posedge cfg_clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
-      cross_request <= 1'b0;
-      cfg_ack       <= 1'b0;
-      cfg_rdata     <= 32'd0;
+  // Four-phase handshake, host side, cleared by a core reset at a cfg_clk edge
+  always @(posedge cfg_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      cross_request        <= 1'b0;
+      request_acknowledged <= 1'b0;
+    end else if (!core_running_cfg) begin
+      cross_request        <= 1'b0;
+      request_acknowledged <= 1'b0;
     end else begin
       if (request_start)
         cross_request <= 1'b1;
       else if (request_done)
         cross_request <= 1'b0;
 
-      if (request_done) begin
-        cfg_ack <= 1'b1;
-        if (request_write)
-          cfg_rdata <= 32'd0;
-        else if (ring_ctrl_access)
-          cfg_rdata <= {29'd0, master, chip_id};
-        else
-          cfg_rdata <= core_rdata;
-      end else if (cfg_ack & ~cfg_req) begin
-        cfg_ack   <= 1'b0;
+      if (request_done)
+        request_acknowledged <= 1'b1;
+      else if (!cfg_req)
+        request_acknowledged <= 1'b0;
+    end
+  end
+
+  // Port outputs, cleared at the assertion of either reset
+  always @(posedge cfg_clk or negedge handshake_reset_n) begin
+    if (!handshake_reset_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
+    end else if (request_done) begin
+      cfg_ack <= 1'b1;
+      if (request_write)
         cfg_rdata <= 32'd0;
-      end
+      else if (ring_ctrl_access)
+        cfg_rdata <= {29'd0, master, chip_id};
+      else
+        cfg_rdata <= core_rdata;
+    end else if (cfg_ack & ~cfg_req) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
     end
   end
 
@@ -463,22 +513,28 @@ module vct_regs (
 
   // A ring reset clears its toggles and a core reset clears only the copy
   // here, so neither is an event. While a ring reset is seen, and for the
-  // first four cycles after a core reset, the copy follows the toggles
+  // first five cycles after a core reset, the copy follows the toggles
   // without raising a flag. The third stage makes the toggles arrive no
-  // earlier than the ring reset that cleared them.
+  // earlier than the ring reset that cleared them. In test_mode a ring
+  // reset pulse may pass between two edges unseen by the synchronizer, so
+  // it restarts the count directly. Five cycles cover the three stages and
+  // a first sample that settles to the old toggle.
   wire       ring_event_mask = ring_in_reset | (event_settle != 3'd0);
   wire [4:0] ring_event      = ring_toggle_late ^ ring_toggle_seen;
   wire       ring_event_clock;
 
   always @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n)
       ring_toggle_late <= 5'd0;
-      event_settle     <= 3'd4;
-    end else begin
+    else
       ring_toggle_late <= ring_toggle_synced;
-      if (event_settle != 3'd0)
-        event_settle <= event_settle - 3'd1;
-    end
+  end
+
+  always @(posedge core_clk or negedge event_reset_n) begin
+    if (!event_reset_n)
+      event_settle <= 3'd5;
+    else if (event_settle != 3'd0)
+      event_settle <= event_settle - 3'd1;
   end
 
   // A clear reloads ring_toggle_seen with its own value, so both banks share one gate

@@ -151,17 +151,18 @@ module vct_ring_rx (
   // One bit per entry for the last eight entries, set on a forwarded beat.
   // The transmitter reads the mark of the entry after the one it outputs, so
   // it can end an own packet before a forwarded frame starts.
+  //
+  // The marks have no reset, like the buffer entries they describe. The
+  // transmitter's reader stops only at a ring_tx_clk edge after a receiver
+  // reset, and until then it must see the marks of the entries it still reads.
   genvar entry;
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : marks
       reg mark;
 
-      always @(posedge ring_rx_clk or negedge rst_n) begin
-        if (!rst_n)
-          mark <= 1'b0;
-        else if (writing & (write_pointer[2:0] == entry))
+      always @(posedge ring_rx_clk)
+        if (writing & (write_pointer[2:0] == entry))
           mark <= beat_frame & ~beat_drop;
-      end
 
       assign forward_marks[entry] = mark;
     end

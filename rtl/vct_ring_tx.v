@@ -76,18 +76,35 @@ module vct_ring_tx (
   // Resets
   // --------------------------------------------------------------------------
 
-  // The reader restarts with the writer on either ring reset. The serializer
-  // and the output follow ring_tx_rst_n alone, so a receiver reset cuts only
-  // the forwarded packet.
+  // The serializer and the output follow ring_tx_rst_n alone, so a receiver
+  // reset cuts only the forwarded packet. The reader restarts with the writer
+  // on either ring reset, but ring_rx_rst_n clears it at a ring_tx_clk edge,
+  // so the serializer never samples a reader register that falls inside its
+  // cycle. The dropped beats are cleared at once by either reset, which ends
+  // a packet in the drop buffer short.
   wire both_rst_n = ring_rx_rst_n & ring_tx_rst_n;
+  wire reader_rst_n_in;
   wire reader_rst_n;
+  wire beat_rst_n;
   wire rst_n;
+  wire receiver_running;
+
+  // The synchronizer never sees a pulse shorter than a clock, so in test_mode
+  // the receiver reset also clears the reader directly
+  assign reader_rst_n_in = ring_tx_rst_n & (ring_rx_rst_n | ~test_mode);
 
   vct_reset_sync u_reader_reset_sync (
     .clk       (ring_tx_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (reader_rst_n_in),
     .test_mode (test_mode),
     .rst_n_out (reader_rst_n)
+  );
+
+  vct_reset_sync u_beat_reset_sync (
+    .clk       (ring_tx_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (beat_rst_n)
   );
 
   vct_reset_sync u_reset_sync (
@@ -95,6 +112,13 @@ module vct_ring_tx (
     .rst_n_in  (ring_tx_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n)
+  );
+
+  vct_sync #(.WIDTH(1)) u_receiver_running_sync (
+    .clk      (ring_tx_clk),
+    .rst_n    (reader_rst_n),
+    .data_in  (ring_rx_rst_n),
+    .data_out (receiver_running)
   );
 
   // --------------------------------------------------------------------------
@@ -152,6 +176,11 @@ module vct_ring_tx (
       reading      <= 1'b0;
       read_valid   <= 1'b0;
       forward_next <= 1'b0;
+    end else if (!receiver_running) begin
+      read_pointer <= 8'd0;
+      reading      <= 1'b0;
+      read_valid   <= 1'b0;
+      forward_next <= 1'b0;
     end else begin
       if (read_now) begin
         read_pointer <= read_pointer + 8'd1;
@@ -175,8 +204,8 @@ module vct_ring_tx (
   wire [7:0] occupancy_move = occupancy - occupancy_previous;
   wire       occupancy_jump = occupancy_valid & (occupancy_move != 8'd0) & (occupancy_move != 8'd1) & (occupancy_move != 8'd255);
 
-  always @(posedge ring_tx_clk or negedge reader_rst_n) begin
-    if (!reader_rst_n) begin
+  always @(posedge ring_tx_clk or negedge beat_rst_n) begin
+    if (!beat_rst_n) begin
       occupancy_previous        <= 8'd0;
       occupancy_valid           <= 1'b0;
       rx_occupancy_error_toggle <= 1'b0;
@@ -205,8 +234,8 @@ module vct_ring_tx (
     .gated_clk   (beat_clk)
   );
 
-  always @(posedge beat_clk or negedge reader_rst_n) begin
-    if (!reader_rst_n) begin
+  always @(posedge beat_clk or negedge beat_rst_n) begin
+    if (!beat_rst_n) begin
       beat_drop  <= 1'b0;
       beat_frame <= 1'b0;
       beat_data  <= 8'd0;

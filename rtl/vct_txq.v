@@ -62,25 +62,32 @@ module vct_txq (
   // Resets
   // --------------------------------------------------------------------------
 
-  // Either reset clears both sides, so the queue always restarts empty. Each
-  // side is cleared asynchronously by its own reset only, and at an edge of
-  // its own clock by the other one, so the exchange and the serializer never
-  // sample a register that falls inside their cycle.
+  // Either reset clears both sides, so the queue always restarts empty.
+  // Outside test_mode each side is cleared asynchronously by its own reset
+  // only, and at an edge of its own clock by the other one, so the exchange
+  // and the serializer never sample a register that falls inside their cycle.
+  wire core_rst_n_in;
+  wire ring_rst_n_in;
   wire core_reset_n;
   wire ring_reset_n;
   wire ring_running;
   wire core_running;
 
+  // The synchronizers never see a pulse shorter than a clock, so in
+  // test_mode each side is also cleared directly by the other reset
+  assign core_rst_n_in = core_rst_n & (ring_tx_rst_n | ~test_mode);
+  assign ring_rst_n_in = ring_tx_rst_n & (core_rst_n | ~test_mode);
+
   vct_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n_in),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n)
   );
 
   vct_reset_sync u_ring_reset_sync (
     .clk       (ring_tx_clk),
-    .rst_n_in  (ring_tx_rst_n),
+    .rst_n_in  (ring_rst_n_in),
     .test_mode (test_mode),
     .rst_n_out (ring_reset_n)
   );
