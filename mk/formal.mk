@@ -6,7 +6,7 @@ FORMAL_DIR     := $(BUILD)/formal
 FORMAL_CPUS    ?= 14
 FORMAL_TIMEOUT ?= 600
 FORMAL_RUN      = cd formal && timeout $(FORMAL_TIMEOUT) taskset -c $(FORMAL_CPUS) sby -f --sequential \
-                  --prefix $(CURDIR)/$(FORMAL_DIR)/status_seen status_seen.sby
+                  --prefix $(abspath $(FORMAL_DIR))/status_seen status_seen.sby
 
 .PHONY: formal formal-selftest formal-selftest-clock
 

@@ -206,9 +206,10 @@ module vct_xchg (
   wire       start_pass    = holding & ~serve_ready & ~wait_token;
   wire       hold_discard  = holding & ~serve_ready & wait_token & ~master & timer_expired;
 
-  // No token can ask for the block again. On the master that is token(c)
-  // refused as served last, because every newer token is taken as token(c).
-  wire       block_stale   = master ? (token_current & token_served) : token_newer;
+  // No token can ask for the block again: token(c) is refused as served
+  // last, or on a chip that is not the master the ring has moved past c. The
+  // master takes every newer token as token(c).
+  wire       block_stale   = (token_current & token_served) | (~master & token_newer);
   wire       abandon       = start_pass & block_pending & block_stale;
 
   // A pending block can end only by a token of its own number, so the master

@@ -7,8 +7,11 @@
 
 -- Sequence numbers wrap as the 8-bit ones do, on a smaller circle. A chip's c
 -- reads 0 until it accepts a symbol 0. The host's first sequence is 7, older
--- than the token that a token_new before any report returns with, and its
--- second is 0, the reset value of c.
+-- than the token that a token_new before any report returns with. Its second
+-- is numbered 7 again, as after a restart of the backchannel's count, so a
+-- chip that served the first finds its pending block carrying the number it
+-- served last. SECOND_SEQUENCE set to 0, the reset value of c, gives the
+-- plain succession instead.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -20,7 +23,9 @@ const
   BLOCK_PACKETS    : 1;
   SEQUENCE_NUMBERS : 8;
   FIRST_SEQUENCE   : SEQUENCE_NUMBERS - 1;
-  LAST_SEQUENCE    : (FIRST_SEQUENCE + 1) % SEQUENCE_NUMBERS;
+  SECOND_SEQUENCE  : FIRST_SEQUENCE;
+  LAST_SEQUENCE    : SECOND_SEQUENCE;
+  SEQUENCES        : 2;
   LINK_DEPTH       : 4;
   HOLD_LIMIT       : 1;
   SEND_TIME        : (CHIPS - 1) * BLOCK_PACKETS;
@@ -32,6 +37,7 @@ type
   sequence_t : 0..SEQUENCE_NUMBERS-1;
   index_t    : 0..BLOCK_PACKETS-1;
   step_t     : 0..1;
+  stage_t    : 0..SEQUENCES;
   kind_t     : enum { DATA, TOKEN, CORRUPT };
 
   message_t : record
@@ -41,6 +47,7 @@ type
     seq    : sequence_t;
     index  : index_t;
     copy   : boolean;
+    stage  : stage_t;
   end;
 
   link_t : record
@@ -60,8 +67,15 @@ type
     index : index_t;
   end;
 
+  -- checker's record, by the host's sequence rather than its number
+  applied_t : record
+    valid : boolean;
+    stage : stage_t;
+    index : index_t;
+  end;
+
   chip_state_t : record
-    report_seq   : sequence_t;
+    stage        : stage_t;
     accepted     : boolean;
     fresh        : boolean;
     ended        : boolean;
@@ -88,8 +102,7 @@ type
 var
   chips       : array [chip_t] of chip_state_t;
   links       : array [chip_t] of link_t;
-  applied     : array [chip_t] of array [chip_t] of array [sequence_t] of array [index_t] of boolean;
-  order       : array [chip_t] of array [chip_t] of last_t;
+  order       : array [chip_t] of array [chip_t] of applied_t;
   faults      : 0..FAULT_BUDGET;
 
 -- ----------------------------------------------------------------------------
@@ -115,11 +128,27 @@ begin
   return (s + 1) % SEQUENCE_NUMBERS;
 end;
 
+-- number of the host's sequence n, 0 before the first
+function sequence_at(n: stage_t): sequence_t;
+begin
+  if n = 0 then
+    return (FIRST_SEQUENCE + SEQUENCE_NUMBERS - 1) % SEQUENCE_NUMBERS;
+  elsif n = 1 then
+    return FIRST_SEQUENCE;
+  end;
+  return SECOND_SEQUENCE;
+end;
+
+function report_seq(i: chip_t): sequence_t;
+begin
+  return sequence_at(chips[i].stage);
+end;
+
 -- c of chip i, reset value 0
 function current(i: chip_t): sequence_t;
 begin
   if chips[i].accepted then
-    return chips[i].report_seq;
+    return report_seq(i);
   end;
   return 0;
 end;
@@ -208,7 +237,7 @@ end;
 -- newer token at once instead of waiting for it.
 function reports_done(i: chip_t): boolean;
 begin
-  return chips[i].report_seq = LAST_SEQUENCE & chips[i].ended & !chips[i].pending;
+  return chips[i].stage = SEQUENCES & chips[i].ended & !chips[i].pending;
 end;
 
 -- The master renumbers a token newer than c to c when c's readout is
@@ -243,8 +272,13 @@ procedure pass_token(i: chip_t);
 begin
   alias c: chips[i] do
 
-    -- abandon a block the ring has moved past
-    if i != MASTER & c.pending & newer(c.token_seq, current(i)) then
+    -- Abandon a block that no token will ask for again. The ring has moved
+    -- past it, or it carries the number that the chip served last, which the
+    -- serve condition refuses and the master takes every newer token for.
+    if c.pending
+       & ((i != MASTER & newer(c.token_seq, current(i)))
+          | (c.token_seq = current(i)
+             & c.sent_valid & c.sent_seq = c.token_seq)) then
       c.pending := false;
     end;
 
@@ -330,18 +364,19 @@ begin
       return;
     end;
 
-    -- checks on the applied block
-    assert !applied[r][m.source][m.seq][m.index] "block applied twice";
+    -- Checks on the applied block. A source sends in order, so the last
+    -- packet applied from it is enough to find a repeat.
     assert step = step_of(m.seq) "wrong step for sequence";
     if order[r][m.source].valid then
-      assert newer(m.seq, order[r][m.source].seq)
-           | (order[r][m.source].seq = m.seq & order[r][m.source].index < m.index)
+      assert !(order[r][m.source].stage = m.stage & order[r][m.source].index = m.index)
+           "block applied twice";
+      assert order[r][m.source].stage < m.stage
+           | (order[r][m.source].stage = m.stage & order[r][m.source].index < m.index)
            "packets applied out of order";
     end;
 
-    applied[r][m.source][m.seq][m.index] := true;
     order[r][m.source].valid := true;
-    order[r][m.source].seq := m.seq;
+    order[r][m.source].stage := m.stage;
     order[r][m.source].index := m.index;
     l.valid := true;
     l.seq := m.seq;
@@ -394,7 +429,11 @@ begin
   alias c: chips[i] do
     c.accepted := false;
     c.fresh := true;
-    c.servable := false;
+    if c.ended & c.stage != 0 then
+      undefine c.servable;
+    else
+      c.servable := false;
+    end;
     c.pending := false;
     c.sent_valid := false;
     undefine c.sent_seq;
@@ -439,7 +478,7 @@ begin
   undefine order;
   faults := 0;
   for i: chip_t do
-    chips[i].report_seq := (FIRST_SEQUENCE + SEQUENCE_NUMBERS - 1) % SEQUENCE_NUMBERS;
+    chips[i].stage := 0;
     chips[i].ended := true;
     core_reset(i);
     clear_link(i);
@@ -448,11 +487,6 @@ begin
     chips[i].servable := true;
     for s: chip_t do
       order[i][s].valid := false;
-      for q: sequence_t do
-        for k: index_t do
-          applied[i][s][q][k] := false;
-        end;
-      end;
     end;
   end;
 end;
@@ -472,24 +506,25 @@ ruleset i: chip_t do
     if chips[i].servable then
       chips[i].pending := true;
     end;
+    undefine chips[i].servable;
   end;
 
   ruleset servable: boolean do
     rule "sequence start"
       chips[i].ended & !chips[i].pending & !chips[i].fresh
-      & chips[i].report_seq = FIRST_SEQUENCE
+      & chips[i].stage != 0 & chips[i].stage < SEQUENCES
     ==>
     begin
       alias c: chips[i] do
-        c.report_seq := following(c.report_seq);
+        c.stage := c.stage + 1;
         c.accepted := true;
         c.fresh := true;
         c.ended := false;
         c.servable := servable;
         c.previous := c.current;
         c.current.valid := true;
-        c.current.seq := c.report_seq;
-        c.current.step := step_of(c.report_seq);
+        c.current.seq := report_seq(i);
+        c.current.step := step_of(report_seq(i));
       end;
     end;
   end;
@@ -500,19 +535,19 @@ end;
 -- symbol 0 at once. A chip reset since power-up has lost its committed set.
 rule "first sequence start"
   forall i: chip_t do
-    following(chips[i].report_seq) = FIRST_SEQUENCE & !chips[i].fresh
+    chips[i].stage = 0 & !chips[i].fresh
   end
 ==>
 begin
   for i: chip_t do
     alias c: chips[i] do
-      c.report_seq := following(c.report_seq);
+      c.stage := 1;
       c.accepted := true;
       c.fresh := true;
       c.ended := false;
       c.current.valid := true;
-      c.current.seq := c.report_seq;
-      c.current.step := step_of(c.report_seq);
+      c.current.seq := report_seq(i);
+      c.current.step := step_of(report_seq(i));
     end;
   end;
 end;
@@ -553,15 +588,18 @@ ruleset i: chip_t do
       m.seq := c.token_seq;
       m.index := c.send_count % BLOCK_PACKETS;
       m.copy := false;
+      m.stage := c.stage;
       push(i, m);
       c.sent_tick := true;
       c.send_count := c.send_count + 1;
+      -- the token follows the last packet whatever c does meanwhile
       if c.send_count = SEND_TIME then
         c.sending := false;
         undefine c.send_count;
         c.pending := false;
         c.sent_valid := true;
         c.sent_seq := c.token_seq;
+        pass_token(i);
       end;
     end;
   end;
@@ -737,5 +775,5 @@ liveness "token returns to the master"
 
 liveness "every chip reaches the last sequence"
   forall i: chip_t do
-    chips[i].report_seq = LAST_SEQUENCE & chips[i].ended & !chips[i].pending
+    chips[i].stage = SEQUENCES & chips[i].ended & !chips[i].pending
   end;
