@@ -655,10 +655,12 @@ plan.
        short pulse and ``hold_limit`` load a mix of old and new bits. The
        read gate's enable rises asynchronously in the same event.
      - Low
-     - None in release 1.4. The hold multiplexer of release 1.3 met the
-       same event at its select with the same outcome (old, new or mixed
-       bits), and the transfer is dropped as the specification states.
-       Keeping the request fields out of the asynchronous reset would
-       change the register port's behaviour in every reset for a hazard
-       that predates the gates, so the row stays open.
-     - Not covered; listed as open in the README
+     - Release 1.6 keeps the request fields out of every reset. They are
+       loaded while the request is not yet seen back in ``cfg_clk`` and
+       held until it has been low for two edges, so a cfg reset drops a
+       transfer by taking the request down, which the core sees only at
+       its own edges. A core reset clears the host side at a ``cfg_clk``
+       edge after a synchronizer.
+     - ``make reset-crossings``, which allows no group of the register
+       port; bench runs ``reset_in_transfer`` and
+       ``register_writes_mid_sequence``

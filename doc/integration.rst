@@ -924,14 +924,6 @@ Item  Case                                               Effect on integration  
       change. On release 1.1, 625 registers clocked on
       every cycle changed less than once in 2,800
       cycles of the workload and took 3.49 mW.
-9     Nine reset crossing groups are open in this        the board asserts ``cfg_rst_n``
-      release: the register handshake's request word,    and ``core_rst_n`` only between
-      which a ``cfg_rst_n`` or ``core_rst_n`` during a   register transfers, and
-      transfer can clear inside the other domain's       ``ring_rx_rst_n`` while the chip
-      cycle, and the rx buffer reader, which a           sends no own packet, where it can
-      ``ring_rx_rst_n`` clears inside the cycle of the
-      ``ring_tx`` serializer (``make
-      reset-crossings``).
 ====  =================================================  ===================================  ===========
 
 12 Release 1.3 change

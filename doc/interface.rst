@@ -222,6 +222,8 @@ The host side of the handshake, in ``cfg_clk``, is cleared by ``cfg_rst_n``
 and also by ``core_rst_n``, and the core side by ``core_rst_n`` alone. Either
 reset takes ``cfg_ack`` low at its assertion, also in the middle of a
 transfer, and the request waits until both domains are out of reset. A
+write cut by a reset may or may not have been performed, because the core
+completes an access that it has taken before it sees the request fall. A
 request that is still high after the reset is served again as a new transfer,
 so a write cut by a reset may be performed twice. This is harmless for every
 register, because the pulses in ``CTRL`` have the same effect when repeated.
@@ -320,7 +322,7 @@ power-up too.
 The fields are listed below. Live bits follow the state. Sticky bits are set by
 their event and cleared by ``clear_status``, and an event in the same cycle as
 the clear leaves the bit set. A reset is not an event. Bits 7 to 11 are not
-set while a ring reset is seen in the core domain or in the first four core
+set while a ring reset is seen in the core domain or in the first five core
 cycles after a core reset.
 
 =====  ======================  ======  ===================================================

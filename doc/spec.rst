@@ -671,12 +671,10 @@ what an ungated register would have loaded. A co-simulation of each gated
 unit against its release 1.3 form, over 200,000 random cycles with core and
 register port resets, found no difference at the outputs (design review,
 section 8).
-A register port reset alone during a write in flight clears the request
-fields asynchronously while the core still sees the request, as in release
-1.2. The write enable then falls at any point of the cycle, so the gated
-register can load the old value, the new one or a mix of both (design
-review, row G3). The hold multiplexer of release 1.2 met the same
-event at its select.
+A register port reset alone during a write in flight leaves the request
+fields unchanged, and the core sees the request fall only through its
+synchronizer, so every write enable changes at a ``core_clk`` edge (design
+review, row G3).
 
 4 Resets
 ========
@@ -684,20 +682,28 @@ event at its select.
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage synchronizer in its own clock. In ``test_mode`` the
 synchronizers are bypassed and each reset comes straight from its pin. A
-two-clock structure is cleared when either of its domains is reset. Both
-sides of the rx buffer and the ring side of the drop buffer take the
-asynchronous AND of both domains' reset pins, released in the side's clock.
-The core side of the drop buffer and both sides of the own packet FIFO feed
-logic that their other domain does not reset, so each is cleared
-asynchronously only by its own domain's reset, and by the other one at an edge
-of its own clock after a two-stage synchronizer. Their pointer synchronizers
-have a third stage, so that the reset is seen no later than the pointer it
-cleared. The surviving side then sees the structure empty and drops any
-partial packet. The register handshake is the exception. Its core side is
-reset by the core domain alone, and its host side by either the cfg or the
-core reset, released in ``cfg_clk``. A core reset therefore also clears
-``cfg_ack``, and a request that the host still holds is served again after the
-release. No port accepts a transfer while the logic behind it is in reset.
+two-clock structure is cleared when either of its domains is reset. The write
+side of the rx buffer and the ring side of the drop buffer take the
+asynchronous AND of both domains' reset pins, released in the side's clock, as
+do the dropped beats and the occupancy check of the rx buffer's read side. The
+rest of that read side, the core side of the drop buffer and both sides of the
+own packet FIFO feed logic that their other domain does not reset, so each is
+cleared asynchronously only by its own domain's reset, and by the other one at
+an edge of its own clock after a two-stage synchronizer. The pointer
+synchronizers of the drop buffer and the own packet FIFO have a third stage,
+so that the reset is seen no later than the pointer it cleared. The surviving
+side then sees the structure empty and drops any partial packet. The register
+handshake follows the same rule. Its core side is reset by the core domain
+alone, and its host side asynchronously by the cfg reset and at a ``cfg_clk``
+edge by the core reset after a two-stage synchronizer. Only ``cfg_ack`` and
+``cfg_rdata``, which no register samples, take the asynchronous AND of both
+reset pins, so a core reset also clears ``cfg_ack`` at once, and a request
+that the host still holds is served again after the release. The request word
+has no reset. It is loaded from the port up to the second ``cfg_clk`` edge
+after the request rises and then held until the request has been low for two
+edges, so a cfg reset drops a transfer by taking the request down, which the
+core sees only through its synchronizer. No port accepts
+a transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given below.
 
@@ -720,12 +726,16 @@ The effect of each reset alone is given below.
 
 ``ring_rx_rst_n``
    Clears the capture flops, the drop decode and the write side of the rx
-   buffer, and with it the read side in the ring_tx domain. A packet being
-   forwarded is cut short at the output. Afterwards the receiver writes idle
-   beats until it has seen the frame bit low once, and the reader waits for
-   the first entry again. The receiver looks for that low frame bit from the
-   beat captured at the third rising edge of ``ring_rx_clk`` after the
-   release, or the fourth when the synchronizer settles late.
+   buffer, and with it the read side in the ring_tx domain. The dropped beats
+   stop at once, and the rest of the read side stops at a ``ring_tx_clk``
+   edge after a synchronizer. A packet being forwarded is therefore cut short
+   at the output, whose last forwarded beat leaves at the fourth
+   ``ring_tx_clk`` edge after the assertion at the latest. Afterwards the
+   receiver writes idle beats until it has seen the frame bit low once, and
+   the reader waits for the first entry again. The receiver looks for that
+   low frame bit from the beat captured at the third rising edge of
+   ``ring_rx_clk`` after the release, or the fourth when the synchronizer
+   settles late.
 
 ``ring_tx_rst_n``
    Clears the output registers, the serializer, the read side of the rx
@@ -757,6 +767,11 @@ the upstream chip's ``ring_tx_clk`` runs, also while that chip is in reset.
 In ``test_mode`` no synchronizer stands between a reset pin and its
 registers. A core reset of any length then clears the core domain as a long
 one does, even a pulse that falls and rises between two ``core_clk`` edges.
+The same holds for the two-clock structures. Each side that the other
+domain's reset clears through a synchronizer also takes that reset pin into
+its asynchronous reset while ``test_mode`` is 1, so a short pulse of either
+reset clears both sides of the rx buffer, the drop buffer and the own packet
+FIFO.
 
 At power-up the host releases ``cfg_rst_n`` and ``core_rst_n`` first, writes
 chip id and master bit while both ring resets are still asserted, and then
@@ -829,8 +844,12 @@ A chip serves token(X) when X equals c, sequence c has ended with its readout
 pending and not abandoned, and X is not the sequence that the chip served
 last. Serving sends
 the three foreign blocks, records X in ``last_served_seq``, clears the pending
-readout and then passes token(X). The rules below are the ones checked by the
-ring protocol model (section 5.5).
+readout and then passes token(X). The sequence number in ``err_seq`` may
+repeat, as after a restart of the backchannel's count. A chip that passes
+token(c) while the readout of c is pending and c is the sequence that it
+served last first abandons that block, as described below for a newer token,
+because the serve condition refuses every token(c) from then on. The rules
+below are the ones checked by the ring protocol model (section 5.5).
 
 A chip that is not the master applies the following rules when token(X)
 arrives.
@@ -867,7 +886,8 @@ While the master holds token(X), it waits without a limit as long as X is
 newer than c, or X equals c and c is still running. If X is newer than c
 while the readout of c is pending, c can never end, so the master takes the
 token as token(c). It serves when the serve condition holds and otherwise
-passes token(X) at once. Every pass records X as
+passes token(X) at once, abandoning a pending block of c that it served last
+as any chip does. Every pass records X as
 the outstanding token, restarts the exchange timer from 0 and clears
 ``exchange_timeout``. When the timer reaches ``XCHG_TIMEOUT``,
 ``exchange_timeout`` is set and the timer stops.
@@ -957,17 +977,17 @@ domain. A message that a state does not expect is an error. The cycle model
 ``tx_router`` covers the path from the capture flops through the rx buffer and
 its pointer synchronizer to the output register, with a synchronizer sample
 that may settle to the old pointer. The checks, state counts and run times with
-8 verifier threads are listed below.
+3 verifier threads are listed below.
 
 ================  ======================================  =========  ========
 Model             Checks                                  States     Time
 ================  ======================================  =========  ========
-``ring_message``  one sender at a time, no forwarded      6,038,271  81-94 s
+``ring_message``  one sender at a time, no forwarded      3,502,431  67 s
                   packet into a sending chip, each
                   packet applied once with its own step,
                   the token returns to the master, every
                   chip reaches the last sequence
-``tx_router``     no entry read before it is written,     1,445,998  2-4 s
+``tx_router``     no entry read before it is written,     1,445,998  5 s
                   none skipped or repeated, no gap once
                   reading started, no forwarded packet
                   split or merged, no overrun, occupancy
@@ -982,14 +1002,16 @@ than b when (a - b) mod 8 lies between 1 and 3, which orders every pair of
 numbers that occurs in a run as the 8-bit rule of section 5.3 does. A run
 starts at power-up with no report taken, so the host may write ``token_new``
 before the first symbol 0. A chip's c reads 0 until it accepts a symbol 0,
-after power-up as after a core reset. The host sends two sequences, numbered 7
-and 0. A ``token_new`` before any report makes token(0), which comes back as
-token(1). The first sequence is older than token(1), and the second has the
-number that c reads after a core reset of the master during the first. No
-readout is pending before the first sequence, so every chip accepts its symbol
-0 in the same step, and a chip reset before that step runs the first sequence
-unservable. With ``FIRST_SEQUENCE`` set to 0 or 1 the message model also
-reports no error, in 11,218,820 states (178 s) and 6,039,620 states (89 s).
+after power-up as after a core reset. The host sends two sequences, both
+numbered 7, as after a restart of the backchannel's count. The first is older
+than the token(0) that a ``token_new`` before any report makes, and a chip that
+served the first finds its pending readout of the second carrying the number
+that it served last. No readout is pending before the first sequence, so every
+chip accepts its symbol 0 in the same step, and a chip reset before that step
+runs the first sequence unservable. With ``SECOND_SEQUENCE`` set to 0, the
+number that c reads after a core reset of the master during the first
+sequence, the message model also reports no error, in 4,404,627 states
+(75 s), and with both sequences numbered 0 in 8,672,220 states (170 s).
 
 The cycle model has an rx buffer of 8 entries, packets of 2 beats and serial
 numbers modulo 16. Deadlock detection is off, because a bounded run ends in a
@@ -997,8 +1019,9 @@ quiet state, and progress is checked by the two liveness properties instead.
 
 Both models were cut down to stay under five minutes. The message model leaves
 out the fourth chip, blocks of more than one packet (order within a block is
-checked only through the duplicate filter), more than two sequences, sequence
-numbers more than three apart (as after a core reset of the master far from
+checked only through the duplicate filter), more than two sequences (after the
+last one the master passes a newer token at once instead of waiting for the
+next), sequence numbers more than three apart (as after a core reset of the master far from
 sequence 0), chips that accept the first symbol 0 at different times, more than
 two faults per run, more than one duplicate in flight, duplicated tokens that
 are not back to back, corrupted packets whose parity still checks, the
@@ -1519,53 +1542,64 @@ all resets are released and the clocks run, so that its first reset asserts
 every reset synchronizer from a known level, also from random power-up
 values in the gate-level runs.
 
-==================================  ==============================================
-Run                                 Checks
-==================================  ==============================================
-``workload``                        back-to-back sequences on four chips, prints
-                                    ``FIGURE sync_cycles`` (at most 520) and
-                                    ``FIGURE passthrough_clocks`` (at most 7)
-``resets_alone``                    each reset alone in mid-traffic, and an access
-                                    on every port in the first cycle after it;
-                                    ring resets with the line idle after
-                                    returned and bad packets set no flag
-``resets_min_length``               every reset at 80 ns, alone and together,
-                                    from a random state
-``reset_in_transfer``               each reset in each cycle of a transfer
-                                    between clocks
-``phase_sweep``                     rx to tx phase swept across the sampling edge
-``seq_boundary_late_token``         early symbol-0 report with a late token,
-                                    repeated data packets on both sides of the
-                                    sequence boundary; a newer token during the
-                                    own block's write-back, which is still
-                                    written whole before reports are taken
-``core_reset_mid_sequence``         next sequence's gradients against the model,
-                                    core reset of the master and of a chip that
-                                    has passed the token; after a collision,
-                                    core and ring_tx resets set no flag
-``ring_reset_mid_packet``           each ring reset at every beat of a packet
-``register_writes_mid_sequence``    Walsh, step, commit and chip id writes in
-                                    mid-sequence and mid-exchange; a forwarded
-                                    packet at each of the 37 beat phases of the
-                                    own packet stream, which passes whole after
-                                    an idle beat while the own packet is cut
-``token_recovery``                  lost, held, repeated and stale tokens, a
-                                    newer token against a pending block, timeout
-                                    and ``token_new``; a master at power-up whose
-                                    returned token is newer than its first
-                                    pending sequence serves that sequence
-``core_reset_pulse_test_mode``      core reset pulse of 2 ns between two
-                                    ``core_clk`` edges in ``test_mode``, in the
-                                    middle of the own block's readout from
-                                    ``u_part3``, then the next sequence's blocks
-                                    and write-back against the model
-``exchange_timeout_seen``           release 1.3 only: ``STATUS`` bit 14 on a chip
-                                    that is not the master, after a timeout that
-                                    a late token clears before the read, with
-                                    ``clear_status`` alone and together with
-                                    ``token_new``, and across a ``cfg_rst_n`` and
-                                    a core reset in mid-sequence
-==================================  ==============================================
+====================================  ==============================================
+Run                                   Checks
+====================================  ==============================================
+``workload``                          back-to-back sequences on four chips, prints
+                                      ``FIGURE sync_cycles`` (at most 520) and
+                                      ``FIGURE passthrough_clocks`` (at most 7)
+``resets_alone``                      each reset alone in mid-traffic, and an access
+                                      on every port in the first cycle after it;
+                                      ring resets with the line idle after
+                                      returned and bad packets set no flag
+``resets_min_length``                 every reset at 80 ns, alone and together,
+                                      from a random state
+``reset_in_transfer``                 each reset in each cycle of a transfer
+                                      between clocks
+``phase_sweep``                       rx to tx phase swept across the sampling edge
+``seq_boundary_late_token``           early symbol-0 report with a late token,
+                                      repeated data packets on both sides of the
+                                      sequence boundary; a newer token during the
+                                      own block's write-back, which is still
+                                      written whole before reports are taken
+``core_reset_mid_sequence``           next sequence's gradients against the model,
+                                      core reset of the master and of a chip that
+                                      has passed the token; after a collision,
+                                      core and ring_tx resets set no flag
+``ring_reset_mid_packet``             each ring reset at every beat of a packet
+``register_writes_mid_sequence``      Walsh, step, commit and chip id writes in
+                                      mid-sequence and mid-exchange; a forwarded
+                                      packet at each of the 37 beat phases of the
+                                      own packet stream, which passes whole after
+                                      an idle beat while the own packet is cut
+``token_recovery``                    lost, held, repeated and stale tokens, a
+                                      newer token against a pending block, timeout
+                                      and ``token_new``; a master at power-up whose
+                                      returned token is newer than its first
+                                      pending sequence serves that sequence
+``core_reset_pulse_test_mode``        core reset pulse of 2 ns between two
+                                      ``core_clk`` edges in ``test_mode``, in the
+                                      middle of the own block's readout from
+                                      ``u_part3``, then the next sequence's blocks
+                                      and write-back against the model
+``exchange_timeout_seen``             release 1.3 only: ``STATUS`` bit 14 on a chip
+                                      that is not the master, after a timeout that
+                                      a late token clears before the read, with
+                                      ``clear_status`` alone and together with
+                                      ``token_new``, and across a ``cfg_rst_n`` and
+                                      a core reset in mid-sequence
+``master_repeat_sequence``            a master whose next sequence after a serve
+                                      carries the number it served last gives
+                                      the block up, writes its own part back,
+                                      takes reports again and serves the
+                                      following sequence
+``core_reset_pulse_after_serve``      core reset pulse of 1.5 ns between all
+                                      clock edges in ``test_mode``, 8 us after a
+                                      serve: nothing leaves ``ring_tx``, and the
+                                      next sequence is served whole
+``ring_tx_reset_pulse_after_serve``   the same with a ``ring_tx_rst_n`` pulse:
+                                      nothing leaves, nothing stale is merged
+====================================  ==============================================
 
 The run ``exchange_timeout_seen`` and its case are written by patches of the
 bench and the model that the release 1.3 build applies to a copy, because
