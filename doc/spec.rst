@@ -726,7 +726,9 @@ The effect of each reset alone is given below.
 
 ``ring_rx_rst_n``
    Clears the capture flops, the drop decode and the write side of the rx
-   buffer, and with it the read side in the ring_tx domain. The dropped beats
+   buffer, and with it the read side in the ring_tx domain. The buffer's
+   entries and their forward marks have no reset, so the reader still sees
+   the marks of the entries that it takes before it stops. The dropped beats
    stop at once, and the rest of the read side stops at a ``ring_tx_clk``
    edge after a synchronizer. A packet being forwarded is therefore cut short
    at the output, whose last forwarded beat leaves at the fourth
