@@ -96,7 +96,8 @@
       "+test=exchange_timeout_seen",
       "+test=master_repeat_sequence",
       "+test=core_reset_pulse_after_serve",
-      "+test=ring_tx_reset_pulse_after_serve"
+      "+test=ring_tx_reset_pulse_after_serve",
+      "+test=chip_repeat_sequence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1601,6 +1601,12 @@ Run                                   Checks
                                       next sequence is served whole
 ``ring_tx_reset_pulse_after_serve``   the same with a ``ring_tx_rst_n`` pulse:
                                       nothing leaves, nothing stale is merged
+``chip_repeat_sequence``              a chip that is not the master, whose next
+                                      sequence after a serve carries the number it
+                                      served last, gives the block up at the first
+                                      token of that number, passes that token once,
+                                      writes its own part back, takes reports again
+                                      and serves the following sequence
 ====================================  ==============================================
 
 The run ``exchange_timeout_seen`` and its case are written by patches of the

@@ -459,6 +459,9 @@ class ChipModel:
         self.last_served = seq
         self.served_valid = True
 
+    def served_last(self, seq):
+        return self.served_valid and self.last_served == seq
+
     def master_decision(self, held, pending, running):
         """The master's move with token(held), specification section 5.3.
 
@@ -469,11 +472,27 @@ class ChipModel:
         c = self.current_seq
         if newer(held, c) and pending:
             held = c
-        if held == c and pending and not (self.served_valid and self.last_served == c):
+        if held == c and pending and not self.served_last(c):
             return "serve", held
         if newer(held, c) or (held == c and running):
             return "wait", held
         if held == c and pending:
+            return "give_up", held
+        return "pass", held
+
+    def chip_decision(self, held, pending, running):
+        """The move of a chip that is not the master, section 5.3.
+
+        Returns what master_decision returns, with the hold timer left out.
+        give_up comes with a newer token, or with token(c) when c is the
+        sequence served last, because no token can ask for the block again.
+        An older token is passed and the block kept."""
+        c = self.current_seq
+        if held == c and pending and not self.served_last(c):
+            return "serve", held
+        if held == c and running and self.servable:
+            return "wait", held
+        if pending and (newer(held, c) or (held == c and self.served_last(c))):
             return "give_up", held
         return "pass", held
 
@@ -2529,6 +2548,101 @@ def run_master_repeat_sequence():
     return run
 
 
+def run_chip_repeat_sequence():
+    """Chip, not the master, whose pending sequence has the number that it served last."""
+    run = Scenario("chip_repeat_sequence", 1016)
+    chip_id = 3
+    step = 0x6E
+    new_step = 0x2B
+    seq = 0x91
+    others = [c for c in range(CHIPS) if c != chip_id]
+    power_up(run, chip_id, 0, step, watchdog_us=2500)
+
+    # sequence S ends with its readout pending and is served at its token
+    total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    run.release_reports(total)
+    run.wait_reports(total)
+    run.poll(REG_STATUS, STATUS_READOUT_PENDING, mask=STATUS_READOUT_PENDING)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING)
+    assert run.chip.chip_decision(seq, True, False) == ("serve", seq)
+    run.expect_own_block_writeback(seq)
+    run.expect_own_blocks(seq)
+    run.expect_own_token(seq)
+    run.chip.served(seq)
+    ended_marker = run.signal()
+    run.ring_wait_main(ended_marker)
+    for source in others:
+        for _ in range(2):
+            run.ring_packet(run.packet_to_us(source, seq))
+    run.ring_packet(token_to_us(run, seq))
+    run.ring_op(RING_WAIT_TOKENS, 1)
+    run.wait_own_expected()
+    run.op(OP_WAIT_WB, 0, len(run.wb))
+    base = len(run.wb)
+
+    # The backchannel starts again at S, which ends with its readout pending.
+    # A new step waits for the symbol 0 of S + 1.
+    repeat_total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    assert run.chip.chip_decision(seq, True, False) == ("give_up", seq)
+    run.expect_own_block_writeback(seq)
+    run.release_reports(repeat_total - total)
+    run.wait_reports(repeat_total)
+    run.write(REG_STEP, new_step)
+    run.write(REG_CTRL, CTRL_COMMIT)
+    next_total, _ = run.new_report(0, seq + 1)
+    run.release_reports(1)
+
+    # token(S) from the master in the own block: the block is given up and
+    # token(S) passed once
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 2)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING | STATUS_COMMIT_PENDING)
+    repeated = run.signal()
+    run.ring_wait_main(repeated)
+    run.ring_packet(token_to_us(run, seq))
+    run.expect_own_token(seq)
+    arrived = run.ring_mark()
+    run.wait_ring(arrived)
+
+    # own part written back whole before reports are taken again
+    run.op(OP_READY_AFTER_WB, 1500, base + PACKETS_PER_BLOCK * 4 - 32)
+    run.op(OP_SET_TIMEOUT, 0, 20000)
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.op(OP_SET_TIMEOUT, 0, 3000000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    run.read(REG_STEP_ACTIVE, new_step)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 1500)
+
+    # S + 1 served as usual when its token comes
+    total, ended = sequence_reports(run, seq + 1, range(1, SYMBOLS))
+    assert ended
+    run.release_reports(total - next_total)
+    run.wait_reports(total)
+    assert run.chip.chip_decision(seq + 1, True, False) == ("serve", seq + 1)
+    run.expect_own_block_writeback(seq + 1)
+    run.expect_own_blocks(seq + 1)
+    run.expect_own_token(seq + 1)
+    run.chip.served(seq + 1)
+    ready = run.signal()
+    run.ring_wait_main(ready)
+    for source in others:
+        for _ in range(2):
+            run.ring_packet(run.packet_to_us(source, seq + 1))
+    run.ring_packet(token_to_us(run, seq + 1))
+    run.ring_op(RING_WAIT_TOKENS, 3)
+    run.wait_own_expected()
+    run.op(OP_WAIT_WB, 0, len(run.wb))
+    run.wait_clocks(DOMAIN_CORE, 200)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    finish(run)
+    return run
+
+
 def reset_pulse_after_serve(name, seed, domains):
     """A reset pulse in test mode some microseconds after a serve.
 
@@ -2641,6 +2755,7 @@ RUNS = (
     run_master_repeat_sequence,
     run_core_reset_pulse_after_serve,
     run_ring_tx_reset_pulse_after_serve,
+    run_chip_repeat_sequence,
 )
 
 
