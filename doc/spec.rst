@@ -1013,7 +1013,8 @@ chip accepts its symbol 0 in the same step, and a chip reset before that step
 runs the first sequence unservable. With ``SECOND_SEQUENCE`` set to 0, the
 number that c reads after a core reset of the master during the first
 sequence, the message model also reports no error, in 4,404,627 states
-(75 s), and with both sequences numbered 0 in 8,672,220 states (170 s).
+(75 s on 4 threads), and with both sequences numbered 0 in 8,567,161 states
+(162 s).
 
 The cycle model has an rx buffer of 8 entries, packets of 2 beats and serial
 numbers modulo 16. Deadlock detection is off, because a bounded run ends in a
