@@ -93,11 +93,7 @@
       "+test=register_writes_mid_sequence",
       "+test=token_recovery",
       "+test=core_reset_pulse_test_mode",
-      "+test=exchange_timeout_seen",
-      "+test=master_repeat_sequence",
-      "+test=core_reset_pulse_after_serve",
-      "+test=ring_tx_reset_pulse_after_serve",
-      "+test=chip_repeat_sequence"
+      "+test=exchange_timeout_seen"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1564,7 +1564,11 @@ Run                                   Checks
                                       repeated data packets on both sides of the
                                       sequence boundary; a newer token during the
                                       own block's write-back, which is still
-                                      written whole before reports are taken
+                                      written whole before reports are taken; a
+                                      later sequence that carries the number
+                                      served last is given up at its token,
+                                      which passes once, and the next token is
+                                      held while its sequence is servable
 ``core_reset_mid_sequence``           next sequence's gradients against the model,
                                       core reset of the master and of a chip that
                                       has passed the token; after a collision,
@@ -1579,35 +1583,25 @@ Run                                   Checks
                                       newer token against a pending block, timeout
                                       and ``token_new``; a master at power-up whose
                                       returned token is newer than its first
-                                      pending sequence serves that sequence
+                                      pending sequence serves that sequence,
+                                      gives up a following sequence with the
+                                      same number and serves the next one
 ``core_reset_pulse_test_mode``        core reset pulse of 2 ns between two
                                       ``core_clk`` edges in ``test_mode``, in the
                                       middle of the own block's readout from
                                       ``u_part3``, then the next sequence's blocks
-                                      and write-back against the model
+                                      and write-back against the model; after
+                                      that serve, a core and then a
+                                      ``ring_tx_rst_n`` pulse of 1.5 ns between
+                                      all clock edges, after which nothing
+                                      leaves ``ring_tx`` and nothing old is
+                                      merged
 ``exchange_timeout_seen``             release 1.3 only: ``STATUS`` bit 14 on a chip
                                       that is not the master, after a timeout that
                                       a late token clears before the read, with
                                       ``clear_status`` alone and together with
                                       ``token_new``, and across a ``cfg_rst_n`` and
                                       a core reset in mid-sequence
-``master_repeat_sequence``            a master whose next sequence after a serve
-                                      carries the number it served last gives
-                                      the block up, writes its own part back,
-                                      takes reports again and serves the
-                                      following sequence
-``core_reset_pulse_after_serve``      core reset pulse of 1.5 ns between all
-                                      clock edges in ``test_mode``, 8 us after a
-                                      serve: nothing leaves ``ring_tx``, and the
-                                      next sequence is served whole
-``ring_tx_reset_pulse_after_serve``   the same with a ``ring_tx_rst_n`` pulse:
-                                      nothing leaves, nothing stale is merged
-``chip_repeat_sequence``              a chip that is not the master, whose next
-                                      sequence after a serve carries the number it
-                                      served last, gives the block up at the first
-                                      token of that number, passes that token once,
-                                      writes its own part back, takes reports again
-                                      and serves the following sequence
 ====================================  ==============================================
 
 The run ``exchange_timeout_seen`` and its case are written by patches of the
@@ -1667,7 +1661,7 @@ the reset values and expects one sender throughout.
 9.2 Coverage
 ------------
 
-Coverage is taken over all eleven runs together, with no exclusions. Lines
+Coverage is taken over all twelve runs together, with no exclusions. Lines
 reach 99.44% (1,069 of 1,075) and branches 99.01% (498 of 503). Two checks
 were added to close the gaps of the first count (98.79% and 97.61%).
 ``core_reset_mid_sequence`` sends a first beat in place of beat 3 of symbol

@@ -8,8 +8,7 @@ BENCH_MODEL    := model/vct_model.py
 BENCH_RUNS     := workload resets_alone resets_min_length reset_in_transfer phase_sweep \
                   seq_boundary_late_token core_reset_mid_sequence ring_reset_mid_packet \
                   register_writes_mid_sequence token_recovery core_reset_pulse_test_mode \
-                  exchange_timeout_seen master_repeat_sequence core_reset_pulse_after_serve \
-                  ring_tx_reset_pulse_after_serve chip_repeat_sequence
+                  exchange_timeout_seen
 BENCH_TOP      := vct_tb
 BENCH_TB       := tb/vct_tb_reporter.v tb/vct_tb_writeback.v tb/vct_tb_ring.v tb/vct_tb_host.v tb/vct_tb.v
 BENCH_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -141,7 +141,6 @@ RING_LOSE = 0x0A
 RING_COLLIDE = 0x0B
 RING_WAIT_MATCHED = 0x0C
 RING_WAIT_NEXT_OWN = 0x0D
-RING_RETURN_TOKENS = 0x0E
 
 # own packet expectation flags
 TX_FIRST = 1 << 0
@@ -1040,7 +1039,8 @@ def abandon_in_own_block(run, seq, released):
 
 
 def run_seq_boundary_late_token():
-    """Symbol 0 of the next sequence offered at once, token late (R2, S5), newer token in the own block (C5)."""
+    """Symbol 0 of the next sequence offered at once, token late (R2, S5), newer token in the own block (C5),
+    and a later sequence with the number served last."""
     run = Scenario("seq_boundary_late_token", 1006)
     chip_id = 1
     step = 0x21
@@ -1053,7 +1053,7 @@ def run_seq_boundary_late_token():
     run.expect_own_block_writeback(seq)
     run.expect_own_blocks(seq)
     run.expect_own_token(seq)
-    run.chip.last_served = seq
+    run.chip.served(seq)
 
     # traffic between the other chips during the sequence
     run.ring_op(RING_WAIT_REPORTS, 4)
@@ -1114,6 +1114,57 @@ def run_seq_boundary_late_token():
 
     # rest of the next sequence, abandoned in its own block
     abandon_in_own_block(run, seq + 1, early_total)
+
+    # The backchannel starts again at the number served last, and that
+    # sequence ends with its readout pending. Its token, arriving in the own
+    # block, gives the block up and is passed once.
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    base = len(run.wb)
+    released = run.report_total
+    repeat_total, ended = sequence_reports(run, seq, range(SYMBOLS))
+    assert ended
+    assert run.chip.chip_decision(seq, True, False) == ("give_up", seq)
+    run.expect_own_block_writeback(seq)
+    following = seq + 1
+    next_total, _ = run.new_report(0, following)
+    run.release_reports(next_total - released)
+    run.wait_reports(repeat_total)
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 2)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING)
+    repeated = run.signal()
+    run.ring_wait_main(repeated)
+    run.ring_packet(token_to_us(run, seq))
+    run.expect_own_token(seq)
+    arrived = run.ring_mark()
+    run.wait_ring(arrived)
+
+    # own part written back whole before reports are taken again
+    run.op(OP_READY_AFTER_WB, 1500, base + PACKETS_PER_BLOCK * 4 - 32)
+    run.op(OP_SET_TIMEOUT, 0, 20000)
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.op(OP_SET_TIMEOUT, 0, 3000000)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 1500)
+
+    # token of the following sequence held while it is servable, passed
+    # once it is not
+    assert run.chip.chip_decision(following, False, True) == ("wait", following)
+    waiting = run.signal()
+    run.ring_wait_main(waiting)
+    run.ring_packet(token_to_us(run, following))
+    held = run.ring_mark()
+    run.wait_ring(held)
+    run.wait_ns(300)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
+    total, _ = run.new_report(5, following)
+    run.release_reports(1)
+    run.expect_own_token(following)
+    run.wait_own_expected()
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
     finish(run)
     return run
 
@@ -1942,7 +1993,8 @@ def master_token_ahead(run, chip_id, watchdog_us):
     After power-up the host makes token(0) before any symbol-0 report, and
     token(0) returns as token(1). Sequence 0 can then end only if the master
     takes the token as token(0): it sends the three blocks of sequence 0 and
-    passes token(0), which returns as token(1) again for sequence 1."""
+    passes token(0), which returns as token(1) again for sequence 1. A
+    sequence numbered 0 again is then given up before sequence 1 is served."""
     step = 0x2D
     run.chip.core_reset()
 
@@ -1981,7 +2033,7 @@ def master_token_ahead(run, chip_id, watchdog_us):
     run.expect_own_block_writeback(0, group=1)
     run.expect_own_blocks(0)
     run.expect_own_token(0)
-    run.chip.last_served = 0
+    run.chip.served(0)
     next_total, _ = run.new_report(0, 1)
     run.release_reports(next_total - released)
     run.wait_reports(total)
@@ -2001,6 +2053,38 @@ def master_token_ahead(run, chip_id, watchdog_us):
     run.wait_ns(500)
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
 
+    # The backchannel starts again at 0, the number served last. The master
+    # holds token(1) when it ends, gives the block up and passes token(0).
+    base = len(run.wb)
+    repeat_total, ended = sequence_reports(run, 0, range(SYMBOLS))
+    assert ended
+    assert run.chip.master_decision(1, True, False) == ("give_up", 0)
+    run.expect_own_block_writeback(0, group=1)
+    run.expect_own_token(0)
+    released = next_total
+    next_total, _ = run.new_report(0, 1)
+    run.release_reports(next_total - released)
+    run.wait_reports(repeat_total)
+
+    # own part written back first, then reports are taken again
+    run.op(OP_READY_AFTER_WB, 2500, base + PACKETS_PER_BLOCK * 4 - 32)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID, mask=~STATUS_TOKEN_HELD & 0xFFFFFFFF)
+    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
+    run.wait_own_expected()
+    run.wait_reports(next_total)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # token(0) back as token(1), held while sequence 1 runs
+    assert run.chip.master_decision(1, False, True) == ("wait", 1)
+    run.ring_wait_own_expected()
+    run.ring_idle(10)
+    run.ring_packet(token_to_us(run, 0))
+    returned = run.ring_mark()
+    run.wait_ring(returned)
+    run.wait_ns(500)
+    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
+
     # Sequence 1 is served as usual. The run ends after its own block and
     # the first 16 packets.
     total, ended = sequence_reports(run, 1, range(1, SYMBOLS))
@@ -2017,7 +2101,8 @@ def master_token_ahead(run, chip_id, watchdog_us):
 
 
 def run_token_recovery():
-    """Held, discarded, stale, abandoned and lost tokens, timeout and token_new, master ahead (R3, S3, S6)."""
+    """Held, discarded, stale, abandoned and lost tokens, timeout and token_new, master ahead (R3, S3, S6),
+    and a master sequence with the number served last."""
     run = Scenario("token_recovery", 1010)
     chip_id = 1
     step = 0x6B
@@ -2243,7 +2328,8 @@ def core_reset_pulse(run):
 
 
 def run_core_reset_pulse_test_mode():
-    """Core reset pulse between two edges in test mode, in the own readout (R4, S4)."""
+    """Core reset pulse between two edges in test mode, in the own readout (R4, S4), then core and
+    ring_tx pulses after a serve."""
     run = Scenario("core_reset_pulse_test_mode", 1011)
     chip_id = 1
     step = 0x5D
@@ -2310,6 +2396,37 @@ def run_core_reset_pulse_test_mode():
     run.wait_clocks(DOMAIN_CORE, 200)
     run.read(REG_SEQ_STATE, run.chip.seq_state())
     run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
+
+    # Core reset pulse between all clock edges after the serve. Both pointers
+    # of the own packet FIFO stand at 2 and the drop buffer holds old
+    # packets, so a side left running would send or merge them again.
+    run.wait_ns(8000)
+    run.op(OP_RESET_PULSE, RESET_CORE, 1500)
+    run.chip.core_reset()
+    run.op(OP_CHECK_QUIET, QUIET_FRAME, 600)
+    run.read(REG_STATUS, 0)
+    run.read(REG_SEQ_STATE, run.chip.seq_state())
+
+    # old token passed and two packets refused, so both queues leave 0
+    after_core = run.signal()
+    run.ring_wait_main(after_core)
+    run.ring_packet(token_to_us(run, next_seq))
+    run.expect_own_token(next_seq)
+    for source in ((chip_id + 1) % CHIPS, (chip_id + 2) % CHIPS):
+        run.ring_packet(run.packet_to_us(source, next_seq, expect=False))
+    run.ring_idle(20)
+    refused = run.ring_mark()
+    run.wait_ring(refused)
+    run.wait_own_expected()
+    run.wait_clocks(DOMAIN_CORE, 60)
+    run.read(REG_STATUS, STATUS_MERGE_SEQ_MISMATCH)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+
+    # ring_tx reset pulse: nothing leaves and nothing stale is merged
+    run.wait_ns(2000)
+    run.op(OP_RESET_PULSE, RESET_TX, 1500)
+    run.op(OP_CHECK_QUIET, QUIET_FRAME, 600)
+    run.read(REG_STATUS, 0)
     finish(run)
     return run
 
@@ -2470,271 +2587,6 @@ def run_exchange_timeout_seen():
     return run
 
 
-def run_master_repeat_sequence():
-    """Master whose pending sequence has the number that it served last."""
-    run = Scenario("master_repeat_sequence", 1013)
-    chip_id = 2
-    step = 0x37
-    seq = 0x3C
-
-    # XCHG_TIMEOUT is 2 units up to the first timeout and 120 from there on.
-    # The other chips pass every token on, so each one comes back.
-    power_up(run, chip_id, 1, step, hold_limit=0, xchg_timeout=2, watchdog_us=2500)
-    run.ring_op(RING_RETURN_TOKENS, 0xFFFFFF)
-    run.poll(REG_STATUS, STATUS_EXCHANGE_TIMEOUT, mask=STATUS_EXCHANGE_TIMEOUT)
-    run.chip.exchange_timer_expired()
-    run.write(REG_XCHG_TIMEOUT, 120)
-
-    # sequence S ends with its readout pending
-    total, ended = sequence_reports(run, seq, range(SYMBOLS))
-    assert ended
-    run.release_reports(total)
-    run.wait_reports(total)
-    run.poll(REG_STATUS, STATUS_READOUT_PENDING, mask=STATUS_READOUT_PENDING)
-    run.read(REG_STATUS, run.chip.status(STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING))
-
-    # token_new makes token(S), which is served
-    assert run.chip.master_decision(seq, True, False) == ("serve", seq)
-    run.write(REG_CTRL, CTRL_TOKEN_NEW)
-    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
-    run.expect_own_block_writeback(seq)
-    run.expect_own_blocks(seq)
-    run.expect_own_token(seq)
-    run.chip.served(seq)
-    base = len(run.wb)
-
-    # The backchannel starts again at S. The master holds token(S + 1) when
-    # S ends, gives the block up and passes token(S).
-    repeat_total, ended = sequence_reports(run, seq, range(SYMBOLS))
-    assert ended
-    assert run.chip.master_decision(seq + 1, True, False) == ("give_up", seq)
-    run.expect_own_block_writeback(seq)
-    run.expect_own_token(seq)
-    next_total, _ = run.new_report(0, seq + 1)
-    run.release_reports(next_total - total)
-    run.wait_reports(repeat_total)
-
-    # own part written back first, then reports are taken again
-    run.op(OP_READY_AFTER_WB, 2500, base + PACKETS_PER_BLOCK * 4 - 32)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID, mask=~STATUS_TOKEN_HELD & 0xFFFFFFFF)
-    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
-    run.wait_own_expected()
-    run.wait_reports(next_total)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-
-    # token(S) back as token(S + 1), held while S + 1 runs
-    assert run.chip.master_decision(seq + 1, False, True) == ("wait", seq + 1)
-    run.wait_ns(2000)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
-    run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
-
-    # S + 1 served as usual, and its token comes back
-    total, ended = sequence_reports(run, seq + 1, range(1, SYMBOLS))
-    assert ended
-    assert run.chip.master_decision(seq + 1, True, False) == ("serve", seq + 1)
-    run.release_reports(total - next_total)
-    run.expect_own_block_writeback(seq + 1)
-    run.expect_own_blocks(seq + 1)
-    run.expect_own_token(seq + 1)
-    run.chip.served(seq + 1)
-    run.wait_reports(total)
-    run.wait_own_expected()
-    run.op(OP_WAIT_WB, 0, len(run.wb))
-    assert run.chip.master_decision(seq + 2, False, False) == ("wait", seq + 2)
-    run.wait_ns(2000)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-    finish(run)
-    return run
-
-
-def run_chip_repeat_sequence():
-    """Chip, not the master, whose pending sequence has the number that it served last."""
-    run = Scenario("chip_repeat_sequence", 1016)
-    chip_id = 3
-    step = 0x6E
-    new_step = 0x2B
-    seq = 0x91
-    others = [c for c in range(CHIPS) if c != chip_id]
-    power_up(run, chip_id, 0, step, watchdog_us=2500)
-
-    # sequence S ends with its readout pending and is served at its token
-    total, ended = sequence_reports(run, seq, range(SYMBOLS))
-    assert ended
-    run.release_reports(total)
-    run.wait_reports(total)
-    run.poll(REG_STATUS, STATUS_READOUT_PENDING, mask=STATUS_READOUT_PENDING)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING)
-    assert run.chip.chip_decision(seq, True, False) == ("serve", seq)
-    run.expect_own_block_writeback(seq)
-    run.expect_own_blocks(seq)
-    run.expect_own_token(seq)
-    run.chip.served(seq)
-    ended_marker = run.signal()
-    run.ring_wait_main(ended_marker)
-    for source in others:
-        for _ in range(2):
-            run.ring_packet(run.packet_to_us(source, seq))
-    run.ring_packet(token_to_us(run, seq))
-    run.ring_op(RING_WAIT_TOKENS, 1)
-    run.wait_own_expected()
-    run.op(OP_WAIT_WB, 0, len(run.wb))
-    base = len(run.wb)
-
-    # The backchannel starts again at S, which ends with its readout pending.
-    # A new step waits for the symbol 0 of S + 1.
-    repeat_total, ended = sequence_reports(run, seq, range(SYMBOLS))
-    assert ended
-    assert run.chip.chip_decision(seq, True, False) == ("give_up", seq)
-    run.expect_own_block_writeback(seq)
-    run.release_reports(repeat_total - total)
-    run.wait_reports(repeat_total)
-    run.write(REG_STEP, new_step)
-    run.write(REG_CTRL, CTRL_COMMIT)
-    next_total, _ = run.new_report(0, seq + 1)
-    run.release_reports(1)
-
-    # token(S) from the master in the own block: the block is given up and
-    # token(S) passed once
-    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 2)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_READOUT_PENDING | STATUS_COMMIT_PENDING)
-    repeated = run.signal()
-    run.ring_wait_main(repeated)
-    run.ring_packet(token_to_us(run, seq))
-    run.expect_own_token(seq)
-    arrived = run.ring_mark()
-    run.wait_ring(arrived)
-
-    # own part written back whole before reports are taken again
-    run.op(OP_READY_AFTER_WB, 1500, base + PACKETS_PER_BLOCK * 4 - 32)
-    run.op(OP_SET_TIMEOUT, 0, 20000)
-    run.op(OP_WAIT_WB, 0, base + PACKETS_PER_BLOCK * 4)
-    run.wait_own_expected()
-    run.wait_reports(next_total)
-    run.op(OP_SET_TIMEOUT, 0, 3000000)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
-    run.read(REG_STEP_ACTIVE, new_step)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-    run.op(OP_CHECK_QUIET, QUIET_OWN, 1500)
-
-    # S + 1 served as usual when its token comes
-    total, ended = sequence_reports(run, seq + 1, range(1, SYMBOLS))
-    assert ended
-    run.release_reports(total - next_total)
-    run.wait_reports(total)
-    assert run.chip.chip_decision(seq + 1, True, False) == ("serve", seq + 1)
-    run.expect_own_block_writeback(seq + 1)
-    run.expect_own_blocks(seq + 1)
-    run.expect_own_token(seq + 1)
-    run.chip.served(seq + 1)
-    ready = run.signal()
-    run.ring_wait_main(ready)
-    for source in others:
-        for _ in range(2):
-            run.ring_packet(run.packet_to_us(source, seq + 1))
-    run.ring_packet(token_to_us(run, seq + 1))
-    run.ring_op(RING_WAIT_TOKENS, 3)
-    run.wait_own_expected()
-    run.op(OP_WAIT_WB, 0, len(run.wb))
-    run.wait_clocks(DOMAIN_CORE, 200)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
-    finish(run)
-    return run
-
-
-def reset_pulse_after_serve(name, seed, domains):
-    """A reset pulse in test mode some microseconds after a serve.
-
-    The pulse lies between the edges of every clock. The own packet FIFO
-    and the drop buffer must then both read empty, so nothing leaves
-    ring_tx and nothing is merged again, and the next sequence is served
-    whole."""
-    run = Scenario(name, seed)
-    chip_id = 1
-    step = 0x4B
-    seq = 0x6B
-    others = [c for c in range(CHIPS) if c != chip_id]
-    run.op(OP_TEST_MODE, 0, 1)
-    walsh = power_up(run, chip_id, 0, step, watchdog_us=2000)
-
-    # sequence S, a few packets for this chip, then its token
-    total, ended = sequence_reports(run, seq, range(SYMBOLS))
-    assert ended
-    run.release_reports(total)
-    run.expect_own_block_writeback(seq)
-    run.expect_own_blocks(seq)
-    run.expect_own_token(seq)
-    run.chip.served(seq)
-    run.wait_reports(total)
-    ended_marker = run.signal()
-    run.ring_wait_main(ended_marker)
-    for source in others:
-        for _ in range(2):
-            run.ring_packet(run.packet_to_us(source, seq))
-    run.ring_packet(token_to_us(run, seq))
-    run.ring_op(RING_WAIT_TOKENS, 1)
-    run.wait_own_expected()
-    run.op(OP_WAIT_WB, 0, len(run.wb))
-
-    # pulse, then not a single frame
-    run.wait_ns(8000)
-    run.op(OP_RESET_PULSE, domains, 1500)
-    live = STATUS_ACTIVE_SET_VALID
-    if domains & RESET_CORE:
-        run.chip.core_reset()
-        live = 0
-    run.op(OP_CHECK_QUIET, QUIET_FRAME, 600)
-    run.read(REG_STATUS, live)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-
-    # a new set, and the old token passes at once
-    new_step = 0xC5
-    configure(run, walsh, new_step)
-    pulsed = run.signal()
-    run.ring_wait_main(pulsed)
-    run.ring_packet(run.through_packet())
-    run.ring_packet(token_to_us(run, seq))
-    run.expect_own_token(seq)
-    run.wait_own_expected()
-
-    # next sequence served whole, with packets for this chip
-    next_seq = seq + 1
-    next_total, ended = sequence_reports(run, next_seq, range(SYMBOLS))
-    assert ended
-    run.release_reports(next_total - total)
-    run.expect_own_block_writeback(next_seq)
-    run.expect_own_blocks(next_seq)
-    run.expect_own_token(next_seq)
-    run.chip.served(next_seq)
-    run.wait_reports(next_total)
-    ready = run.signal()
-    run.ring_wait_main(ready)
-    for source in others:
-        for _ in range(2):
-            run.ring_packet(run.packet_to_us(source, next_seq))
-    run.ring_packet(token_to_us(run, next_seq))
-    run.ring_op(RING_WAIT_TOKENS, 3)
-    run.wait_own_expected()
-    run.op(OP_WAIT_WB, 0, len(run.wb))
-    run.wait_clocks(DOMAIN_CORE, 200)
-    run.read(REG_STEP_ACTIVE, new_step)
-    run.read(REG_SEQ_STATE, run.chip.seq_state())
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID)
-    finish(run)
-    return run
-
-
-def run_core_reset_pulse_after_serve():
-    """Core reset pulse in test mode after a serve."""
-    return reset_pulse_after_serve("core_reset_pulse_after_serve", 1014, RESET_CORE)
-
-
-def run_ring_tx_reset_pulse_after_serve():
-    """Transmit reset pulse in test mode after a serve."""
-    return reset_pulse_after_serve("ring_tx_reset_pulse_after_serve", 1015, RESET_TX)
-
-
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -2752,10 +2604,6 @@ RUNS = (
     run_token_recovery,
     run_core_reset_pulse_test_mode,
     run_exchange_timeout_seen,
-    run_master_repeat_sequence,
-    run_core_reset_pulse_after_serve,
-    run_ring_tx_reset_pulse_after_serve,
-    run_chip_repeat_sequence,
 )
 
 

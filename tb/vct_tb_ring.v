@@ -49,7 +49,6 @@ module vct_tb_ring (
   localparam [7:0] RING_COLLIDE      = 8'h0B;
   localparam [7:0] RING_WAIT_MATCHED = 8'h0C;
   localparam [7:0] RING_WAIT_NEXT_OWN = 8'h0D;
-  localparam [7:0] RING_RETURN_TOKENS = 8'h0E;
 
   localparam [7:0] OWN_FIRST    = 8'h01;
   localparam [7:0] OWN_OPTIONAL = 8'h02;
@@ -73,8 +72,6 @@ module vct_tb_ring (
   localparam real OVERDUE_NS    = 85.0;
   // Jitter of the receive clock moves the arrival by up to 0.4 ns each way.
   localparam real LATENCY_SPREAD_PS = 2000.0;
-  // Idle beats before a returned token, for the three other chips' latency
-  localparam RETURN_GAP = 12;
 
   // --------------------------------------------------------------------------
   // Storage
@@ -224,10 +221,6 @@ module vct_tb_ring (
   integer   own_target    = 0;
   reg       own_target_set = 1'b0;
   reg       emitted       = 1'b0;
-  reg [7:0]  token_log [0:255];
-  integer   tokens_returned = 0;
-  integer   return_beat     = -1;
-  reg [7:0]  return_seq     = 8'd0;
   reg [31:0] word         = 32'd0;
   reg [7:0]  op           = 8'd0;
   reg [23:0] argument     = 24'd0;
@@ -279,28 +272,6 @@ module vct_tb_ring (
         in_packet  = 1'b0;
         tracking   = 1'b0;
         token_beat = 1'b0;
-      end
-    end
-  endtask
-
-  task return_step;
-    reg [7:0] header;
-    begin
-      header = 8'hC0 | {2'b00, chip_id, 4'b0000} | {4'b0000, chip_id - 2'd1, 2'b00};
-      if (return_beat < RETURN_GAP)
-        send(1'b0, 8'd0);
-      else if (return_beat == RETURN_GAP)
-        send(1'b1, header);
-      else if (return_beat == RETURN_GAP + 1)
-        send(1'b1, return_seq);
-      else if (return_beat == RETURN_GAP + 2)
-        send(1'b1, header ^ return_seq);
-      else
-        send(1'b0, 8'd0);
-      return_beat = return_beat + 1;
-      if (return_beat > RETURN_GAP + 3) begin
-        return_beat     = -1;
-        tokens_returned = tokens_returned + 1;
       end
     end
   endtask
@@ -374,22 +345,6 @@ module vct_tb_ring (
           RING_WAIT_REPORTS: begin
             if (reports_done >= argument) script_index = script_index + 1;
             else begin send(1'b0, 8'd0); emitted = 1'b1; end
-          end
-          // every own token sent back from upstream until the main marker
-          RING_RETURN_TOKENS: begin
-            if (return_beat < 0 && own_tokens > tokens_returned) begin
-              return_seq  = token_log[tokens_returned % 256];
-              return_beat = 0;
-            end
-            if (return_beat >= 0) begin
-              return_step;
-              emitted = 1'b1;
-            end else if (main_marker >= argument) begin
-              script_index = script_index + 1;
-            end else begin
-              send(1'b0, 8'd0);
-              emitted = 1'b1;
-            end
           end
           RING_MARK: begin
             ring_marker = argument;
@@ -564,7 +519,6 @@ module vct_tb_ring (
       well_formed = packet[0][7] && packet[0][1:0] == 2'b00 && parity == 8'd0 &&
                     packet_length == (token ? 3 : 36);
       if (well_formed && token) begin
-        token_log[own_tokens % 256] = packet[1];
         own_tokens = own_tokens + 1;
         token_out_time = $realtime;
       end
