@@ -1595,7 +1595,11 @@ Run                                   Checks
                                       ``ring_tx_rst_n`` pulse of 1.5 ns between
                                       all clock edges, after which nothing
                                       leaves ``ring_tx`` and nothing old is
-                                      merged
+                                      merged. A returned packet before the
+                                      ``ring_tx_rst_n`` pulse and another before
+                                      a ``ring_rx_rst_n`` pulse set no flag
+                                      after the clear, and a packet after the
+                                      ``ring_rx_rst_n`` pulse is forwarded whole
 ``exchange_timeout_seen``             release 1.3 only: ``STATUS`` bit 14 on a chip
                                       that is not the master, after a timeout that
                                       a late token clears before the read, with
@@ -1705,11 +1709,20 @@ over all modules and 19 of 20 of the control draw. Each survivor was worked
 through the RTL and this specification to decide whether a sequence at the
 ports of ``vct`` in functional mode (``test_mode`` and ``scan_en`` at 0) can
 show it. The survivors are listed below, with mutant 11 of an earlier draw,
-for which the run ``core_reset_pulse_test_mode`` was added.
+for which the run ``core_reset_pulse_test_mode`` was added, and mutant 1 of
+this draw, for which that run gained a phase.
 
 =========  =======  ===========================================================
 Mutant     Draw     Change and reason
 =========  =======  ===========================================================
+1          all      ``test_mode`` is taken as 0 in the reset of the ``STATUS``
+                    event mask of ``u_regs``. In functional mode nothing
+                    changes. In ``test_mode`` a ring reset pulse between two
+                    ``core_clk`` edges then clears the ring event toggles
+                    without restarting the mask, and an odd number of earlier
+                    events shows as a new one. Caught by the returned packet
+                    and ``ring_tx_rst_n`` pulse of
+                    ``core_reset_pulse_test_mode``.
 11         all      earlier draw: ``readout_fetch`` of ``u_part3.u_ctrl`` is
                     never reset. It loads ``request_bank`` on every edge, and
                     ``request_bank`` is 0 while the partition is in reset. In
@@ -1732,13 +1745,21 @@ Mutant     Draw     Change and reason
                     accumulator with plus or minus one and whose symbols 1 to
                     63 each add one step. No accumulator that is read out
                     passes 64 (section 1).
-107        control  ``queue_loaded`` of ``u_xchg`` is never reset. During a
-                    core reset the transmit side reads as in reset for the
-                    core logic, so the queue accepts and clears a stale word
-                    on the first ``core_clk`` edge inside the reset. A stale
-                    word could not reach the ring either, because the word
-                    and its first-word flag are reset and ``vct_txq``
-                    discards a word outside a packet.
+107        control  earlier draw: ``queue_loaded`` of ``u_xchg`` is never
+                    reset. During a core reset the transmit side reads as in
+                    reset for the core logic, so the queue accepts and clears
+                    a stale word on the first ``core_clk`` edge inside the
+                    reset. A stale word could not reach the ring either,
+                    because the word and its first-word flag are reset and
+                    ``vct_txq`` discards a word outside a packet.
+109        control  ``beat_frame`` of ``u_ring_tx`` is stuck at 1. The drop
+                    buffer takes a beat when both its frame and drop bits are
+                    set, and the rx buffer writer sets an entry's drop bit
+                    only together with its frame bit, so the frame bit adds
+                    nothing for any entry that the reader takes. The reader
+                    takes only entries written since the last reset. The
+                    command's proof, which would set the mutant aside, cuts
+                    the rx buffer's SRAM out.
 =========  =======  ===========================================================
 
 The saturation of the lanes is therefore never reached by a sequence that is

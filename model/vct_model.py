@@ -2329,7 +2329,7 @@ def core_reset_pulse(run):
 
 def run_core_reset_pulse_test_mode():
     """Core reset pulse between two edges in test mode, in the own readout (R4, S4), then core and
-    ring_tx pulses after a serve."""
+    ring pulses after a serve, the ring ones after a returned packet."""
     run = Scenario("core_reset_pulse_test_mode", 1011)
     chip_id = 1
     step = 0x5D
@@ -2414,18 +2414,44 @@ def run_core_reset_pulse_test_mode():
     run.expect_own_token(next_seq)
     for source in ((chip_id + 1) % CHIPS, (chip_id + 2) % CHIPS):
         run.ring_packet(run.packet_to_us(source, next_seq, expect=False))
+    returned_dest = (chip_id + 3) % CHIPS
+    run.ring_packet(data_packet(chip_id, returned_dest, next_seq, 2, 7, run.random_gradients()), gap=3)
     run.ring_idle(20)
     refused = run.ring_mark()
     run.wait_ring(refused)
     run.wait_own_expected()
     run.wait_clocks(DOMAIN_CORE, 60)
-    run.read(REG_STATUS, STATUS_MERGE_SEQ_MISMATCH)
+    run.read(REG_STATUS, STATUS_MERGE_SEQ_MISMATCH | STATUS_RETURNED_PACKET)
     run.write(REG_CTRL, CTRL_CLEAR_STATUS)
 
-    # ring_tx reset pulse: nothing leaves and nothing stale is merged
+    # ring_tx reset pulse: nothing leaves and nothing stale is merged. The
+    # returned packet left its toggle odd, and the pulse clears it unseen by
+    # the core synchronizer, so only the restarted event mask keeps that
+    # change from reading as a new event.
     run.wait_ns(2000)
     run.op(OP_RESET_PULSE, RESET_TX, 1500)
     run.op(OP_CHECK_QUIET, QUIET_FRAME, 600)
+    run.read(REG_STATUS, 0)
+
+    # ring_rx pulse after another returned packet, then a forwarded packet
+    before_rx = run.signal()
+    run.ring_wait_main(before_rx)
+    run.ring_packet(data_packet(chip_id, returned_dest, next_seq, 3, 11, run.random_gradients()), gap=3)
+    run.ring_idle(20)
+    returned = run.ring_mark()
+    run.wait_ring(returned)
+    run.wait_clocks(DOMAIN_CORE, 60)
+    run.read(REG_STATUS, STATUS_RETURNED_PACKET)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+    run.op(OP_RESET_PULSE, RESET_RX, 1500)
+    after_rx = run.signal()
+    run.ring_wait_main(after_rx)
+    run.ring_idle(10)
+    run.ring_packet(run.through_packet(), gap=3)
+    run.ring_idle(20)
+    forwarded = run.ring_mark()
+    run.wait_ring(forwarded)
+    run.wait_ns(2000)
     run.read(REG_STATUS, 0)
     finish(run)
     return run

@@ -1,0 +1,110 @@
+=================================================================
+Release 1.6: repeated sequence numbers, test_mode reset pulses and
+the last open reset crossings
+=================================================================
+
+Release 1.6 mends three faults left in release 1.5's RTL: a pending
+sequence that carries the number a chip served last, which no token could
+end; a short core or ring_tx reset pulse in ``test_mode`` that cleared
+only one side of the own packet FIFO or of the drop buffer; and nine reset
+crossing groups that release 1.5 had listed as open. All changed units lie
+at the top, so the partition keeps PW3, and the top is laid out again from
+synthesis on release 1.2's floorplan, outline, pins, power grid and spare
+plan (TG7).
+
+1 Faults and mends
+==================
+
+The faults are given in the order of the issue that reported them.
+
+==  =======================================  ==============================================
+#   Fault                                    Mend
+==  =======================================  ==============================================
+1   A master whose pending sequence c        Any chip that passes token(c) while the
+    carried the number it served last        readout of c is pending and c is the sequence
+    refused every token(c) and passed it     it served last abandons that block, as it does
+    for ever; the other chips, pending on    for a newer token (specification 5.3). The
+    the same number, did likewise            ring model was first made to fail on it
+2   A core reset pulse in ``test_mode``      In ``test_mode`` each side that the other
+    shorter than a ring clock cleared the    domain's reset clears through a synchronizer
+    FIFO's core side only, and its ring      also takes that reset pin into its
+    side read 31 stale entries again         asynchronous reset: both sides of the own
+                                             packet FIFO, the drop buffer's core side, the
+                                             rx buffer reader and the STATUS event mask
+3   Nine crossing groups: the register       The request word has no reset and is held
+    port's request word against              until the request has been low for two
+    ``cfg_rst_n`` and ``core_rst_n``, and    ``cfg_clk`` edges, and a core reset clears the
+    the rx buffer reader's ``read_valid``    host side at a ``cfg_clk`` edge. The reader is
+    and ``forward_next`` against             reset asynchronously by ``ring_tx_rst_n`` only
+    ``ring_rx_rst_n``                        and cleared by ``ring_rx_rst_n`` at a
+                                             ``ring_tx_clk`` edge after a synchronizer
+==  =======================================  ==============================================
+
+The first form of mend 1 gave up the block on the master only (731b35d).
+The model passed it, but a chip that is not the master then kept the
+repeated sequence pending until a newer token came, which only follows the
+master's serve of the next sequence, so that chip lost the next sequence
+too. The rule now holds on every chip (791ae4e).
+
+Mend 3 took ``forward_next`` off the receiver's asynchronous reset, and
+the reset crossing check then found it sampling the forward marks of
+``vct_ring_rx``, which that reset cleared at once while the reader still
+took entries for up to four ring clocks. A forwarded header among those
+entries would then have met a mark of 0 and joined an own packet. The
+marks now have no reset, like the buffer entries they describe, so the
+reader sees the true marks of the entries that it takes before it stops.
+The check lists seven new groups, the capture and drop decode registers
+into the marks, with that reason: only the entry that the reset meets in
+its write cycle can hold a wrong mark, as it can hold a wrong beat.
+
+2 Tests
+=======
+
+Each fault has a test that fails on the RTL before its mend. The command
+allows at most twelve bench runs, taking under 40 s together, so the bench
+tests are phases of existing runs, and the reference model writes their
+cases again. The cases of three runs changed, and every earlier phase keeps
+its stimulus.
+
+==  ================================  ==================================================
+#   Run                               Failure before the mend
+==  ================================  ==================================================
+1   ``token_recovery`` (master)       on 812d4e5: ``own packet e4 00 e4 not expected,
+                                      expected a4 01 00``, ``err_ready still low 2500
+                                      cycles after the write-back check began``,
+                                      watchdog
+1   ``seq_boundary_late_token``       on 731b35d: ``err_ready still low 1500 cycles``,
+    (chip that is not the master)     ``reports not taken in time``, ``register 0x08
+                                      reads 80013f80, expected 80010081``
+2   ``core_reset_pulse_test_mode``    on 812d4e5: ``ring_tx frame in a quiet window``,
+                                      ``own data packet 84 63 ff while another chip
+                                      holds the token``, and after the ring_tx pulse
+                                      ``register 0x03 reads 00002000, expected
+                                      00000000``
+3   ``make reset-crossings``          on 812d4e5 with the nine groups struck from the
+                                      allowance: each of them reported as not allowed
+==  ================================  ==================================================
+
+Each folded phase was first written as a run of its own and seen to fail
+and pass there (4b0d1d0, bdf9425). The twelve runs took 37.5 and 37.9 s
+together in two runs of ``make bench`` on three loaded cores, against 37.5
+to 40.1 s for release 1.5's runs in the same conditions, so the 40 s of the
+command stand only with little margin. The "next sequence served whole"
+phases of the separate runs were dropped in the folding, because the same
+runs already serve a sequence after the same kind of event.
+
+3 Ring model
+============
+
+The host of ``ring_message`` now sends two sequences that are both numbered
+7, as after a restart of the backchannel's count. With release 1.5's rule
+the model failed "every chip reaches the last sequence" (3,597,232 states,
+108 s on 4 threads): the master took each returning token as token(c), the
+serve condition refused it as served last, and token(7) went round for
+ever. With the rule on every chip it passes with 3,502,431 states in 67 s
+on 3 threads. The checker now counts applied blocks by the host's
+sequence instead of its number, and a token leaves right after the last
+packet of a serve, as in the RTL. With the second sequence numbered 0 it
+passes with 4,404,627 states (75 s), and with both numbered 0 with
+8,567,161 states (162 s), each on 4 threads. ``tx_router`` is unchanged
+(1,445,998 states).
