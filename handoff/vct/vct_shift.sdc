@@ -9,10 +9,10 @@
 # Port budgets count from the clock pin of the register nearest the mean
 # arrival of each clock. The mean arrival, in ns:
 #
-#   cfg_clk      slow  0.915  fast  0.400  u_regs/request_wdata[12]$_DFFE_PN0P_/CLK
-#   core_clk     slow  4.224  fast  1.835  u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK
-#   ring_rx_clk  slow  0.588  fast  0.247  u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK
-#   ring_tx_clk  slow  2.315  fast  1.026  u_drop/_1118_/CLK
+#   cfg_clk      slow  0.891  fast  0.386  u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK
+#   core_clk     slow  4.208  fast  1.836  u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK
+#   ring_rx_clk  slow  0.599  fast  0.252  u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK
+#   ring_tx_clk  slow  2.307  fast  1.016  u_drop/_1124_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:
 #
@@ -163,668 +163,668 @@ create_clock -name cfg_clk -period 40.0000 [get_ports {cfg_clk}]
 set_clock_uncertainty -setup 0.6000 cfg_clk
 set_clock_uncertainty -hold 0.0500 cfg_clk
 set_propagated_clock [get_clocks {cfg_clk}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_first}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_first}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_frame}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {ring_tx_frame}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/marks[7].mark$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1118_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/request_wdata[12]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
-set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[1].indices[11]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_req}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_write}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_first}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_first}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_seq[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_symbol[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
+set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[100]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[101]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[102]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[103]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[104]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[105]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[106]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[107]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[108]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[109]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[110]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[111]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[112]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[113]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[114]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[115]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[116]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[117]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[118]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[119]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[120]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[121]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[122]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[123]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[124]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[125]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[126]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[127]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[64]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[65]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[66]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[67]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[68]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[69]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[70]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[71]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[72]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[73]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[74]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[75]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[76]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[77]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[78]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[79]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[80]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[81]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[82]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[83]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[84]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[85]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[86]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[87]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[88]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[89]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[90]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[91]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[92]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[93]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[94]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[95]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[96]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[97]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[98]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[99]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
+set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_valid}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_ring_rx/capture_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_rx/capture_data[1]$_DFF_PN0_}]\
@@ -837,14 +837,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -877,14 +877,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -917,14 +917,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -983,49 +983,56 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[0]$_DFF_PN0_}]\
@@ -1069,49 +1076,56 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[0]$_DFF_PN0_}]\
@@ -1155,58 +1169,67 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[1]$_DFF_PN0_}]]\
     -to [get_clocks {ring_tx_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/_1117_}]\
-           [get_cells {u_drop/_1118_}]\
-           [get_cells {u_drop/_1119_}]\
+    -from [list [get_cells {u_drop/_1124_}]\
+           [get_cells {u_drop/_1125_}]\
+           [get_cells {u_drop/_1126_}]\
+           [get_cells {u_drop/_1127_}]\
+           [get_cells {u_drop/_1128_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -1271,8 +1294,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -1331,6 +1352,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/occupancy_previous[5]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[6]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[7]$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/occupancy_valid$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/output_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[1]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[2]$_DFF_PN0_}]\
@@ -1367,8 +1389,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/read_valid$_DFF_PN0_}]\
            [get_cells {u_ring_tx/reading$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/rx_occupancy_error_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -1452,9 +1478,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_txq/write_gray_late[4]$_DFF_PN0_}]]\
     -to [get_clocks {core_clk}] 7.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_drop/_1117_}]\
-           [get_cells {u_drop/_1118_}]\
-           [get_cells {u_drop/_1119_}]\
+    -from [list [get_cells {u_drop/_1124_}]\
+           [get_cells {u_drop/_1125_}]\
+           [get_cells {u_drop/_1126_}]\
+           [get_cells {u_drop/_1127_}]\
+           [get_cells {u_drop/_1128_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -1519,8 +1547,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -1579,6 +1605,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/occupancy_previous[5]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[6]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[7]$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/occupancy_valid$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/output_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[1]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[2]$_DFF_PN0_}]\
@@ -1615,8 +1642,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ring_tx/read_valid$_DFF_PN0_}]\
            [get_cells {u_ring_tx/reading$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/rx_occupancy_error_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -2788,7 +2819,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
-           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN1P_}]\
            [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
            [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
@@ -3253,6 +3284,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/token_new$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_request_sync/stage1$_DFF_PN0_}]\
@@ -6136,7 +6169,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
-           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN1P_}]\
            [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
            [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
@@ -6601,6 +6634,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs/token_new$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_request_sync/stage1$_DFF_PN0_}]\
@@ -8433,58 +8468,67 @@ set_false_path -hold\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[1]$_DFF_PN0_}]]\
     -to [get_clocks {ring_rx_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/_1117_}]\
-           [get_cells {u_drop/_1118_}]\
-           [get_cells {u_drop/_1119_}]\
+    -from [list [get_cells {u_drop/_1124_}]\
+           [get_cells {u_drop/_1125_}]\
+           [get_cells {u_drop/_1126_}]\
+           [get_cells {u_drop/_1127_}]\
+           [get_cells {u_drop/_1128_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -8549,8 +8593,6 @@ set_false_path -hold\
            [get_cells {u_drop/parity[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -8625,49 +8667,56 @@ set_false_path -hold\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_acknowledge_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[0]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage1[1]$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_reset_cfg_sync/stage2[0]$_DFF_PN0_}]\
@@ -8683,14 +8732,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -8731,6 +8780,7 @@ set_false_path -hold\
            [get_cells {u_ring_tx/occupancy_previous[5]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[6]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[7]$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/occupancy_valid$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/output_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[1]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[2]$_DFF_PN0_}]\
@@ -8767,8 +8817,12 @@ set_false_path -hold\
            [get_cells {u_ring_tx/read_valid$_DFF_PN0_}]\
            [get_cells {u_ring_tx/reading$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/rx_occupancy_error_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_write_sync/stage1[0]$_DFF_PN0_}]\
@@ -9975,7 +10029,7 @@ set_false_path -hold\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
            [get_cells {u_regs/cross_request$_DFFE_PN0P_}]\
-           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN1P_}]\
            [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
            [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
@@ -10014,43 +10068,44 @@ set_false_path -hold\
            [get_cells {u_regs/id_write_refused$_DFFE_PN0P_}]\
            [get_cells {u_regs/master$_DFFE_PN0P_}]\
            [get_cells {u_regs/merge_mismatch_sticky$_DFF_PN0_}]\
-           [get_cells {u_regs/request_address[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_address[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[0]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[10]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[11]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[12]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[13]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[14]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[15]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[16]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[17]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[18]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[19]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[1]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[20]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[21]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[24]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[25]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[26]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[27]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[28]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[29]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[2]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[3]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[4]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[5]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[6]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[7]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[8]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_wdata[9]$_DFFE_PN0P_}]\
-           [get_cells {u_regs/request_write$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_acknowledged$_DFFE_PN0P_}]\
+           [get_cells {u_regs/request_address[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_address[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[0]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[10]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[11]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[12]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[13]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[14]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[15]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[16]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[17]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[18]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[19]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[1]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[20]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[21]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[24]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[25]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[26]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[27]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[28]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[29]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[2]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[3]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[4]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[5]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[6]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[7]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[8]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_wdata[9]$_DFFE_PP_}]\
+           [get_cells {u_regs/request_write$_DFFE_PP_}]\
            [get_cells {u_regs/ring_sticky[0]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[1]$_DFF_PN0_}]\
            [get_cells {u_regs/ring_sticky[2]$_DFF_PN0_}]\
@@ -10483,10 +10538,18 @@ set_false_path -hold\
            [get_cells {u_regs/u_cfg_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_core_running_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_handshake_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_host_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_request_lock_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_request_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_request_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_ring_event_sync/stage1[0]$_DFF_PN0_}]\
@@ -10908,14 +10971,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -12322,9 +12385,11 @@ set_false_path -hold\
            [get_cells {u_xchg/write_word[3]$_DFFE_PN0P_}]]\
     -to [get_clocks {ring_tx_clk}]
 set_false_path -hold\
-    -from [list [get_cells {u_drop/_1117_}]\
-           [get_cells {u_drop/_1118_}]\
-           [get_cells {u_drop/_1119_}]\
+    -from [list [get_cells {u_drop/_1124_}]\
+           [get_cells {u_drop/_1125_}]\
+           [get_cells {u_drop/_1126_}]\
+           [get_cells {u_drop/_1127_}]\
+           [get_cells {u_drop/_1128_}]\
            [get_cells {u_drop/assembly[0]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[10]$_DFF_PN0_}]\
            [get_cells {u_drop/assembly[11]$_DFF_PN0_}]\
@@ -12426,8 +12491,6 @@ set_false_path -hold\
            [get_cells {u_drop/payload_remaining[3]$_DFFE_PN0P_}]\
            [get_cells {u_drop/previous_active$_DFF_PN1_}]\
            [get_cells {u_drop/publish_gray[0]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[4]$_DFFE_PN0P_}]\
-           [get_cells {u_drop/publish_gray[5]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[6]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[7]$_DFFE_PN0P_}]\
            [get_cells {u_drop/publish_gray[8]$_DFFE_PN0P_}]\
@@ -13516,7 +13579,7 @@ set_false_path -hold\
            [get_cells {u_regs/core_rdata[8]$_DFF_PN0_}]\
            [get_cells {u_regs/core_rdata[9]$_DFF_PN0_}]\
            [get_cells {u_regs/cross_acknowledge$_DFFE_PN0P_}]\
-           [get_cells {u_regs/event_settle[0]$_DFFE_PN0P_}]\
+           [get_cells {u_regs/event_settle[0]$_DFFE_PN1P_}]\
            [get_cells {u_regs/event_settle[1]$_DFFE_PN0P_}]\
            [get_cells {u_regs/event_settle[2]$_DFFE_PN1P_}]\
            [get_cells {u_regs/exchange_timeout_limit[0]$_DFF_PN0_}]\
@@ -13981,6 +14044,8 @@ set_false_path -hold\
            [get_cells {u_regs/token_new$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_core_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_regs/u_event_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_regs/u_refused_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_regs/u_request_sync/stage1$_DFF_PN0_}]\
@@ -14400,14 +14465,14 @@ set_false_path -hold\
            [get_cells {u_ring_rx/capture_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/drop_hold$_DFF_PN0_}]\
            [get_cells {u_ring_rx/idle_seen$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PN0P_}]\
-           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PN0P_}]\
+           [get_cells {u_ring_rx/marks[0].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[1].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[2].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[3].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[4].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[5].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[6].mark$_DFFE_PP_}]\
+           [get_cells {u_ring_rx/marks[7].mark$_DFFE_PP_}]\
            [get_cells {u_ring_rx/previous_frame$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_rx/u_reset_sync/stage2$_DFF_PN0_}]\
@@ -14448,6 +14513,7 @@ set_false_path -hold\
            [get_cells {u_ring_tx/occupancy_previous[5]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[6]$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/occupancy_previous[7]$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/occupancy_valid$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/output_data[0]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[1]$_DFF_PN0_}]\
            [get_cells {u_ring_tx/output_data[2]$_DFF_PN0_}]\
@@ -14484,8 +14550,12 @@ set_false_path -hold\
            [get_cells {u_ring_tx/read_valid$_DFF_PN0_}]\
            [get_cells {u_ring_tx/reading$_DFFE_PN0P_}]\
            [get_cells {u_ring_tx/rx_occupancy_error_toggle$_DFFE_PN0P_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_beat_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reader_reset_sync/stage2$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage1$_DFF_PN0_}]\
+           [get_cells {u_ring_tx/u_receiver_running_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage1$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_reset_sync/stage2$_DFF_PN0_}]\
            [get_cells {u_ring_tx/u_write_sync/stage1[0]$_DFF_PN0_}]\
