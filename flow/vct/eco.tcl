@@ -147,9 +147,12 @@ utl::info FLW 184 [format "top registers %.3f ns early, delayed %.3f ns, now %.3
 # which came 0.76 ns before the latest partition register once the tree
 # used small cells, over the flat skew limit of 0.7 ns. Its read path into
 # the top's registers leaves about 0.22 ns of setup slack for a later clock.
-# A ring SRAM's core clock pin more than 0.68 ns before the latest partition
-# register gets one sg13g2_buf_4 beside the pin, about 0.15 ns routed. A
-# buf_2 there gave 0.23 ns, which left 0.001 ns of setup.
+# A ring SRAM's core clock pin more than 0.6 ns before the latest register
+# gets one sg13g2_buf_4 beside the pin, about 0.15 ns routed. A buf_2 there
+# gave 0.23 ns, which left 0.001 ns of setup. Flat timing read the latest
+# top register 0.08 ns later than this session does on the partitions'
+# views (TG7), so the bound keeps 0.1 ns from the 0.7 ns limit.
+set sram_reference [tcl::mathfunc::max $high {*}$arrivals]
 foreach sram [instances_of $::sram_master] {
     foreach iterm [$sram getITerms] {
         if {![string match *_CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
@@ -160,7 +163,7 @@ foreach sram [instances_of $::sram_master] {
         if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
             continue
         }
-        set early [expr {$high - 0.68 - [get_property $pin arrival_max_rise]}]
+        set early [expr {$sram_reference - 0.6 - [get_property $pin arrival_max_rise]}]
         if {$early > 0.03} {
             lassign [$iterm getAvgXY] valid pin_x pin_y
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [um $pin_x] [um $pin_y]] \
