@@ -9,10 +9,10 @@
 # Port budgets count from the clock pin of the register nearest the mean
 # arrival of each clock. The mean arrival, in ns:
 #
-#   cfg_clk      slow  0.891  fast  0.386  u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK
-#   core_clk     slow  4.208  fast  1.836  u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK
+#   cfg_clk      slow  0.890  fast  0.386  u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK
+#   core_clk     slow  4.209  fast  1.837  u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK
 #   ring_rx_clk  slow  0.599  fast  0.252  u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK
-#   ring_tx_clk  slow  2.307  fast  1.016  u_drop/_1124_/CLK
+#   ring_tx_clk  slow  2.308  fast  1.016  u_drop/parity[1]$_DFFE_PN0P_/CLK
 
 # Exceptions of this mode and their reasons, by line of constraints/vct.sdc:
 #
@@ -431,8 +431,8 @@ set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -refere
 set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_frame}]
 set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
 set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {ring_rx_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_rst_n}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_rst_n}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
 set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
@@ -441,8 +441,8 @@ set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference
 set_input_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
 set_input_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
 set_input_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
 set_input_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
 set_input_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {test_mode}]
@@ -515,32 +515,32 @@ set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference
 set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {cfg_rdata[9]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
 set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {err_ready}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_frame}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_frame}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_tx_frame}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
 set_output_delay 10.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
 set_output_delay 0.0000 -clock [get_clocks {ring_rx_clk}] -min -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
 set_output_delay 10.0000 -clock [get_clocks {ring_rx_clk}] -max -add_delay -reference_pin [get_pins {u_ring_rx/write_gray[4]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/_1124_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_tx_clk}] -min -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {ring_tx_clk}] -max -add_delay -reference_pin [get_pins {u_drop/parity[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
 set_output_delay 0.0000 -clock [get_clocks {cfg_clk}] -min -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
 set_output_delay 10.0000 -clock [get_clocks {cfg_clk}] -max -add_delay -reference_pin [get_pins {u_regs/cfg_rdata[21]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_regs/shadow[8].indices[23]$_DFF_PN0_/CLK}] [get_ports {wb_addr[0]}]
