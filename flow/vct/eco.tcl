@@ -251,6 +251,14 @@ foreach port [ports_matching {ring_rx_data* ring_rx_frame}] {
 # The forwarded clock's cells are dont_touch and keep their match.
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.55 -match_cell_footprint \
     -skip_last_gasp -verbose
+
+# Sign-off reads a weak driver on a long net much slower than the nominal
+# extraction: on TG7 the path into u_xchg's units clock gate, through three
+# sg13g2_buf_1 fanout buffers and an a221oi_1 into 53 fF, kept +0.31 ns here
+# and missed by 0.05 ns in sign-off. Endpoints still within the margin get a
+# second pass that may change a cell's footprint, and the resized cells are
+# legalised with the new ones below.
+repair_timing -setup -sequence sizeup -setup_margin 0.55 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 
 # In shift, test_mode takes core_rst_n straight to every reset pin, and the
