@@ -877,6 +877,16 @@ def token_to_us(run, seq):
     return token_packet(upstream(run), run.chip.chip_id, seq)
 
 
+def return_token_zero(run, status):
+    run.ring_wait_own_expected()
+    run.ring_idle(10)
+    run.ring_packet(token_to_us(run, 0))
+    returned = run.ring_mark()
+    run.wait_ring(returned)
+    run.wait_ns(500)
+    run.read(REG_STATUS, status)
+
+
 def mixed_traffic(run, seq, count, to_us=True, tokens=(), group=0):
     """Through packets, packets for this chip and tokens it passes on."""
     tokens = list(tokens)
@@ -2015,13 +2025,7 @@ def master_token_ahead(run, chip_id, watchdog_us):
     run.read(REG_STATUS, run.chip.status(STATUS_COMMIT_PENDING))
 
     # returned, held as token(1)
-    run.ring_wait_own_expected()
-    run.ring_idle(10)
-    run.ring_packet(token_to_us(run, 0))
-    returned = run.ring_mark()
-    run.wait_ring(returned)
-    run.wait_ns(500)
-    run.read(REG_STATUS, STATUS_COMMIT_PENDING | STATUS_TOKEN_HELD)
+    return_token_zero(run, STATUS_COMMIT_PENDING | STATUS_TOKEN_HELD)
 
     # Sequence 0 ends with its readout pending and is served as token(0).
     # Write-back beats of this phase are group 1, so that the check of group
@@ -2045,13 +2049,7 @@ def master_token_ahead(run, chip_id, watchdog_us):
     run.read(REG_SEQ_STATE, run.chip.seq_state())
 
     # returned again, token(1) for sequence 1
-    run.ring_wait_own_expected()
-    run.ring_idle(10)
-    run.ring_packet(token_to_us(run, 0))
-    returned = run.ring_mark()
-    run.wait_ring(returned)
-    run.wait_ns(500)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    return_token_zero(run, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
 
     # The backchannel starts again at 0, the number served last. The master
     # holds token(1) when it ends, gives the block up and passes token(0).
@@ -2076,13 +2074,7 @@ def master_token_ahead(run, chip_id, watchdog_us):
 
     # token(0) back as token(1), held while sequence 1 runs
     assert run.chip.master_decision(1, False, True) == ("wait", 1)
-    run.ring_wait_own_expected()
-    run.ring_idle(10)
-    run.ring_packet(token_to_us(run, 0))
-    returned = run.ring_mark()
-    run.wait_ring(returned)
-    run.wait_ns(500)
-    run.read(REG_STATUS, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
+    return_token_zero(run, STATUS_ACTIVE_SET_VALID | STATUS_TOKEN_HELD)
     run.op(OP_CHECK_QUIET, QUIET_OWN, 300)
 
     # Sequence 1 is served as usual. The run ends after its own block and
