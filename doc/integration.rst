@@ -419,12 +419,12 @@ from receive pin to transmit pin.
 ===================================  ===========  ================  ================  ==========
 Figure                               Limit        Slow corner       Fast corner       Run
 ===================================  ===========  ================  ================  ==========
-receive lane, data less clock        0.25 ns      +0.004 to         -0.004 to         TG5, flat
-delay from the pins                  either way   +0.114 ns         +0.038 ns
-rx buffer write clock to farthest    0.25 ns      0.069 ns          0.031 ns          TG5, flat
+receive lane, data less clock        0.25 ns      +0.003 to         -0.004 to         TG7, flat
+delay from the pins                  either way   +0.120 ns         +0.045 ns
+rx buffer write clock to farthest    0.25 ns      0.075 ns          0.035 ns          TG7, flat
 capture clock
-transmit bit less forwarded          0.4 ns       -0.126 to         -0.054 to         TG5, flat
-falling edge at the pins             either way   -0.070 ns         -0.032 ns
+transmit bit less forwarded          0.4 ns       -0.111 to         -0.048 to         TG7, flat
+falling edge at the pins             either way   -0.027 ns         -0.011 ns
 pass-through, pin to pin, mean       7 ring       5.20 ring clocks                    SO26, bench
 and worst over the bench runs        clocks       and 5.54
 ===================================  ===========  ================  ================  ==========
@@ -972,8 +972,8 @@ same in both files. The change rerouted 25 nets: 15 whose pins changed, the
 seven emptied tie nets, which are gone, and three neighbours that the
 router moved (Picotee-VCT Runs, record eco-13, section 3.1).
 
-13 Releases 1.4 and 1.5
-=======================
+13 Releases 1.4 to 1.6
+======================
 
 Release 1.4 is a base-layer revision of the top with the outline, pins,
 supply straps and register map of release 1.3. STATUS bit 14
@@ -995,10 +995,26 @@ ports it differs from release 1.4 as follows:
   been read, up to 7.5 us;
 * resets set none of ``STATUS`` bits 7 to 11.
 
-The figures below are those of release 1.5's layout, TG6, or of TG5 where
-the run column names it. TG6 is TG5 with five antenna diodes that the
-ECO adds beside gates within 5% of an antenna limit, and five nets routed
-again.
+Release 1.6 is the next base-layer revision, again with the same outline,
+pins, straps, register map and partition. Its RTL mends three faults, and
+at the ports it differs from release 1.5 as follows:
+
+* a chip that passes token(c) while the readout of c is pending, c being
+  the sequence that it served last, gives that block up, writes back its
+  own part and takes reports again (Picotee-VCT Specification, section
+  5.3);
+* in ``test_mode`` a reset pulse of any length clears both sides of the own
+  packet FIFO and of the drop buffer and the rx buffer reader, and sets no
+  ``STATUS`` flag;
+* the board may assert any reset at any time: a register transfer in
+  flight is dropped at either reset's assertion, and a ``ring_rx_rst_n``
+  while an own packet leaves cuts only the forwarded packet;
+* a write cut by a reset may or may not have been performed, and ``STATUS``
+  bits 7 to 11 stay clear for five core cycles after a core reset instead
+  of four.
+
+The figures below are those of release 1.6's layout, TG7, and of its
+sign-off run SO63.
 
 13.1 Clock gates
 ----------------
@@ -1007,8 +1023,8 @@ again.
 register banks of the top that load seldom (Picotee-VCT Specification,
 section 3.5), for 86 gates in use at the top. Each gate's test enable is
 ``scan_en``, so in shift every gated register shifts as before and the
-chains of section 9 keep their clocks; chain 1 holds 3,342 registers in
-release 1.5. In capture the gates
+chains of section 9 keep their clocks; chain 1 holds 3,344 registers,
+chain 3 holds 251 and chain 4 holds 91 in release 1.6. In capture the gates
 follow their functional enables. The gates sit below the trunk and branch
 buffers, and the clock step delays each gated group to the latest group's
 mean, so the insertion delays of the block move as given below.
@@ -1016,9 +1032,9 @@ mean, so the insertion delays of the block move as given below.
 =================================  ================  ================  ==========
 Clock and sinks                    Slow corner (ns)  Fast corner (ns)  Run
 =================================  ================  ================  ==========
-``core_clk``, all registers and    4.082 to 4.704    1.798 to 2.206    TG5, flat
+``core_clk``, all registers and    3.964 to 4.637    1.735 to 2.125    TG7, flat
 SRAM clock pins
-``core_clk`` skew over the same    0.622             0.408             TG5, flat
+``core_clk`` skew over the same    0.673             0.390             TG7, flat
 sinks (limit 0.7)
 =================================  ================  ================  ==========
 
@@ -1026,17 +1042,17 @@ sinks (limit 0.7)
 ----------
 
 The block's power on the bench's workload at the typical corner is listed
-below, as the command's power check on TG5 and the partition's sign-off
-(SO48) count it.
+below, as the command's power check on TG7 (SO63) and the partition's
+sign-off (SO48) count it.
 
 ================================  ==========  ================  ===========
 Part                              Power (mW)  VDD current (mA)  Run
 ================================  ==========  ================  ===========
-whole block                       44.03       36.69             TG5, SO48
+whole block                       44.30       36.92             SO63, SO48
 four partitions                   24.74       20.61             SO48
-top clock tree                    8.90        7.42              TG5
-top registers and logic           4.37        3.64              TG5
-two 256x32 SRAMs                  6.02        5.02              TG5
+top clock tree                    9.12        7.60              SO63
+top registers and logic           4.42        3.69              SO63
+two 256x32 SRAMs                  6.02        5.01              SO63
 ================================  ==========  ================  ===========
 
 The static drop and the supply currents fall with the power, and the
@@ -1046,25 +1062,25 @@ release are given in the README.
 13.3 Timing abstract
 --------------------
 
-The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG6.
+The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG7.
 The LEF has the same 336 signal pins, and the SDC the same clocks, budgets
 and exceptions. The arcs of the abstract moved with the rebuilt tree and
 placement. The abstract check compares every arc with flat timing within
-20 ps. The transmit bits' setup against the forwarded clock is +0.092 ns
-and their hold +0.162 ns at the slow corner, the thinnest margins of the
-ring ports.
+20 ps. The transmit bits' setup against the forwarded clock is +0.047 ns
+and their hold +0.179 ns at the slow corner, the thinnest margins of the
+ring ports (SO63).
 
 Each corner's view is written in an analysis session that holds that
 corner alone, for the partition's views that the top reads as for the
 top's own, because a session with several corners loaded gives the fast
 view the slow corner's delays. The first clock-to-output table entry of
-each view shows the corners apart (files read at commit 2a9629d, TG5; the
-views of TG6 at d6837ff give the same entries).
+each view shows the corners apart (``cfg_ack`` against ``cfg_clk``, files
+read at commit 8e5b951, TG7).
 
 ===========================  ==========  ==========  ==========
 View                         Slow (ns)   Typ (ns)    Fast (ns)
 ===========================  ==========  ==========  ==========
 ``vct_part``, built by the   2.122       1.343       0.915
 flow from PW3
-``vct``, ``handoff/vct/``    1.895       1.221       0.829
+``vct``, ``handoff/vct/``    1.925       1.235       0.833
 ===========================  ==========  ==========  ==========

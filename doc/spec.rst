@@ -1620,7 +1620,9 @@ Each counterexample of the protocol models (section 5.5) is checked by the
 bench runs listed below. C3, C4, C5, C7 and C8 come from rules that were
 weakened on purpose to see each model fail, and ``make model`` was also seen
 to fail on such copies. C9 comes from the master rule of release 1.4, which
-the model failed on once its first sequence could differ from the token.
+the model failed on once its first sequence could differ from the token, and
+C10 from the serve rule of release 1.5, which it failed on once its two
+sequences carried the same number.
 
 ====  ===========================================  ================================
 Id    Failing case                                 Run
@@ -1656,6 +1658,10 @@ C9    a master whose returned token is newer than  ``token_recovery``, from
       its pending sequence waits for good, after   power-up. The reset of the
       ``token_new`` at power-up or after a core    master in mid-sequence is not
       reset of the master                          run
+C10   a chip whose pending sequence carries the    ``token_recovery`` (the master)
+      number it served last refuses every          and ``seq_boundary_late_token``
+      token(c) and passes it for ever, and no      (a chip that is not the master)
+      readout ends
 ====  ===========================================  ================================
 
 The C3 case with register values that break the relation of section 5.4 is a
@@ -1666,7 +1672,8 @@ the reset values and expects one sender throughout.
 ------------
 
 Coverage is taken over all twelve runs together, with no exclusions. Lines
-reach 99.44% (1,069 of 1,075) and branches 99.01% (498 of 503). Two checks
+reach 99.66% (1,165 of 1,169) and branches 99.25% (528 of 532) on the RTL
+of release 1.6 (SO63). Two checks
 were added to close the gaps of the first count (98.79% and 97.61%).
 ``core_reset_mid_sequence`` sends a first beat in place of beat 3 of symbol
 20 and of beat 7 of symbol 45, and the restarted reports must leave the
@@ -1691,12 +1698,6 @@ Module              Item                        Reason
                                                 at the full ring rate (section
                                                 2.4), so it needs a core stall
                                                 that no port can cause
-``vct_ring_tx``     occupancy error             needs a fault, three receive
-                                                edges in one transmit period
-                                                or a lost pair. The testbench
-                                                keeps 7 ns between receive
-                                                edges and has no fault
-                                                injection for it
 ==================  ==========================  ===============================
 
 9.3 Mutant survivors

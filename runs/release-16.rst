@@ -108,3 +108,44 @@ packet of a serve, as in the RTL. With the second sequence numbered 0 it
 passes with 4,404,627 states (75 s), and with both numbered 0 with
 8,567,161 states (162 s), each on 4 threads. ``tx_router`` is unchanged
 (1,445,998 states).
+
+4 Layout
+========
+
+4.1 TG7
+-------
+
+TG7 rebuilt the top from synthesis at 791ae4e on release 1.5's flow, in 56
+minutes on eight threads. Global routing had no overflow, with +0.269 ns of
+setup and +0.085 ns of hold on the flow's reading, and detailed routing
+ended with no violation. The placed utilization is 47.7% (release 1.5:
+47.6%). The partition is PW3, which the flow wrote views of again.
+
+The own checks and the command then found two misses, each mended in the
+top's ECO and run again from TG7's routed database (``make top-eco
+top-final``), so the database of each fix is TG7's route step:
+
+* ``make flat-timing`` read a ``core_clk`` skew of 0.707 ns at the slow
+  corner, over the limit of 0.7 ns, from the drop buffer's ``B_CLK`` at
+  3.931 ns to ``u_merge/own_hold_seq[5]`` at 4.638 ns. The ECO had judged
+  the SRAM pin 0.659 ns before the latest partition register on the
+  partitions' views and left it, since its bound was 0.68 ns. The latest
+  register was a top register, which flat timing read 0.08 ns later than
+  the ECO session. The bound now counts the top's registers as well and is
+  0.6 ns (e88febb). The pin got its buffer, and flat skew became 0.673 ns.
+* SO62, the command's run on that layout, failed ``slack`` by 0.0525 ns at
+  the slow corner::
+
+      fail setup/func/slow_1p08V_125C: -0.052515 ns (at least 0),
+        u_regs/u_static_sync/stage2[2]$_DFF_PN0_/Q to
+        u_xchg/u_units_clock_gate/u_cell/GATE
+
+  The path runs through three ``sg13g2_buf_1`` fanout buffers (0.43 to
+  0.54 ns each) and an ``a221oi_1`` into 53 fF (0.94 ns). The ECO read the
+  same path at +0.31 ns on the nominal extraction after its repair, which
+  sizes only within a cell's footprint and could not reach those cells.
+  Flat timing read it at +0.325 ns. The ECO now runs a second setup pass
+  on the endpoints still inside its 0.55 ns margin that may change
+  footprints, and legalises the resized cells with the new ones (971b292).
+  It resized two cells and raised the ECO's worst setup from +0.314 to
+  +0.403 ns.

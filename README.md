@@ -13,91 +13,77 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Release 1.5 is the top's next base-layer revision (record
-`runs/release-15.rst`). It mends five faults of release 1.4's RTL at their
-causes: a forwarded packet joined to a cut own packet, the master's endless
-wait on a token newer than its pending sequence, sticky flags set by
-resets, a ring_tx reset that cleared the core side of the drop buffer and
-of the own packet FIFO inside a core cycle, and an abandon that cut the own
-block's write-back short. Each fault has a test that fails on release 1.4's
-RTL, and the ring model was first made to fail on the master's wait. The
-partition keeps release 1.2's database (PW3), which its flow rebuilds byte
-for byte. The top is laid out again on release 1.2's floorplan, outline,
-pins, power grid and spare plan, with the transmit registers and the
-forwarded clock's inverter on two sibling leaves and the ECO's hold margin
-at 0.1 ns (TG5). TG6 is TG5 with a diode beside each of five gates that lay
-within 5% of an antenna limit, which the ECO now adds after routing.
+Release 1.6 is the top's next base-layer revision (record
+`runs/release-16.rst`). It mends three faults left in release 1.5's RTL at
+their causes: a pending sequence that carries the number a chip served
+last, which no token could end; a short core or ring_tx reset pulse in
+`test_mode` that cleared one side of the own packet FIFO or the drop buffer
+only; and the nine reset crossing groups that release 1.5 listed as open,
+in the register port's request word and the rx buffer reader. Each fault
+has a test that fails on the RTL before its mend, and the ring model was
+first made to fail on the repeated sequence number. The board no longer
+needs a rule on when resets are asserted. The partition keeps release
+1.2's database (PW3). The top is laid out again from synthesis on release
+1.2's floorplan, outline, pins, power grid and spare plan (TG7), with two
+changes to the top's ECO that the first layout showed were needed: a ring
+SRAM's core clock pin is delayed against the latest register of either
+level, and a second setup pass may change a cell's footprint.
 
-Both levels of release 1.5 are signed off on TG6's build at `eb926bf`:
-SO57 gave SIGNOFF PASS for the partition with `--release` (31 checks, both
-planted faults caught), and SO60 SIGNOFF PASS for the top with `--release`
-(33 checks, lock, rebuilt, DRC, LVS, levels, goals and record among them,
-all 13 planted faults caught). Run M11, `make signoff` in a clean clone of
-`eb926bf` with an empty build folder, rebuilt the partition's DEF as PW3's
-and the top's final DEF, netlist and hand-off views as TG6's, byte for
-byte. M11 took 129 minutes and gave SIGNOFF PASS for both levels in its
-own sign-off runs (SO59, the partition, 30 checks; SO61, the top, 32
-checks). Every own check of M11 passed, the stricter antenna deck and the
-clock rule check at both levels among them, but the top floorplan check on
-the placed utilization below, so it ended with exit 2. The `.ci/run` dry
-run in a fresh clone of `eb926bf` with an empty home folder passed in 11
-minutes on four cores. The figures below come from commit `eb926bf`: from
-SO60 and SO57, from the own checks on TG6's build and from M11's own checks
-where named, and from earlier runs where the row names them.
+@@SIGNOFF@@
 
-The top's placed utilization is 47.6% against 50% +/- 2 on the kept
+The top's placed utilization is 47.7% against 50% +/- 2 on the kept
 outline, the one item that stays open from release 1.4 (`tb/pending`), and
-`make top-floorplan-check`, so `make signoff`, fails on it. The kit's
-stricter antenna deck and the clock rule check now pass on both levels.
-The reset crossing check passes and lists nine groups as known and not
-mended.
+`make top-floorplan-check`, so `make signoff`, fails on it. The reset
+crossing check allows no group as open.
 
-RTL: the bench and its cases are no longer locked. The five runs that
-carry the new tests have new cases, which `make bench-vectors` writes from
-the reference model. The RTL last changed at commit `3816d56`.
+RTL: the RTL last changed at commit `791ae4e`. The bench's twelve runs
+carry the new tests as phases, and `make bench-vectors` writes their cases
+from the reference model.
 
 The table below compares the targets of the requirements and of the
-releases with what has been measured on release 1.5. "Flat" figures come
+releases with what has been measured on release 1.6. "Flat" figures come
 from `make flat-timing`, which reads both levels' final netlists and
 extracted SPEF into one session, one corner and mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Block power, typical corner, workload | 53.5 mW (release 1.4) | 44.03 mW (release 1.4: 43.47 mW) | SO60 |
-| Top clock network power, typical corner, workload | 14.0 mW | 8.90 mW (release 1.4: 8.57 mW) | SO60 |
+| Block power, typical corner, workload | 53.5 mW (release 1.4) | 44.30 mW (release 1.5: 44.03 mW) | SO63 |
+| Top clock network power, typical corner, workload | 14.0 mW | 9.12 mW (release 1.5: 8.90 mW) | SO63 |
 | Partition clock network power | - | 2.04 mW | partition SO48 |
 | Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO48 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | SO60 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | SO63 |
 | Utilization before the tree, partition | 53% | 53.2% placed | `make ci-floorplan` |
-| Utilization before the tree, top | 50% | 47.6% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG6 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG6 |
+| Utilization before the tree, top | 50% | 47.7% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG7 |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG7 |
 | core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO48 |
 | core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO48 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.087 / +0.089 ns (release 1.4: +0.003 / +0.051 ns) | SO60 |
-| Thinnest setup paths, top | 0 ns slack | +0.087 ns `u_xchg/write_word` to `queue_word`; transmit bits +0.092 ns | SO60 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.092 / +0.165 ns | `make flat-timing`, TG6 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.098 / +0.063 ns | `make flat-timing`, TG6 |
-| Core clock skew, flat | 0.7 ns | 0.622 ns slow, 0.408 ns fast | `make flat-timing`, TG6 |
-| Insertion delay, flat | 5.1 ns | 4.082 to 4.704 ns slow, 1.798 to 2.206 ns fast | `make flat-timing`, TG6 |
-| Clock pin slew, typical corner | 150 ps | 141.46 ps | SO60 |
-| Receive lane skew | 0.25 ns | +0.004 to +0.114 ns slow, -0.004 to +0.038 ns fast | `make flat-timing`, TG6 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.126 to -0.070 ns slow, -0.054 to -0.032 ns fast | `make flat-timing`, TG6 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.069 ns slow, 0.031 ns fast | `make flat-timing`, TG6 |
-| Antenna ratio, kit's stricter deck | 200 | partition 0 markers; top 0 markers (TG5: 2 gates at 200.2 and 200.4) | `make strict-antenna`, TG6 and M11 |
-| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule against another net | partition 0 (133 markers on tapered shapes or cell pins); top 0 (746 on tapered shapes or cell pins, 1 between shapes of its own net) | `make clock-ndr`, TG6 and M11 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.047 / +0.070 ns (release 1.5: +0.087 / +0.089 ns) | SO63 |
+| Thinnest setup paths, top | 0 ns slack | transmit bits +0.047 ns (`ring_tx_data[2]`); inside the top +0.080 ns, `u_regs/u_static_sync` to the gate of `u_xchg/u_units_clock_gate` | SO63 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.049 / +0.181 ns | `make flat-timing`, TG7 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.077 / +0.058 ns | `make flat-timing`, TG7 |
+| Core clock skew, flat | 0.7 ns | 0.673 ns slow, 0.390 ns fast | `make flat-timing`, TG7 |
+| Insertion delay, flat | 5.1 ns | 3.964 to 4.637 ns slow, 1.735 to 2.125 ns fast | `make flat-timing`, TG7 |
+| Clock pin slew, typical corner | 150 ps | 127.44 ps | SO63 |
+| Receive lane skew | 0.25 ns | +0.003 to +0.120 ns slow, -0.004 to +0.045 ns fast | `make flat-timing`, TG7 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.111 to -0.027 ns slow, -0.048 to -0.011 ns fast | `make flat-timing`, TG7 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.075 ns slow, 0.035 ns fast | `make flat-timing`, TG7 |
+| Antenna ratio, kit's stricter deck | 200 | partition 0 markers; top 0 markers | `make strict-antenna`, TG7 |
+| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule against another net | partition 0 (133 markers on tapered shapes or cell pins); top 0 (642 on tapered shapes or cell pins) | `make clock-ndr`, TG7 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
 | Static IR drop, per level | 1.5% each | partition 0.14%; top 0.11% | SO57, SO60 |
 | Static IR drop, levels added | 3% | 0.249% on VSS, the worse rail | `make ir-sum` on SO57 and SO58 |
 | DC current against the LEF | ratio 1 | 0.581 partition, 0.335 top | `make em-part`, `make em-top` on SO55 and SO58 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,342 + 38 + 246 + 84 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top`, M11 |
-| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, M11 |
-| Reset crossings not listed | 0 | 0 of 27 groups; 9 listed as open | `make reset-crossings`, M11 |
-| RTL line / branch coverage | 90% | 99.48% / 99.05% | SO60 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | SO60 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,344 + 38 + 251 + 91 at the top; unused spares left off | `make scan-flush-part` (M11), `make scan-flush-top` (TG7) |
+| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, TG7's commit |
+| Reset crossings not listed | 0 | 0 of 25 groups; none open | `make reset-crossings`, TG7's commit |
+| RTL line / branch coverage | 90% | 99.66% / 99.25% | SO63 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | SO63 |
 
-Closed: the five faults of release 1.4's RTL with a test each, the ring
-model's new master rule, the eight interface statements made exact, the
+Closed: the three faults of release 1.5's RTL with a test each, among them
+the nine reset crossing groups it left open, the ring model's repeated
+sequence number, the five faults of release 1.4's RTL, the ring model's
+master rule, the eight interface statements made exact, the
 reset crossing check with its self-test, specification and interface,
 review tables, reference model, the self-checking bench, the proof of the
 gated banks of `vct_regs`, the four-state checks, constraints for both
@@ -110,18 +96,19 @@ both levels, and the power goals.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
-- the top's placed utilization is 47.6% against the floorplan target of
+- the top's placed utilization is 47.7% against the floorplan target of
   50% +/- 2, because the gates of release 1.4 removed 1,533 hold
   multiplexers and the outline of release 1.2 is kept; `make
   top-floorplan-check`, and so `make signoff`, fail on it. Padding the
   netlist or shrinking the outline would close it, and neither is wanted,
   so it stands as the project's own row in `tb/pending`;
-- `make reset-crossings` lists nine crossing groups as open, not mended in
-  this release: the register handshake's request word, which a `cfg_rst_n`
-  or `core_rst_n` during a transfer can clear inside the other domain's
-  cycle (design review, row G3), and the rx buffer reader's `read_valid`
-  and `forward_next`, which a `ring_rx_rst_n` clears inside the cycle of
-  the `ring_tx` serializer;
+- the rx buffer's entry that a `ring_rx_rst_n` meets in its write cycle
+  can hold a wrong beat and forward mark, and the reader can still take it
+  before its clear, so the forwarded packet that the reset cuts anyway can
+  end with a wrong beat or cut the own packet a beat early (seven allowed
+  groups of `make reset-crossings`);
+- the twelve bench runs took 37.0 to 37.9 s together on loaded cores,
+  close to the command's 40 s;
 - after a lost `ring_rx_clk` edge the forwarded-beat mark can be taken as
   it changes, which can cut one own packet without need or let it run into
   the forwarded header (specification, section 2.5);
@@ -129,7 +116,7 @@ notes:
   followed by a sequence whose number is newer than the returned token,
   the second input of the master's wait; the ring model covers it;
 - the four-state check of every gate runs on the RTL only, with a single
-  reset at the start, so row G3 above is not exercised;
+  reset at the start;
 - the proof covers the gated banks of `vct_regs` only, and an inverted
   clock on `u_ring_event_clock_gate` cannot be judged by it;
 - a chip whose master bit is taken while its core runs keeps
@@ -139,8 +126,8 @@ notes:
 - the partition's own input diodes stand up to 105 um from their gates, so
   its LEF claims no diffusion for them and the top protects each partition
   input itself;
-- the mutant survivors 23 and 107, which no port sequence can show
-  (specification, section 9.3);
+- the mutant survivors 23 and 109 of this draw, which no port sequence can
+  show (specification, section 9.3);
 - the sign-off DRC treats each partition as a black box at the top, and
   its cut-down layout holds M4.d markers at the partitions' pin accesses
   that the flow's GDS does not have (`make edge-area`);
@@ -148,76 +135,40 @@ notes:
 - the platform's extraction rules hold one nominal model, so the corner
   SPEF of the hand-off scale its capacitance as the sign-off command does.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 changes the RTL, the bench, the ring model, the top's flow and
-the project's own checks as follows:
+Release 1.6 changes the RTL, the bench, the ring model and the top's ECO as
+follows:
 
-- `vct_ring_rx` keeps a forwarded-beat mark for each of the last eight rx
-  buffer entries, and `vct_ring_tx` sends no own beat in the slot ahead of
-  a forwarded frame, so the frame bit falls between a cut own packet and
-  the forwarded header (specification, sections 2.5 and 5.2);
-- `vct_xchg`: the master takes a token newer than its pending sequence c
-  as token(c) and serves c, and an abandoned block's own part is still
-  read before `readout_pending` falls (specification, section 5.3);
-- `vct_regs`: ring and core resets set no sticky flag (interface, section
-  6.3);
-- `vct_drop` and `vct_txq`: each side is cleared asynchronously by its own
-  domain's reset only, and by the other at an edge of its own clock
-  (specification, section 4);
-- the bench checks every frame's length and every forwarded packet's
-  pass-through, and five runs carry the new tests;
-- the ring model starts at power-up and wraps sequence numbers modulo 8,
-  and failed on the old master rule (counterexample C9);
-- `make reset-crossings` lists every register that a reset other than its
-  own can clear inside its cycle, against `scripts/reset_crossings.allow`,
-  and `make reset-crossings-selftest` sees it fail on planted faults. Both
-  run in `make test` and `make signoff`;
-- the clock step hangs the nine transmit registers and the forwarded
-  clock's inverter on two sibling leaves, and the ECO repairs hold with a
-  margin of 0.1 ns;
-- the top's ECO puts a diode beside every standard cell gate within 5% of
-  an antenna limit after routing, since the kit's stricter deck also counts
-  the Metal1 of the gate's pin, which the router's checker leaves out
-  (TG6);
-- `make clock-ndr` counts a marker between two shapes of one clock net
-  apart: the rule keeps other nets off the clock, and the kit's spacing
-  between shapes of one net is the command's DRC to judge.
+- `vct_xchg`: a chip that passes token(c) while the readout of c is
+  pending, c being the sequence that it served last, gives the block up
+  as it does for a newer token (specification, section 5.3);
+- `vct_txq`, `vct_drop`, `vct_ring_tx` and `vct_regs`: in `test_mode` each
+  side that the other domain's reset clears through a synchronizer also
+  takes that reset pin into its asynchronous reset, so a reset pulse of any
+  length clears both sides (specification, section 4);
+- `vct_regs`: the request word has no reset and is held until the request
+  has been low for two `cfg_clk` edges, and a core reset clears the host
+  side of the handshake at a `cfg_clk` edge (interface, section 5);
+- `vct_ring_tx`: the rx buffer reader is reset asynchronously by
+  `ring_tx_rst_n` alone and cleared by `ring_rx_rst_n` at a `ring_tx_clk`
+  edge after a synchronizer; `vct_ring_rx`: the forward marks have no
+  reset, like the buffer entries they describe;
+- `make reset-crossings` allows no open group: the nine open groups of
+  release 1.5 are gone, and seven groups into the forward marks are allowed
+  with their reason;
+- the ring model's two sequences carry the same number, and it failed on
+  release 1.5's master rule before the mend;
+- `token_recovery`, `seq_boundary_late_token` and
+  `core_reset_pulse_test_mode` carry the new tests as phases, since the
+  command allows at most twelve runs;
+- the top's ECO delays a ring SRAM's core clock pin that lies more than
+  0.6 ns before the latest register of either level, as flat timing read a
+  skew of 0.707 ns on TG7 before the change.
 
-The runs of release 1.5 are listed below (record `runs/release-15.rst`).
+The runs of release 1.6 are listed below (record `runs/release-16.rst`).
 
-| Level | Run | Verdict | Checks | Planted faults caught |
-|---|---|---|---|---|
-| `vct_part` | SO48 on PW3 (rebuilt) at `dd2481d` | SIGNOFF PASS | 29 passed; N/A: lock (working copy), frozen, rebuilt, levels, faults | - |
-| `vct` | SO49 on TG4 at `33995ac`, stopped in DRC | SIGNOFF FAIL | slack: transmit window hold -0.022 ns on `ring_tx_data[7]` | - |
-| `vct_part` | SO50 in M10, `make signoff` at `e48c74c` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO51 in M10, `make signoff` at `e48c74c` | SIGNOFF FAIL | 30 passed; failed: rebuilt, record (TG4's views and release 1.4's rows at that commit) | - |
-| `vct_part` | SO52 on M10's build at `f767aca`, with `--release` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct` | SO53 on M10's build at `f767aca`, with `--release` | SIGNOFF FAIL | 32 passed, lock, rebuilt and record among them; failed: faults | 11 of 13 (the stricter antenna deck's clean run fails on the two open gates; the stale abstract view was written again by make before the check, in a clone checked out after its build) |
-| `vct` | SO54 on M10's build at `f767aca` | stopped in DRC | 28 passed before the stop, lock and rebuilt among them; DRC, levels, goals and record not reached (SO53 passed them on the same build) | - |
-| `vct_part` | SO55 on TG6's build at `eaa12df`, with `--release` | SIGNOFF FAIL | 30 passed; failed: faults (the EM fault's clean run found no supply currents: no sign-off run had filled the build before) | 1 of 2 |
-| `vct` | SO56 on TG6 at `d6837ff`, partial | SIGNOFF PARTIAL | bench, size, placement, routing, power, slack, constrained, exceptions, clocks, electrical passed; the run table's rows | - |
-| `vct_part` | SO57 on TG6's build at `eb926bf`, with `--release` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct` | SO58 on TG6's build at `eb926bf`, with `--release` into `build/signoff/vct` | SIGNOFF FAIL | 32 passed; failed: faults (the IR sum and EM faults' clean runs found no report and no currents) | 11 of 13 |
-| `vct` | SO60 on TG6's build at `eb926bf`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
-| `vct_part` | SO59 in M11, `make signoff` at `eb926bf` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO61 in M11, `make signoff` at `eb926bf` | SIGNOFF PASS | 32 passed, lock, rebuilt and record among them; N/A: frozen, faults | - |
-Power, timing and the transmit window before and after, at the typical
-corner on the workload for power and at the slow corner for timing:
-
-| Figure | Release 1.4 (SO38, TG3) | Release 1.5 (SO60, TG6) |
-|---|---|---|
-| Block power | 43.47 mW | 44.03 mW |
-| Top clock network | 8.57 mW | 8.90 mW |
-| Top setup / hold slack | +0.003 / +0.051 ns | +0.087 / +0.089 ns |
-| Transmit window setup / hold | +0.037 ns / - | +0.092 / +0.162 ns |
-| Placed utilization | 46.8% | 47.6% |
-
-The block's power rose by 0.56 mW and the clock network's by 0.33 mW. TG5
-holds the 86 hold buffers of the ECO's new margin and the registers of the
-mends (record, section 4.2); the power was not split further. TG6 adds five
-antenna diodes to TG5 and moves none of these figures (record, section
-6.3).
+@@RUNS@@
 
 ## Earlier releases
 
@@ -231,14 +182,28 @@ as it was at that release.
 
 | Release | Commit | Release runs after `make signoff` |
 |---|---|---|
+| 1.5 | `812d4e5` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.4 | `9b173d0` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.3 | `ec317ab` | `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` (its `make signoff` builds release 1.2 first, then the metal-only change) |
 | 1.2 | `5e6b60d` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.1 | `290709f` | `signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco` and `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` |
 | 1.0 | `64c3579` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 
-The hand-off views of releases 1.4, 1.3 and 1.2 stand in
-`handoff/release-1.4/`, `handoff/release-1.3/` and `handoff/release-1.2/`.
+The hand-off views of releases 1.5, 1.4, 1.3 and 1.2 stand in
+`handoff/release-1.5/`, `handoff/release-1.4/`, `handoff/release-1.3/` and
+`handoff/release-1.2/`.
+
+### Release 1.5
+
+Release 1.5 mended five faults of release 1.4's RTL (a forwarded packet
+joined to a cut own packet, the master's endless wait on a newer token,
+sticky flags set by resets, a ring_tx reset into core logic, and an abandon
+that cut the own block's write-back), on the top's layout TG6 (record
+`runs/release-15.rst`). It was signed off by the release runs SO57 and SO60
+on TG6's build at `eb926bf` (SIGNOFF PASS, 2 of 2 and 13 of 13 faults), and
+`make signoff` in M11 rebuilt both levels byte for byte in 129 minutes.
+Its block power was 44.03 mW and its top clock network 8.90 mW. Its faults
+are those that release 1.6 mends.
 
 ### Release 1.4
 
