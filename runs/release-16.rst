@@ -1,7 +1,6 @@
-=================================================================
-Release 1.6: repeated sequence numbers, test_mode reset pulses and
-the last open reset crossings
-=================================================================
+=========================================================================
+Release 1.6: repeated sequence numbers, test_mode pulses, reset crossings
+=========================================================================
 
 Release 1.6 mends three faults left in release 1.5's RTL: a pending
 sequence that carries the number a chip served last, which no token could
@@ -149,3 +148,74 @@ top-final``), so the database of each fix is TG7's route step:
   footprints, and legalises the resized cells with the new ones (971b292).
   It resized two cells and raised the ECO's worst setup from +0.314 to
   +0.403 ns.
+
+4.2 Figures
+-----------
+
+TG7's figures against release 1.5's TG6 are listed below, the top's from
+the command's runs (SO60 and SO63) and the flat ones from ``make
+flat-timing``.
+
+======================================  ==================  ==================
+Figure                                  TG6                 TG7
+======================================  ==================  ==================
+top worst setup (partition as view)     +0.087 ns           +0.047 ns
+top worst hold                          +0.089 ns           +0.070 ns
+transmit window setup / hold, slow      +0.092 / +0.162     +0.047 / +0.179
+worst setup inside the top, slow        +0.087 ns           +0.080 ns
+flat setup / hold, slow corner          +0.092 / +0.165     +0.049 / +0.181
+flat setup / hold, fast corner          +0.098 / +0.063     +0.077 / +0.058
+flat core_clk skew, slow / fast         0.622 / 0.408       0.673 / 0.390
+block power, typical corner             44.03 mW            44.30 mW
+top clock network power                 8.90 mW             9.12 mW
+standard cell area                      457,691 um2         460,170 um2
+placed utilization                      47.6%               47.7%
+======================================  ==================  ==================
+
+The transmit window's setup is the thinnest margin of the block. Its bits
+are launched and the forwarded clock is built from one leaf pair of the
+tree, as in release 1.5, and the match cells of the forwarded clock are
+unchanged, so the 45 ps that it lost come from the new tree's leaves
+around them. It was not tuned further in this release.
+
+5 Sign-off
+==========
+
+SO63, the command's run on TG7 at 8e5b951 into ``build/signoff/vct``,
+passed 30 checks, among them slack, DRC, LVS, crossings, gatesim, coverage
+and mutants. It failed two checks that depend on the order of the runs::
+
+    FAIL  levels       0 of 1 items passed
+            fail vct_part: build/signoff/vct_part/report.json says PASS, but
+            changed since: rtl/vct_regs.v, rtl/vct_xchg.v, ...
+    FAIL  record       17 of 18 items passed
+            fail excepted_endpoints: 3093, recorded as 2888 (within 0.02)
+
+The partition's report in the build was SO57's, copied from release 1.5's
+build, and predates the RTL. SO64, the partition's sign-off in this build,
+gave SIGNOFF PASS (30 checks). The run table's rows were written from SO63
+at ebdb35b. The 205 more excepted endpoints are the registers of the new
+synchronizers and the request word, which has no reset.
+
+The own checks on TG7's build passed but the top floorplan check on the
+placed utilization of 47.7%:
+
+============================================  ==========================================
+Check                                         Result
+============================================  ==========================================
+``make strict-antenna``                       0 markers on both levels
+``make clock-ndr``, ``clock-ndr-fault``       partition 0 and top 0 violations (642
+                                              markers on tapered shapes or cell pins),
+                                              planted tie cell caught
+``make flat-timing``                          passes at both corners (section 4.2)
+``make abstract-check``, selftest             668 rows within 20 ps at each corner and
+                                              mode; the shifted arc is caught
+``make scan-flush-top``                       5 chains, 638 us of shift
+``make tm2-spacing``, selftest, edge area     pass
+``make em-part``, ``make em-top``              worst ratio 0.581 and 0.468
+``make ir-sum``                               0.2487% on VSS over the levels
+``make xcheck``, ``xcheck-gates``, selftest   pass, all 150 clock gates open
+``make reset-crossings``, selftest            25 groups, all allowed, none open
+``make formal``, ``formal-selftest``          proof passes, both planted changes fail
+``make top-floorplan-check``                  utilization 47.7%, target 50% +/- 2
+============================================  ==========================================
