@@ -173,10 +173,9 @@ placed utilization                      47.6%               47.7%
 ======================================  ==================  ==================
 
 The transmit window's setup is the thinnest margin of the block. Its bits
-are launched and the forwarded clock is built from one leaf pair of the
-tree, as in release 1.5, and the match cells of the forwarded clock are
-unchanged, so the 45 ps that it lost come from the new tree's leaves
-around them. It was not tuned further in this release.
+and the forwarded clock still start from one leaf pair of the tree, with
+the same match cells as in release 1.5. Where the 45 ps that it lost
+against TG6 come from was not traced in this release.
 
 5 Sign-off
 ==========

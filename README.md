@@ -168,7 +168,12 @@ follows:
 
 The runs of release 1.6 are listed below (record `runs/release-16.rst`).
 
-@@RUNS@@
+| Level | Run | Verdict | Checks | Planted faults caught |
+|---|---|---|---|---|
+| `vct` | SO62 on TG7 before its second ECO, at `13e3fbb`, stopped in DRC | SIGNOFF FAIL | slack: -0.0525 ns from `u_regs/u_static_sync/stage2[2]` to the gate of `u_xchg/u_units_clock_gate` | - |
+| `vct` | SO63 on TG7 at `8e5b951` | SIGNOFF FAIL | 30 passed, slack, DRC and LVS among them; failed: levels (the partition's report in the build predated the RTL), record (release 1.5's rows at that commit) | - |
+| `vct_part` | SO64 on PW3 (TG7's build) at `f120d3f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+@@MORE@@
 
 ## Earlier releases
 
