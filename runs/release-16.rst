@@ -218,3 +218,15 @@ Check                                         Result
 ``make formal``, ``formal-selftest``          proof passes, both planted changes fail
 ``make top-floorplan-check``                  utilization 47.7%, target 50% +/- 2
 ============================================  ==========================================
+
+The release runs then read TG7's build after ``make em-part em-top ir-sum
+clock-power``. SO65, the top's run with ``--release`` at 94df0ef into
+``build/release/vct``, gave SIGNOFF PASS with 33 checks, lock, rebuilt,
+DRC, LVS, levels, goals and record among them, and caught all 13 planted
+faults. SO66, the partition's run with ``--release`` at 0b804e8 into
+``build/release/vct_part``, gave SIGNOFF PASS with 31 checks and caught
+both planted faults. Between those commits and the last of this release
+only documents and run records changed.
+
+A CI dry run of ``.ci/run`` in a fresh clone of 12878f9 with an empty home
+folder passed in 12 minutes on four cores, beside M12.

@@ -29,7 +29,19 @@ changes to the top's ECO that the first layout showed were needed: a ring
 SRAM's core clock pin is delayed against the latest register of either
 level, and a second setup pass may change a cell's footprint.
 
-@@SIGNOFF@@
+Both levels of release 1.6 are signed off on TG7's build: SO65 gave
+SIGNOFF PASS for the top with `--release` at `94df0ef` (33 checks, lock,
+rebuilt, DRC, LVS, levels, goals and record among them, all 13 planted
+faults caught), and SO66 SIGNOFF PASS for the partition with `--release`
+at `0b804e8` (31 checks, both planted faults caught). Between those
+commits and the README's only documents and records changed. Run M12,
+`make signoff` in a clean clone of `8e5b951` with an empty build folder,
+rebuilt the partition's DEF as PW3's and the top's final DEF, netlist and
+hand-off views as TG7's, byte for byte; @@M12@@ The `.ci/run` dry run in a
+fresh clone of `12878f9` with an empty home folder passed in 12 minutes on
+four cores. The figures below come from SO63 at `8e5b951`, whose rows the
+release run compared, from the own checks on TG7's build, and from earlier
+runs where the row names them.
 
 The top's placed utilization is 47.7% against 50% +/- 2 on the kept
 outline, the one item that stays open from release 1.4 (`tb/pending`), and
@@ -173,7 +185,25 @@ The runs of release 1.6 are listed below (record `runs/release-16.rst`).
 | `vct` | SO62 on TG7 before its second ECO, at `13e3fbb`, stopped in DRC | SIGNOFF FAIL | slack: -0.0525 ns from `u_regs/u_static_sync/stage2[2]` to the gate of `u_xchg/u_units_clock_gate` | - |
 | `vct` | SO63 on TG7 at `8e5b951` | SIGNOFF FAIL | 30 passed, slack, DRC and LVS among them; failed: levels (the partition's report in the build predated the RTL), record (release 1.5's rows at that commit) | - |
 | `vct_part` | SO64 on PW3 (TG7's build) at `f120d3f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-@@MORE@@
+| `vct` | SO65 on TG7's build at `94df0ef`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
+| `vct_part` | SO66 on TG7's build at `0b804e8`, with `--release` into `build/release/vct_part` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
+@@M12ROWS@@
+
+Power, timing and the transmit window before and after, at the typical
+corner on the workload for power and at the slow corner for timing:
+
+| Figure | Release 1.5 (SO60, TG6) | Release 1.6 (SO63, TG7) |
+|---|---|---|
+| Block power | 44.03 mW | 44.30 mW |
+| Top clock network | 8.90 mW | 9.12 mW |
+| Top setup / hold slack | +0.087 / +0.089 ns | +0.047 / +0.070 ns |
+| Transmit window setup / hold | +0.092 / +0.162 ns | +0.047 / +0.179 ns |
+| Flat core_clk skew, slow | 0.622 ns | 0.673 ns |
+| Placed utilization | 47.6% | 47.7% |
+
+The transmit window lost 45 ps of setup against TG6 and is the block's
+thinnest margin; where the loss comes from was not traced in this release
+(record, section 4.2).
 
 ## Earlier releases
 
@@ -351,8 +381,8 @@ the four-state checks (the locked one, and every clock gate with its
 self-test), the reset crossing check and its self-test, the proof of
 `vct_regs` and its self-test, the partition flow through global
 placement, the top's synthesis on the partition's views, `signoff run
---early` on both levels and the floorplan check. It took 11 minutes on four
-cores, beside a full run, in a fresh clone of `eb926bf` with an empty home
+--early` on both levels and the floorplan check. It took 12 minutes on four
+cores, beside a full run, in a fresh clone of `12878f9` with an empty home
 folder.
 
 ## Build
