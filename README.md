@@ -83,9 +83,9 @@ extracted SPEF into one session, one corner and mode at a time.
 | Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule against another net | partition 0 (133 markers on tapered shapes or cell pins); top 0 (642 on tapered shapes or cell pins) | `make clock-ndr`, TG7 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
-| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.11% | SO57, SO60 |
-| Static IR drop, levels added | 3% | 0.249% on VSS, the worse rail | `make ir-sum` on SO57 and SO58 |
-| DC current against the LEF | ratio 1 | 0.581 partition, 0.335 top | `make em-part`, `make em-top` on SO55 and SO58 |
+| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.11% | SO64, SO63 |
+| Static IR drop, levels added | 3% | 0.249% on VSS, the worse rail | `make ir-sum` on SO64 and SO63 |
+| DC current against the LEF | ratio 1 | 0.581 partition, 0.468 top | `make em-part`, `make em-top` on SO64 and SO63 |
 | Scan shift | every register | 981 in the partition; 3,924 + 3,344 + 38 + 251 + 91 at the top; unused spares left off | `make scan-flush-part` (M11), `make scan-flush-top` (TG7) |
 | Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, TG7's commit |
 | Reset crossings not listed | 0 | 0 of 25 groups; none open | `make reset-crossings`, TG7's commit |
@@ -102,8 +102,8 @@ gated banks of `vct_regs`, the four-state checks, constraints for both
 modes and levels, both levels from synthesis to GDS, `make signoff` end to
 end, the hand-off with its committed views, the abstract check against
 flat timing, a planted fault for each of the project's own checks (all 13
-of the top's and both of the partition's caught in the release runs SO60
-and SO57), the kit's stricter antenna deck and the clock rule check at
+of the top's and both of the partition's caught in the release runs SO65
+and SO66), the kit's stricter antenna deck and the clock rule check at
 both levels, and the power goals.
 
 Open or not checked, each with its cause in `runs/` or the integration
@@ -435,7 +435,7 @@ run needs the partition's SIGNOFF PASS in `build/signoff/vct_part`.
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | committed hand-off views of the top and their manifest, release 1.5's in `vct/`, earlier releases' in `release-1.4/`, `release-1.3/` and `release-1.2/` |
+| `handoff/` | committed hand-off views of the top and their manifest, release 1.6's in `vct/`, earlier releases' in `release-1.5/`, `release-1.4/`, `release-1.3/` and `release-1.2/` |
 | `formal/` | SBY proof of `vct_regs` |
 | `tests/faults/` | planted faults of the project's own checks |
 | `runs/` | table of runs and their records |
