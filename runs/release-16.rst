@@ -230,3 +230,31 @@ only documents and run records changed.
 
 A CI dry run of ``.ci/run`` in a fresh clone of 12878f9 with an empty home
 folder passed in 12 minutes on four cores, beside M12.
+
+6 Full run
+==========
+
+M12, ``make signoff`` in a clean clone of 8e5b951 with an empty build
+folder, took 100 minutes beside the release runs. It rebuilt the
+partition's DEF as PW3's and the top's final DEF and netlist byte for byte
+as TG7's, although TG7's ECO stage had been run twice more from its
+routed database, and wrote hand-off views equal to the committed ones.
+SO67, its partition sign-off, gave SIGNOFF PASS (30 checks). SO68, its top
+sign-off, passed 31 checks and failed ``record`` alone::
+
+    FAIL  record       17 of 18 items passed
+            fail excepted_endpoints: 3093, recorded as 2888 (within 0.02)
+
+8e5b951 still held release 1.5's rows, which SO63's figures replaced at
+ebdb35b. Every own check passed but the top floorplan check on the placed
+utilization of 47.7%, so make ended with exit 2.
+
+7 Not checked
+=============
+
+* The cause of the transmit window's 45 ps of lost setup against TG6 was
+  not traced.
+* No gate-level simulation of the folded bench phases was run outside the
+  command's ``gatesim`` check.
+* The rx buffer entry that a ``ring_rx_rst_n`` meets in its write cycle is
+  not exercised by any run, and its effect is argued in section 1 only.

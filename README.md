@@ -33,11 +33,17 @@ Both levels of release 1.6 are signed off on TG7's build: SO65 gave
 SIGNOFF PASS for the top with `--release` at `94df0ef` (33 checks, lock,
 rebuilt, DRC, LVS, levels, goals and record among them, all 13 planted
 faults caught), and SO66 SIGNOFF PASS for the partition with `--release`
-at `0b804e8` (31 checks, both planted faults caught). Between those
-commits and the README's only documents and records changed. Run M12,
-`make signoff` in a clean clone of `8e5b951` with an empty build folder,
-rebuilt the partition's DEF as PW3's and the top's final DEF, netlist and
-hand-off views as TG7's, byte for byte; @@M12@@ The `.ci/run` dry run in a
+at `0b804e8` (31 checks, both planted faults caught). After those commits
+only documents and records changed. Run M12, `make signoff` in a clean
+clone of `8e5b951` with an empty build folder, rebuilt the partition's DEF
+as PW3's and the top's final DEF, netlist and hand-off views as TG7's,
+byte for byte; it took 100 minutes beside the release runs. Its partition
+sign-off SO67 gave SIGNOFF PASS (30 checks), and its top sign-off SO68
+passed 31 checks and failed `record` alone, since `8e5b951` still held
+release 1.5's rows, which SO63's figures replaced at `ebdb35b`. Every own
+check of M12 passed, the stricter antenna deck, the clock rule check, EM,
+IR sum and flat timing among them, but the top floorplan check on the
+placed utilization, so it ended with exit 2. The `.ci/run` dry run in a
 fresh clone of `12878f9` with an empty home folder passed in 12 minutes on
 four cores. The figures below come from SO63 at `8e5b951`, whose rows the
 release run compared, from the own checks on TG7's build, and from earlier
@@ -187,7 +193,8 @@ The runs of release 1.6 are listed below (record `runs/release-16.rst`).
 | `vct_part` | SO64 on PW3 (TG7's build) at `f120d3f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
 | `vct` | SO65 on TG7's build at `94df0ef`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
 | `vct_part` | SO66 on TG7's build at `0b804e8`, with `--release` into `build/release/vct_part` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-@@M12ROWS@@
+| `vct_part` | SO67 in M12, `make signoff` at `8e5b951` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO68 in M12, `make signoff` at `8e5b951` | SIGNOFF FAIL | 31 passed, lock, rebuilt, DRC and LVS among them; failed: record (release 1.5's rows at that commit); N/A: frozen, faults | - |
 
 Power, timing and the transmit window before and after, at the typical
 corner on the workload for power and at the slow corner for timing:
