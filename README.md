@@ -182,7 +182,9 @@ follows:
   command allows at most twelve runs;
 - the top's ECO delays a ring SRAM's core clock pin that lies more than
   0.6 ns before the latest register of either level, as flat timing read a
-  skew of 0.707 ns on TG7 before the change.
+  skew of 0.707 ns on TG7 before the change, and a second setup pass of the
+  ECO may change a cell's footprint, as SO62 failed slack by 0.0525 ns on
+  weak drivers that the first pass could not size.
 
 The runs of release 1.6 are listed below (record `runs/release-16.rst`).
 
