@@ -266,7 +266,7 @@ proc crossing_from {mode clock} {
 }
 
 # rx buffer write pointer, Gray coded into the two-stage synchronizer of the
-# reader, and the forwarded-beat marks that the reader takes one entry ahead.
+# reader, and the forwarded-beat marks of the entries that the reader takes.
 # 2 ns keeps the first read of a packet inside the seven-clock pass-through
 # budget.
 set_max_delay 2.0 -ignore_clock_latency -from [crossing_from $mode ring_rx_clk] -to [get_clocks ring_tx_clk]

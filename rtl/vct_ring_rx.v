@@ -149,20 +149,24 @@ module vct_ring_rx (
   // --------------------------------------------------------------------------
 
   // One bit per entry for the last eight entries, set on a forwarded beat.
-  // The transmitter reads the mark of the entry after the one it outputs, so
-  // it can end an own packet before a forwarded frame starts.
+  // The transmitter reads the marks of the entry it outputs and of the entry
+  // after it, so it can end an own packet before a forwarded frame starts.
   //
-  // The marks have no reset, like the buffer entries they describe. The
-  // transmitter's reader stops only at a ring_tx_clk edge after a receiver
-  // reset, and until then it must see the marks of the entries it still reads.
+  // The marks have no reset, like the buffer entries they describe. Each write
+  // also clears the marks of the next two entries. After a receiver reset the
+  // reader runs on for up to three ring_tx_clk edges and can reach the entry
+  // after the last one written, and those entries then read as not forwarded.
   genvar entry;
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : marks
-      reg mark;
+      localparam [2:0] INDEX = entry;
+
+      wire [2:0] ahead = INDEX - write_pointer[2:0];
+      reg        mark;
 
       always @(posedge ring_rx_clk)
-        if (writing & (write_pointer[2:0] == entry))
-          mark <= beat_frame & ~beat_drop;
+        if (writing & (ahead < 3'd3))
+          mark <= (ahead == 3'd0) & beat_frame & ~beat_drop;
 
       assign forward_marks[entry] = mark;
     end

@@ -164,10 +164,13 @@ module vct_ring_tx (
   assign buffer_read_enable  = read_now;
   assign buffer_read_address = read_pointer;
 
-  // With each read the mark of the entry after it is taken, so that the
-  // serializer knows one beat ahead that a forwarded frame starts. That
-  // entry is written a ring clock before, because the reader runs at least
-  // two entries behind the writer.
+  // With each read the marks of the entry read and of the entry after it are
+  // taken. The first forwards the beat, so an entry past the last write after
+  // a receiver reset is never sent, and the second tells the serializer one
+  // beat ahead that a forwarded frame starts. The entry after the one read is
+  // written a ring clock before, because the reader runs at least two entries
+  // behind the writer.
+  reg forward_now;
   reg forward_next;
 
   always @(posedge ring_tx_clk or negedge reader_rst_n) begin
@@ -175,11 +178,13 @@ module vct_ring_tx (
       read_pointer <= 8'd0;
       reading      <= 1'b0;
       read_valid   <= 1'b0;
+      forward_now  <= 1'b0;
       forward_next <= 1'b0;
     end else if (!receiver_running) begin
       read_pointer <= 8'd0;
       reading      <= 1'b0;
       read_valid   <= 1'b0;
+      forward_now  <= 1'b0;
       forward_next <= 1'b0;
     end else begin
       if (read_now) begin
@@ -187,6 +192,7 @@ module vct_ring_tx (
         reading      <= 1'b1;
       end
       read_valid   <= read_now;
+      forward_now  <= read_now & forward_marks[read_pointer[2:0]];
       forward_next <= read_now & forward_marks[read_pointer[2:0] + 3'd1];
     end
   end
@@ -249,15 +255,6 @@ module vct_ring_tx (
   // ==========================================================================
   // Serializer of own packets
   // ==========================================================================
-
-  // --------------------------------------------------------------------------
-  // Forwarded beat
-  // --------------------------------------------------------------------------
-
-  // Read data arrives late in the cycle, so it passes only this decode and
-  // the output multiplexer
-  wire forward_now = read_valid & buffer_read_data[8] & ~buffer_read_data[9];
-
 
   // --------------------------------------------------------------------------
   // Beat selection
