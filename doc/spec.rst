@@ -199,18 +199,20 @@ moves by more than one entry sets an error flag. A pointer sample that settles
 to the old value can therefore neither open a gap inside a packet nor close
 the gap between two packets.
 
-The output register takes the forwarded beat when it is framed and not
-dropped, else a beat of the chip's own packet, else an idle beat. The receiver
-also keeps a forwarded-beat mark for each of the last eight entries in flops.
-With each read the transmitter registers the mark of the entry after the one
-it reads, which was written a ring clock earlier, because the reader runs at
-least two entries behind the writer. When that entry starts a forwarded
-frame, no own beat goes out in the slot ahead of it, so the frame bit is low
-for at least one beat ahead of the forwarded header. After a lost
-``ring_rx_clk`` edge the mark can be sampled as it is written, and one own
-packet can then be cut without need or run into the forwarded header. Dropped
-beats go to ``vct_drop``. The path from pin to pin has six register edges, as
-shown below.
+The receiver also keeps a forwarded-beat mark for each of the last eight
+entries in flops, set when the beat is framed and not dropped. Each write
+clears the marks of the next three entries. With each read the transmitter
+registers the mark of the entry that it reads and that of the entry after it,
+which was written a ring clock earlier, because the reader runs at least two
+entries behind the writer. The output register takes the read beat when its
+mark is set, else a beat of the chip's own packet, else an idle beat. When
+the entry after the one read starts a forwarded frame, no own beat goes out
+in the slot ahead of it, so the frame bit is low for at least one beat ahead
+of the forwarded header. After a lost ``ring_rx_clk`` edge the mark of the
+entry after the one read can be sampled as it is written, and one own packet
+can then be cut without need or run into the forwarded header. Dropped beats
+go to ``vct_drop``. The path from pin to pin has six register edges, as shown
+below.
 
 =====================================  ========  ===================
 Step                                   Clock     Worst case
@@ -726,13 +728,19 @@ The effect of each reset alone is given below.
 
 ``ring_rx_rst_n``
    Clears the capture flops, the drop decode and the write side of the rx
-   buffer, and with it the read side in the ring_tx domain. The buffer's
-   entries and their forward marks have no reset, so the reader still sees
-   the marks of the entries that it takes before it stops. The dropped beats
+   buffer, and with it the read side in the ring_tx domain. The dropped beats
    stop at once, and the rest of the read side stops at a ``ring_tx_clk``
-   edge after a synchronizer. A packet being forwarded is therefore cut short
-   at the output, whose last forwarded beat leaves at the fourth
-   ``ring_tx_clk`` edge after the assertion at the latest. Afterwards the
+   edge after a synchronizer, so the reader takes up to three more entries.
+   The buffer's entries and their forward marks have no reset. An entry that
+   the reader takes past the last write carries the clear mark that the
+   writes ahead of it left, so it sends no beat and holds no own beat back.
+   A packet being forwarded is therefore cut short at the output, whose last
+   forwarded beat leaves at the fourth ``ring_tx_clk`` edge after the
+   assertion at the latest, and an own packet is cut only ahead of a
+   forwarded beat that was written before the assertion. An assertion that
+   meets a ``ring_rx_clk`` edge can leave the entry and marks written at that
+   edge at either value, and then one beat at the cut can be wrong or an
+   own packet being sent can be cut. Afterwards the
    receiver writes idle beats until it has seen the frame bit low once, and
    the reader waits for the first entry again. The receiver looks for that
    low frame bit from the beat captured at the third rising edge of
@@ -1706,12 +1714,13 @@ Module              Item                        Reason
 Sign-off draws 30 mutants from all modules and 20 from the control logic.
 The draw follows the text of each expression, so it moves as the RTL
 changes. On the RTL of this release the bench catches 28 of 30 of the draw
-over all modules and 19 of 20 of the control draw. Each survivor was worked
+over all modules and 20 of 20 of the control draw. Each survivor was worked
 through the RTL and this specification to decide whether a sequence at the
 ports of ``vct`` in functional mode (``test_mode`` and ``scan_en`` at 0) can
-show it. The survivors are listed below, with mutant 11 of an earlier draw,
-for which the run ``core_reset_pulse_test_mode`` was added, and mutant 1 of
-this draw, for which that run gained a phase.
+show it. The survivors are listed below, with mutants 11 and 107 of an
+earlier draw, for which the run ``core_reset_pulse_test_mode`` was added or
+which were worked through, and mutant 1 of this draw, for which that run
+gained a phase.
 
 =========  =======  ===========================================================
 Mutant     Draw     Change and reason
@@ -1735,7 +1744,7 @@ Mutant     Draw     Change and reason
                     ``u_part3`` then leaves the register set, and the
                     partition returns a word that was not requested. Caught by
                     ``core_reset_pulse_test_mode``.
-13         all      The clock of ``u_regs.u_timeout_clock_gate`` is inverted,
+14         all      The clock of ``u_regs.u_timeout_clock_gate`` is inverted,
                     which loads ``exchange_timeout_limit`` half a cycle early.
                     No port sequence shows it, and ``make formal-selftest``
                     sees the proof of the gated banks fail on it.
@@ -1753,14 +1762,6 @@ Mutant     Draw     Change and reason
                     reset. A stale word could not reach the ring either,
                     because the word and its first-word flag are reset and
                     ``vct_txq`` discards a word outside a packet.
-109        control  ``beat_frame`` of ``u_ring_tx`` is stuck at 1. The drop
-                    buffer takes a beat when both its frame and drop bits are
-                    set, and the rx buffer writer sets an entry's drop bit
-                    only together with its frame bit, so the frame bit adds
-                    nothing for any entry that the reader takes. The reader
-                    takes only entries written since the last reset. The
-                    command's proof, which would set the mutant aside, cuts
-                    the rx buffer's SRAM out.
 =========  =======  ===========================================================
 
 The saturation of the lanes is therefore never reached by a sequence that is

@@ -153,9 +153,10 @@ module vct_ring_rx (
   // after it, so it can end an own packet before a forwarded frame starts.
   //
   // The marks have no reset, like the buffer entries they describe. Each write
-  // also clears the marks of the next two entries. After a receiver reset the
-  // reader runs on for up to three ring_tx_clk edges and can reach the entry
-  // after the last one written, and those entries then read as not forwarded.
+  // also clears the marks of the next three entries. After a receiver reset
+  // the reader runs on for up to three ring_tx_clk edges and can take the
+  // marks of up to three entries past the last one written, when the receive
+  // clock has wandered late, and those entries then read as not forwarded.
   genvar entry;
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : marks
@@ -165,7 +166,7 @@ module vct_ring_rx (
       reg        mark;
 
       always @(posedge ring_rx_clk)
-        if (writing & (ahead < 3'd3))
+        if (writing & (ahead < 3'd4))
           mark <= (ahead == 3'd0) & beat_frame & ~beat_drop;
 
       assign forward_marks[entry] = mark;
