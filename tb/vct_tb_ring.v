@@ -49,6 +49,7 @@ module vct_tb_ring (
   localparam [7:0] RING_COLLIDE      = 8'h0B;
   localparam [7:0] RING_WAIT_MATCHED = 8'h0C;
   localparam [7:0] RING_WAIT_NEXT_OWN = 8'h0D;
+  localparam [7:0] RING_OWN_ONLY     = 8'h0E;
 
   localparam [7:0] OWN_FIRST    = 8'h01;
   localparam [7:0] OWN_OPTIONAL = 8'h02;
@@ -93,6 +94,7 @@ module vct_tb_ring (
   real          forward_time [0:FORWARD_DEPTH-1];
   reg           forward_disturbed [0:FORWARD_DEPTH-1];
   reg           forward_lose [0:FORWARD_DEPTH-1];
+  reg           forward_collide [0:FORWARD_DEPTH-1];
   integer       forward_head = 0;
   integer       forward_tail = 0;
   integer       forward_write = 0;
@@ -218,6 +220,8 @@ module vct_tb_ring (
   real      token_out_time = 0.0;
   reg       collide_next  = 1'b0;
   integer   collisions_allowed = 0;
+  reg       own_only_armed = 1'b0;
+  reg       own_only      = 1'b0;
   integer   own_target    = 0;
   reg       own_target_set = 1'b0;
   reg       emitted       = 1'b0;
@@ -251,6 +255,7 @@ module vct_tb_ring (
             forward_time[current]      = $realtime;
             forward_disturbed[current] = ring_reset_low || ($realtime < ring_release_time + SETTLE_NS);
             forward_lose[current]      = lose_next;
+            forward_collide[current]   = collide_next;
             forward_tail = (forward_tail + 1) % FORWARD_DEPTH;
             if (collide_next && tx_beat - own_start_beat < OWN_PERIOD)
               phase_seen[tx_beat - own_start_beat] = 1'b1;
@@ -371,6 +376,13 @@ module vct_tb_ring (
             collisions_allowed = 1;
             script_index = script_index + 1;
           end
+          // own packets only, from the departure of the next forwarded packet
+          RING_OWN_ONLY: begin
+            own_only_armed = argument[0];
+            if (!argument[0])
+              own_only = 1'b0;
+            script_index = script_index + 1;
+          end
           default: begin
             send(1'b0, 8'd0);
             emitted = 1'b1;
@@ -395,6 +407,7 @@ module vct_tb_ring (
   real        packet_time   = 0.0;
   reg         cut_open      = 1'b0;
   integer     cut_gap_beat  = 0;
+  reg         own_whole     = 1'b0;
 
   always @(negedge ring_tx_fwd_clk)
     launch_time = $realtime;
@@ -449,7 +462,7 @@ module vct_tb_ring (
                forward_beat[forward_start[forward_head]], forward_beat[(forward_start[forward_head] + 1) % FORWARD_BEATS],
                forward_beat[(forward_start[forward_head] + 2) % FORWARD_BEATS], forward_length[forward_head]);
       report_error;
-      forward_head = (forward_head + 1) % FORWARD_DEPTH;
+      leave_forward;
     end
   end
 
@@ -460,10 +473,23 @@ module vct_tb_ring (
                  packet_length, packet[0]);
         report_error;
       end
+      own_whole = 1'b0;
       if (packet[0][6] || packet[0][3:2] == chip_id)
         own_packet;
       else
         forwarded_packet;
+
+      // After a receiver reset with nothing left to forward, every frame is
+      // a whole own packet, so a stale forwarded beat or mark shows here.
+      if (own_only && !own_whole) begin
+        $display("ERROR %0d ns: frame of %0d beats, header %02h, last beat %02h, where only whole own packets may leave after a receiver reset",
+                 $time, packet_length, packet[0], packet[(packet_length - 1) % 64]);
+        report_error;
+      end
+      if (own_only_armed && !(packet[0][6] || packet[0][3:2] == chip_id)) begin
+        own_only_armed = 1'b0;
+        own_only       = 1'b1;
+      end
     end
   endtask
 
@@ -539,6 +565,7 @@ module vct_tb_ring (
         result = compare_own(search);
         if (result == 2) begin
           matched     = 1'b1;
+          own_whole   = well_formed;
           own_pointer = search + 1;
         end else if (own_optional[search]) begin
           search = search + 1;
@@ -592,6 +619,7 @@ module vct_tb_ring (
           $display("ERROR %0d ns: %0d expected own packets missing before packet %0d (header %02h seq %02h beat2 %02h)",
                    $time, search - own_pointer, search, packet[0], packet[1], packet[2]);
           report_error;
+          own_whole   = well_formed;
           own_pointer = search + 1;
         end else if (well_formed) begin
           if (own_pointer < own_total)
@@ -648,6 +676,15 @@ module vct_tb_ring (
     end
   endfunction
 
+  // A scripted collision may cut only the own packet ahead of its packet
+  task leave_forward;
+    begin
+      if (forward_collide[forward_head])
+        collisions_allowed = 0;
+      forward_head = (forward_head + 1) % FORWARD_DEPTH;
+    end
+  endtask
+
   task forwarded_packet;
     reg     matched;
     integer result;
@@ -663,7 +700,7 @@ module vct_tb_ring (
             report_error;
             matched = 1'b1;
           end
-          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          leave_forward;
         end else if (result == 2) begin
           if (!forward_disturbed[forward_head]) begin
             delay_ps = (packet_time - forward_time[forward_head]) * 1000.0;
@@ -684,21 +721,21 @@ module vct_tb_ring (
             end
           end
           forwarded_packets = forwarded_packets + 1;
-          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          leave_forward;
           matched = 1'b1;
         end else if (result == 1 && forward_disturbed[forward_head]) begin
           $display("vct_tb: %0d ns forwarded packet cut short after %0d beats near a reset", $time, packet_length);
-          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          leave_forward;
           matched = 1'b1;
         end else if (forward_disturbed[forward_head]) begin
-          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          leave_forward;
         end else begin
           $display("ERROR %0d ns: forwarded packet %02h %02h %02h of %0d beats, expected %02h %02h %02h of %0d beats", $time,
                    packet[0], packet[1], packet[2], packet_length,
                    forward_beat[forward_start[forward_head]], forward_beat[(forward_start[forward_head] + 1) % FORWARD_BEATS],
                    forward_beat[(forward_start[forward_head] + 2) % FORWARD_BEATS], forward_length[forward_head]);
           report_error;
-          forward_head = (forward_head + 1) % FORWARD_DEPTH;
+          leave_forward;
           matched = 1'b1;
         end
       end
