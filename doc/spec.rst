@@ -1578,7 +1578,12 @@ Run                                   Checks
                                       mid-sequence and mid-exchange; a forwarded
                                       packet at each of the 37 beat phases of the
                                       own packet stream, which passes whole after
-                                      an idle beat while the own packet is cut
+                                      an idle beat while the own packet is cut;
+                                      18 ``ring_rx_rst_n`` pulses of 80 to 100 ns,
+                                      7 to 11 ring clocks after such a packet,
+                                      after which every frame is a whole own
+                                      packet, also when the reader takes an
+                                      entry that the writer left unwritten
 ``token_recovery``                    lost, held, repeated and stale tokens, a
                                       newer token against a pending block, timeout
                                       and ``token_new``; a master at power-up whose

@@ -23,6 +23,7 @@ DATA_PACKET_BEATS = 36
 TOKEN_BEATS = 3
 OWN_PERIOD = DATA_PACKET_BEATS + 1
 PACKETS_PER_BLOCK = LOCAL_LINES * LOCAL_LINES
+RX_BUFFER_ENTRIES = 256
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -141,6 +142,7 @@ RING_LOSE = 0x0A
 RING_COLLIDE = 0x0B
 RING_WAIT_MATCHED = 0x0C
 RING_WAIT_NEXT_OWN = 0x0D
+RING_OWN_ONLY = 0x0E
 
 # own packet expectation flags
 TX_FIRST = 1 << 0
@@ -933,6 +935,91 @@ def collision_sweep(run, status):
     run.op(OP_CHECK_PHASES, 0, OWN_PERIOD)
 
 
+def receiver_reset_after_collision(run, status, rng, offset_ns, length_ns, idle, phase_ns=3.0,
+                                   lap=False, next_phase_ns=None, wander_ns=None):
+    """A receiver reset a few beats after a forwarded packet cut an own packet.
+
+    The forwarded packet passes whole and the serve resumes. ring_rx_rst_n is
+    asserted offset_ns after the last forwarded beat was driven onto the
+    pins, with nothing more to forward, so every frame from the departure of
+    that packet until 400 ns after the release must be a whole own packet.
+    With lap, another forwarded packet enters 256 ring clocks ahead of the
+    first entry that the writer leaves unwritten, so that entry still holds
+    a forwarded beat. The receive clock may be moved while the reset holds
+    the reader, and wander afterwards."""
+    source = (run.chip.chip_id + 2) % CHIPS
+    dest = (run.chip.chip_id + 1) % CHIPS
+    start = run.signal()
+    run.ring_wait_main(start)
+    run.ring_op(RING_WAIT_NEXT_OWN, 1)
+    run.ring_idle(idle)
+
+    # Beats are driven at the falling receive edge, and the control script
+    # resumes at the first transmit edge after the marker. A beat is written
+    # 15 ns after it is driven, so the reset keeps out the beat driven this
+    # many ring clocks after the last forwarded one.
+    resume_ns = 10.0 + (5.0 - phase_ns) % 10.0
+    unwritten = int(-(-(offset_ns - 15.0) // 10))
+
+    # middle beat of the lap packet 256 entries ahead of the unwritten one
+    if lap:
+        run.ring_op(RING_COLLIDE)
+        for beat in run.through_packet(source, dest, rng):
+            run.ring_op(RING_BEAT, beat)
+        after_middle = DATA_PACKET_BEATS - 1 - DATA_PACKET_BEATS // 2
+        run.ring_idle(RX_BUFFER_ENTRIES - DATA_PACKET_BEATS - after_middle - unwritten)
+
+    run.ring_op(RING_COLLIDE)
+    run.ring_op(RING_OWN_ONLY, 1)
+    for beat in run.through_packet(source, dest, rng):
+        run.ring_op(RING_BEAT, beat)
+    last_beat = run.ring_mark()
+    run.wait_ring(last_beat)
+    run.wait_ns(offset_ns - resume_ns)
+    run.op(OP_RESET_ASSERT, RESET_RX)
+    if next_phase_ns is not None:
+        run.op(OP_SET_PHASE, 0, int(round(next_phase_ns * 1000)))
+    run.wait_ns(length_ns)
+    run.op(OP_RESET_RELEASE, RESET_RX)
+    run.wait_ns(400)
+    if wander_ns is not None:
+        run.op(OP_SET_PHASE, 0, int(round(wander_ns * 1000)))
+    done = run.signal()
+    run.ring_wait_main(done)
+    run.ring_op(RING_OWN_ONLY, 0)
+
+    run.wait_clocks(DOMAIN_CORE, 20)
+    run.set_mask(0xFFFFFFFF)
+    run.op(OP_CHECK_COLLISION, REG_STATUS, status)
+    run.write(REG_CTRL, CTRL_CLEAR_STATUS)
+
+
+def receiver_resets_after_collisions(run, status):
+    """Receiver resets 7 to 11 ring clocks after a collision in the serve.
+
+    Sixteen resets at the run's 3 ns receive phase step through the offsets
+    and through the collision phases that cut an own packet (32 and 33 do
+    not). Two more come at 0.3 ns, reached by a wander from 9.9 ns after the
+    reader started, so that the reader runs two entries behind the writer.
+    Each is asserted 0.15 ns after a transmit edge and ahead of the receive
+    edge, so the reader takes the first entry that the writer left
+    unwritten, which holds a forwarded beat from its last lap."""
+    # own generator, so the rest of the run keeps its stimulus
+    rng = random.Random(run.seed + 200)
+    offsets = [70.5 + 2.5 * i for i in range(16)]
+    phases = [p for p in range(OWN_PERIOD) if p not in (32, 33)]
+    for i, offset in enumerate(offsets):
+        last = i == len(offsets) - 1
+        receiver_reset_after_collision(run, status, rng, offset, (80, 90, 100)[i % 3],
+                                       phases[(7 * i + 3) % len(phases)],
+                                       next_phase_ns=9.9 if last else None,
+                                       wander_ns=0.3 if last else None)
+    receiver_reset_after_collision(run, status, rng, 84.85, 90, 11, phase_ns=0.3, lap=True,
+                                   next_phase_ns=9.9, wander_ns=0.3)
+    receiver_reset_after_collision(run, status, rng, 104.85, 100, 24, phase_ns=0.3, lap=True,
+                                   next_phase_ns=3.0)
+
+
 def flags_across_reset(run, domains, length_ns, status):
     """Sticky flags cleared, then one reset with the line idle."""
     run.write(REG_CTRL, CTRL_CLEAR_STATUS)
@@ -1384,6 +1471,10 @@ def run_register_writes_mid_sequence():
     run.ring_packet(token_to_us(run, seq))
     collision_sweep(run, STATUS_ACTIVE_SET_VALID | STATUS_COMMIT_PENDING | STATUS_TOKEN_HELD |
                     STATUS_READOUT_PENDING)
+
+    # receiver resets just after a collision cut only the forwarded packet
+    receiver_resets_after_collisions(run, STATUS_ACTIVE_SET_VALID | STATUS_COMMIT_PENDING |
+                                     STATUS_TOKEN_HELD | STATUS_READOUT_PENDING)
 
     # writes while the blocks leave
     run.ring_op(RING_WAIT_OWN, 300)
