@@ -972,7 +972,7 @@ same in both files. The change rerouted 25 nets: 15 whose pins changed, the
 seven emptied tie nets, which are gone, and three neighbours that the
 router moved (Picotee-VCT Runs, record eco-13, section 3.1).
 
-13 Releases 1.4 to 1.6
+13 Releases 1.4 to 1.7
 ======================
 
 Release 1.4 is a base-layer revision of the top with the outline, pins,
@@ -1006,15 +1006,22 @@ at the ports it differs from release 1.5 as follows:
 * in ``test_mode`` a reset pulse of any length clears both sides of the own
   packet FIFO and of the drop buffer and the rx buffer reader, and sets no
   ``STATUS`` flag;
-* the board may assert any reset at any time: a register transfer in
-  flight is dropped at either reset's assertion, and a ``ring_rx_rst_n``
-  while an own packet leaves cuts only the forwarded packet;
+* the board may assert any reset at any time, and a register transfer in
+  flight is dropped at either reset's assertion;
 * a write cut by a reset may or may not have been performed, and ``STATUS``
   bits 7 to 11 stay clear for five core cycles after a core reset instead
   of four.
 
-The figures below are those of release 1.6's layout, TG7, and of its
-sign-off run SO63.
+Release 1.7 is the next base-layer revision, again with the same outline,
+pins, straps, register map and partition. Its RTL mends one fault of
+release 1.6 in the rx buffer's forward marks. At the ports, a
+``ring_rx_rst_n`` while an own packet leaves now cuts only the forwarded
+packet, also when a forwarded packet passed in the eight beats before the
+assertion, and no beat of an rx buffer entry that was not written before
+the assertion leaves ``ring_tx`` (Picotee-VCT Specification, section 4).
+
+The figures below are those of release 1.7's layout, TG8, and of its
+sign-off run SO69.
 
 13.1 Clock gates
 ----------------
