@@ -19,6 +19,12 @@ set block [ord::get_db_block]
 # metal joins it. Release 1.4's rebuild put five hold and wire buffers
 # behind partition outputs at 202 to 279, so the gates that a partition
 # drives get a diode each too.
+#
+# The deck likewise counts a partition's input gate against all of the
+# net's area on a layer, as long as only a higher metal joins the top's
+# driver, while the router's checker sees the partition's abstract only.
+# TG8 routed rd_addr[2] of u_part3 over TopMetal1 and left its input gate at
+# 232 against 200, so each partition input gets a diode beside its pin.
 proc protect_gates {net prefix} {
     set gates {}
     foreach iterm [$net getITerms] {
@@ -41,6 +47,32 @@ proc protect_gates {net prefix} {
     return $added
 }
 
+proc has_diode {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The diode starts below the pin, clear of the halo, and is legalised there
+proc protect_pin {iterm prefix} {
+    set net [$iterm getNet]
+    if {[has_diode $net]} {
+        return {}
+    }
+    set pin [$iterm getBBox]
+    set part [[$iterm getInst] getBBox]
+    set y [expr {[$part yMin] - [ord::microns_to_dbu [expr {$::macro_halo + 4.0}]]}]
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] \
+        ${prefix}_[incr ::diode_index]]
+    $diode setLocation [$pin xMin] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    return [list $diode]
+}
+
 global_route -start_incremental
 set ::diode_index -1
 set diodes {}
@@ -53,16 +85,27 @@ foreach bterm [$block getBTerms] {
 }
 set input_count [llength $diodes]
 set ::diode_index -1
+set partition_inputs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::partition_master} {
         continue
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
             lappend diodes {*}[protect_gates $net partition_diode]
+        } elseif {[$iterm getIoType] eq "INPUT"} {
+            lappend partition_inputs $iterm
         }
     }
+}
+set output_count [expr {[llength $diodes] - $input_count}]
+set ::diode_index -1
+foreach iterm $partition_inputs {
+    lappend diodes {*}[protect_pin $iterm partition_input_diode]
 }
 
 # Only the diodes move while they are legalised
@@ -79,7 +122,8 @@ foreach inst $locked {
 }
 global_connect
 global_route -end_incremental
-utl::info FLW 192 "$input_count input diodes, [expr {[llength $diodes] - $input_count}] behind partition outputs"
+utl::info FLW 192 "$input_count input diodes, $output_count behind partition outputs,\
+    [expr {[llength $diodes] - $input_count - $output_count}] at partition inputs"
 
 # ----------------------------------------------------------------------------
 # Margin
