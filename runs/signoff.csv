@@ -1,20 +1,20 @@
 name,figure,value
 vct,bench_passthrough_clocks,5.2
 vct,bench_sync_cycles,504.38
-vct,cell_area_um2,460170
+vct,cell_area_um2,459301
 vct,core_area_um2,3678863
 vct,die_area_um2,3717277
-vct,excepted_endpoints,3093
+vct,excepted_endpoints,3108
 vct,exceptions,29
-vct,hold_slack_ns,0.069975
+vct,hold_slack_ns,0.083089
 vct,max_delays_ns,9
 vct,multicycles,-1
 vct,period_ns,7.0765
-vct,power_mw,44.3018
-vct,setup_slack_ns,0.046927
-vct,synth_cells,15383
-vct,timed_endpoints,22321
-vct,wire_length_um,1976622
+vct,power_mw,44.3999
+vct,setup_slack_ns,0.030526
+vct,synth_cells,15417
+vct,timed_endpoints,22332
+vct,wire_length_um,1982235
 vct_eco,bench_passthrough_clocks,5.2
 vct_eco,bench_sync_cycles,504.38
 vct_eco,cell_area_um2,453800
