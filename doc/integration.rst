@@ -419,12 +419,12 @@ from receive pin to transmit pin.
 ===================================  ===========  ================  ================  ==========
 Figure                               Limit        Slow corner       Fast corner       Run
 ===================================  ===========  ================  ================  ==========
-receive lane, data less clock        0.25 ns      +0.003 to         -0.004 to         TG7, flat
-delay from the pins                  either way   +0.120 ns         +0.045 ns
-rx buffer write clock to farthest    0.25 ns      0.075 ns          0.035 ns          TG7, flat
+receive lane, data less clock        0.25 ns      +0.018 to         0.000 to          TG9, flat
+delay from the pins                  either way   +0.130 ns         +0.045 ns
+rx buffer write clock to farthest    0.25 ns      0.058 ns          0.026 ns          TG9, flat
 capture clock
-transmit bit less forwarded          0.4 ns       -0.111 to         -0.048 to         TG7, flat
-falling edge at the pins             either way   -0.027 ns         -0.011 ns
+transmit bit less forwarded          0.4 ns       -0.112 to         -0.048 to         TG9, flat
+falling edge at the pins             either way   -0.056 ns         -0.026 ns
 pass-through, pin to pin, mean       7 ring       5.20 ring clocks                    SO26, bench
 and worst over the bench runs        clocks       and 5.54
 ===================================  ===========  ================  ================  ==========
@@ -1020,8 +1020,8 @@ packet, also when a forwarded packet passed in the eight beats before the
 assertion, and no beat of an rx buffer entry that was not written before
 the assertion leaves ``ring_tx`` (Picotee-VCT Specification, section 4).
 
-The figures below are those of release 1.7's layout, TG8, and of its
-sign-off run SO69.
+The figures below are those of release 1.7's layout, TG9, and of its
+sign-off run SO72.
 
 13.1 Clock gates
 ----------------
@@ -1031,7 +1031,7 @@ register banks of the top that load seldom (Picotee-VCT Specification,
 section 3.5), for 86 gates in use at the top. Each gate's test enable is
 ``scan_en``, so in shift every gated register shifts as before and the
 chains of section 9 keep their clocks; chain 1 holds 3,344 registers,
-chain 3 holds 251 and chain 4 holds 91 in release 1.6. In capture the gates
+chain 3 holds 252 and chain 4 holds 91 in release 1.7. In capture the gates
 follow their functional enables. The gates sit below the trunk and branch
 buffers, and the clock step delays each gated group to the latest group's
 mean, so the insertion delays of the block move as given below.
@@ -1039,9 +1039,9 @@ mean, so the insertion delays of the block move as given below.
 =================================  ================  ================  ==========
 Clock and sinks                    Slow corner (ns)  Fast corner (ns)  Run
 =================================  ================  ================  ==========
-``core_clk``, all registers and    3.964 to 4.637    1.735 to 2.125    TG7, flat
+``core_clk``, all registers and    3.870 to 4.506    1.710 to 2.105    TG9, flat
 SRAM clock pins
-``core_clk`` skew over the same    0.673             0.390             TG7, flat
+``core_clk`` skew over the same    0.636             0.395             TG9, flat
 sinks (limit 0.7)
 =================================  ================  ================  ==========
 
@@ -1049,17 +1049,17 @@ sinks (limit 0.7)
 ----------
 
 The block's power on the bench's workload at the typical corner is listed
-below, as the command's power check on TG7 (SO63) and the partition's
+below, as the command's power check on TG9 (SO72) and the partition's
 sign-off (SO48) count it.
 
 ================================  ==========  ================  ===========
 Part                              Power (mW)  VDD current (mA)  Run
 ================================  ==========  ================  ===========
-whole block                       44.30       36.92             SO63, SO48
+whole block                       44.40       37.00             SO72, SO48
 four partitions                   24.74       20.61             SO48
-top clock tree                    9.12        7.60              SO63
-top registers and logic           4.42        3.69              SO63
-two 256x32 SRAMs                  6.02        5.01              SO63
+top clock tree                    9.20        7.67              SO72
+top registers and logic           4.44        3.70              SO72
+two 256x32 SRAMs                  6.02        5.02              SO72
 ================================  ==========  ================  ===========
 
 The static drop and the supply currents fall with the power, and the
@@ -1069,25 +1069,25 @@ release are given in the README.
 13.3 Timing abstract
 --------------------
 
-The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG7.
+The Liberty views, LEF and SDC in ``handoff/vct/`` are written from TG9.
 The LEF has the same 336 signal pins, and the SDC the same clocks, budgets
 and exceptions. The arcs of the abstract moved with the rebuilt tree and
 placement. The abstract check compares every arc with flat timing within
-20 ps. The transmit bits' setup against the forwarded clock is +0.047 ns
-and their hold +0.179 ns at the slow corner, the thinnest margins of the
-ring ports (SO63).
+20 ps. The transmit bits' setup against the forwarded clock is +0.076 ns
+and their hold +0.178 ns at the slow corner, the thinnest margins of the
+ring ports (SO72).
 
 Each corner's view is written in an analysis session that holds that
 corner alone, for the partition's views that the top reads as for the
 top's own, because a session with several corners loaded gives the fast
 view the slow corner's delays. The first clock-to-output table entry of
 each view shows the corners apart (``cfg_ack`` against ``cfg_clk``, files
-read at commit 8e5b951, TG7).
+read at commit a8746a7, TG9).
 
 ===========================  ==========  ==========  ==========
 View                         Slow (ns)   Typ (ns)    Fast (ns)
 ===========================  ==========  ==========  ==========
 ``vct_part``, built by the   2.122       1.343       0.915
 flow from PW3
-``vct``, ``handoff/vct/``    1.925       1.235       0.833
+``vct``, ``handoff/vct/``    1.814       1.167       0.788
 ===========================  ==========  ==========  ==========

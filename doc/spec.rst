@@ -1685,8 +1685,8 @@ the reset values and expects one sender throughout.
 ------------
 
 Coverage is taken over all twelve runs together, with no exclusions. Lines
-reach 99.66% (1,165 of 1,169) and branches 99.25% (528 of 532) on the RTL
-of release 1.6 (SO63). Two checks
+reach 99.66% (1,168 of 1,172) and branches 99.25% (528 of 532) on the RTL
+of release 1.7 (SO72). Two checks
 were added to close the gaps of the first count (98.79% and 97.61%).
 ``core_reset_mid_sequence`` sends a first beat in place of beat 3 of symbol
 20 and of beat 7 of symbol 45, and the restarted reports must leave the

@@ -13,104 +13,95 @@ registers are specified in `doc/spec.rst` and `doc/interface.rst`.
 
 ## Status
 
-Release 1.6 is the top's next base-layer revision (record
-`runs/release-16.rst`). It mends three faults left in release 1.5's RTL at
-their causes: a pending sequence that carries the number a chip served
-last, which no token could end; a short core or ring_tx reset pulse in
-`test_mode` that cleared one side of the own packet FIFO or the drop buffer
-only; and the nine reset crossing groups that release 1.5 listed as open,
-in the register port's request word and the rx buffer reader. Each fault
-has a test that fails on the RTL before its mend, and the ring model was
-first made to fail on the repeated sequence number. The board no longer
-needs a rule on when resets are asserted. The partition keeps release
-1.2's database (PW3). The top is laid out again from synthesis on release
-1.2's floorplan, outline, pins, power grid and spare plan (TG7), with two
-changes to the top's ECO that the first layout showed were needed: a ring
-SRAM's core clock pin is delayed against the latest register of either
-level, and a second setup pass may change a cell's footprint.
+Release 1.7 is the top's next base-layer revision (record
+`runs/release-17.rst`). It mends one fault that release 1.6's reset
+crossing mend brought into the rx buffer: a `ring_rx_rst_n` a few beats
+after a forwarded packet could cut the own packet that was leaving through
+a stale forward mark, and a stale beat of an entry that the writer never
+wrote could leave `ring_tx`. The bench's new phase fails on release 1.6 and
+passes on release 1.7. The partition keeps release 1.2's database (PW3).
+The top is laid out again from synthesis on release 1.2's floorplan,
+outline, pins, power grid and spare plan (TG8). The kit's stricter antenna
+deck then failed one partition input gate on TG8, so the flow now puts a
+diode beside each partition input pin after global routing, and TG9 is
+TG8's clock tree database routed again with them.
 
-Both levels of release 1.6 are signed off on TG7's build: SO65 gave
-SIGNOFF PASS for the top with `--release` at `94df0ef` (33 checks, lock,
-rebuilt, DRC, LVS, levels, goals and record among them, all 13 planted
-faults caught), and SO66 SIGNOFF PASS for the partition with `--release`
-at `0b804e8` (31 checks, both planted faults caught). After those commits
-only documents and records changed. Run M12, `make signoff` in a clean
-clone of `8e5b951` with an empty build folder, rebuilt the partition's DEF
-as PW3's and the top's final DEF, netlist and hand-off views as TG7's,
-byte for byte; it took 100 minutes beside the release runs. Its partition
-sign-off SO67 gave SIGNOFF PASS (30 checks), and its top sign-off SO68
-passed 31 checks and failed `record` alone, since `8e5b951` still held
-release 1.5's rows, which SO63's figures replaced at `ebdb35b`. Every own
-check of M12 passed, the stricter antenna deck, the clock rule check, EM,
-IR sum and flat timing among them, but the top floorplan check on the
-placed utilization, so it ended with exit 2. The `.ci/run` dry run in a
-fresh clone of `12878f9` with an empty home folder passed in 12 minutes on
-four cores. The figures below come from SO63 at `8e5b951`, whose rows the
-release run compared, from the own checks on TG7's build, and from earlier
-runs where the row names them.
+Both levels of release 1.7 are signed off on TG9's build: SO73 gave SIGNOFF
+PASS for the top with `--release` at `57ce1dc` (33 checks, lock, rebuilt,
+DRC, LVS, levels, goals and record among them, all 13 planted faults
+caught), and SO74 SIGNOFF PASS for the partition with `--release` at
+`57ce1dc` (31 checks, both planted faults caught). Before them, SO72, the
+top's full run on TG9, passed 31 checks and failed `record` alone, since
+the rows were still TG7's, and SO71 gave SIGNOFF PASS for the partition in
+the same build. After `57ce1dc` only documents and records changed. Run
+M13, `make signoff` in a clean clone of `57ce1dc`, had not ended when this
+was written. The `.ci/run` dry run in a fresh clone of `a8746a7` with an
+empty home folder passed in 7 minutes on four cores. The figures below come
+from SO72 at `888b653`, whose rows the release run compared, from the own
+checks on TG9's build, and from earlier runs where the row names them.
 
 The top's placed utilization is 47.7% against 50% +/- 2 on the kept
 outline, the one item that stays open from release 1.4 (`tb/pending`), and
 `make top-floorplan-check`, so `make signoff`, fails on it. The reset
 crossing check allows no group as open.
 
-RTL: the RTL last changed at commit `791ae4e`. The bench's twelve runs
-carry the new tests as phases, and `make bench-vectors` writes their cases
-from the reference model.
+RTL: the RTL last changed at commit `1131611`. The bench's twelve runs
+carry the new test as a phase of `register_writes_mid_sequence`, and `make
+bench-vectors` writes their cases from the reference model.
 
 The table below compares the targets of the requirements and of the
-releases with what has been measured on release 1.6. "Flat" figures come
+releases with what has been measured on release 1.7. "Flat" figures come
 from `make flat-timing`, which reads both levels' final netlists and
 extracted SPEF into one session, one corner and mode at a time.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Block power, typical corner, workload | 53.5 mW (release 1.4) | 44.30 mW (release 1.5: 44.03 mW) | SO63 |
-| Top clock network power, typical corner, workload | 14.0 mW | 9.12 mW (release 1.5: 8.90 mW) | SO63 |
+| Block power, typical corner, workload | 53.5 mW (release 1.4) | 44.40 mW (release 1.6: 44.30 mW) | SO72 |
+| Top clock network power, typical corner, workload | 14.0 mW | 9.20 mW (release 1.6: 9.12 mW) | SO72 |
 | Partition clock network power | - | 2.04 mW | partition SO48 |
 | Partition die area | 636,000 um2 | 635,809 um2 (904.32 x 703.08 um) | partition SO48 |
-| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | SO63 |
+| Top die area | 3,750,000 um2 | 3,717,277 um2 (3,871.68 x 960.12 um, 4.03:1) | SO72 |
 | Utilization before the tree, partition | 53% | 53.2% placed | `make ci-floorplan` |
-| Utilization before the tree, top | 50% | 47.7% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG7 |
-| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG7 |
+| Utilization before the tree, top | 50% | 47.7% placed, open (outline kept from release 1.2) | `make top-floorplan-check`, TG8's placement |
+| Plain channels (no rows or blocked), top | 40 um | 20.16 um between partitions (their halos); 3.78 um elsewhere | `make top-floorplan-check`, TG8's placement |
 | core_clk setup, partition, slow corner | 0 ns slack | +0.273 ns, extracted, 5% OCV | partition SO48 |
 | core_clk hold, partition, fast corner | 0 ns slack | +0.080 ns | partition SO48 |
-| setup / hold, top (partition as its view) | 0 ns slack | +0.047 / +0.070 ns (release 1.5: +0.087 / +0.089 ns) | SO63 |
-| Thinnest setup paths, top | 0 ns slack | transmit bits +0.047 ns (`ring_tx_data[2]`); inside the top +0.080 ns, `u_regs/u_static_sync` to the gate of `u_xchg/u_units_clock_gate` | SO63 |
-| setup / hold, flat, slow corner | 0 ns slack | +0.049 / +0.181 ns | `make flat-timing`, TG7 |
-| setup / hold, flat, fast corner | 0 ns slack | +0.077 / +0.058 ns | `make flat-timing`, TG7 |
-| Core clock skew, flat | 0.7 ns | 0.673 ns slow, 0.390 ns fast | `make flat-timing`, TG7 |
-| Insertion delay, flat | 5.1 ns | 3.964 to 4.637 ns slow, 1.735 to 2.125 ns fast | `make flat-timing`, TG7 |
-| Clock pin slew, typical corner | 150 ps | 127.44 ps | SO63 |
-| Receive lane skew | 0.25 ns | +0.003 to +0.120 ns slow, -0.004 to +0.045 ns fast | `make flat-timing`, TG7 |
-| Transmit bit to forwarded falling edge | 0.4 ns | -0.111 to -0.027 ns slow, -0.048 to -0.011 ns fast | `make flat-timing`, TG7 |
-| rx buffer write clock to capture clocks | 0.25 ns | 0.075 ns slow, 0.035 ns fast | `make flat-timing`, TG7 |
-| Antenna ratio, kit's stricter deck | 200 | partition 0 markers; top 0 markers | `make strict-antenna`, TG7 |
-| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule against another net | partition 0 (133 markers on tapered shapes or cell pins); top 0 (642 on tapered shapes or cell pins) | `make clock-ndr`, TG7 |
+| setup / hold, top (partition as its view) | 0 ns slack | +0.031 / +0.083 ns (release 1.6: +0.047 / +0.070 ns) | SO72 |
+| Thinnest setup paths, top | 0 ns slack | inside the top +0.031 ns, `u_regs/request_address[0]` to `u_regs/core_rdata[12]`; transmit bits +0.076 ns (`ring_tx_data[2]`) | SO72 |
+| setup / hold, flat, slow corner | 0 ns slack | +0.078 / +0.180 ns | `make flat-timing`, TG9 |
+| setup / hold, flat, fast corner | 0 ns slack | +0.092 / +0.063 ns | `make flat-timing`, TG9 |
+| Core clock skew, flat | 0.7 ns | 0.636 ns slow, 0.395 ns fast | `make flat-timing`, TG9 |
+| Insertion delay, flat | 5.1 ns | 3.870 to 4.506 ns slow, 1.710 to 2.105 ns fast | `make flat-timing`, TG9 |
+| Clock pin slew, typical corner | 150 ps | 148.37 ps at `u_merge/own_hold_seq[5]` (release 1.6: 127.44 ps) | SO72 |
+| Receive lane skew | 0.25 ns | +0.018 to +0.130 ns slow, 0.000 to +0.045 ns fast | `make flat-timing`, TG9 |
+| Transmit bit to forwarded falling edge | 0.4 ns | -0.112 to -0.056 ns slow, -0.048 to -0.026 ns fast | `make flat-timing`, TG9 |
+| rx buffer write clock to capture clocks | 0.25 ns | 0.058 ns slow, 0.026 ns fast | `make flat-timing`, TG9 |
+| Antenna ratio, kit's stricter deck | 200 | partition 0 markers; top 0 markers (TG8: one partition input gate at 232) | `make strict-antenna`, TG9 |
+| Clock nets' non-default spacing, router's own check | 0 markers on shapes drawn with the rule against another net | partition 0 (133 markers on tapered shapes or cell pins); top 0 (637 on tapered shapes, cell pins or their own net) | `make clock-ndr`, TG9 |
 | Cycles between sync symbols | 520 | 504.38 (mean over one sequence) | bench `workload` |
 | Ring pass-through, pin to pin | 7 ring clocks | 5.20, worst 5.54 | bench `workload`, `phase_sweep` |
-| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.11% | SO64, SO63 |
-| Static IR drop, levels added | 3% | 0.249% on VSS, the worse rail | `make ir-sum` on SO64 and SO63 |
-| DC current against the LEF | ratio 1 | 0.581 partition, 0.468 top | `make em-part`, `make em-top` on SO64 and SO63 |
-| Scan shift | every register | 981 in the partition; 3,924 + 3,344 + 38 + 251 + 91 at the top; unused spares left off | `make scan-flush-part` (M11), `make scan-flush-top` (TG7) |
-| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, TG7's commit |
-| Reset crossings not listed | 0 | 0 of 25 groups; none open | `make reset-crossings`, TG7's commit |
-| RTL line / branch coverage | 90% | 99.66% / 99.25% | SO63 |
-| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20; survivor 13 caught by `make formal-selftest` | SO63 |
+| Static IR drop, per level | 1.5% each | partition 0.14%; top 0.10% | SO71, SO72 |
+| Static IR drop, levels added | 3% | 0.240% on VSS, the worse rail | `make ir-sum` on SO71 and SO72 |
+| DC current against the LEF | ratio 1 | 0.581 partition, 0.372 top | `make em-part`, `make em-top` on SO71 and SO72 |
+| Scan shift | every register | 981 in the partition; 3,924 + 3,344 + 38 + 252 + 91 at the top; unused spares left off | `make scan-flush-part`, `make scan-flush-top` (TG9) |
+| Unknown control outputs, gate enables and gated clocks after reset | 0 | 0, and all 150 clock gates open | `make xcheck`, `make xcheck-gates`, TG9's commit |
+| Reset crossings not listed | 0 | 0 of 25 groups; none open | `make reset-crossings`, TG9's commit |
+| RTL line / branch coverage | 90% | 99.66% / 99.25% | SO72 |
+| Mutants of vct, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; survivor 14 caught by `make formal-selftest` | SO72 |
 
-Closed: the three faults of release 1.5's RTL with a test each, among them
-the nine reset crossing groups it left open, the ring model's repeated
-sequence number, the five faults of release 1.4's RTL, the ring model's
-master rule, the eight interface statements made exact, the
-reset crossing check with its self-test, specification and interface,
-review tables, reference model, the self-checking bench, the proof of the
-gated banks of `vct_regs`, the four-state checks, constraints for both
-modes and levels, both levels from synthesis to GDS, `make signoff` end to
-end, the hand-off with its committed views, the abstract check against
-flat timing, a planted fault for each of the project's own checks (all 13
-of the top's and both of the partition's caught in the release runs SO65
-and SO66), the kit's stricter antenna deck and the clock rule check at
-both levels, and the power goals.
+Closed: the fault of release 1.6's rx buffer marks with its test, the
+three faults of release 1.5's RTL with a test each, among them the nine
+reset crossing groups it left open, the ring model's repeated sequence
+number, the five faults of release 1.4's RTL, the ring model's master
+rule, the eight interface statements made exact, the reset crossing check
+with its self-test, specification and interface, review tables, reference
+model, the self-checking bench, the proof of the gated banks of
+`vct_regs`, the four-state checks, constraints for both modes and levels,
+both levels from synthesis to GDS, `make signoff` end to end, the hand-off
+with its committed views, the abstract check against flat timing, a
+planted fault for each of the project's own checks (all 13 of the top's and both of the partition's caught in the release runs SO73 and SO74), the kit's
+stricter antenna deck and the clock rule check at both levels, and the
+power goals.
 
 Open or not checked, each with its cause in `runs/` or the integration
 notes:
@@ -120,16 +111,23 @@ notes:
   top-floorplan-check`, and so `make signoff`, fail on it. Padding the
   netlist or shrinking the outline would close it, and neither is wanted,
   so it stands as the project's own row in `tb/pending`;
-- the rx buffer's entry that a `ring_rx_rst_n` meets in its write cycle
-  can hold a wrong beat and forward mark, and the reader can still take it
-  before its clear, so the forwarded packet that the reset cuts anyway can
-  end with a wrong beat or cut the own packet a beat early (seven allowed
-  groups of `make reset-crossings`);
-- the twelve bench runs took 37.0 to 37.9 s together on loaded cores,
-  close to the command's 40 s;
-- after a lost `ring_rx_clk` edge the forwarded-beat mark can be taken as
-  it changes, which can cut one own packet without need or let it run into
-  the forwarded header (specification, section 2.5);
+- a `ring_rx_rst_n` whose assertion meets a `ring_rx_clk` edge can leave
+  the rx buffer entry and the forward marks written at that edge at either
+  value, and the reader can still take them before its clear, so one beat
+  at the cut can be wrong or an own packet being sent can be cut once
+  (seven allowed groups of `make reset-crossings`);
+- a reader that runs under two entries behind the writer, after the
+  receive clock has wandered, together with a late-settling synchronizer
+  is shown only by a trial that forces the synchronizer
+  (`runs/release-17-late-sync-trial.patch`), since the bench must not
+  reach inside the design. The new phase's resets that reach the unwritten
+  entry depend on the bench's clock placement within 0.15 to 3 ns, so a
+  change of the bench's clocks could leave them passing without reaching it;
+- the twelve bench runs took 31.2 s together in `make bench` on four
+  cores beside a layout run, against the command's 40 s;
+- after a lost `ring_rx_clk` edge the mark of the entry after the one read
+  can be taken as it changes, which can cut one own packet without need or
+  let it run into the forwarded header (specification, section 2.5);
 - the bench does not run a core reset of the master in mid-sequence
   followed by a sequence whose number is newer than the returned token,
   the second input of the master's wait; the ring model covers it;
@@ -142,10 +140,11 @@ notes:
   reset (design review, row E3);
 - the unused spares are on no scan chain and are not tested;
 - the partition's own input diodes stand up to 105 um from their gates, so
-  its LEF claims no diffusion for them and the top protects each partition
-  input itself;
-- the mutant survivors 23 and 109 of this draw, which no port sequence can
-  show (specification, section 9.3);
+  its LEF claims no diffusion for them and the top puts a diode beside each
+  partition input pin;
+- the mutant survivors 14 and 23 of this draw: 14 is seen by `make
+  formal-selftest`, and 23 no port sequence can show (specification,
+  section 9.3);
 - the sign-off DRC treats each partition as a black box at the top, and
   its cut-down layout holds M4.d markers at the partitions' pin accesses
   that the flow's GDS does not have (`make edge-area`);
@@ -153,66 +152,56 @@ notes:
 - the platform's extraction rules hold one nominal model, so the corner
   SPEF of the hand-off scale its capacitance as the sign-off command does.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 changes the RTL, the bench, the ring model and the top's ECO as
-follows:
+Release 1.7 changes the RTL, the bench and the top's flow as follows:
 
-- `vct_xchg`: a chip that passes token(c) while the readout of c is
-  pending, c being the sequence that it served last, gives the block up
-  as it does for a newer token (specification, section 5.3);
-- `vct_txq`, `vct_drop`, `vct_ring_tx` and `vct_regs`: in `test_mode` each
-  side that the other domain's reset clears through a synchronizer also
-  takes that reset pin into its asynchronous reset, so a reset pulse of any
-  length clears both sides (specification, section 4);
-- `vct_regs`: the request word has no reset and is held until the request
-  has been low for two `cfg_clk` edges, and a core reset clears the host
-  side of the handshake at a `cfg_clk` edge (interface, section 5);
-- `vct_ring_tx`: the rx buffer reader is reset asynchronously by
-  `ring_tx_rst_n` alone and cleared by `ring_rx_rst_n` at a `ring_tx_clk`
-  edge after a synchronizer; `vct_ring_rx`: the forward marks have no
-  reset, like the buffer entries they describe;
-- `make reset-crossings` allows no open group: the nine open groups of
-  release 1.5 are gone, and seven groups into the forward marks are allowed
-  with their reason;
-- the ring model's two sequences carry the same number, and it failed on
-  release 1.5's master rule before the mend;
-- `token_recovery`, `seq_boundary_late_token` and
-  `core_reset_pulse_test_mode` carry the new tests as phases, since the
-  command allows at most twelve runs;
-- the top's ECO delays a ring SRAM's core clock pin that lies more than
-  0.6 ns before the latest register of either level, as flat timing read a
-  skew of 0.707 ns on TG7 before the change, and a second setup pass of the
-  ECO may change a cell's footprint, as SO62 failed slack by 0.0525 ns on
-  weak drivers that the first pass could not size.
+- `vct_ring_rx`: each write of the rx buffer also clears the forward marks
+  of the next three entries, so an entry that the writer has not reached
+  since a reset reads as not forwarded (specification, sections 2.5 and 4);
+- `vct_ring_tx`: the reader registers the mark of the entry that it reads
+  beside that of the entry after it, and the output forwards a read beat on
+  that mark alone, so no beat of an unwritten entry leaves;
+- the reasons of the seven allowed reset crossing groups into the marks,
+  and of the `chip_id` group into them, state what the design now does;
+- `register_writes_mid_sequence` has a phase of 18 receiver resets 7 to 11
+  ring clocks after a collision, and the ring monitor accepts only whole own
+  packets after each of them;
+- the top's flow puts a diode beside each partition input pin after global
+  routing, as the stricter antenna deck read one partition input gate of
+  TG8 at 232 against 200 behind a route over TopMetal1.
 
-The runs of release 1.6 are listed below (record `runs/release-16.rst`).
+No ECO or metal-change script became unneeded in this release. The top's
+ECO stage is part of its flow and ran unchanged.
+
+The runs of release 1.7 are listed below (record `runs/release-17.rst`).
 
 | Level | Run | Verdict | Checks | Planted faults caught |
 |---|---|---|---|---|
-| `vct` | SO62 on TG7 before its second ECO, at `13e3fbb`, stopped in DRC | SIGNOFF FAIL | slack: -0.0525 ns from `u_regs/u_static_sync/stage2[2]` to the gate of `u_xchg/u_units_clock_gate` | - |
-| `vct` | SO63 on TG7 at `8e5b951` | SIGNOFF FAIL | 30 passed, slack, DRC and LVS among them; failed: levels (the partition's report in the build predated the RTL), record (release 1.5's rows at that commit) | - |
-| `vct_part` | SO64 on PW3 (TG7's build) at `f120d3f` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO65 on TG7's build at `94df0ef`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
-| `vct_part` | SO66 on TG7's build at `0b804e8`, with `--release` into `build/release/vct_part` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
-| `vct_part` | SO67 in M12, `make signoff` at `8e5b951` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
-| `vct` | SO68 in M12, `make signoff` at `8e5b951` | SIGNOFF FAIL | 31 passed, lock, rebuilt, DRC and LVS among them; failed: record (release 1.5's rows at that commit); N/A: frozen, faults | - |
+| `vct_part` | SO70 on PW3 (TG8's build) at `bf28e0b` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO69 on TG8 at `bf28e0b`, stopped in DRC | - | 28 passed, slack, LVS and gatesim among them; stopped once the stricter antenna deck had failed TG8 | - |
+| `vct_part` | SO71 on PW3 (TG9's build) at `888b653` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO72 on TG9 at `888b653` | SIGNOFF FAIL | 31 passed, DRC, LVS, levels and rebuilt among them; failed: record (TG7's rows at that commit) | - |
+| `vct` | SO73 on TG9's build at `57ce1dc`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
+| `vct_part` | SO74 on TG9's build at `57ce1dc`, with `--release` into `build/release/vct_part` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
 
 Power, timing and the transmit window before and after, at the typical
 corner on the workload for power and at the slow corner for timing:
 
-| Figure | Release 1.5 (SO60, TG6) | Release 1.6 (SO63, TG7) |
+| Figure | Release 1.6 (SO63, TG7) | Release 1.7 (SO72, TG9) |
 |---|---|---|
-| Block power | 44.03 mW | 44.30 mW |
-| Top clock network | 8.90 mW | 9.12 mW |
-| Top setup / hold slack | +0.087 / +0.089 ns | +0.047 / +0.070 ns |
-| Transmit window setup / hold | +0.092 / +0.162 ns | +0.047 / +0.179 ns |
-| Flat core_clk skew, slow | 0.622 ns | 0.673 ns |
-| Placed utilization | 47.6% | 47.7% |
+| Block power | 44.30 mW | 44.40 mW |
+| Top clock network | 9.12 mW | 9.20 mW |
+| Top setup / hold slack | +0.047 / +0.070 ns | +0.031 / +0.083 ns |
+| Transmit window setup / hold | +0.047 / +0.179 ns | +0.076 / +0.178 ns |
+| Clock pin slew, typical | 127.44 ps | 148.37 ps |
+| Flat core_clk skew, slow | 0.673 ns | 0.636 ns |
+| Placed utilization | 47.7% | 47.7% |
 
-The transmit window lost 45 ps of setup against TG6 and is the block's
-thinnest margin; where the loss comes from was not traced in this release
-(record, section 4.2).
+The top's worst setup path now lies inside the register port, from
+`u_regs/request_address[0]` to `u_regs/core_rdata[12]`, and the clock pin
+slew of 148.37 ps at `u_merge/own_hold_seq[5]` is within 1.7 ps of its
+limit; neither was traced further in this release (record, section 3.3).
 
 ## Earlier releases
 
@@ -226,6 +215,7 @@ as it was at that release.
 
 | Release | Commit | Release runs after `make signoff` |
 |---|---|---|
+| 1.6 | `3c74c40` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.5 | `812d4e5` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.4 | `9b173d0` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 | 1.3 | `ec317ab` | `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` (its `make signoff` builds release 1.2 first, then the metal-only change) |
@@ -233,9 +223,21 @@ as it was at that release.
 | 1.1 | `290709f` | `signoff run signoff/vct_part_eco.toml --release --out build/release/vct_part_eco` and `signoff run signoff/vct_eco.toml --release --out build/release/vct_eco` |
 | 1.0 | `64c3579` | `signoff run signoff/vct_part.toml --release --out build/release/vct_part` and `signoff run signoff/vct.toml --release --out build/release/vct` |
 
-The hand-off views of releases 1.5, 1.4, 1.3 and 1.2 stand in
-`handoff/release-1.5/`, `handoff/release-1.4/`, `handoff/release-1.3/` and
-`handoff/release-1.2/`.
+The hand-off views of releases 1.6, 1.5, 1.4, 1.3 and 1.2 stand in
+`handoff/release-1.6/`, `handoff/release-1.5/`, `handoff/release-1.4/`,
+`handoff/release-1.3/` and `handoff/release-1.2/`.
+
+### Release 1.6
+
+Release 1.6 mended three faults of release 1.5's RTL (a pending sequence
+that carried the number a chip served last, short reset pulses in
+`test_mode` that cleared one side of a two-clock structure, and the nine
+open reset crossing groups), on the top's layout TG7 (record
+`runs/release-16.rst`). It was signed off by the release runs SO65 and
+SO66 on TG7's build at `94df0ef` and `0b804e8` (SIGNOFF PASS, 13 of 13 and
+2 of 2 faults), and `make signoff` in M12 rebuilt both levels byte for byte
+in 100 minutes. Its block power was 44.30 mW and its top clock network
+9.12 mW. Its rx buffer marks carry the fault that release 1.7 mends.
 
 ### Release 1.5
 
@@ -247,7 +249,7 @@ that cut the own block's write-back), on the top's layout TG6 (record
 on TG6's build at `eb926bf` (SIGNOFF PASS, 2 of 2 and 13 of 13 faults), and
 `make signoff` in M11 rebuilt both levels byte for byte in 129 minutes.
 Its block power was 44.03 mW and its top clock network 8.90 mW. Its faults
-are those that release 1.6 mends.
+are those that release 1.6 mended.
 
 ### Release 1.4
 
@@ -390,9 +392,9 @@ the four-state checks (the locked one, and every clock gate with its
 self-test), the reset crossing check and its self-test, the proof of
 `vct_regs` and its self-test, the partition flow through global
 placement, the top's synthesis on the partition's views, `signoff run
---early` on both levels and the floorplan check. It took 12 minutes on four
-cores, beside a full run, in a fresh clone of `12878f9` with an empty home
-folder.
+--early` on both levels and the floorplan check. It took 7 minutes on four
+cores, beside a sign-off run, in a fresh clone of `a8746a7` with an empty
+home folder.
 
 ## Build
 
@@ -444,7 +446,7 @@ run needs the partition's SIGNOFF PASS in `build/signoff/vct_part`.
 | `flow/` | flow scripts by level, shared procedures in `flow/common/` |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `handoff/` | committed hand-off views of the top and their manifest, release 1.6's in `vct/`, earlier releases' in `release-1.5/`, `release-1.4/`, `release-1.3/` and `release-1.2/` |
+| `handoff/` | committed hand-off views of the top and their manifest, release 1.7's in `vct/`, earlier releases' in `release-1.6/`, `release-1.5/`, `release-1.4/`, `release-1.3/` and `release-1.2/` |
 | `formal/` | SBY proof of `vct_regs` |
 | `tests/faults/` | planted faults of the project's own checks |
 | `runs/` | table of runs and their records |
