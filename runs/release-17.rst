@@ -7,7 +7,10 @@ into the rx buffer: a ``ring_rx_rst_n`` a few beats after a forwarded
 packet could cut the own packet that was leaving, and a stale beat could
 leave ``ring_tx``. Both changed units lie at the top, so the partition keeps
 PW3, and the top is laid out again from synthesis on release 1.2's
-floorplan, outline, pins, power grid and spare plan (TG8).
+floorplan, outline, pins, power grid and spare plan (TG8). The kit's
+stricter antenna deck failed one partition input gate of TG8, so TG9 routes
+TG8's clock tree database again with a diode beside each partition input
+pin.
 
 1 Fault and mend
 ================
