@@ -241,7 +241,20 @@ documents and run records changed.
 A CI dry run of ``.ci/run`` in a fresh clone of a8746a7 with an empty home
 folder passed in 7 minutes on four cores, beside SO72.
 
-5 Not checked
+5 Full run
+==========
+
+M13, ``make signoff`` in a clean clone of 57ce1dc with an empty build
+folder, took 79 minutes after the release runs. It rebuilt the partition's
+DEF as PW3's and the top's final DEF and netlist byte for byte as TG9's,
+although TG9 had been routed from TG8's clock tree database in a second
+run, and wrote hand-off views equal to the committed ones. SO75, its
+partition sign-off, gave SIGNOFF PASS (30 checks), and SO76, its top
+sign-off, gave SIGNOFF PASS (32 checks, record among them). Every own
+check passed but the top floorplan check on the placed utilization of
+47.7%, so make ended with exit 2.
+
+6 Not checked
 =============
 
 * The case that needs the three-entry clear, a reader under two entries

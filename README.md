@@ -34,11 +34,16 @@ caught), and SO74 SIGNOFF PASS for the partition with `--release` at
 top's full run on TG9, passed 31 checks and failed `record` alone, since
 the rows were still TG7's, and SO71 gave SIGNOFF PASS for the partition in
 the same build. After `57ce1dc` only documents and records changed. Run
-M13, `make signoff` in a clean clone of `57ce1dc`, had not ended when this
-was written. The `.ci/run` dry run in a fresh clone of `a8746a7` with an
-empty home folder passed in 7 minutes on four cores. The figures below come
-from SO72 at `888b653`, whose rows the release run compared, from the own
-checks on TG9's build, and from earlier runs where the row names them.
+M13, `make signoff` in a clean clone of `57ce1dc` with an empty build
+folder, rebuilt the partition's DEF as PW3's and the top's final DEF,
+netlist and hand-off views as TG9's, byte for byte, in 79 minutes. Its
+sign-off runs SO75 (partition, 30 checks) and SO76 (top, 32 checks, record
+among them) gave SIGNOFF PASS, and every own check passed but the top
+floorplan check on the placed utilization, so it ended with exit 2. The
+`.ci/run` dry run in a fresh clone of `a8746a7` with an empty home folder
+passed in 7 minutes on four cores. The figures below come from SO72 at
+`888b653`, whose rows the release run compared, from the own checks on
+TG9's build, and from earlier runs where the row names them.
 
 The top's placed utilization is 47.7% against 50% +/- 2 on the kept
 outline, the one item that stays open from release 1.4 (`tb/pending`), and
@@ -184,6 +189,8 @@ The runs of release 1.7 are listed below (record `runs/release-17.rst`).
 | `vct` | SO72 on TG9 at `888b653` | SIGNOFF FAIL | 31 passed, DRC, LVS, levels and rebuilt among them; failed: record (TG7's rows at that commit) | - |
 | `vct` | SO73 on TG9's build at `57ce1dc`, with `--release` into `build/release/vct` | SIGNOFF PASS | 33 passed, lock, rebuilt, DRC, LVS, levels, goals and record among them; N/A: frozen | 13 of 13 |
 | `vct_part` | SO74 on TG9's build at `57ce1dc`, with `--release` into `build/release/vct_part` | SIGNOFF PASS | 31 passed; N/A: frozen, rebuilt, levels | 2 of 2 (EM, scan flush) |
+| `vct_part` | SO75 in M13, `make signoff` at `57ce1dc` | SIGNOFF PASS | 30 passed; N/A: frozen, rebuilt, levels, faults | - |
+| `vct` | SO76 in M13, `make signoff` at `57ce1dc` | SIGNOFF PASS | 32 passed, lock, rebuilt, DRC, LVS, levels and record among them; N/A: frozen, faults | - |
 
 Power, timing and the transmit window before and after, at the typical
 corner on the workload for power and at the slow corner for timing:
